@@ -1,0 +1,204 @@
+==========================
+Capoeira-IPF design review
+==========================
+
+1. Review of the plan
+=====================
+
+Before design work the plan was reviewed by readers who had only the block's
+requirements and the plan. They worked concrete cases through it and reported
+the faults that they could show. The plan was changed for every finding, and
+no requirement was eased. Testbench runs are named by their ``+test=``
+argument, and section numbers refer to the Capoeira-IPF specification.
+
+The ten findings of the plan's review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Four cores retire one single-block record per cycle (4/7 line per
+       cycle) and the cache withholds credits for 56 cycles. With bypass only
+       for an empty queue, every later line is written into the single-port
+       buffer, which leaves 3/7 access per cycle for reads. The backlog grows
+       by 1/7 line per cycle, the buffer fills in about 420 cycles and retires
+       fall to 0.75 per core per cycle.
+     - high
+     - A closed line goes to the cache whenever a credit is free, even with
+       older lines queued. The buffer is written only when no credit is free
+       and drains in cycles with no buffer write. Each core has two line
+       registers (section 5).
+     - ``+test=credit_stall``, a 56-cycle stall and then one credit per
+       cycle. ``retire_ready`` stays high and the buffer empties.
+   * - 2
+     - Single-block records on all four cores need 4/7 of the request channel
+       for writes, and replay of that history at one record per core per
+       cycle needs another 4/7 for reads.
+     - medium
+     - Writes come first, since retire acceptance is the binding rate. Reads
+       get 3/7, four prefetches per cycle is stated as the peak with the
+       sustained rate beside it (section 12.2), and the tag grows to 5 bits
+       for a 74-cycle round trip.
+     - ``+test=workload``, which prints requests and prefetches per cycle and
+       the peak.
+   * - 3
+     - An engine with a window of 4 to 8 records cannot take a returned line
+       of seven while it holds part of the last one, so the line is filled and
+       read again once or twice. Four streaming engines need 8/7 to 12/7
+       line cache accesses per cycle on one port, and the rate changes with
+       the depth.
+     - medium
+     - Each engine has a 512-bit line register, loaded from the return or the
+       line cache, that refills its window. Fills come first on the port
+       (sections 7 and 8.4). About 5,000 cells are added.
+     - ``+test=workload`` at ``DEPTH`` 4 and 8, with equal prefetch rates and
+       one line cache access per line.
+   * - 4
+     - Core 0 misses every cycle on blocks that hash to one bank and retires
+       the same blocks as single records, so its index writes go to that bank
+       too. The bank needs 8/7 accesses per cycle and either writes or
+       lookups starve.
+     - medium
+     - Banks 2c and 2c+1 hold the same entries. A lookup reads the copy that
+       is not being written, and a write reaches both copies in two cycles
+       (section 6).
+     - ``+test=index_stream``, 500 cycles of such a stream. Every line is
+       indexed and every miss looked up.
+   * - 5
+     - ``rst_n`` asserts with 16 reads outstanding and no credits. Returns and
+       credit pulses in flight are lost, tags restart so that an old return
+       answers a new read, and any choice of counter reset overflows the peer
+       or loses credits. A reset of a core is not seen at all.
+     - high
+     - Each credit link carries ``link_up`` out and ``peer_up`` in. While
+       either is low, both sides drop what they hold and the counters are
+       zero, and credits are granted afresh once both are high.
+     - The link model (section 16) and ``+test=link_reset``, a reset of
+       each side alone with reads, requests and prefetches outstanding and a
+       cache latency longer than the reset.
+   * - 6
+     - After both resets, or after scan, the divider restarts on an odd or
+       even ``clk`` edge depending on the release. In half the cases the
+       AXI master's clock is in the other phase, and the AXI outputs have
+       1000 - 900 - 30 = 70 ps against about 120 ps needed.
+     - high
+     - Input ``clk_phase`` from the chip's divider sets the block's divider,
+       which has no reset and no scan (section 13.1).
+     - ``+test=reset_release``, resets released on successive ``clk`` edges
+       with an AXI master on a chip-side divider.
+   * - 7
+     - ``rst_n`` falls 0.5 ns before an edge with ``retire_valid`` high. The
+       registered ``retire_ready`` stays high at that edge, and the retire is
+       taken by logic already in reset. With the divider held in reset the
+       AXI outputs freeze or stay unknown.
+     - high
+     - Each ready output and AXI response valid is gated after its register
+       by the synchronized reset of its domain, and the divider runs from
+       ``clk_phase`` (section 11). Cases 12 and 13 refine this fix.
+     - ``+test=reset_edges``, each reset asserted 0.1 and 0.9 cycle before an
+       edge with valid high, and the four-state simulation from power-up.
+   * - 8
+     - The columns summed to 158 um in a 157 um core, and two index banks
+       abreast in an 18 um column left 0.14 um between the pins of one and
+       the blockage of the other, with no room for hold buffers.
+     - medium
+     - The two banks of a pair sit back to back with their pins facing out,
+       the index column is 21.86 um with 2 um halos, and the core bands are
+       55 um (section 14).
+     - Floorplan check script and pin access at global route.
+   * - 9
+     - A line cache read that waits for the index tag compare and the line
+       tag lookup makes cycle E2 about 1,045 ps at SS with hold buffers on
+       the macro address pins.
+     - low
+     - The line cache read is launched on the pointer from the index macro
+       output, and the hit is decided in the next cycle (section 12.1).
+     - Placed timing of the index macro to line cache address path at SS,
+       and ``+test=latency`` at most 8 cycles.
+   * - 10
+     - A clock root at the middle of the south edge puts the farthest flop
+       about 314 um away, about 347 ps of insertion delay against 350 ps.
+       A divider balanced with the flops puts ``axi_clk`` near 550 ps against
+       420 ps.
+     - medium
+     - The root moves to the middle of the west edge, with the farthest flop
+       about 275 um away, and the divider is clocked from the trunk near the
+       root (section 14.5).
+     - Insertion delay and skew script on the first clock tree.
+
+2. Later review of the plan
+===========================
+
+A later review of the plan worked the five cases below through it. Each held
+for the plan, and each is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - ``clk_phase`` is 1 in the ``clk`` cycle after the chip's AXI clock
+       rose. A divider that loads it as it is samples it a cycle late, and
+       the block's ``axi_clk`` rises where the chip's falls, which is the
+       70 ps case of finding 6 after every start.
+     - high
+     - The divider loads the inverse of ``clk_phase``, so the two AXI clocks
+       rise at the same ``clk`` edges (section 13.1).
+     - ``+test=reset_release`` against a chip-side divider, in which the AXI
+       outputs change only at the chip's AXI clock edges.
+   * - 12
+     - The AXI response valids were gated by both resets. A reset of the
+       ``clk`` domain alone held ``bvalid`` and ``rvalid`` low, and a
+       transaction pending in the ``axi_clk`` domain was never answered.
+     - high
+     - The AXI outputs are gated by the AXI reset only. While the ``clk``
+       domain is in reset, every pending or new request is answered with
+       SLVERR, once (section 11.2).
+     - ``+test=axi`` with a ``clk`` reset during a transaction, and
+       ``+test=reset_random``.
+   * - 13
+     - A reset asserted asynchronously between edges reaches the port gates
+       and the synchronous resets of running flops inside the cycle, too late
+       for setup. Part of a domain enters reset one edge later than the rest,
+       and a transfer in that cycle can be taken by one part and lost by the
+       other.
+     - high
+     - Each reset passes a two-flop synchronizer that synchronizes both its
+       assertion and its release, so a whole domain enters and leaves reset
+       at one edge (section 11.1).
+     - ``+test=reset_edges`` and ``+test=reset_random``, resets of minimum
+       length alone and together from a random state and in each cycle of a
+       transfer between the clocks.
+   * - 14
+     - After the history region wraps, line P is written again while the line
+       cache still holds the old line P, and a read of P that was in flight
+       when the new line closed brings the old one back. Both pass the header
+       check, and engines replay old history as current.
+     - medium
+     - A line close invalidates its line cache entry, and a read sent before
+       the close of its line is marked stale and its return discarded. The
+       20-bit pointers run free, so a line from an earlier lap of the region
+       fails the header check (sections 3.3, 5.3 and 7).
+     - ``+test=wrap``, with ``HIST_SIZE`` at 4 and streams that cross the
+       wrap.
+   * - 15
+     - With bypass always first, a stream of closed lines that always finds a
+       credit leaves queued lines in the buffer without bound. When they
+       drain, an old line lands after a newer line of the same region slot
+       and overwrites it.
+     - high
+     - One write in eight goes to the oldest queued line, and a closed line
+       waits while an older line of its core with the same region slot is
+       queued (section 5.2).
+     - ``+test=credit_stall`` and ``+test=wrap``.

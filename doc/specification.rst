@@ -1,0 +1,855 @@
+==========================
+Capoeira-IPF specification
+==========================
+
+1. Design
+=========
+
+Capoeira-IPF is the instruction prefetch engine of one four-core cluster. It
+records the block addresses that each core retires, packs them into 512-bit
+history lines and writes the lines to a circular region of the last-level cache
+that belongs to the core. When a fetch miss of a core hits the start of a
+recorded stream, the block reads the stream back and replays it to that core as
+prefetches, ahead of fetch. The chip carries 32 of these blocks, one beside
+each cluster's slice of the last-level cache.
+
+Addresses are block addresses of 58 bits (a byte address shifted right by 6).
+Each of the four core ports carries a retire channel and a miss channel, both
+valid/ready at one address per cycle, and a prefetch channel that runs on
+credits from the core. The cache port is a credit link with a 64-bit request, a
+512-bit write and a 512-bit read return. An AXI4-Lite slave on a 500 MHz clock
+gives access to control, configuration and event counters. The 288-bit
+response bus of the neighbouring cache slice passes north to south through two
+flop stages inside the block and is not otherwise touched.
+
+The block is one level, ``ipf``, closed flat on ASAP7 at 1.0 GHz at the SS
+corner (0.63 V, 100 C). It holds about 50,000 instances and 12 SRAM macros.
+Ports and registers are specified in the Capoeira-IPF interface, which is part
+of this specification.
+
+2. Units and data flow
+======================
+
+2.1 Units
+---------
+
+The block contains the units below. Cell counts are estimates for a replay
+depth of six records and stand until the first synthesis replaces them.
+
+==================================  =========  ============  =============================================================
+Unit                                Instances  Cells (est.)  Function
+==================================  =========  ============  =============================================================
+Core port                           4          1,200         port registers of the retire, miss and prefetch channels
+Retire compactor                    4          2,400         folds retired blocks into records
+Line assembly and write buffer      1          8,000         two line registers per core, close and flush control, 16-line
+                                                             queue per core, write-out
+Index table                         1          3,000         eight banks, hash of a trigger to a partial tag and a history
+                                                             pointer
+History line cache                  1          4,700         64 lines, tags in flops, direct mapped on the pointer
+Replay engine                       8          32,000        two per core, record window, line register, match and advance,
+                                                             footprint expansion
+Engine arbiter and prefetch queue   4          2,000         one candidate per core and cycle, output queue, link credits
+Duplicate filter                    1          6,800         16 entries of {core, block}, four lookups and inserts per cycle
+Cache port                          1          2,500         request arbiter, request credits, 32-entry read table, returns
+AXI4-Lite slave and registers       1          2,000         front end on ``axi_clk``, registers and counters on ``clk``
+Response bus stages                 1          600           two 288-bit flop stages, no logic, no reset
+Clock and reset wrappers            \-         100           divider, test clock mux, clock gates, two reset synchronizers
+==================================  =========  ============  =============================================================
+
+The sum is about 65,000 cells. The sizing parameter ``DEPTH`` is the number of
+records in each engine's window. It ranges from 4 to 8 and is planned at 6. It
+is set once, after the first synthesis, to the value whose instance count comes
+nearest 50,000. No rate in section 12 depends on it.
+
+2.2 Memories
+------------
+
+The 12 SRAMs are the kit's single-port macros, each behind a wrapper
+(``ipf_sram_64x256`` and ``ipf_sram_256x34``). Each pair of 64x256 macros is
+accessed together as one 512-bit word. The macros have a typical view only, so
+their timing is derated by 10% and figures that rest on them are estimates.
+
+==================================================  ===============  =============  ============================================
+Instances                                           Macro            Size (um)      Use and accesses per cycle
+==================================================  ===============  =============  ============================================
+``u_write_buffer_ram0``, ``u_write_buffer_ram1``    fakeram7_64x256  33.25 x 46.80  write buffer, rows 16c to 16c+15 for core c,
+                                                                                    one write or one read
+``u_line_cache_ram0``, ``u_line_cache_ram1``        fakeram7_64x256  33.25 x 46.80  line cache, one fill or one read
+``u_index_bank0`` to ``u_index_bank7``              fakeram7_256x34  8.93 x 42.00   index table, one read or one write per bank
+==================================================  ===============  =============  ============================================
+
+2.3 Data flow
+-------------
+
+On the record side, each core's retire compactor turns retired blocks into
+records (section 3). Line assembly packs seven records into a line, closes it
+(section 4), writes an index entry for it and sends it to the cache through the
+write buffer and the cache port (section 5).
+
+On the replay side, each miss goes to the two replay engines of its core. A
+miss that an engine matches advances that engine. A miss that no engine
+matches looks up the index (section 6) and the line cache (section 7) and
+starts a new stream in one of the core's engines (section 8). Engines expand
+their records into candidate blocks, which pass an arbiter, the duplicate
+filter and a prefetch queue to the core's prefetch channel (section 9). Engines
+fetch the following lines of their stream from the line cache or from the
+cache.
+
+3. Records and history lines
+============================
+
+3.1 Records
+-----------
+
+A record describes a short run of retired blocks. Its format is as follows.
+
+========  ============  =====================================================
+Bits      Field         Meaning
+========  ============  =====================================================
+[57:0]    trigger T     block that opened the record
+[65:58]   footprint F   F[j] = 1 when block T+1+j was retired while open
+========  ============  =====================================================
+
+Each core has one compactor with at most one open record (T, F). A retire of
+block A is handled as follows, with A-T taken as an unsigned difference modulo
+2^58:
+
+* With no open record, A opens one with T = A and F = 0.
+* A = T leaves the record unchanged.
+* 1 <= A-T <= 8 sets F[A-T-1]. A bit already set stays set.
+* Any other A emits the open record to line assembly and opens a new record
+  with T = A and F = 0.
+
+A compactor emits at most one record per cycle. Retires that are accepted while
+the core is disabled (section 10) are discarded and touch no record.
+
+3.2 Lines
+---------
+
+A history line holds up to seven records of one core, in the order in which
+they were emitted, and a header. Its 512 bits are laid out as follows.
+
+==================  ============  ==========================================
+Bits                Field         Meaning
+==================  ============  ==========================================
+[66i+65:66i]        record i      i = 0 to 6, unused slots are zero
+[481:462]           pointer       20-bit pointer of the line
+[483:482]           core          core number, 0 to 3
+[486:484]           count         number of records, 1 to 7
+[511:487]           \-            zero
+==================  ============  ==========================================
+
+A line read back is used only when its core and pointer fields equal the core
+and pointer that it was fetched for and its count is not zero (the header
+check). Only its first ``count`` records are used, so an all-zero line is
+never used.
+
+3.3 Pointers and history regions
+--------------------------------
+
+Each core has a 20-bit write pointer ``wp``, which is zero after reset. A line
+takes the current ``wp`` as its pointer when it closes, and ``wp`` then
+increments modulo 2^20. Pointers are taken at close, also by lines that are
+later dropped (section 5.4).
+
+The history region of core c holds 2^HIST_SIZE lines from line address
+HIST_BASE[c]. A line with pointer P is written to line address
+HIST_BASE[c] + (P mod 2^HIST_SIZE), a 58-bit sum modulo 2^58. P mod
+2^HIST_SIZE is the line's region slot. A slot is rewritten every 2^HIST_SIZE
+lines of its core, and the line left in it from an earlier lap carries another
+pointer, so it fails the header check. Only a line written 2^20 lines earlier
+carries the same pointer. It is real history of the same core and is replayed
+as such.
+
+4. Line close and flush
+=======================
+
+Line assembly keeps, per core, one open line in one of the core's two line
+registers. Emitted records enter the open line in order. The open line closes
+for one of the reasons below.
+
+============  ===============================================================
+Reason        Rule
+============  ===============================================================
+full          the seventh record enters the line
+timeout       TIMEOUT cycles have passed since the last accepted retire of the
+              core while it holds an open record or a line with records. The
+              open record is emitted and the line closes.
+flush         a write of 1 to CTRL.flush emits the open record of every core and
+              closes every open line that then holds a record
+reset         a reset of the ``clk`` domain discards the open line and the open
+              record
+============  ===============================================================
+
+A line with no record never closes. The timeout counts ``clk`` cycles from the
+edge that accepted the core's last retire and is compared every cycle with the
+current value of TIMEOUT. A TIMEOUT of 0 disables it. Retires discarded by a
+disabled core do not restart the count, so the open line of a core that is
+disabled closes by timeout or flush.
+
+At close, the line takes its pointer (section 3.3) and its header, and line
+assembly sends two messages to the replay side in the same cycle:
+
+* an index write of (core, trigger of record 0, pointer), section 6;
+* a line cache invalidate of (core, pointer), section 7.
+
+The closed line then waits in its line register for the cache port, and the
+next record of the core goes into the core's other line register.
+
+5. Write buffer and cache requests
+==================================
+
+5.1 Line registers and queues
+-----------------------------
+
+Each core has two 512-bit line registers, used alternately, one assembling and
+one closed and waiting. Each core also has a queue of 16 lines in the write
+buffer, in rows 16c to 16c+15.
+
+A closed line goes straight to the cache (bypass) when it wins a request slot.
+A closed line that is not sent in the cycle after it closes is written into its
+core's queue if the queue has room, and its line register is then free. The
+write buffer makes one access per cycle, either the write of a closed line or
+the read of a queued line, and writes come first. A line read out of the buffer
+is held in the 512-bit write staging register until it is sent, and it counts
+as queued until then. A closed line that finds its queue full stays in its line
+register. When both line registers of a core hold lines and the open line has
+no room left, the compactor stalls and ``coreC_retire_ready`` falls. No
+accepted retire is lost by a stall.
+
+Four cores at one single-block record per cycle close 4/7 line per cycle. A
+buffer that both wrote and read every line would need 8/7 accesses per cycle,
+which is why closed lines bypass the buffer whenever a request slot is free and
+queued lines drain in cycles with no buffer write.
+
+5.2 Request priority
+--------------------
+
+The cache port sends at most one request per cycle, and only with a request
+credit (section 5.4). In each such cycle the request is chosen by the first
+rule that applies:
+
+1. Share. While any line is queued, one write in eight is the oldest queued
+   line over all cores, in close order. A counter counts the writes sent since
+   the last write of a queued line, and once it has reached seven the oldest
+   queued line is sent as soon as it is in the staging register.
+2. Bypass. A closed line in a line register, round robin over the cores. A
+   closed line waits while an older line of its core with the same region slot
+   is queued, so that the slot is written in pointer order.
+3. Drain. A queued line, oldest first within each core and round robin over
+   the cores, read out in a cycle with no buffer write.
+4. Reads, in the order in which they were requested (section 5.3).
+
+The queues of one core leave in the order in which the lines were queued. For
+each core and region slot, writes leave in pointer order. Between different
+slots, a newer line of a core can be written before an older one.
+
+5.3 Reads of history lines
+--------------------------
+
+Engines request history lines by core and pointer (section 8). A read of
+(core, P) goes to the line address of section 3.3 and is held while a line of
+that core with pointer P is in a line register, queued, or in the staging
+register, so that a line is never fetched before its write has left the block.
+A held read waits at the head of the read channel, and reads behind it wait
+too.
+
+A read sent to the cache before the close of a line with the same core and
+pointer is marked stale in the read table. Its return is discarded, with no
+line cache fill and no engine load.
+
+5.4 Cache link
+--------------
+
+The block raises ``cache_link_up`` one cycle after the ``clk`` domain leaves
+reset. The link is active while ``cache_link_up`` and the registered
+``cache_peer_up`` are both high. Request credits are counted in the block, with
+the rules of the Capoeira-IPF interface, section 3.1.
+
+A read takes a free tag from 0 to 31 when it is sent, and the tag is freed by
+its return. The read table keeps, per tag, the core, the pointer, the engine
+and the stale mark. Returns need no credit. A return whose tag is not
+outstanding is ignored. With 32 tags, reads at 3/7 of the request channel cover
+a round trip of 74 cycles.
+
+While the link is not active:
+
+* closed, queued and staged lines are dropped and counted in LINES_DROPPED, and
+  lines that close meanwhile are dropped as they close;
+* outstanding reads are forgotten, all tags are free, and returns are ignored;
+* engines waiting for a read end their streams, and a new stream waiting for a
+  read is abandoned;
+* the request credit count is zero and credit pulses are ignored.
+
+Retires keep flowing while the link is down, so records, index writes and
+invalidates carry on as usual.
+
+6. Index table
+==============
+
+The index table maps the trigger of record 0 of a line to the line's pointer.
+It has eight 256x34 banks. Banks 2c and 2c+1 belong to core c and hold the same
+entries. The SRAMs are not reset and their content after power-up is undefined.
+An entry has no valid bit, so an unwritten entry can match, and the header
+check discards what it brings.
+
+==========  =========  ===================================
+Bits        Field      Meaning
+==========  =========  ===================================
+[33:20]     tag        partial tag of the trigger
+[19:0]      pointer    pointer of the line
+==========  =========  ===================================
+
+The index and tag of a block address T are::
+
+    index = T[7:0] ^ T[15:8] ^ T[23:16] ^ T[31:24] ^ T[39:32] ^ T[47:40]
+          ^ T[55:48] ^ {6'b0, T[57:56]}
+    tag   = T[21:8] ^ T[35:22] ^ T[49:36] ^ {6'b0, T[57:50]}
+
+An index write goes into bank 2c in one cycle and into bank 2c+1 in the next,
+or later as each bank becomes free of a read that must go to it. A lookup
+reads the copy that is not being written in that cycle, and bank 2c when
+neither is written. A bank is therefore never read and written in one cycle,
+and every lookup and every index write is served at full load. Each core has a
+write queue of four entries. A write that finds it full is dropped and counted
+in INDEX_DROPS. A later write to the same index replaces the entry.
+
+7. History line cache
+=====================
+
+The line cache keeps 64 recently read lines in the two 64x256 macros. It is
+direct mapped. The set is {core[1:0], pointer[3:0]} and the tag is pointer[19:4]
+with a valid bit, both held in flops. The SRAM port serves one access per cycle,
+and fills come before reads.
+
+* Fill. A return that is not discarded and passes the header check is written
+  into the set of its core and pointer, whether it was fetched by a new stream
+  or by an engine.
+* Read. A read is launched on the core and pointer, and the hit is decided in
+  the next cycle from the tag and valid bit. A read that loses the port to a
+  fill is not made in that cycle.
+* Invalidate. A line close clears the valid bit of set {core, pointer[3:0]} if
+  its tag equals pointer[19:4]. A hit decided in the cycle of an invalidate of
+  the same set and tag is a miss.
+
+Together with the stale mark of section 5.3, the invalidate keeps old history
+from being served after a line has been rewritten. The valid bits are cleared
+by a reset of the ``clk`` domain.
+
+8. Replay engines
+=================
+
+8.1 State
+---------
+
+Each core has two replay engines, and every miss of the core goes to both. An
+engine holds:
+
+* a window of ``DEPTH`` records with a valid bit each, record 0 at the head;
+* a mark that the head's trigger has been fetched by the core, and the
+  position of its expansion;
+* a 512-bit line register with the records of the current line not yet in the
+  window;
+* the pointer of the current line;
+* a lookahead counter;
+* a flag that a stream is active, and its age for the choice of engine.
+
+8.2 Match and advance
+---------------------
+
+In the cycle after a miss of block M is registered, each engine of the core
+compares M with its window. hit[i] is valid[i] and trigger[i] = M, and the
+lowest i with hit[i] wins. The engine then:
+
+* drops records 0 to i-1, so that record i becomes the head;
+* marks the head's trigger as fetched, since the core has just fetched it;
+* refills the window from its line register;
+* restarts its lookahead counter.
+
+When i = 0, the head's expansion carries on where it was. When i > 0, the
+head's footprint is expanded from its first set bit. Match and advance is one
+cycle for the whole window and is not pipelined. Both engines of a core can
+match one miss.
+
+8.3 Expansion and lookahead
+---------------------------
+
+An engine emits the blocks of its head record in order, one block per cycle:
+the trigger unless it is marked fetched, then T+1+j for each set F[j] in
+ascending j. When the head is done it is removed and the window shifts by one.
+An engine expands while fewer than LOOKAHEAD records have been completed since
+its last match or load, and then waits for the next match. An emitted block is
+held until the engine arbiter takes it (section 9).
+
+8.4 Line register and next line
+-------------------------------
+
+While the window has room and the line register holds records, the window
+takes them in order. When the line register is empty, the engine requests the
+next line, pointer + 1 modulo 2^20, from the line cache and, on a miss there,
+from the cache. When pointer + 1 equals the core's ``wp``, that line has not
+been written and the stream ends. A returned line whose header core or pointer
+differs from the request is discarded, and the stream ends. An engine whose
+stream has ended keeps its window, which can still be matched and expanded.
+Each line costs one line cache access whatever the depth, because the whole
+line is held in the line register.
+
+8.5 New streams
+---------------
+
+A miss that no engine of its core matches looks up the index:
+
+1. The tag of the entry read from the core's bank is compared with the tag of
+   the miss. On a match, the line cache read is launched on the entry's pointer
+   straight from the index macro output, and the hit is decided in the next
+   cycle.
+2. On a line cache hit the line is loaded into the core's engine that was used
+   less recently. The miss is matched against the line's records (normally
+   record 0), and the window takes the records from the matching one on, with
+   the head's trigger marked fetched. The engine then expands.
+3. On a line cache miss a cache read is requested, and the line is loaded in
+   the same way when it returns.
+
+If no record of the line matches the miss (an alias of the partial tag), the
+line is not loaded and both engines keep their state. Each core has one
+new-stream slot, which is busy from the lookup until the line is loaded or
+given up. An unmatched miss that finds the slot busy, or the line cache port
+taken by a fill, is not looked up and is counted in INDEX_DROPS. Misses are
+always accepted.
+
+9. Prefetch output
+==================
+
+Each core has an engine arbiter that takes one candidate per cycle from its
+two engines, round robin. The candidate then passes the duplicate filter, a
+four-entry prefetch queue and the prefetch port register.
+
+The duplicate filter holds 16 entries of {core, block} with FIFO replacement.
+It takes up to four candidates per cycle, one per core, looked up and inserted
+in core order 0 to 3. A candidate equal to an entry is dropped and counted in
+DUPLICATES. Otherwise it is inserted as the newest entry and goes to its core's
+queue. All candidates of a cycle are compared with the entries as they stood at
+the start of the cycle. The same block from two cores is two different keys and
+passes for both. The filter is cleared by a reset of the ``clk`` domain and is
+not cleared when a link goes down.
+
+The prefetch channel of each core runs on credits that are counted in the
+block, and a prefetch is sent only while a credit is held. The credit and link
+rules are given with the ports in the Capoeira-IPF interface, section 2.2. The
+peak rate is one prefetch per core per cycle, four per cycle for the block.
+
+10. Registers
+=============
+
+The registers are 32 bits wide and are reached through the AXI4-Lite slave.
+Every field, reset value and response is given in the Capoeira-IPF interface,
+section 7. The map has the groups below.
+
+================  ===========================================================
+Addresses         Group
+================  ===========================================================
+0x000 to 0x014    identification, control, status, timeout, lookahead, region
+                  size
+0x020 to 0x03C    history region base of each core
+0x100 to 0x144    event counters
+================  ===========================================================
+
+CTRL holds a global enable and an enable per core. With the global enable or
+its core's enable at 0, a core's retires and misses are still accepted, with
+ready high, and are discarded. No record is made and no lookup or match is
+started. Whether an engine of a disabled core sends the rest of its lookahead
+is free.
+
+HIST_BASE and HIST_SIZE are changed only while the cores are disabled and no
+line is queued or in flight. A change at another time leaves the addresses of
+lines in flight free.
+
+11. Resets
+==========
+
+11.1 Reset synchronizers
+------------------------
+
+Reset ``rst_n`` belongs to the ``clk`` domain and ``rst_axi_n`` to the
+``axi_clk`` domain. Both are active low. Each passes through a two-flop
+synchronizer on its own clock, which synchronizes both its assertion and its
+release, and whose output is the active-high reset of the domain. Every other
+flop has a synchronous reset from that output. Control state (valid bits,
+counters, pointers, state machines, registers) is reset, and wide data
+registers, SRAM data paths and the response bus stages are not. The clocks
+must run while a reset is asserted, ``clk_phase`` included.
+
+For the ``clk`` domain, let edge a be the first ``clk`` edge that samples
+``rst_n`` low, and edge b the first that samples it high again. The
+synchronizer output is high from edge a+1 to edge b+1. The domain's flops take
+their reset values at every edge from a+2 to b+1. The ready outputs are gated
+by the synchronizer output after their port registers, so they are low from
+edge a+1 to edge b+1. Edge a+1 is the last at which a transfer can be
+accepted, and what it brings is lost to the reset with the rest of the work in
+the block (section 11.2). The first transfer after the reset can be accepted at
+edge b+2. The ``axi_clk``
+domain behaves in the same way on ``axi_clk`` edges, with ``rst_axi_n``.
+
+11.2 Reset of the clk domain alone
+----------------------------------
+
+All state of the ``clk`` domain is cleared. History lines not yet sent are
+lost, outstanding reads are forgotten, both credit counts of every link are
+zero, the engines, the filter and the line cache valid bits are cleared, and
+every register returns to its reset value. ``coreC_link_up`` and
+``cache_link_up`` fall, so the peers drop what they hold for the block. The
+``axi_clk`` domain keeps running, and every AXI request that is pending in it,
+or that arrives while the ``clk`` domain is in reset, is answered with SLVERR,
+once. The index SRAMs, the history in the cache and the response bus are not
+touched.
+
+11.3 Reset of the axi_clk domain alone
+--------------------------------------
+
+The AXI front end is cleared and a transaction not yet answered is dropped,
+since its master is reset with it. The ``clk`` domain finishes nothing on its
+behalf and takes no AXI request while the ``axi_clk`` domain is in reset. A
+write that had passed to the ``clk`` domain before the reset may or may not
+take effect. Prefetching and history recording carry on.
+
+11.4 Both resets
+----------------
+
+Both resets may be asserted and released in any order and overlap in any way.
+Each must meet its own minimum length. After both have ended, the block is in
+the same state as after a reset at power-up, apart from the content of the
+index SRAMs and the line cache data, which is harmless (sections 6 and 7).
+
+11.5 Minimum lengths
+--------------------
+
+The minimum lengths below count consecutive edges of the domain's clock that
+sample the reset low.
+
+=============  ===========================  ==================================
+Reset          Minimum length               Covers
+=============  ===========================  ==================================
+``rst_n``      4 ``clk`` cycles             2 synchronizer stages, 1 edge in
+                                            reset, 1 edge at which the link
+                                            peers sample ``link_up`` low
+``rst_axi_n``  4 ``axi_clk`` cycles (8 ns)  2 synchronizer stages, 1 edge in
+                                            reset, 1 edge at which the ``clk``
+                                            domain sees the AXI domain in reset
+=============  ===========================  ==================================
+
+Every pipeline with control state is cleared at a single edge by its
+synchronous reset, so neither length depends on pipeline depth. The reset
+inputs are asynchronous to the clocks and are bounded by a maximum delay of
+1.0 ns from the port to the synchronizer. In silicon the first stage can
+resolve one edge later than in simulation.
+
+12. Latency and throughput
+==========================
+
+12.1 Latency
+------------
+
+The latency of a new stream is counted from edge E0, at which a miss is
+accepted, to edge E8, at which the core samples the first ``prefetch_valid`` =
+1 of the stream. It is at most 8 cycles when the miss starts a new stream on a
+line cache hit without contention: the index entry and the line are present,
+no fill takes the line cache port, the matched record has a footprint bit set,
+the engine arbiter and prefetch queue are empty and the core holds a credit.
+The stages are as follows.
+
+======  ==================================================================
+Edge    Work ending at the edge
+======  ==================================================================
+E0      miss port register
+E1      engine compare, index hash and bank address registered
+E2      index data out, line cache address formed from it
+E3      line data out of the SRAMs, line cache hit decided
+E4      engine load and match of the miss against the line
+E5      expansion output register
+E6      engine arbitration and duplicate filter
+E7      prefetch queue and port register
+E8      core samples ``prefetch_valid``
+======  ==================================================================
+
+12.2 Throughput
+---------------
+
+The rates are sustained rates over a run of at least 10,000 cycles, with the
+cache granting one request credit per cycle, except where a peak is named. The
+binding case is one single-block record per retire on all four cores.
+
+=================================  =============================================
+Rate                               Value
+=================================  =============================================
+retires accepted                   1 per core per cycle, 4 per cycle
+misses accepted                    1 per core per cycle, 4 per cycle
+requests                           1 per cycle
+history writes, single-block case  4/7 of the requests (4 records per cycle in
+                                   lines of 7)
+history reads, single-block case   3/7 of the requests
+prefetches, single-block case      3 per cycle sustained (3/7 line of 7 blocks)
+prefetches, peak                   4 per cycle, one per core
+line cache                         one access per line per engine
+=================================  =============================================
+
+Writes take priority over reads because retire acceptance is the binding rate.
+The workload run of the testbench reports the figures below, whose limits are
+the specification's.
+
+=================================  ======  ======================================
+Figure                             Limit   Definition
+=================================  ======  ======================================
+``bench_retires_per_cycle``        >= 4.0  retires accepted per cycle, four cores
+``bench_misses_per_cycle``         >= 4.0  misses accepted per cycle, four cores
+``bench_prefetches_peak``          >= 4    most prefetches sent in one cycle
+``bench_miss_to_prefetch_cycles``  <= 8    latency of section 12.1
+=================================  ======  ======================================
+
+The same run gives the switching activity for power analysis.
+
+13. Clocks and modes
+====================
+
+13.1 Clocks
+-----------
+
+The block has two clocks, which are synchronous. No signal between them
+needs a synchronizer, and the only synchronizers are the two of section 11.
+
+=============  ===========================  =========  =========  =============================================
+Clock          Source                       ``func``   ``shift``  Notes
+=============  ===========================  =========  =========  =============================================
+``clk``        port ``clk``                 1.000 ns   10.0 ns    core clock
+``axi_clk``    output of the test clock     2.000 ns   10.0 ns    divide by 2 of ``clk`` in ``func``, equal to
+               mux                                                ``clk`` in ``shift``
+=============  ===========================  =========  =========  =============================================
+
+The divider is one flop, ``u_clock_divider``, clocked by ``clk`` with D =
+``~clk_phase``. It has no reset and is in no scan chain. ``clk_phase`` is the
+level of the chip's AXI clock as produced by the chip's divider register, so it
+is 1 in the ``clk`` cycle after the chip's AXI clock rose. If the chip's AXI
+clock rises at ``clk`` edges 0, 2, 4 and so on, ``clk_phase`` is 1 between
+edges 0 and 1. The block samples it at edge 1 and loads 0, samples 0 at edge 2
+and loads 1. The block's ``axi_clk`` therefore rises at the same ``clk`` edges
+as the chip's AXI clock, through every reset and after scan, from the second
+``clk`` edge after power-up.
+
+A clock mux after the divider selects ``clk`` when ``scan_mode`` is 1 and the
+divider output otherwise. ``axi_clk`` is defined at the mux output as a clock
+generated from port ``clk``, divided by 2. A path from ``axi_clk`` to ``clk`` is
+timed at one ``clk`` period, since the ``clk`` domain samples at every ``clk``
+edge.
+
+Integrated clock gates (``ICGx1_ASAP7_75t_L``, behind wrapper
+``ipf_clock_gate``) gate the large load-enabled registers and nothing else:
+each engine's line register, each core's two line registers and the line
+staging register. Their test enable is ``scan_en``.
+
+13.2 Modes
+----------
+
+The block is constrained in the two modes below.
+
+==========  ====================================  =========================
+Mode        Case analysis                         Purpose
+==========  ====================================  =========================
+``func``    ``scan_mode`` = 0, ``scan_en`` = 0    functional
+``shift``   ``scan_mode`` = 1, ``scan_en`` = 1    scan shift at 100 MHz
+==========  ====================================  =========================
+
+The scan chains are stitched after placement, 16 chains from ``scan_in`` to
+``scan_out``. Every reset enters its flops through the data input, so a reset
+has no effect on shifting.
+
+13.3 Clock targets
+------------------
+
+The clock tree and the constraints meet the targets below in every mode, at
+the SS and FF corners.
+
+==================================  =======================
+Target                              Value
+==================================  =======================
+setup uncertainty                   30 ps
+hold uncertainty                    8 ps
+skew                                80 ps
+insertion delay, ``clk``            350 ps
+insertion delay, ``axi_clk``        420 ps
+==================================  =======================
+
+The port budgets are given with the ports in the Capoeira-IPF interface.
+
+14. Floorplan
+=============
+
+14.1 Outline
+------------
+
+The outline is a rectangle 1.5 times taller than wide, sized for 52%
+utilization (standard cells, taps and macros over the core area) at the first
+placement with scan flops. It is derived from the synthesized netlist and fixed
+at RTL freeze. Until the first synthesis the cell area is the estimate below,
+and every size derived from it is an estimate.
+
+==================================  ===============================================
+Quantity                            Value
+==================================  ===============================================
+standard cells (est.)               9,900 um2 at 50,000 instances
+macros                              4 x 1,556.1 + 8 x 375.1 = 9,224.9 um2
+core area at 52%                    (9,900 + 9,225) / 0.52 = 36,779 um2
+core                                156.6 x 234.9 um (870 rows of 2,900 sites)
+margins                             1.08 um (20 sites) west and east, 1.62 um
+                                    (6 rows) south and north
+die                                 158.8 x 238.1 um
+==================================  ===============================================
+
+The core width W solves W x 1.5 W = 36,779 um2. A core of 3n rows has 10n
+sites per row, which makes it exactly 1.5 times taller than wide on the 0.054
+um site and 0.27 um row. The margins are in the same ratio, so the die keeps
+that shape. Coordinates below are core coordinates from the south-west corner
+of the core.
+
+14.2 Columns
+------------
+
+The core is divided into seven columns from west to east, which follow the data
+flow from the cores on the west to the cache port on the east. The two macro
+columns take the widths of their macros and halos. The five standard-cell
+columns share the rest in the planned ratio 55 : 10 : 12 : 12 : 12, which at
+the estimated outline gives the widths below.
+
+===================  ================  ======  ================================================
+Column               x (um)            Width   Contents
+===================  ================  ======  ================================================
+Core bands           0 to 55.27        55.27   four bands of 58.7 um, core 0 at the north.
+                                               Each holds its core's port, compactor, miss
+                                               path, two engines and prefetch queue. The
+                                               duplicate filter is at the middle.
+Index banks          55.27 to 77.13    21.86   two banks per band, back to back
+Line channel         77.13 to 87.18    10.05   line cache control and the line staging register
+SRAM column          87.18 to 120.43   33.25   line cache pair in the middle, write buffer
+                                               macros at the north and south ends
+Write channel        120.43 to 132.48  12.06   line assembly, queues and write-out
+Bus column           132.48 to 144.54  12.06   the two response bus stages
+Cache strip          144.54 to 156.60  12.06   cache port registers, credits and read table
+===================  ================  ======  ================================================
+
+The bus column holds 576 scan flops of 1.35 um plus 0.108 um of padding, eight
+to a row of 12.06 um, which is 36 rows (9.7 um) per stage. Stage 1 is at the
+north edge and stage 2 at the south edge, so the bus crosses the block in two
+cycles against the three allowed.
+
+14.3 Macros
+-----------
+
+The macros are placed by script from the data flow, on rows whose M4 tracks
+meet the macro pins. All signal pins of both macro types are on one side, on
+M4, and the macros block M1 to M4. Every macro has a 2 um halo on each side,
+which leaves room for the hold buffers on its pins. Macros are at least 8 um
+apart, except the two banks of a pair, which abut back to back. The placement
+is as follows.
+
+===============================  ======  ============  ==================================
+Macros                           Orient  Pins face     Position
+===============================  ======  ============  ==================================
+``u_index_bank`` 2c              MY      east          east half of the index column,
+                                                       centred in band c
+``u_index_bank`` 2c+1            R0      west          west half of the index column,
+                                                       centred in band c
+``u_write_buffer_ram0``          MY      east          north end of the SRAM column
+``u_line_cache_ram0``            R0      west          SRAM column, above the middle
+``u_line_cache_ram1``            R0      west          SRAM column, below the middle
+``u_write_buffer_ram1``          MY      east          south end of the SRAM column
+===============================  ======  ============  ==================================
+
+Bank 2c, which a lookup reads when neither copy is written, faces the line
+channel, so the index output reaches the line cache address pins over the
+shortest path (cycle E2 of section 12.1). The margins are derived as follows.
+
+* Index column. Two banks of 8.93 um back to back with a 2 um halo on each
+  outer side take 2 + 8.93 + 8.93 + 2 = 21.86 um. The pair is 42.0 um tall in
+  a band of 58.7 um, which leaves 8.4 um above and below it and a 16.7 um
+  channel between pairs.
+* SRAM column. Four macros of 46.8 um take 187.2 um of the 234.9 um height.
+  The write buffer macros sit at the ends, and the remaining 47.7 um gives
+  three equal channels of 15.9 um between macros. The 2 um halos on the east
+  and west sides lie in the line channel and the write channel.
+* Cache returns. The 512 return bits run west from the east edge, across the
+  bus column and over the line cache macros on M6, to the line cache pins and
+  the engines. A macro 46.8 um tall has 46.8 / 0.064 = 731 M6 tracks, of which
+  548 remain after the reserved tracks. About 256 returns pass over each line
+  cache macro (47%). A 15.9 um channel adds 186 free M6 tracks. The rest of M6
+  carries clock trunks and the records that run east over the write buffer
+  macros.
+
+14.4 Pins
+---------
+
+Signal pins are spread evenly over the tracks of their edge segment, on M4 on
+the west and east edges, and on M3 and M5 on the north and south edges. They
+are placed as follows.
+
+==========  ============================================================================
+Edge        Pins
+==========  ============================================================================
+west        ``clk``, ``clk_phase`` and ``rst_n`` at the middle. Core c's 182 pins in
+            band c, core 0 at the north.
+east        the cache port over the whole height, north to south: link, credit and
+            request lines, ``cache_wdata[255:0]``, the read return, then
+            ``cache_wdata[511:256]``, so that each half of the write data faces its
+            write buffer macro and the return faces the line cache
+north       ``bus_in`` within the bus column
+south       ``bus_out`` within the bus column, bit i below bit i of ``bus_in``.
+            ``rst_axi_n``, the AXI4-Lite pins and the test pins below the core bands.
+==========  ============================================================================
+
+14.5 Clock root
+---------------
+
+The clock root is at ``clk``, at the middle of the west edge. The farthest flop
+is about 157.7 + 117.5 = 275 um away. At the 1.1 ps per um of an LVT tree (347 ps
+over 314 um) that is about 305 ps of insertion delay against 350 ps. The
+divider is clocked from the trunk near the root. ``axi_clk`` is built from the
+mux near the root to the AXI front end in the south-west, about 150 um away,
+so its insertion delay is about 165 ps of tree after the ``clk`` stub, the
+divider and the mux, an estimate well inside 420 ps.
+
+15. Physical rules
+==================
+
+Three product rules apply, for yield and mask reuse. They are applied by script
+from the installed kit and only ever tighten it.
+
+=================  ===========================================================
+Rule               Implementation
+=================  ===========================================================
+clock trunks       every clock net from the root down to the last buffer level
+                   before the flops is routed on M6 and M7 only, apart from the
+                   via stacks to cell pins. A clock net is a leaf net when all
+                   its loads are flop or macro clock pins, and only leaf nets
+                   use lower layers.
+padding            one site (0.054 um) on each side of every scan flop and of
+                   every cell with five or more signal pins. Supply pins do not
+                   count.
+reserved tracks    every fourth M6 and M7 track, counted from the block origin
+                   (track 0, 4, 8 and so on), holds no shape of the block: no
+                   wire, via, pin or strap
+=================  ===========================================================
+
+Signals and clocks use M1 to M7, outside the reserved tracks. Power uses the
+M1 and M2 rails, M5 straps over the rows and the macros, and M8 and M9 straps.
+The stacked vias from M5 to M8 are placed off the reserved tracks. The block's
+supply pins are its M9 straps.
+
+Static IR drop is at most 2% per rail, which is 12.6 mV at 0.63 V. The block is
+flat, so the whole budget belongs to it. The analysis uses 3 mW for each
+64x256 macro and 1.5 mW for each 256x34 macro (24 mW for the 12 macros, an
+estimate) and the logic power from the workload run's activity.
+
+LVT is the main threshold flavour, SLVT is at most 32% of cells, and the other
+flavours are not restricted.
+
+16. Model checking
+==================
+
+.. include:: model_checking.rst
