@@ -1,0 +1,749 @@
+#!/usr/bin/env python3
+# =============================================================================
+# ipf_model.py : reference model and testbench case generator
+# =============================================================================
+
+import os
+import random
+import sys
+
+# =============================================================================
+# Sizes and layout
+# =============================================================================
+
+CORES = 4
+ADDR_BITS = 58
+ADDR_MASK = (1 << ADDR_BITS) - 1
+FOOTPRINT_BITS = 8
+RECORD_BITS = ADDR_BITS + FOOTPRINT_BITS
+LINE_RECORDS = 7
+LINE_BITS = 512
+POINTER_BITS = 20
+POINTER_MASK = (1 << POINTER_BITS) - 1
+HEADER_LSB = LINE_RECORDS * RECORD_BITS
+POINTER_LSB = HEADER_LSB
+CORE_LSB = HEADER_LSB + POINTER_BITS
+COUNT_LSB = CORE_LSB + 2
+FILTER_ENTRIES = 16
+LINE_CACHE_SETS = 64
+
+# register defaults
+TIMEOUT_DEFAULT = 1024
+LOOKAHEAD_DEFAULT = 8
+HIST_SIZE_DEFAULT = 12
+DEPTH_DEFAULT = 6
+
+# =============================================================================
+# Index hash
+# =============================================================================
+
+
+def index_of(block):
+    value = 0
+    for shift in range(0, 56, 8):
+        value ^= (block >> shift) & 0xFF
+    return value ^ ((block >> 56) & 0x3)
+
+
+def tag_of(block):
+    return (((block >> 8) & 0x3FFF) ^ ((block >> 22) & 0x3FFF)
+            ^ ((block >> 36) & 0x3FFF) ^ ((block >> 50) & 0xFF))
+
+
+# =============================================================================
+# Records and lines
+# =============================================================================
+
+
+class Record:
+    def __init__(self, trigger, footprint=0):
+        self.trigger = trigger & ADDR_MASK
+        self.footprint = footprint & 0xFF
+
+    def pack(self):
+        return (self.footprint << ADDR_BITS) | self.trigger
+
+    def blocks(self, trigger_fetched=False):
+        out = [] if trigger_fetched else [self.trigger]
+        for j in range(FOOTPRINT_BITS):
+            if (self.footprint >> j) & 1:
+                out.append((self.trigger + 1 + j) & ADDR_MASK)
+        return out
+
+    def __eq__(self, other):
+        return self.trigger == other.trigger and self.footprint == other.footprint
+
+    def __repr__(self):
+        return "Record(%#x, %#04x)" % (self.trigger, self.footprint)
+
+
+def pack_line(records, pointer, core):
+    assert 1 <= len(records) <= LINE_RECORDS
+    value = 0
+    for i, record in enumerate(records):
+        value |= record.pack() << (RECORD_BITS * i)
+    value |= (pointer & POINTER_MASK) << POINTER_LSB
+    value |= (core & 3) << CORE_LSB
+    value |= len(records) << COUNT_LSB
+    return value
+
+
+def unpack_line(value):
+    pointer = (value >> POINTER_LSB) & POINTER_MASK
+    core = (value >> CORE_LSB) & 3
+    count = (value >> COUNT_LSB) & 7
+    records = []
+    for i in range(min(count, LINE_RECORDS)):
+        word = (value >> (RECORD_BITS * i)) & ((1 << RECORD_BITS) - 1)
+        records.append(Record(word & ADDR_MASK, word >> ADDR_BITS))
+    return pointer, core, count, records
+
+
+def line_address(base, hist_size, pointer):
+    hist_size = min(max(hist_size, 4), 20)
+    return (base + (pointer & ((1 << hist_size) - 1))) & ADDR_MASK
+
+
+# =============================================================================
+# Retire compactor
+# =============================================================================
+
+
+class Compactor:
+    """Folds retired block addresses of one core into records."""
+
+    def __init__(self):
+        self.open = None
+
+    def retire(self, block):
+        block &= ADDR_MASK
+        if self.open is None:
+            self.open = Record(block)
+            return None
+        distance = (block - self.open.trigger) & ADDR_MASK
+        if distance == 0:
+            return None
+        if distance <= FOOTPRINT_BITS:
+            self.open.footprint |= 1 << (distance - 1)
+            return None
+        emitted = self.open
+        self.open = Record(block)
+        return emitted
+
+    def flush(self):
+        emitted = self.open
+        self.open = None
+        return emitted
+
+
+# =============================================================================
+# Line assembly of one core
+# =============================================================================
+
+
+class LineAssembly:
+    """Compactor, open line and write pointer of one core.
+
+    Closed lines are returned as (pointer, records, packed line). A timeout
+    close and a flush request do the same thing, so both call close_open().
+    A reset discards the open record and line and clears the pointer.
+    """
+
+    def __init__(self, core):
+        self.core = core
+        self.compactor = Compactor()
+        self.records = []
+        self.write_pointer = 0
+
+    def _add(self, record):
+        self.records.append(record)
+        if len(self.records) == LINE_RECORDS:
+            return [self._close()]
+        return []
+
+    def _close(self):
+        pointer = self.write_pointer
+        records = self.records
+        self.records = []
+        self.write_pointer = (self.write_pointer + 1) & POINTER_MASK
+        return pointer, records, pack_line(records, pointer, self.core)
+
+    def retire(self, block):
+        emitted = self.compactor.retire(block)
+        if emitted is None:
+            return []
+        return self._add(emitted)
+
+    def close_open(self):
+        closed = []
+        emitted = self.compactor.flush()
+        if emitted is not None:
+            closed += self._add(emitted)
+        if self.records:
+            closed.append(self._close())
+        return closed
+
+    def reset(self):
+        self.__init__(self.core)
+
+
+def build_history(streams, close_after=None):
+    """Lines of every core for retire streams, with a flush at the end.
+
+    close_after[c] is a set of retire positions after which a timeout or
+    flush closes the open line. Returns {(core, pointer): (records, line)}
+    and, per core, the retire position at which each line closed.
+    """
+    history = {}
+    close_position = {}
+    for core, stream in enumerate(streams):
+        assembly = LineAssembly(core)
+        marks = close_after[core] if close_after else set()
+        close_position[core] = {}
+        for position, block in enumerate(stream):
+            closed = assembly.retire(block)
+            if position in marks:
+                closed += assembly.close_open()
+            for pointer, records, line in closed:
+                history[(core, pointer)] = (records, line)
+                close_position[core][pointer] = position
+        for pointer, records, line in assembly.close_open():
+            history[(core, pointer)] = (records, line)
+            close_position[core][pointer] = len(stream)
+    return history, close_position
+
+
+def clean_cuts(stream):
+    """Retire positions where stopping leaves exactly one full line to close.
+
+    At such a position the open line holds six records and the next retire
+    opens a new record, so the open record completes the line whether a
+    flush or a timeout closes it.
+    """
+    cuts = []
+    assembly = LineAssembly(0)
+    for position, block in enumerate(stream):
+        record = assembly.compactor.open
+        if record is not None and len(assembly.records) == LINE_RECORDS - 1:
+            distance = (block - record.trigger) & ADDR_MASK
+            if distance > FOOTPRINT_BITS:
+                cuts.append(position)
+        assembly.retire(block)
+    return cuts
+
+
+# =============================================================================
+# Index table
+# =============================================================================
+
+
+class IndexTable:
+    """Per core 256 entries of {tag, pointer}, no valid bit."""
+
+    def __init__(self, fill=None):
+        self.entries = [[fill] * 256 for _ in range(CORES)]
+
+    def write(self, core, trigger, pointer):
+        self.entries[core][index_of(trigger)] = (tag_of(trigger), pointer & POINTER_MASK)
+
+    def lookup(self, core, block):
+        entry = self.entries[core][index_of(block)]
+        if entry is not None and entry[0] == tag_of(block):
+            return entry[1]
+        return None
+
+
+# =============================================================================
+# Duplicate filter
+# =============================================================================
+
+
+class DuplicateFilter:
+    """Sixteen {core, block} entries with FIFO replacement."""
+
+    def __init__(self):
+        self.entries = []
+        self.duplicates = 0
+
+    def cycle(self, candidates):
+        """candidates: (core, block) in core order; returns those passed."""
+        start = set(self.entries)
+        passed = []
+        for key in candidates:
+            if key in start:
+                self.duplicates += 1
+                continue
+            passed.append(key)
+            self.entries.append(key)
+            if len(self.entries) > FILTER_ENTRIES:
+                self.entries.pop(0)
+        return passed
+
+
+# =============================================================================
+# Replay engine
+# =============================================================================
+
+
+class ReplayEngine:
+    """Window of DEPTH records refilled from a one-line register.
+
+    fetch_line(pointer) gives the packed line or None for a pointer that is
+    not yet written (the stream ends there). The engine is untimed: step()
+    emits the next block, or None once the lookahead is spent or the stream
+    has ended.
+    """
+
+    def __init__(self, core, depth=DEPTH_DEFAULT, lookahead=LOOKAHEAD_DEFAULT):
+        self.core = core
+        self.depth = depth
+        self.lookahead = max(1, lookahead)
+        self.window = []
+        self.line_records = []
+        self.pointer = None
+        self.completed = 0
+        self.pending = []
+        self.busy = False
+        self.ended = False
+
+    def _refill(self, fetch_line):
+        while len(self.window) < self.depth and not self.ended:
+            if self.line_records:
+                self.window.append([self.line_records.pop(0), False])
+                continue
+            line = fetch_line(self.pointer + 1)
+            if line is None:
+                self.ended = True
+                break
+            pointer, core, count, records = unpack_line(line)
+            if pointer != ((self.pointer + 1) & POINTER_MASK) or core != self.core:
+                self.ended = True
+                break
+            self.pointer = pointer
+            self.line_records = records
+
+    def _restart_head(self):
+        self.pending = self.window[0][0].blocks(self.window[0][1]) if self.window else []
+
+    def load(self, line, pointer, miss, fetch_line):
+        line_pointer, core, count, records = unpack_line(line)
+        if line_pointer != pointer or core != self.core:
+            return False
+        start = 0
+        for i, record in enumerate(records):
+            if record.trigger == miss:
+                start = i
+                break
+        self.window = [[record, False] for record in records[start:start + self.depth]]
+        self.line_records = records[start + self.depth:]
+        self.pointer = pointer
+        self.ended = False
+        self.busy = True
+        if self.window and self.window[0][0].trigger == miss:
+            self.window[0][1] = True
+        self.completed = 0
+        self._refill(fetch_line)
+        self._restart_head()
+        return True
+
+    def match(self, miss, fetch_line):
+        for i, (record, fetched) in enumerate(self.window):
+            if record.trigger == miss:
+                self.window = self.window[i:]
+                self.window[0][1] = True
+                self.completed = 0
+                self._refill(fetch_line)
+                if i == 0:
+                    # the head carries on, less its trigger
+                    self.pending = [block for block in self.pending if block != miss]
+                else:
+                    self._restart_head()
+                return True
+        return False
+
+    def step(self, fetch_line):
+        while self.window and self.completed < self.lookahead:
+            if self.pending:
+                return self.pending.pop(0)
+            self.window.pop(0)
+            self.completed += 1
+            self._refill(fetch_line)
+            self._restart_head()
+        return None
+
+
+def expand_stream(history, core, pointer, miss, write_pointer,
+                  depth=DEPTH_DEFAULT, lookahead=LOOKAHEAD_DEFAULT):
+    """Blocks one engine emits after loading line pointer on a miss."""
+
+    def fetch_line(wanted):
+        wanted &= POINTER_MASK
+        if wanted == write_pointer or (core, wanted) not in history:
+            return None
+        return history[(core, wanted)][1]
+
+    engine = ReplayEngine(core, depth, lookahead)
+    if not engine.load(history[(core, pointer)][1], pointer, miss, fetch_line):
+        return []
+    blocks = []
+    while True:
+        block = engine.step(fetch_line)
+        if block is None:
+            return blocks
+        blocks.append(block)
+
+
+# =============================================================================
+# Rates
+# =============================================================================
+
+
+def sustained_rates(records_per_line=LINE_RECORDS, blocks_per_record=1):
+    """Request channel split and prefetch rate at full four-core load."""
+    writes = CORES / records_per_line
+    reads = 1.0 - writes
+    prefetches = min(float(CORES), reads * records_per_line * blocks_per_record)
+    return writes, reads, prefetches
+
+
+# =============================================================================
+# Stimulus streams
+# =============================================================================
+
+
+def core_space(core):
+    return ((0x2A5 + 0x51 * core) << 46) & ADDR_MASK
+
+
+def single_block_stream(rng, core, length):
+    block = core_space(core) + rng.randrange(1 << 20)
+    stream = []
+    for _ in range(length):
+        stream.append(block)
+        block += 9 + rng.randrange(4096)
+    return stream
+
+
+def footprint_records(rng, start, count, density=3):
+    """Records with random footprints, rising and never within 8 of another."""
+    records = []
+    trigger = start
+    for _ in range(count):
+        footprint = 0
+        while bin(footprint).count("1") < density:
+            footprint |= 1 << rng.randrange(8)
+        records.append(Record(trigger, footprint))
+        trigger += 17 + rng.randrange(2048)
+    return records
+
+
+def retires_of(rng, records):
+    """Retire order that rebuilds the records, with repeats and disorder."""
+    stream = []
+    for record in records:
+        stream.append(record.trigger)
+        blocks = record.blocks(True)
+        if len(blocks) > 1 and rng.random() < 0.3:
+            blocks[0], blocks[1] = blocks[1], blocks[0]
+        for block in blocks:
+            stream.append(block)
+            if rng.random() < 0.1:
+                stream.append(block)
+        if rng.random() < 0.1:
+            stream.append(record.trigger)
+    return stream
+
+
+def footprint_stream(rng, core, length):
+    stream = []
+    start = core_space(core) + rng.randrange(1 << 20)
+    while len(stream) < length:
+        records = footprint_records(rng, start, 64)
+        stream += retires_of(rng, records)
+        start = records[-1].trigger + 17 + rng.randrange(2048)
+    return stream[:length]
+
+
+def replay_misses(rng, history, close_position, core, length, period, offset,
+                  fill):
+    """Misses that start streams on written lines, behind the write front.
+
+    Slot 0 of each period misses on the first trigger of a line closed at
+    least 'offset' retires ago; the other slots take fill(cycle, lines), which
+    returns a block or 0 for no miss.
+    """
+    closed = sorted(close_position[core].items(), key=lambda item: item[1])
+    misses = []
+    walk = 0
+    for cycle in range(length):
+        ready = [pointer for pointer, position in closed if position + offset <= cycle]
+        if not ready:
+            misses.append(0)
+            continue
+        if cycle % period == 0:
+            walk = max(walk + 1, len(ready) - 24)
+            walk = min(walk, len(ready) - 1)
+            records = history[(core, ready[walk])][0]
+            misses.append(records[0].trigger)
+        else:
+            misses.append(fill(cycle, ready))
+    return misses
+
+
+# =============================================================================
+# Case files
+# =============================================================================
+
+BANNER = "// generated by model/ipf_model.py gen; do not edit, run the generator instead"
+
+
+def write_words(path, words, digits):
+    with open(path, "w") as handle:
+        handle.write(BANNER + "\n")
+        handle.write("%0*x\n" % (digits, len(words)))
+        for word in words:
+            handle.write("%0*x\n" % (digits, word))
+
+
+def write_streams(path, streams, pad=0):
+    length = max(len(stream) for stream in streams)
+    words = [length]
+    for stream in streams:
+        words += stream + [pad] * (length - len(stream))
+    with open(path, "w") as handle:
+        handle.write(BANNER + "\n")
+        for word in words:
+            handle.write("%016x\n" % word)
+
+
+def write_lines(path, history):
+    lines = [history[key][1] for key in sorted(history)]
+    write_words(path, lines, 128)
+
+
+class Generator:
+    def __init__(self, directory):
+        self.directory = directory
+        self.summary = []
+
+    def path(self, name):
+        return os.path.join(self.directory, name)
+
+    # -------------------------------------------------------------------------
+    # Single-block records at full load
+    # -------------------------------------------------------------------------
+
+    def single(self, length=4000):
+        rng = random.Random(11)
+        streams = [single_block_stream(rng, core, length) for core in range(CORES)]
+        history, close_position = build_history(streams)
+        for (core, pointer), (records, line) in history.items():
+            assert all(record.footprint == 0 for record in records)
+
+        misses = []
+        for core in range(CORES):
+            def fill(cycle, ready, core=core):
+                pointer = ready[max(0, len(ready) - 1 - rng.randrange(48))]
+                records = history[(core, pointer)][0]
+                return records[rng.randrange(len(records))].trigger
+            misses.append(replay_misses(rng, history, close_position, core,
+                                        length, 8, 120, fill))
+        for core in range(CORES):
+            misses[core] = [block if block else (core_space(core) | (1 << 45)) + cycle * 64
+                            for cycle, block in enumerate(misses[core])]
+        write_streams(self.path("single_retire.hex"), streams)
+        write_streams(self.path("single_miss.hex"), misses)
+        write_lines(self.path("single_lines.hex"), history)
+        writes, reads, prefetches = sustained_rates()
+        self.summary.append("single: %d retires per core, %d lines; request split "
+                            "%.3f writes %.3f reads, prefetch ceiling %.2f per cycle"
+                            % (length, len(history), writes, reads, prefetches))
+
+    # -------------------------------------------------------------------------
+    # Records with footprints, replayed at a moderate rate
+    # -------------------------------------------------------------------------
+
+    def traffic(self, length=5000):
+        rng = random.Random(23)
+        streams = [footprint_stream(rng, core, length) for core in range(CORES)]
+        history, close_position = build_history(streams)
+        misses = []
+        for core in range(CORES):
+            misses.append(replay_misses(rng, history, close_position, core,
+                                        length, 24, 200, lambda cycle, ready: 0))
+        cuts = [clean_cuts(stream) for stream in streams]
+        for core, stream in enumerate(streams):
+            assembly_history, _ = build_history([stream[:cuts[core][3]]])
+            for (unused, pointer), (records, line) in assembly_history.items():
+                assert history[(core, pointer)][0] == records
+        write_streams(self.path("traffic_retire.hex"), streams)
+        write_streams(self.path("traffic_cuts.hex"), cuts, pad=0x7FFFFFFF)
+        write_streams(self.path("traffic_miss.hex"), misses)
+        write_lines(self.path("traffic_lines.hex"), history)
+        self.summary.append("traffic: %d retires per core, %d lines"
+                            % (length, len(history)))
+
+    # -------------------------------------------------------------------------
+    # Index stream on the banks of core 0
+    # -------------------------------------------------------------------------
+
+    def index_stream(self, cycles=500):
+        rng = random.Random(37)
+        stream = []
+        for position in range(cycles):
+            while True:
+                block = core_space(0) + rng.randrange(1 << 40)
+                if position % LINE_RECORDS == 0:
+                    block ^= index_of(block) ^ (position // LINE_RECORDS)
+                if not stream or ((block - stream[-1]) & ADDR_MASK) > FOOTPRINT_BITS:
+                    break
+            stream.append(block)
+        history, close_position = build_history([stream, [], [], []])
+        line_starts = {}
+        for (core, pointer), (records, line) in history.items():
+            line_starts[pointer] = records[0].trigger
+            assert index_of(records[0].trigger) == pointer % 256
+        assert len(set(index_of(t) for t in line_starts.values())) == len(line_starts)
+
+        # misses on the entries being written, each with another tag
+        table = IndexTable()
+        written = []
+        misses = []
+        margin = 16
+        for cycle in range(cycles):
+            while (len(written) < len(close_position[0])
+                   and close_position[0][len(written)] + margin <= cycle):
+                pointer = len(written)
+                table.write(0, line_starts[pointer], pointer)
+                written.append(pointer)
+            if written:
+                target = written[-1 - rng.randrange(min(len(written), 4))]
+                wanted = index_of(line_starts[target])
+            else:
+                wanted = 0x80 + rng.randrange(0x80)
+            while True:
+                block = core_space(0) + (1 << 44) + rng.randrange(1 << 40)
+                block ^= index_of(block) ^ wanted
+                entry = table.entries[0][wanted]
+                if tag_of(block) != 0 and (entry is None or entry[0] != tag_of(block)):
+                    break
+            assert table.lookup(0, block) is None
+            misses.append(block)
+        write_streams(self.path("index_retire.hex"), [stream, [], [], []])
+        write_streams(self.path("index_miss.hex"), [misses, [], [], []])
+        write_lines(self.path("index_lines.hex"), history)
+        self.summary.append("index_stream: %d lines indexed, %d misses, none "
+                            "matching an entry" % (len(history), len(misses)))
+
+    # -------------------------------------------------------------------------
+    # Latency: a line cache hit without contention
+    # -------------------------------------------------------------------------
+
+    def latency(self):
+        rng = random.Random(41)
+        records = footprint_records(rng, core_space(0) + 0x1000, 70, density=3)
+        records[14].footprint |= 1
+        stream = retires_of(rng, records)
+        history, close_position = build_history([stream, [], [], []])
+        assert len(history) == 10
+        write_pointer = len(history)
+        measured = history[(0, 2)][0][0]
+        expected = expand_stream(history, 0, 2, measured.trigger, write_pointer)
+        write_streams(self.path("latency_retire.hex"), [stream, [], [], []])
+        write_lines(self.path("latency_lines.hex"), history)
+        write_words(self.path("latency_expect.hex"), expected, 16)
+        self.summary.append("latency: first prefetch %#x of %d expected"
+                            % (expected[0], len(expected)))
+
+    # -------------------------------------------------------------------------
+    # Region wrap with a line held in the line cache
+    # -------------------------------------------------------------------------
+
+    def wrap(self):
+        rng = random.Random(53)
+        lap = 16 * LINE_RECORDS
+        while True:
+            shared = core_space(0) + (3 << 40) + rng.randrange(1 << 30)
+            first = footprint_records(rng, core_space(0) + 0x10000, lap)
+            second = footprint_records(rng, core_space(0) + (1 << 42), lap + 1)
+            first[3 * LINE_RECORDS] = Record(shared, 0x01)
+            second[3 * LINE_RECORDS] = Record(shared, 0x02)
+            starts = [record.trigger for record in (first + second)[::LINE_RECORDS]]
+            clashes = [t for t in starts if index_of(t) == index_of(shared) and t != shared]
+            if not clashes:
+                break
+        first_stream = retires_of(rng, first)
+        stream = first_stream + retires_of(rng, second)
+        history, close_position = build_history([stream, [], [], []])
+        assert history[(0, 3)][0][0] == Record(shared, 0x01)
+        assert history[(0, 19)][0][0] == Record(shared, 0x02)
+        write_pointer = len(history)
+        expected = expand_stream(history, 0, 19, shared, write_pointer)
+        old = set()
+        for pointer in range(16):
+            for record in history[(0, pointer)][0]:
+                old.update(record.blocks())
+        new = set(expected)
+        assert not (old & new)
+        assert (shared + 1) in old
+        words = [len(first_stream), shared] + expected
+        write_streams(self.path("wrap_retire.hex"), [stream, [], [], []])
+        write_lines(self.path("wrap_lines.hex"), history)
+        write_words(self.path("wrap_expect.hex"), words, 16)
+        self.summary.append("wrap: %d lines, lap two starts at retire %d, %d blocks "
+                            "expected after the shared trigger"
+                            % (len(history), len(first_stream), len(expected)))
+
+
+# =============================================================================
+# Self check of the layout against fixed values
+# =============================================================================
+
+
+def self_check():
+    assert HEADER_LSB == 462 and CORE_LSB == 482 and COUNT_LSB == 484
+    assert index_of(0) == 0 and tag_of(0) == 0
+    assert index_of(0x0102030405060708) == 0x08
+    assert index_of(1 << 56) == 1 and tag_of(1 << 50) == 1
+    compactor = Compactor()
+    assert compactor.retire(100) is None
+    assert compactor.retire(101) is None
+    assert compactor.retire(108) is None
+    assert compactor.retire(100) is None
+    emitted = compactor.retire(109)
+    assert emitted == Record(100, 0x81)
+    emitted = compactor.retire(108)
+    assert emitted == Record(109, 0)
+    line = pack_line([Record(5, 3)], 0xABCDE, 2)
+    assert unpack_line(line)[:3] == (0xABCDE, 2, 1)
+    filt = DuplicateFilter()
+    assert filt.cycle([(0, 1), (1, 1)]) == [(0, 1), (1, 1)]
+    assert filt.cycle([(0, 1), (2, 1)]) == [(2, 1)]
+    assert line_address(ADDR_MASK, 12, 0x1001) == 0
+    assert line_address(0, 2, 0x13) == 3
+
+
+def main(argv):
+    if len(argv) < 2 or argv[1] not in ("gen", "check"):
+        print("usage: ipf_model.py gen [DIRECTORY] | check")
+        return 2
+    self_check()
+    if argv[1] == "check":
+        print("model self check passed")
+        return 0
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    directory = argv[2] if len(argv) > 2 else os.path.join(root, "tests", "cases")
+    os.makedirs(directory, exist_ok=True)
+    generator = Generator(directory)
+    generator.single()
+    generator.traffic()
+    generator.index_stream()
+    generator.latency()
+    generator.wrap()
+    for line in generator.summary:
+        print(line)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
