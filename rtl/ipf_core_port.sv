@@ -1,0 +1,90 @@
+// =============================================================================
+// ipf_core_port.sv : retire and miss port registers of one core
+// =============================================================================
+
+module ipf_core_port
+  import ipf_pkg::*;
+(
+  input  logic  clk,
+  input  logic  reset,
+
+  // Core side
+  input  logic  retire_valid,
+  output logic  retire_ready,
+  input  addr_t retire_addr,
+  input  logic  miss_valid,
+  output logic  miss_ready,
+  input  addr_t miss_addr,
+
+  // Towards the compactor
+  input  logic  retire_hold,
+  input  logic  retire_full_next,
+  output logic  retire_valid_q,
+  output addr_t retire_addr_q,
+  output logic  retire_event,
+
+  // Towards the replay side
+  output logic  miss_valid_q,
+  output addr_t miss_addr_q
+);
+
+  logic retire_ready_q;
+  logic retire_accept;
+  logic retire_accept_q;
+
+  // ---------------------------------------------------------------------------
+  // Port gates
+  // ---------------------------------------------------------------------------
+
+  // Misses are always accepted, so the miss ready is the inverted domain reset
+  // and needs no register of its own.
+  assign retire_ready  = retire_ready_q & ~reset;
+  assign miss_ready    = ~reset;
+  assign retire_accept = retire_valid & retire_ready;
+
+  // ---------------------------------------------------------------------------
+  // Control registers
+  // ---------------------------------------------------------------------------
+
+  // The port register keeps its retire while the compactor is stalled. The
+  // ready register falls the cycle before a stall can start, so no retire is
+  // accepted into a held register.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retire_ready_q  <= 1'b1;
+      retire_valid_q  <= 1'b0;
+      retire_accept_q <= 1'b0;
+      miss_valid_q    <= 1'b0;
+    end else begin
+      retire_ready_q  <= ~retire_full_next;
+      retire_accept_q <= retire_accept;
+      miss_valid_q    <= miss_valid;
+      if (!retire_hold) begin
+        retire_valid_q <= retire_accept;
+      end
+    end
+  end
+
+  assign retire_event = retire_accept_q;
+
+  // ---------------------------------------------------------------------------
+  // Address registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!retire_hold) begin
+      retire_addr_q <= retire_addr;
+    end
+    miss_addr_q <= miss_addr;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  property no_accept_while_held;
+    @(posedge clk) disable iff (reset) retire_hold |-> !retire_accept;
+  endproperty
+  assert property (no_accept_while_held);
+
+endmodule

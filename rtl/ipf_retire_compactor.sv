@@ -1,0 +1,152 @@
+// =============================================================================
+// ipf_retire_compactor.sv : folds one core's retires into records
+// =============================================================================
+
+module ipf_retire_compactor
+  import ipf_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  // Retires from the port register
+  input  logic        retire_valid,
+  input  addr_t       retire_addr,
+  output logic        retire_hold,
+
+  // Configuration
+  input  logic        enable,
+  input  logic [15:0] timeout,
+  input  logic        flush,
+
+  // Records towards line assembly
+  input  logic        record_accept,
+  output logic        record_valid,
+  output record_t     record,
+  output logic        record_close
+);
+
+  logic        open_q;
+  addr_t       trigger_q;
+  logic [7:0]  footprint_q;
+  logic [53:0] trigger_next_high_q;
+  logic [15:0] timer_q;
+  logic        flush_pending_q;
+  logic        record_valid_q;
+  record_t     record_q;
+  logic        record_close_q;
+
+  // ---------------------------------------------------------------------------
+  // Distance of the retire from the open trigger
+  // ---------------------------------------------------------------------------
+
+  // A-T is formed from two 54-bit compares of the upper bits (equal, or one
+  // above) and a 5-bit difference of the lower bits, which avoids a 58-bit
+  // subtraction in the loop.
+  logic       high_same;
+  logic       high_next;
+  logic [4:0] distance;
+  logic       fold;
+  logic [7:0] footprint_set;
+
+  assign high_same = (retire_addr[57:4] == trigger_q[57:4]);
+  assign high_next = (retire_addr[57:4] == trigger_next_high_q);
+  assign distance  = {high_next, retire_addr[3:0]} - {1'b0, trigger_q[3:0]};
+  assign fold      = open_q & (high_same | high_next) & (distance <= 5'd8);
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      footprint_set[j] = (distance == 5'(j + 1));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Events of this cycle
+  // ---------------------------------------------------------------------------
+
+  logic stall;
+  logic retire;
+  logic flush_now;
+  logic timeout_now;
+  logic emit;
+  logic open_new;
+
+  assign stall       = record_valid_q & ~record_accept;
+  assign retire      = retire_valid & enable;
+  assign flush_now   = flush | flush_pending_q;
+  assign timeout_now = open_q & ~retire & (timeout != 16'd0) & (timer_q >= timeout);
+
+  // A flush acts before a retire of the same cycle, which then opens a new
+  // record even if it would have folded into the old one.
+  assign emit     = open_q & (flush_now | timeout_now | (retire & ~fold));
+  assign open_new = retire & (flush_now | ~fold);
+
+  assign retire_hold = stall;
+
+  // ---------------------------------------------------------------------------
+  // Open record
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_q          <= 1'b0;
+      timer_q         <= 16'd0;
+      flush_pending_q <= 1'b0;
+    end else if (stall) begin
+      flush_pending_q <= flush_pending_q | flush;
+    end else begin
+      flush_pending_q <= 1'b0;
+      if (open_new) begin
+        open_q <= 1'b1;
+      end else if (flush_now || timeout_now) begin
+        open_q <= 1'b0;
+      end
+      if (retire) begin
+        timer_q <= 16'd1;
+      end else if (open_q && timer_q != 16'hffff) begin
+        timer_q <= timer_q + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && open_new) begin
+      trigger_q           <= retire_addr;
+      trigger_next_high_q <= retire_addr[57:4] + 54'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (open_new) begin
+        footprint_q <= 8'd0;
+      end else if (retire && fold) begin
+        footprint_q <= footprint_q | footprint_set;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Emitted record
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_valid_q <= 1'b0;
+    end else if (!stall) begin
+      record_valid_q <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && emit) begin
+      record_q.trigger   <= trigger_q;
+      record_q.footprint <= footprint_q;
+      record_close_q     <= flush_now | timeout_now;
+    end
+  end
+
+  assign record_valid = record_valid_q;
+  assign record       = record_q;
+  assign record_close = record_close_q;
+
+endmodule
