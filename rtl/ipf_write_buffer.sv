@@ -1,0 +1,446 @@
+// =============================================================================
+// ipf_write_buffer.sv : history line queues, bypass and write staging
+// =============================================================================
+
+module ipf_write_buffer
+  import ipf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+
+  // Line registers of the four cores
+  input  logic [HEADER_LSB-1:0] line_records [4][2],
+  input  logic [2:0]            line_count [4][2],
+  input  pointer_t              line_pointer [4][2],
+  input  logic [1:0]            line_closed [4],
+  input  logic [3:0]            candidate_valid,
+  input  logic [3:0]            candidate_register,
+  input  logic [3:0]            candidate_waited,
+  output logic [3:0]            candidate_release,
+  input  pointer_t              hist_mask,
+
+  // Cache port
+  input  logic                  link_active,
+  input  logic                  credit_zero,
+  output logic                  write_offer,
+  output logic [1:0]            write_core,
+  output pointer_t              write_line_pointer,
+  input  logic                  write_grant,
+  output line_t                 write_line,
+
+  // Read hold
+  input  logic [1:0]            read_core,
+  input  pointer_t              read_pointer,
+  output logic                  read_hold,
+
+  // Status and events
+  output logic [7:0]            lines_queued,
+  output logic [7:0]            lines_dropped
+);
+
+  localparam int ROWS = 64;
+
+  // ---------------------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------------------
+
+  logic [3:0]  head_q [4];
+  logic [3:0]  tail_q [4];
+  logic [4:0]  count_q [4];
+  logic [ROWS-1:0] entry_valid_q;
+  pointer_t    entry_pointer_q [ROWS];
+
+  logic [1:0]  order_core_q [ROWS];
+  logic [5:0]  order_head_q;
+  logic [5:0]  order_tail_q;
+  logic [6:0]  order_count_q;
+
+  logic        staging_busy_q;
+  logic        staging_load_q;
+  logic        staging_loaded_q;
+  logic [1:0]  staging_core_q;
+  pointer_t    staging_pointer_q;
+  line_t       staging_line_q;
+
+  logic [2:0]  share_count_q;
+  logic [1:0]  bypass_next_q;
+  logic [1:0]  queue_next_q;
+
+  function automatic logic [1:0] pick_round_robin(logic [3:0] request, logic [1:0] start);
+    logic [1:0] choice;
+    choice = start;
+    for (int k = 3; k >= 0; k--) begin
+      if (request[2'(start + 2'(k))]) begin
+        choice = 2'(start + 2'(k));
+      end
+    end
+    return choice;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Candidate of each core
+  // ---------------------------------------------------------------------------
+
+  pointer_t   candidate_pointer [4];
+  logic [2:0] candidate_count [4];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      candidate_pointer[c] = line_pointer[c][candidate_register[c]];
+      candidate_count[c]   = line_count[c][candidate_register[c]];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Buffer access: write of a waiting line, else read of the oldest queued line
+  // ---------------------------------------------------------------------------
+
+  // A closed line is offered from its second cycle on, once its slot hold is
+  // known. It goes into its queue only when there is no request credit. A line
+  // held by an older line of its region slot waits in its line register, since
+  // queueing it behind that line would double its buffer accesses.
+  logic [3:0] slot_hold_q;
+  logic [3:0] queue_request;
+  logic       queue_write;
+  logic [1:0] queue_core;
+  logic [3:0] queue_select;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      queue_request[c] = candidate_valid[c] & candidate_waited[c] & ~slot_hold_q[c]
+                       & credit_zero & (count_q[c] != 5'd16) & link_active;
+    end
+  end
+
+  assign queue_write  = |queue_request;
+  assign queue_core   = pick_round_robin(queue_request, queue_next_q);
+  assign queue_select = queue_write ? (4'b0001 << queue_core) : 4'b0000;
+
+  logic       drain_read;
+  logic [1:0] drain_core;
+  logic [5:0] drain_row;
+
+  assign drain_core = order_core_q[order_head_q];
+  assign drain_row  = {drain_core, head_q[drain_core]};
+  assign drain_read = ~queue_write & ~staging_busy_q & (order_count_q != 7'd0) & link_active;
+
+  logic [5:0] queue_row;
+  line_t      queue_line;
+
+  assign queue_row = {queue_core, tail_q[queue_core]};
+
+  // Unused record slots are masked to zero on the way out.
+  always_comb begin
+    queue_line = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int i = 0; i < LINE_RECORDS; i++) begin
+          if (queue_select[c] && candidate_register[c] == r[0] && 3'(i) < line_count[c][r]) begin
+            queue_line[RECORD_BITS*i +: RECORD_BITS] = queue_line[RECORD_BITS*i +: RECORD_BITS]
+                                                     | line_records[c][r][RECORD_BITS*i +: RECORD_BITS];
+          end
+        end
+      end
+      if (queue_select[c]) begin
+        queue_line[COUNT_LSB +: 3]          = candidate_count[c];
+        queue_line[CORE_LSB +: 2]           = 2'(c);
+        queue_line[POINTER_LSB +: POINTER_BITS] = candidate_pointer[c];
+      end
+    end
+  end
+
+  logic         sram_enable;
+  logic [5:0]   sram_address;
+  logic [255:0] sram_read_low;
+  logic [255:0] sram_read_high;
+
+  assign sram_enable  = queue_write | drain_read;
+  assign sram_address = queue_write ? queue_row : drain_row;
+
+  ipf_sram_64x256 u_write_buffer_ram0 (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (queue_write),
+    .address    (sram_address),
+    .write_data (queue_line[255:0]),
+    .read_data  (sram_read_low)
+  );
+
+  ipf_sram_64x256 u_write_buffer_ram1 (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (queue_write),
+    .address    (sram_address),
+    .write_data (queue_line[511:256]),
+    .read_data  (sram_read_high)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Write offer to the cache port
+  // ---------------------------------------------------------------------------
+
+  logic [3:0] bypass_request;
+  logic       bypass_any;
+  logic [1:0] bypass_core;
+  logic       share_due;
+  logic       offer_staging;
+  logic       offer_bypass;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      bypass_request[c] = candidate_valid[c] & candidate_waited[c] & ~slot_hold_q[c]
+                        & ~queue_select[c] & link_active;
+    end
+  end
+
+  assign bypass_any  = |bypass_request;
+  assign bypass_core = pick_round_robin(bypass_request, bypass_next_q);
+  assign share_due   = (share_count_q == 3'd7) & staging_loaded_q;
+
+  assign offer_staging = share_due | (~bypass_any & staging_loaded_q);
+  assign offer_bypass  = ~share_due & bypass_any;
+  assign write_offer   = offer_staging | offer_bypass;
+
+  assign write_core         = offer_staging ? staging_core_q : bypass_core;
+  assign write_line_pointer = offer_staging ? staging_pointer_q : candidate_pointer[bypass_core];
+
+  logic       grant_bypass;
+  logic       grant_staging;
+  logic [3:0] bypass_release;
+
+  assign grant_bypass   = write_grant & offer_bypass;
+  assign grant_staging  = write_grant & offer_staging;
+  assign bypass_release = grant_bypass ? (4'b0001 << bypass_core) : 4'b0000;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      candidate_release[c] = bypass_release[c] | queue_select[c] | (candidate_valid[c] & ~link_active);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line out, one cycle after the grant
+  // ---------------------------------------------------------------------------
+
+  // The sources stay untouched for the cycle after the grant: a freed line
+  // register takes its next record at the following edge at the earliest, and
+  // the staging register reloads two edges later.
+  logic [LINE_RECORDS-1:0] out_slot_q [4][2];
+  logic                    out_staging_q;
+  logic [49:0]             out_header_q;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int i = 0; i < LINE_RECORDS; i++) begin
+          out_slot_q[c][r][i] <= bypass_release[c] & (candidate_register[c] == r[0])
+                               & (3'(i) < line_count[c][r]);
+        end
+      end
+    end
+    out_staging_q <= grant_staging;
+    out_header_q  <= grant_bypass ? {25'd0, candidate_count[bypass_core], bypass_core,
+                                     candidate_pointer[bypass_core]}
+                                  : 50'd0;
+  end
+
+  always_comb begin
+    write_line = {out_header_q, {HEADER_LSB{1'b0}}};
+    for (int c = 0; c < 4; c++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int i = 0; i < LINE_RECORDS; i++) begin
+          if (out_slot_q[c][r][i]) begin
+            write_line[RECORD_BITS*i +: RECORD_BITS] = write_line[RECORD_BITS*i +: RECORD_BITS]
+                                                     | line_records[c][r][RECORD_BITS*i +: RECORD_BITS];
+          end
+        end
+      end
+    end
+    if (out_staging_q) begin
+      write_line = write_line | staging_line_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queues
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset || !link_active) begin
+      for (int c = 0; c < 4; c++) begin
+        head_q[c]  <= 4'd0;
+        tail_q[c]  <= 4'd0;
+        count_q[c] <= 5'd0;
+      end
+      entry_valid_q <= '0;
+      order_head_q  <= 6'd0;
+      order_tail_q  <= 6'd0;
+      order_count_q <= 7'd0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (queue_select[c]) begin
+          tail_q[c] <= tail_q[c] + 4'd1;
+        end
+        if (drain_read && drain_core == 2'(c)) begin
+          head_q[c] <= head_q[c] + 4'd1;
+        end
+        count_q[c] <= count_q[c] + 5'(queue_select[c])
+                    - 5'(drain_read && drain_core == 2'(c));
+      end
+      if (queue_write) begin
+        entry_valid_q[queue_row] <= 1'b1;
+        order_tail_q             <= order_tail_q + 6'd1;
+      end
+      if (drain_read) begin
+        entry_valid_q[drain_row] <= 1'b0;
+        order_head_q             <= order_head_q + 6'd1;
+      end
+      order_count_q <= order_count_q + 7'(queue_write) - 7'(drain_read);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_write) begin
+      entry_pointer_q[queue_row]   <= candidate_pointer[queue_core];
+      order_core_q[order_tail_q]   <= queue_core;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Staging register
+  // ---------------------------------------------------------------------------
+
+  logic staging_clk;
+
+  ipf_clock_gate u_staging_clock_gate (
+    .clk         (clk),
+    .enable      (staging_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging_line_q <= {sram_read_high, sram_read_low};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !link_active) begin
+      staging_busy_q   <= 1'b0;
+      staging_load_q   <= 1'b0;
+      staging_loaded_q <= 1'b0;
+    end else begin
+      staging_load_q <= drain_read;
+      if (drain_read) begin
+        staging_busy_q <= 1'b1;
+      end else if (grant_staging) begin
+        staging_busy_q <= 1'b0;
+      end
+      if (staging_load_q) begin
+        staging_loaded_q <= 1'b1;
+      end else if (grant_staging) begin
+        staging_loaded_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_read) begin
+      staging_core_q    <= drain_core;
+      staging_pointer_q <= entry_pointer_q[drain_row];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Arbitration state
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      share_count_q <= 3'd0;
+      bypass_next_q <= 2'd0;
+      queue_next_q  <= 2'd0;
+    end else begin
+      if (lines_queued == 8'd0 || grant_staging) begin
+        share_count_q <= 3'd0;
+      end else if (grant_bypass && share_count_q != 3'd7) begin
+        share_count_q <= share_count_q + 3'd1;
+      end
+      if (grant_bypass) begin
+        bypass_next_q <= bypass_core + 2'd1;
+      end
+      if (queue_write) begin
+        queue_next_q <= queue_core + 2'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot hold of each candidate, and the read hold
+  // ---------------------------------------------------------------------------
+
+  // The hold is registered. It is exact from the candidate's second cycle,
+  // because no other line of the core can join its queue meanwhile.
+  logic [3:0] slot_match;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      slot_match[c] = staging_busy_q & (staging_core_q == 2'(c))
+                    & (((staging_pointer_q ^ candidate_pointer[c]) & hist_mask) == '0);
+      for (int e = 0; e < 16; e++) begin
+        if (entry_valid_q[16*c + e]
+            && ((entry_pointer_q[16*c + e] ^ candidate_pointer[c]) & hist_mask) == '0) begin
+          slot_match[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_hold_q <= slot_match;
+  end
+
+  always_comb begin
+    read_hold = staging_busy_q & (staging_core_q == read_core) & (staging_pointer_q == read_pointer);
+    for (int e = 0; e < ROWS; e++) begin
+      if (entry_valid_q[e] && 2'(e / 16) == read_core && entry_pointer_q[e] == read_pointer) begin
+        read_hold = 1'b1;
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      for (int r = 0; r < 2; r++) begin
+        if (line_closed[c][r] && 2'(c) == read_core && line_pointer[c][r] == read_pointer) begin
+          read_hold = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status and events
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] candidates_dropped;
+
+  assign candidates_dropped = 3'(candidate_valid[0]) + 3'(candidate_valid[1])
+                            + 3'(candidate_valid[2]) + 3'(candidate_valid[3]);
+
+  assign lines_queued  = 8'(order_count_q) + 8'(staging_busy_q);
+  assign lines_dropped = link_active ? 8'd0 : lines_queued + 8'(candidates_dropped);
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  property staging_after_load;
+    @(posedge clk) disable iff (reset) staging_loaded_q |-> staging_busy_q;
+  endproperty
+  assert property (staging_after_load);
+
+  property order_matches_queues;
+    @(posedge clk) disable iff (reset)
+      order_count_q == 7'(count_q[0]) + 7'(count_q[1]) + 7'(count_q[2]) + 7'(count_q[3]);
+  endproperty
+  assert property (order_matches_queues);
+
+endmodule
