@@ -1,0 +1,311 @@
+// =============================================================================
+// ipf_registers.sv : control registers and event counters
+// =============================================================================
+
+module ipf_registers
+  import ipf_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        axi_reset,
+
+  // Requests from the AXI front end
+  input  logic        request_toggle,
+  input  logic        request_write,
+  input  logic [9:0]  request_word,
+  input  logic [31:0] request_wdata,
+  input  logic [3:0]  request_wstrb,
+  output logic        ack_toggle,
+  output logic        ack_error,
+  output logic [31:0] ack_rdata,
+
+  // Configuration
+  output logic [3:0]  config_core_enable,
+  output logic [15:0] config_timeout,
+  output logic        config_flush,
+  output logic [3:0]  config_lookahead,
+  output pointer_t    config_hist_mask,
+  output addr_t       config_hist_base [4],
+
+  // Status
+  input  logic        cache_link_active,
+  input  logic [3:0]  core_link_up,
+  input  logic [3:0]  core_peer_up,
+  input  logic [7:0]  lines_queued,
+
+  // Events
+  input  logic [3:0]  event_retire,
+  input  logic [3:0]  event_miss,
+  input  logic [3:0]  event_prefetch,
+  input  logic        event_line_written,
+  input  logic [7:0]  event_lines_dropped,
+  input  logic        event_write_lost,
+  input  logic        event_read,
+  input  logic        event_line_cache_hit,
+  input  logic [3:0]  event_duplicate,
+  input  logic [3:0]  event_index_drop
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4950_4601;
+  localparam int          COUNTERS = 18;
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
+  logic        enable_q;
+  logic [3:0]  core_enable_q;
+  logic        flush_q;
+  logic [15:0] timeout_q;
+  logic [3:0]  lookahead_q;
+  logic [4:0]  hist_size_q;
+  pointer_t    hist_mask_q;
+  addr_t       hist_base_q [4];
+  logic [3:0]  peer_up_q;
+  logic [31:0] counter_q [COUNTERS];
+
+  // ---------------------------------------------------------------------------
+  // Access decode
+  // ---------------------------------------------------------------------------
+
+  // Word addresses of the map
+  localparam logic [9:0] WORD_ID        = 10'h000;
+  localparam logic [9:0] WORD_CTRL      = 10'h001;
+  localparam logic [9:0] WORD_STATUS    = 10'h002;
+  localparam logic [9:0] WORD_TIMEOUT   = 10'h003;
+  localparam logic [9:0] WORD_LOOKAHEAD = 10'h004;
+  localparam logic [9:0] WORD_HIST_SIZE = 10'h005;
+  localparam logic [9:0] WORD_BASE      = 10'h008;
+  localparam logic [9:0] WORD_COUNTER   = 10'h040;
+
+  logic        access;
+  logic [9:0]  word;
+  logic        hit_base;
+  logic        hit_counter;
+  logic [1:0]  base_core;
+  logic        base_high;
+  logic [4:0]  counter_index;
+  logic        mapped;
+  logic        writable;
+  logic [31:0] read_data;
+
+  assign access        = (request_toggle != ack_toggle) & ~reset & ~axi_reset;
+  assign word          = request_word;
+  assign hit_base      = (word[9:3] == WORD_BASE[9:3]);
+  assign base_core     = word[2:1];
+  assign base_high     = word[0];
+  assign hit_counter   = (word >= WORD_COUNTER) & (word < WORD_COUNTER + 10'(COUNTERS));
+  assign counter_index = 5'(word - WORD_COUNTER);
+
+  always_comb begin
+    mapped    = 1'b1;
+    writable  = 1'b1;
+    read_data = 32'd0;
+    if (word == WORD_ID) begin
+      writable  = 1'b0;
+      read_data = ID_VALUE;
+    end else if (word == WORD_CTRL) begin
+      read_data = {24'd0, core_enable_q, 3'd0, enable_q};
+    end else if (word == WORD_STATUS) begin
+      writable  = 1'b0;
+      read_data = {15'd0, 1'b1, lines_queued, core_link_up & peer_up_q, 3'd0, cache_link_active};
+    end else if (word == WORD_TIMEOUT) begin
+      read_data = {16'd0, timeout_q};
+    end else if (word == WORD_LOOKAHEAD) begin
+      read_data = {28'd0, config_lookahead};
+    end else if (word == WORD_HIST_SIZE) begin
+      read_data = {27'd0, hist_size_q};
+    end else if (hit_base) begin
+      read_data = base_high ? {6'd0, hist_base_q[base_core][57:32]} : hist_base_q[base_core][31:0];
+    end else if (hit_counter) begin
+      writable  = 1'b0;
+      read_data = counter_q[counter_index];
+    end else begin
+      mapped   = 1'b0;
+      writable = 1'b0;
+    end
+  end
+
+  logic write_enable;
+  logic error;
+
+  assign write_enable = access & request_write & writable;
+  assign error        = ~mapped | (request_write & ~writable);
+
+  // ---------------------------------------------------------------------------
+  // Handshake with the AXI front end
+  // ---------------------------------------------------------------------------
+
+  // In reset the acknowledge follows the request with an error, so a request
+  // that meets a reset is answered once with SLVERR. While the AXI domain is
+  // in reset the request toggle is 0 and no request is taken.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ack_toggle <= request_toggle;
+      ack_error  <= 1'b1;
+    end else if (axi_reset) begin
+      ack_toggle <= 1'b0;
+    end else if (access) begin
+      ack_toggle <= ~ack_toggle;
+      ack_error  <= error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      ack_rdata <= request_write ? 32'd0 : read_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register writes
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [31:0] merge(logic [31:0] old_value, logic [31:0] new_value,
+                                        logic [3:0] strobe);
+    logic [31:0] result;
+    for (int b = 0; b < 4; b++) begin
+      result[8*b +: 8] = strobe[b] ? new_value[8*b +: 8] : old_value[8*b +: 8];
+    end
+    return result;
+  endfunction
+
+  logic [31:0] base_written;
+  logic [4:0]  hist_size_clamped;
+
+  assign base_written = merge(read_data, request_wdata, request_wstrb);
+
+  assign hist_size_clamped = (request_wdata[4:0] < 5'd4)  ? 5'd4
+                           : (request_wdata[4:0] > 5'd20) ? 5'd20
+                           : request_wdata[4:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable_q      <= 1'b1;
+      core_enable_q <= 4'hf;
+      flush_q       <= 1'b0;
+      timeout_q     <= 16'd1024;
+      lookahead_q   <= 4'd8;
+      hist_size_q   <= 5'd12;
+      for (int c = 0; c < 4; c++) begin
+        hist_base_q[c] <= '0;
+      end
+    end else begin
+      flush_q <= write_enable & (word == WORD_CTRL) & request_wstrb[1] & request_wdata[8];
+      if (write_enable) begin
+        if (word == WORD_CTRL && request_wstrb[0]) begin
+          enable_q      <= request_wdata[0];
+          core_enable_q <= request_wdata[7:4];
+        end
+        if (word == WORD_TIMEOUT && request_wstrb[0]) begin
+          timeout_q[7:0] <= request_wdata[7:0];
+        end
+        if (word == WORD_TIMEOUT && request_wstrb[1]) begin
+          timeout_q[15:8] <= request_wdata[15:8];
+        end
+        if (word == WORD_LOOKAHEAD && request_wstrb[0]) begin
+          lookahead_q <= request_wdata[3:0];
+        end
+        if (word == WORD_HIST_SIZE && request_wstrb[0]) begin
+          hist_size_q <= hist_size_clamped;
+        end
+        if (hit_base && base_high) begin
+          hist_base_q[base_core][57:32] <= base_written[25:0];
+        end
+        if (hit_base && !base_high) begin
+          hist_base_q[base_core][31:0] <= base_written;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hist_mask_q <= 20'h00fff;
+      peer_up_q   <= 4'd0;
+    end else begin
+      hist_mask_q <= ~(20'hfffff << hist_size_q);
+      peer_up_q   <= core_peer_up;
+    end
+  end
+
+  assign config_core_enable = {4{enable_q}} & core_enable_q;
+  assign config_timeout     = timeout_q;
+  assign config_flush       = flush_q;
+  assign config_lookahead   = (lookahead_q == 4'd0) ? 4'd1 : lookahead_q;
+  assign config_hist_mask   = hist_mask_q;
+  assign config_hist_base   = hist_base_q;
+
+  // ---------------------------------------------------------------------------
+  // Event counters
+  // ---------------------------------------------------------------------------
+
+  // Events are registered first, and each counter adds the number of its
+  // events of the cycle.
+  logic [3:0] retire_q;
+  logic [3:0] miss_q;
+  logic [3:0] prefetch_q;
+  logic       written_q;
+  logic [7:0] dropped_q;
+  logic       write_lost_q;
+  logic       read_q;
+  logic       hit_q;
+  logic [3:0] duplicate_q;
+  logic [3:0] index_drop_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retire_q     <= 4'd0;
+      miss_q       <= 4'd0;
+      prefetch_q   <= 4'd0;
+      written_q    <= 1'b0;
+      dropped_q    <= 8'd0;
+      write_lost_q <= 1'b0;
+      read_q       <= 1'b0;
+      hit_q        <= 1'b0;
+      duplicate_q  <= 4'd0;
+      index_drop_q <= 4'd0;
+    end else begin
+      retire_q     <= event_retire;
+      miss_q       <= event_miss;
+      prefetch_q   <= event_prefetch;
+      written_q    <= event_line_written;
+      dropped_q    <= event_lines_dropped;
+      write_lost_q <= event_write_lost;
+      read_q       <= event_read;
+      hit_q        <= event_line_cache_hit;
+      duplicate_q  <= event_duplicate;
+      index_drop_q <= event_index_drop;
+    end
+  end
+
+  logic [8:0] counter_step [COUNTERS];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      counter_step[c]     = 9'(retire_q[c]);
+      counter_step[4 + c] = 9'(miss_q[c]);
+      counter_step[8 + c] = 9'(prefetch_q[c]);
+    end
+    counter_step[12] = 9'(written_q);
+    counter_step[13] = 9'(dropped_q) + 9'(write_lost_q);
+    counter_step[14] = 9'(read_q);
+    counter_step[15] = 9'(hit_q);
+    counter_step[16] = 9'(duplicate_q[0]) + 9'(duplicate_q[1]) + 9'(duplicate_q[2]) + 9'(duplicate_q[3]);
+    counter_step[17] = 9'(index_drop_q[0]) + 9'(index_drop_q[1]) + 9'(index_drop_q[2])
+                     + 9'(index_drop_q[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int n = 0; n < COUNTERS; n++) begin
+        counter_q[n] <= 32'd0;
+      end
+    end else begin
+      for (int n = 0; n < COUNTERS; n++) begin
+        counter_q[n] <= counter_q[n] + 32'(counter_step[n]);
+      end
+    end
+  end
+
+endmodule
