@@ -76,6 +76,11 @@ class Layout:
                        for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M)]
         self.vias = parse_vias(text)
         self.special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")] if "\nSPECIALNETS" in text else ""
+        self.nets = {}
+        section = text[text.index("\nNETS "):text.index("END NETS")]
+        for block in section.split("\n    - ")[1:]:
+            name = block.split()[0].replace("\\", "")
+            self.nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", block)]
 
 
 def parse_vias(text):
@@ -117,6 +122,49 @@ def lef_vias(path):
                 shapes.append((layer, x0, y0, x1, y1))
         vias[match.group(1)] = shapes
     return vias
+
+
+def trace_chains(layout):
+    """Follow each scan_in port to a scan_out port, through buffers and inverters.
+
+    Returns (flops, end port) for every chain and the number of scan flops
+    on chains.
+    """
+    masters = {component["name"]: component["master"] for component in layout.components}
+    net_of = {}
+    for net, pins in layout.nets.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+    chains = []
+    covered = 0
+    for name in sorted(net for net in layout.nets if net.startswith("scan_in[")):
+        net, flops, end = name, 0, None
+        for _ in range(100000):
+            frontier, found = [net], None
+            for _ in range(30):
+                following = []
+                for current in frontier:
+                    for inst, pin in layout.nets.get(current, []):
+                        master = masters.get(inst, "")
+                        if inst == "PIN" and pin.startswith("scan_out["):
+                            found = ("out", pin)
+                        elif master.startswith("SDF") and pin == "SI":
+                            found = ("flop", inst)
+                        elif master.startswith(("BUF", "INV", "HB")) and pin == "A":
+                            following.append(net_of.get((inst, "Y")))
+                if found:
+                    break
+                frontier = [current for current in following if current]
+            if not found:
+                break
+            if found[0] == "out":
+                end = found[1]
+                break
+            flops += 1
+            net = net_of.get((found[1], "QN"))
+        chains.append((flops, end))
+        covered += flops
+    return chains, covered
 
 
 # =============================================================================
@@ -313,6 +361,12 @@ def main():
     wrong = [c["name"] for c in scan if any(fnmatch.fnmatchcase(c["name"], p) for p in keep_plain)]
     report.check(scan and not stray and not wrong, "every flop a scan flop but the kept ones",
                  f"{len(scan)} scan flops, {len(plain)} plain {' '.join((stray + wrong)[:3])}")
+
+    chains, covered = trace_chains(placed)
+    ends = [chain for chain in chains if chain[1] is None]
+    report.check(chains and not ends and covered == len(scan), "scan chains from scan_in to scan_out",
+                 f"{len(chains)} chains of {min(c[0] for c in chains) if chains else 0} to "
+                 f"{max(c[0] for c in chains) if chains else 0} flops, {covered} of {len(scan)} flops")
 
     print(f"{report.misses} missed")
     sys.exit(1 if report.misses else 0)

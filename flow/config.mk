@@ -82,10 +82,13 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Chains are stitched by location once the first global placement is known.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # One site on each side of scan flops and of cells with five or more signal
 # pins, set again in every step that legalizes.
 export PADDING_TCL                     = $(FLOW_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL            = $(PADDING_TCL)
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PADDING_TCL)
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_setup.tcl
 
 export TNS_END_PERCENT = 100

@@ -56,8 +56,14 @@ close $out
 # Worst paths
 # -----------------------------------------------------------------------------
 
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-    -fields {fanout capacitance slew} -digits 1 > $::env(REPORTS_DIR)/place_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $::env(REPORTS_DIR)/place_paths.rpt
+set paths $::env(REPORTS_DIR)/place_paths.rpt
+file delete $paths
+foreach group {clk axi_clk} {
+    report_checks -path_delay max -corner slow -path_group $group -group_path_count 50 \
+        -endpoint_path_count 1 -format end -digits 1 >> $paths
+    report_checks -path_delay max -corner slow -path_group $group -group_path_count 5 \
+        -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 >> $paths
+}
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $paths
 
 puts [exec cat $report]
