@@ -65,7 +65,7 @@ floorplan: $(LAYOUT_RESULT)/2_floorplan.odb
 # Placement
 # -----------------------------------------------------------------------------
 
-$(LAYOUT_RESULT)/3_3_place_gp.odb: $(LAYOUT_RESULT)/2_floorplan.odb $(call stamp,place_3_3,$(FLOW_SETTINGS))
+$(LAYOUT_RESULT)/3_3_place_gp.odb: $(LAYOUT_RESULT)/2_floorplan.odb $(call stamp,place_3_3,flow/scan_stitch.tcl $(FLOW_SETTINGS))
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call save_def,3_3_place_gp)
 
@@ -77,7 +77,7 @@ $(LAYOUT_RESULT)/3_5_place_dp.odb: $(LAYOUT_RESULT)/3_4_place_resized.odb $(call
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call save_def,3_5_place_dp)
 
-$(LAYOUT_RESULT)/3_6_place_repair_timing.odb: $(LAYOUT_RESULT)/3_5_place_dp.odb
+$(LAYOUT_RESULT)/3_6_place_repair_timing.odb: $(LAYOUT_RESULT)/3_5_place_dp.odb $(call stamp,place_3_6,flow/repair_setup.tcl)
 	$(ORFS) do-3_6_place_repair_timing
 	$(call save_def,3_6_place_repair_timing)
 	cp $(LAYOUT_RESULT)/3_6_place_repair_timing.def $(LAYOUT)/placed.def
