@@ -61,9 +61,9 @@ set m5_pitch   [expr {21 * $mesh_step}]
 set m5_spacing [expr {$mesh_step - $m5_width}]
 set m5_offset  [mesh_offset [$core xMin] $mesh_step [mesh_track M7]]
 
-set m8_width   [expr {round(1.600 * $unit)}]
-set m8_pitch   [expr {40 * $mesh_step}]
-set m8_spacing [expr {11 * $mesh_step - $m8_width}]
+set m8_width   [expr {round(1.500 * $unit)}]
+set m8_pitch   [expr {20 * $mesh_step}]
+set m8_spacing [expr {10 * $mesh_step - $m8_width}]
 set m8_offset  [mesh_offset [$core yMin] $mesh_step [mesh_track M6]]
 
 set m9_width   [expr {round(1.600 * $unit)}]
@@ -92,7 +92,7 @@ add_pdn_stripe -grid core -layer M9 -width [um $m9_width] -spacing [um $m9_spaci
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 1
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # -----------------------------------------------------------------------------

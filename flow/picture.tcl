@@ -22,4 +22,4 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -width 700 $::env(PICTURE)
+save_image -resolution 0.125 $::env(PICTURE)
