@@ -96,6 +96,9 @@ place-report: $(LAYOUT_REPORT)/place_timing.rpt
 check-floorplan: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb
 	python3 flow/check_floorplan.py $(LAYOUT_RESULT)/3_3_place_gp.def $(LAYOUT)/placed.def
 
+# The picture is drawn fine enough for every cell row to show, then halved
+# into a small palette PNG for the documents.
 place-picture: $(LAYOUT)/placed.def
-	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $(LAYOUT)/placement.png) DEF=$(abspath $(LAYOUT)/placed.def) \
-	    openroad -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $(LAYOUT)/placement_full.png) DEF=$(abspath $(LAYOUT)/placed.def) \
+	    openroad -no_splash -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
+	python3 flow/shrink_png.py $(LAYOUT)/placement_full.png doc/placement.png
