@@ -202,14 +202,16 @@ module ipf
   logic [3:0]            miss_valid_q;
   addr_t                 miss_addr_q [4];
   logic [HEADER_LSB-1:0] line_records [4][2];
-  logic [2:0]            line_count [4][2];
-  pointer_t              line_pointer [4][2];
-  logic [1:0]            line_closed [4];
   logic [3:0]            candidate_valid;
   logic [3:0]            candidate_register;
+  logic [2:0]            candidate_count [4];
+  pointer_t              candidate_pointer [4];
   logic [3:0]            candidate_waited;
   logic [3:0]            candidate_release;
+  logic [3:0]            current_closed;
+  pointer_t              current_pointer [4];
   pointer_t              write_pointer [4];
+  logic [3:0]            close_valid;
   logic [3:0]            index_write_valid;
   addr_t                 index_write_trigger [4];
   pointer_t              index_write_pointer [4];
@@ -267,13 +269,15 @@ module ipf
       .record_accept       (record_accept),
       .full_next           (retire_full_next),
       .line_records        (line_records[c]),
-      .line_count          (line_count[c]),
-      .line_pointer        (line_pointer[c]),
-      .line_closed         (line_closed[c]),
       .candidate_valid     (candidate_valid[c]),
       .candidate_register  (candidate_register[c]),
+      .candidate_count     (candidate_count[c]),
+      .candidate_pointer   (candidate_pointer[c]),
       .candidate_waited    (candidate_waited[c]),
       .candidate_release   (candidate_release[c]),
+      .current_closed      (current_closed[c]),
+      .current_pointer     (current_pointer[c]),
+      .close_valid         (close_valid[c]),
       .index_write_valid   (index_write_valid[c]),
       .index_write_trigger (index_write_trigger[c]),
       .index_write_pointer (index_write_pointer[c]),
@@ -303,13 +307,14 @@ module ipf
     .reset              (reset),
     .scan_en            (scan_en),
     .line_records       (line_records),
-    .line_count         (line_count),
-    .line_pointer       (line_pointer),
-    .line_closed        (line_closed),
     .candidate_valid    (candidate_valid),
     .candidate_register (candidate_register),
+    .candidate_count    (candidate_count),
+    .candidate_pointer  (candidate_pointer),
     .candidate_waited   (candidate_waited),
     .candidate_release  (candidate_release),
+    .current_closed     (current_closed),
+    .current_pointer    (current_pointer),
     .hist_mask          (config_hist_mask),
     .link_active        (link_active),
     .credit_zero        (credit_zero),
@@ -373,8 +378,8 @@ module ipf
     .return_discard     (return_discard),
     .return_engine      (return_engine),
     .return_data        (return_data),
-    .invalidate_valid   (index_write_valid),
-    .invalidate_pointer (index_write_pointer),
+    .close_valid        (close_valid),
+    .close_pointer      (write_pointer),
     .hist_base          (config_hist_base),
     .hist_mask          (config_hist_mask),
     .event_line_written (event_line_written),

@@ -5,40 +5,47 @@
 module ipf_line_assembly
   import ipf_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 reset,
-  input  logic                 scan_en,
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
 
   // Records from the compactor
-  input  logic                 record_valid,
-  input  record_t              record,
-  input  logic                 record_close,
-  output logic                 record_accept,
-  output logic                 full_next,
+  input  logic                  record_valid,
+  input  record_t               record,
+  input  logic                  record_close,
+  output logic                  record_accept,
+  output logic                  full_next,
 
   // Line registers towards the write buffer
   output logic [HEADER_LSB-1:0] line_records [2],
-  output logic [2:0]            line_count [2],
-  output pointer_t              line_pointer [2],
-  output logic [1:0]            line_closed,
   output logic                  candidate_valid,
   output logic                  candidate_register,
+  output logic [2:0]            candidate_count,
+  output pointer_t              candidate_pointer,
   output logic                  candidate_waited,
   input  logic                  candidate_release,
+  output logic                  current_closed,
+  output pointer_t              current_pointer,
 
-  // Close messages towards the replay side
-  output logic                 index_write_valid,
-  output addr_t                index_write_trigger,
-  output pointer_t             index_write_pointer,
-  output pointer_t             write_pointer
+  // Close messages
+  output logic                  close_valid,
+  output logic                  index_write_valid,
+  output addr_t                 index_write_trigger,
+  output pointer_t              index_write_pointer,
+  output pointer_t              write_pointer
 );
 
+  // The current register takes records. The candidate is the other register
+  // once it holds a closed line. Both hold closed lines when full_q is set.
   logic       current_q;
-  logic [1:0] closed_q;
-  logic [2:0] count_q [2];
-  pointer_t   pointer_q [2];
-  pointer_t   write_pointer_q;
+  logic [2:0] current_count_q;
+  pointer_t   current_pointer_q;
+  logic       full_q;
+  logic       candidate_valid_q;
+  logic [2:0] candidate_count_q;
+  pointer_t   candidate_pointer_q;
   logic       waited_q;
+  pointer_t   write_pointer_q;
   logic       close_pulse_q;
   logic       close_register_q;
   pointer_t   close_pointer_q;
@@ -49,15 +56,21 @@ module ipf_line_assembly
 
   logic accept;
   logic close_now;
+  logic switch_register;
 
-  assign accept    = record_valid & ~closed_q[current_q];
-  assign close_now = accept & ((count_q[current_q] == 3'd6) | record_close);
+  assign accept    = record_valid & ~full_q;
+  assign close_now = accept & ((current_count_q == 3'd6) | record_close);
 
-  assign record_accept = ~closed_q[current_q];
+  // The closed current line moves to the candidate as soon as the candidate
+  // is free, and the other register starts the next line.
+  assign switch_register = (close_now & (~candidate_valid_q | candidate_release))
+                         | (full_q & candidate_release);
+
+  assign record_accept = ~full_q;
 
   // Retire ready is taken from the state without this cycle's release, so it
   // may fall one cycle early but never late.
-  assign full_next = closed_q[~current_q] & (closed_q[current_q] | close_now);
+  assign full_next = candidate_valid_q & (full_q | close_now);
 
   // ---------------------------------------------------------------------------
   // Record slots, one clock gate each
@@ -69,7 +82,7 @@ module ipf_line_assembly
       logic    slot_clk;
       record_t slot_q;
 
-      assign slot_write = accept & (current_q == r[0]) & (count_q[r] == 3'(i));
+      assign slot_write = accept & (current_q == r[0]) & (current_count_q == 3'(i));
 
       ipf_clock_gate u_clock_gate (
         .clk         (clk),
@@ -90,45 +103,41 @@ module ipf_line_assembly
   // Line register state
   // ---------------------------------------------------------------------------
 
-  logic [1:0] closed_d;
-  logic       switch_register;
-
-  always_comb begin
-    closed_d = closed_q;
-    if (candidate_release) begin
-      closed_d[~current_q] = 1'b0;
-    end
-    if (close_now) begin
-      closed_d[current_q] = 1'b1;
-    end
-  end
-
-  // The next line goes into the other register as soon as it is free.
-  assign switch_register = closed_d[current_q] & ~closed_d[~current_q];
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      current_q  <= 1'b0;
-      closed_q   <= 2'b00;
-      count_q[0] <= 3'd0;
-      count_q[1] <= 3'd0;
-      waited_q   <= 1'b0;
+      current_q         <= 1'b0;
+      current_count_q   <= 3'd0;
+      full_q            <= 1'b0;
+      candidate_valid_q <= 1'b0;
+      waited_q          <= 1'b0;
     end else begin
-      closed_q <= closed_d;
-      waited_q <= closed_q[~current_q] & ~candidate_release;
-      if (accept) begin
-        count_q[current_q] <= count_q[current_q] + 3'd1;
-      end
+      waited_q <= candidate_valid_q & ~candidate_release;
       if (switch_register) begin
-        current_q           <= ~current_q;
-        count_q[~current_q] <= 3'd0;
+        current_q         <= ~current_q;
+        current_count_q   <= 3'd0;
+        full_q            <= 1'b0;
+        candidate_valid_q <= 1'b1;
+      end else begin
+        if (candidate_release) begin
+          candidate_valid_q <= 1'b0;
+        end
+        if (accept) begin
+          current_count_q <= current_count_q + 3'd1;
+        end
+        if (close_now) begin
+          full_q <= 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (switch_register) begin
+      candidate_count_q   <= close_now ? current_count_q + 3'd1 : current_count_q;
+      candidate_pointer_q <= close_now ? write_pointer_q : current_pointer_q;
+    end
     if (close_now) begin
-      pointer_q[current_q] <= write_pointer_q;
+      current_pointer_q <= write_pointer_q;
     end
   end
 
@@ -155,6 +164,7 @@ module ipf_line_assembly
     end
   end
 
+  assign close_valid         = close_now;
   assign index_write_valid   = close_pulse_q;
   assign index_write_trigger = line_records[close_register_q][ADDR_BITS-1:0];
   assign index_write_pointer = close_pointer_q;
@@ -164,26 +174,22 @@ module ipf_line_assembly
   // Towards the write buffer
   // ---------------------------------------------------------------------------
 
-  assign line_count         = count_q;
-  assign line_pointer       = pointer_q;
-  assign line_closed        = closed_q;
-  assign candidate_valid    = closed_q[~current_q];
+  assign candidate_valid    = candidate_valid_q;
   assign candidate_register = ~current_q;
+  assign candidate_count    = candidate_count_q;
+  assign candidate_pointer  = candidate_pointer_q;
   assign candidate_waited   = waited_q;
+  assign current_closed     = full_q;
+  assign current_pointer    = current_pointer_q;
 
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
 
-  // A closed current register implies a closed candidate (both full).
-  property closed_current_means_full;
-    @(posedge clk) disable iff (reset) closed_q[current_q] |-> closed_q[~current_q];
-  endproperty
-  assert property (closed_current_means_full);
+  full_means_candidate : assert property (
+    @(posedge clk) disable iff (reset) !full_q || candidate_valid_q);
 
-  property release_only_candidate;
-    @(posedge clk) disable iff (reset) candidate_release |-> candidate_valid;
-  endproperty
-  assert property (release_only_candidate);
+  release_only_candidate : assert property (
+    @(posedge clk) disable iff (reset) !candidate_release || candidate_valid_q);
 
 endmodule

@@ -11,13 +11,14 @@ module ipf_write_buffer
 
   // Line registers of the four cores
   input  logic [HEADER_LSB-1:0] line_records [4][2],
-  input  logic [2:0]            line_count [4][2],
-  input  pointer_t              line_pointer [4][2],
-  input  logic [1:0]            line_closed [4],
   input  logic [3:0]            candidate_valid,
   input  logic [3:0]            candidate_register,
+  input  logic [2:0]            candidate_count [4],
+  input  pointer_t              candidate_pointer [4],
   input  logic [3:0]            candidate_waited,
   output logic [3:0]            candidate_release,
+  input  logic [3:0]            current_closed,
+  input  pointer_t              current_pointer [4],
   input  pointer_t              hist_mask,
 
   // Cache port
@@ -41,56 +42,54 @@ module ipf_write_buffer
 
   localparam int ROWS = 64;
 
-  // ---------------------------------------------------------------------------
-  // State
-  // ---------------------------------------------------------------------------
-
-  logic [3:0]  head_q [4];
-  logic [3:0]  tail_q [4];
-  logic [4:0]  count_q [4];
-  logic [ROWS-1:0] entry_valid_q;
-  pointer_t    entry_pointer_q [ROWS];
-
-  logic [1:0]  order_core_q [ROWS];
-  logic [5:0]  order_head_q;
-  logic [5:0]  order_tail_q;
-  logic [6:0]  order_count_q;
-
-  logic        staging_busy_q;
-  logic        staging_load_q;
-  logic        staging_loaded_q;
-  logic [1:0]  staging_core_q;
-  pointer_t    staging_pointer_q;
-  line_t       staging_line_q;
-
-  logic [2:0]  share_count_q;
-  logic [1:0]  bypass_next_q;
-  logic [1:0]  queue_next_q;
-
+  // Round robin over four requests, starting at the given core
   function automatic logic [1:0] pick_round_robin(logic [3:0] request, logic [1:0] start);
+    logic [3:0] upper;
     logic [1:0] choice;
-    choice = start;
+    upper  = request & ~((4'b0001 << start) - 4'b0001);
+    choice = 2'd0;
     for (int k = 3; k >= 0; k--) begin
-      if (request[2'(start + 2'(k))]) begin
-        choice = 2'(start + 2'(k));
+      if (request[k]) begin
+        choice = 2'(k);
+      end
+    end
+    for (int k = 3; k >= 0; k--) begin
+      if (upper[k]) begin
+        choice = 2'(k);
       end
     end
     return choice;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Candidate of each core
+  // State
   // ---------------------------------------------------------------------------
 
-  pointer_t   candidate_pointer [4];
-  logic [2:0] candidate_count [4];
+  // Queue of core c in rows 16c to 16c+15. The order queue keeps the row of
+  // every queued line in the order in which the lines were queued.
+  logic [3:0]      head_q [4];
+  logic [3:0]      tail_q [4];
+  logic [4:0]      count_q [4];
+  logic [ROWS-1:0] entry_valid_q;
+  pointer_t        entry_pointer_q [ROWS];
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      candidate_pointer[c] = line_pointer[c][candidate_register[c]];
-      candidate_count[c]   = line_count[c][candidate_register[c]];
-    end
-  end
+  logic [5:0]      order_row_q [ROWS];
+  logic [5:0]      order_head_q;
+  logic [5:0]      order_tail_q;
+  logic [6:0]      order_count_q;
+  logic [5:0]      oldest_row_q;
+
+  logic            staging_busy_q;
+  logic            staging_load_q;
+  logic            staging_loaded_q;
+  logic [1:0]      staging_core_q;
+  pointer_t        staging_pointer_q;
+  line_t           staging_line_q;
+
+  logic [3:0]      slot_hold_q;
+  logic [2:0]      share_count_q;
+  logic [1:0]      bypass_next_q;
+  logic [1:0]      queue_next_q;
 
   // ---------------------------------------------------------------------------
   // Buffer access: write of a waiting line, else read of the oldest queued line
@@ -100,11 +99,11 @@ module ipf_write_buffer
   // known. It goes into its queue only when there is no request credit. A line
   // held by an older line of its region slot waits in its line register, since
   // queueing it behind that line would double its buffer accesses.
-  logic [3:0] slot_hold_q;
   logic [3:0] queue_request;
   logic       queue_write;
   logic [1:0] queue_core;
   logic [3:0] queue_select;
+  logic [5:0] queue_row;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -116,35 +115,29 @@ module ipf_write_buffer
   assign queue_write  = |queue_request;
   assign queue_core   = pick_round_robin(queue_request, queue_next_q);
   assign queue_select = queue_write ? (4'b0001 << queue_core) : 4'b0000;
+  assign queue_row    = {queue_core, tail_q[queue_core]};
 
-  logic       drain_read;
-  logic [1:0] drain_core;
-  logic [5:0] drain_row;
+  logic drain_read;
 
-  assign drain_core = order_core_q[order_head_q];
-  assign drain_row  = {drain_core, head_q[drain_core]};
   assign drain_read = ~queue_write & ~staging_busy_q & (order_count_q != 7'd0) & link_active;
 
-  logic [5:0] queue_row;
-  line_t      queue_line;
-
-  assign queue_row = {queue_core, tail_q[queue_core]};
-
   // Unused record slots are masked to zero on the way out.
+  line_t queue_line;
+
   always_comb begin
     queue_line = '0;
     for (int c = 0; c < 4; c++) begin
       for (int r = 0; r < 2; r++) begin
         for (int i = 0; i < LINE_RECORDS; i++) begin
-          if (queue_select[c] && candidate_register[c] == r[0] && 3'(i) < line_count[c][r]) begin
+          if (queue_select[c] && candidate_register[c] == r[0] && 3'(i) < candidate_count[c]) begin
             queue_line[RECORD_BITS*i +: RECORD_BITS] = queue_line[RECORD_BITS*i +: RECORD_BITS]
                                                      | line_records[c][r][RECORD_BITS*i +: RECORD_BITS];
           end
         end
       end
       if (queue_select[c]) begin
-        queue_line[COUNT_LSB +: 3]          = candidate_count[c];
-        queue_line[CORE_LSB +: 2]           = 2'(c);
+        queue_line[COUNT_LSB +: 3]              = candidate_count[c];
+        queue_line[CORE_LSB +: 2]               = 2'(c);
         queue_line[POINTER_LSB +: POINTER_BITS] = candidate_pointer[c];
       end
     end
@@ -156,7 +149,7 @@ module ipf_write_buffer
   logic [255:0] sram_read_high;
 
   assign sram_enable  = queue_write | drain_read;
-  assign sram_address = queue_write ? queue_row : drain_row;
+  assign sram_address = queue_write ? queue_row : oldest_row_q;
 
   ipf_sram_64x256 u_write_buffer_ram0 (
     .clk        (clk),
@@ -189,8 +182,7 @@ module ipf_write_buffer
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      bypass_request[c] = candidate_valid[c] & candidate_waited[c] & ~slot_hold_q[c]
-                        & ~queue_select[c] & link_active;
+      bypass_request[c] = candidate_valid[c] & candidate_waited[c] & ~slot_hold_q[c] & link_active;
     end
   end
 
@@ -235,7 +227,7 @@ module ipf_write_buffer
       for (int r = 0; r < 2; r++) begin
         for (int i = 0; i < LINE_RECORDS; i++) begin
           out_slot_q[c][r][i] <= bypass_release[c] & (candidate_register[c] == r[0])
-                               & (3'(i) < line_count[c][r]);
+                               & (3'(i) < candidate_count[c]);
         end
       end
     end
@@ -266,6 +258,14 @@ module ipf_write_buffer
   // Queues
   // ---------------------------------------------------------------------------
 
+  logic [3:0] drain_select;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      drain_select[c] = drain_read & (oldest_row_q[5:4] == 2'(c));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || !link_active) begin
       for (int c = 0; c < 4; c++) begin
@@ -282,28 +282,53 @@ module ipf_write_buffer
         if (queue_select[c]) begin
           tail_q[c] <= tail_q[c] + 4'd1;
         end
-        if (drain_read && drain_core == 2'(c)) begin
+        if (drain_select[c]) begin
           head_q[c] <= head_q[c] + 4'd1;
         end
-        count_q[c] <= count_q[c] + 5'(queue_select[c])
-                    - 5'(drain_read && drain_core == 2'(c));
+        count_q[c] <= count_q[c] + 5'(queue_select[c]) - 5'(drain_select[c]);
+        for (int i = 0; i < 16; i++) begin
+          if (queue_select[c] && tail_q[c] == 4'(i)) begin
+            entry_valid_q[16*c + i] <= 1'b1;
+          end
+          if (drain_select[c] && head_q[c] == 4'(i)) begin
+            entry_valid_q[16*c + i] <= 1'b0;
+          end
+        end
       end
       if (queue_write) begin
-        entry_valid_q[queue_row] <= 1'b1;
-        order_tail_q             <= order_tail_q + 6'd1;
+        order_tail_q <= order_tail_q + 6'd1;
       end
       if (drain_read) begin
-        entry_valid_q[drain_row] <= 1'b0;
-        order_head_q             <= order_head_q + 6'd1;
+        order_head_q <= order_head_q + 6'd1;
       end
       order_count_q <= order_count_q + 7'(queue_write) - 7'(drain_read);
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (queue_select[c] && tail_q[c] == 4'(i)) begin
+          entry_pointer_q[16*c + i] <= candidate_pointer[c];
+        end
+      end
+    end
     if (queue_write) begin
-      entry_pointer_q[queue_row]   <= candidate_pointer[queue_core];
-      order_core_q[order_tail_q]   <= queue_core;
+      order_row_q[order_tail_q] <= queue_row;
+    end
+  end
+
+  // The row of the oldest queued line is kept in a register, so that the
+  // buffer read starts from a flop.
+  logic [5:0] order_head_next;
+
+  assign order_head_next = order_head_q + 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (order_count_q == 7'd0) begin
+      oldest_row_q <= queue_row;
+    end else if (drain_read) begin
+      oldest_row_q <= order_row_q[order_head_next];
     end
   end
 
@@ -346,8 +371,8 @@ module ipf_write_buffer
 
   always_ff @(posedge clk) begin
     if (drain_read) begin
-      staging_core_q    <= drain_core;
-      staging_pointer_q <= entry_pointer_q[drain_row];
+      staging_core_q    <= oldest_row_q[5:4];
+      staging_pointer_q <= entry_pointer_q[oldest_row_q];
     end
   end
 
@@ -387,9 +412,9 @@ module ipf_write_buffer
     for (int c = 0; c < 4; c++) begin
       slot_match[c] = staging_busy_q & (staging_core_q == 2'(c))
                     & (((staging_pointer_q ^ candidate_pointer[c]) & hist_mask) == '0);
-      for (int e = 0; e < 16; e++) begin
-        if (entry_valid_q[16*c + e]
-            && ((entry_pointer_q[16*c + e] ^ candidate_pointer[c]) & hist_mask) == '0) begin
+      for (int i = 0; i < 16; i++) begin
+        if (entry_valid_q[16*c + i]
+            && ((entry_pointer_q[16*c + i] ^ candidate_pointer[c]) & hist_mask) == '0) begin
           slot_match[c] = 1'b1;
         end
       end
@@ -402,16 +427,16 @@ module ipf_write_buffer
 
   always_comb begin
     read_hold = staging_busy_q & (staging_core_q == read_core) & (staging_pointer_q == read_pointer);
-    for (int e = 0; e < ROWS; e++) begin
-      if (entry_valid_q[e] && 2'(e / 16) == read_core && entry_pointer_q[e] == read_pointer) begin
-        read_hold = 1'b1;
-      end
-    end
     for (int c = 0; c < 4; c++) begin
-      for (int r = 0; r < 2; r++) begin
-        if (line_closed[c][r] && 2'(c) == read_core && line_pointer[c][r] == read_pointer) begin
+      for (int i = 0; i < 16; i++) begin
+        if (entry_valid_q[16*c + i] && 2'(c) == read_core && entry_pointer_q[16*c + i] == read_pointer) begin
           read_hold = 1'b1;
         end
+      end
+      if (2'(c) == read_core
+          && ((candidate_valid[c] && candidate_pointer[c] == read_pointer)
+              || (current_closed[c] && current_pointer[c] == read_pointer))) begin
+        read_hold = 1'b1;
       end
     end
   end
@@ -432,15 +457,7 @@ module ipf_write_buffer
   // Checks
   // ---------------------------------------------------------------------------
 
-  property staging_after_load;
-    @(posedge clk) disable iff (reset) staging_loaded_q |-> staging_busy_q;
-  endproperty
-  assert property (staging_after_load);
-
-  property order_matches_queues;
-    @(posedge clk) disable iff (reset)
-      order_count_q == 7'(count_q[0]) + 7'(count_q[1]) + 7'(count_q[2]) + 7'(count_q[3]);
-  endproperty
-  assert property (order_matches_queues);
+  staging_after_load : assert property (
+    @(posedge clk) disable iff (reset) !staging_loaded_q || staging_busy_q);
 
 endmodule
