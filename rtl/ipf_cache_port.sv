@@ -42,9 +42,9 @@ module ipf_cache_port
   output logic [2:0]  return_engine,
   output line_t       return_data,
 
-  // Line closes
-  input  logic [3:0]  invalidate_valid,
-  input  pointer_t    invalidate_pointer [4],
+  // Lines closing at the next edge, with their pointers
+  input  logic [3:0]  close_valid,
+  input  pointer_t    close_pointer [4],
 
   // Configuration and events
   input  addr_t       hist_base [4],
@@ -74,7 +74,9 @@ module ipf_cache_port
     end
   end
 
-  assign link_active   = link_up_q & peer_up_q;
+  // Both registers leave reset together, so the link is active exactly when
+  // the registered peer_up is high.
+  assign link_active   = peer_up_q;
   assign cache_link_up = link_up_q;
 
   // ---------------------------------------------------------------------------
@@ -121,27 +123,6 @@ module ipf_cache_port
   end
 
   // ---------------------------------------------------------------------------
-  // Return port registers
-  // ---------------------------------------------------------------------------
-
-  logic       rsp_valid_q;
-  logic [4:0] rsp_tag_q;
-  line_t      rsp_data_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      rsp_valid_q <= 1'b0;
-    end else begin
-      rsp_valid_q <= cache_rsp_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rsp_tag_q  <= cache_rsp_tag;
-    rsp_data_q <= cache_rsp_data;
-  end
-
-  // ---------------------------------------------------------------------------
   // Read tags
   // ---------------------------------------------------------------------------
 
@@ -166,37 +147,56 @@ module ipf_cache_port
 
   assign tag_free = ~&tag_busy_q;
 
-  // A close marks every outstanding read of its core and pointer stale.
+  // A close marks every outstanding read of its core and pointer stale at the
+  // edge where the line becomes closed, one cycle before its invalidate
+  // reaches the replay side, so a return registered at that edge is already
+  // discarded.
   always_comb begin
     for (int t = 0; t < READ_TAGS; t++) begin
-      stale_set[t] = tag_busy_q[t] & invalidate_valid[tag_core_q[t]]
-                   & (invalidate_pointer[tag_core_q[t]] == tag_pointer_q[t]);
+      stale_set[t] = tag_busy_q[t] & close_valid[tag_core_q[t]]
+                   & (close_pointer[tag_core_q[t]] == tag_pointer_q[t]);
     end
   end
+
+  // A read granted in the cycle of a close of its line is stale from the start.
+  logic stale_at_grant;
+
+  assign stale_at_grant = close_valid[read_queue_core_q[0]]
+                        & (close_pointer[read_queue_core_q[0]] == read_queue_pointer_q[0]);
 
   // ---------------------------------------------------------------------------
   // Request credits and arbitration
   // ---------------------------------------------------------------------------
 
   logic [4:0] credit_q;
+  logic [4:0] credit_d;
+  logic       credit_zero_q;
   logic       credit_ok;
   logic       request_sent;
 
-  assign credit_zero  = (credit_q == 5'd0);
-  assign credit_ok    = link_active & ~credit_zero;
+  assign credit_zero  = credit_zero_q;
+  assign credit_ok    = link_active & ~credit_zero_q;
   assign write_grant  = credit_ok & write_offer;
   assign read_grant   = credit_ok & ~write_offer & read_queue_valid_q[0] & ~read_hold & tag_free;
   assign request_sent = write_grant | read_grant;
 
+  // Both outcomes of the count are formed ahead, and the grant only selects.
+  logic [4:0] credit_kept;
+  logic [4:0] credit_used;
+
+  assign credit_kept = (credit_pulse_q && credit_q != 5'd31) ? credit_q + 5'd1 : credit_q;
+  assign credit_used = credit_pulse_q ? credit_q : credit_q - 5'd1;
+  assign credit_d    = !link_active ? 5'd0 : request_sent ? credit_used : credit_kept;
+
   always_ff @(posedge clk) begin
-    if (reset || !link_active) begin
-      credit_q <= 5'd0;
-    end else if (credit_pulse_q && !request_sent) begin
-      if (credit_q != 5'd31) begin
-        credit_q <= credit_q + 5'd1;
-      end
-    end else if (!credit_pulse_q && request_sent) begin
-      credit_q <= credit_q - 5'd1;
+    if (reset) begin
+      credit_q      <= 5'd0;
+      credit_zero_q <= 1'b1;
+    end else begin
+      credit_q      <= credit_d;
+      credit_zero_q <= !link_active ? 1'b1
+                     : request_sent ? (credit_used == 5'd0)
+                     : (credit_kept == 5'd0);
     end
   end
 
@@ -204,9 +204,11 @@ module ipf_cache_port
   // Tag table update
   // ---------------------------------------------------------------------------
 
+  // The tag of a return is looked up on the port input, so the replay side
+  // sees the return straight from registers.
   logic return_hit;
 
-  assign return_hit = rsp_valid_q & tag_busy_q[rsp_tag_q] & link_active;
+  assign return_hit = cache_rsp_valid & tag_busy_q[cache_rsp_tag] & link_active;
 
   always_ff @(posedge clk) begin
     if (reset || !link_active) begin
@@ -216,9 +218,9 @@ module ipf_cache_port
       for (int t = 0; t < READ_TAGS; t++) begin
         if (read_grant && free_tag == 5'(t)) begin
           tag_busy_q[t]  <= 1'b1;
-          tag_stale_q[t] <= 1'b0;
+          tag_stale_q[t] <= stale_at_grant;
         end else begin
-          if (return_hit && rsp_tag_q == 5'(t)) begin
+          if (cache_rsp_valid && cache_rsp_tag == 5'(t)) begin
             tag_busy_q[t] <= 1'b0;
           end
           if (stale_set[t]) begin
@@ -238,14 +240,32 @@ module ipf_cache_port
   end
 
   // ---------------------------------------------------------------------------
-  // Returns
+  // Return registers
   // ---------------------------------------------------------------------------
 
-  // A close in the cycle of the return also discards it.
-  assign return_valid   = return_hit;
-  assign return_discard = tag_stale_q[rsp_tag_q] | stale_set[rsp_tag_q];
-  assign return_engine  = tag_engine_q[rsp_tag_q];
-  assign return_data    = rsp_data_q;
+  logic       return_valid_q;
+  logic       return_discard_q;
+  logic [2:0] return_engine_q;
+  line_t      return_data_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_valid_q <= 1'b0;
+    end else begin
+      return_valid_q <= return_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_discard_q <= tag_stale_q[cache_rsp_tag] | stale_set[cache_rsp_tag];
+    return_engine_q  <= tag_engine_q[cache_rsp_tag];
+    return_data_q    <= cache_rsp_data;
+  end
+
+  assign return_valid   = return_valid_q & link_active;
+  assign return_discard = return_discard_q;
+  assign return_engine  = return_engine_q;
+  assign return_data    = return_data_q;
 
   // ---------------------------------------------------------------------------
   // Request stage
@@ -254,8 +274,8 @@ module ipf_cache_port
   logic       stage_valid_q;
   logic       stage_write_q;
   logic [4:0] stage_tag_q;
-  logic [1:0] stage_core_q;
-  pointer_t   stage_pointer_q;
+  addr_t      stage_base_q;
+  pointer_t   stage_slot_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -265,24 +285,42 @@ module ipf_cache_port
     end
   end
 
+  // The base and region slot of the offered request are taken every cycle,
+  // so they do not wait for the grant. A write is granted whenever one is
+  // offered with a credit.
   always_ff @(posedge clk) begin
     if (request_sent) begin
-      stage_write_q   <= write_grant;
-      stage_tag_q     <= write_grant ? 5'd0 : free_tag;
-      stage_core_q    <= write_grant ? write_core : read_queue_core_q[0];
-      stage_pointer_q <= write_grant ? write_pointer : read_queue_pointer_q[0];
+      stage_write_q <= write_grant;
+      stage_tag_q   <= write_grant ? 5'd0 : free_tag;
     end
+    stage_base_q <= write_offer ? hist_base[write_core] : hist_base[read_queue_core_q[0]];
+    stage_slot_q <= (write_offer ? write_pointer : read_queue_pointer_q[0]) & hist_mask;
   end
 
   // ---------------------------------------------------------------------------
   // Port registers
   // ---------------------------------------------------------------------------
 
-  pointer_t stage_slot;
-  addr_t    stage_address;
+  // Line address: the low 20 bits are added, and the carry selects the upper
+  // base bits or their increment, built as a prefix AND in log depth.
+  logic [20:0] low_sum;
+  logic [37:0] high_ones_below;
+  logic [37:0] high_next;
+  addr_t       stage_address;
 
-  assign stage_slot    = stage_pointer_q & hist_mask;
-  assign stage_address = hist_base[stage_core_q] + addr_t'(stage_slot);
+  assign low_sum = {1'b0, stage_base_q[19:0]} + {1'b0, stage_slot_q};
+
+  always_comb begin
+    high_ones_below = stage_base_q[57:20];
+    for (int span = 1; span < 38; span = span * 2) begin
+      for (int i = 37; i >= span; i--) begin
+        high_ones_below[i] = high_ones_below[i] & high_ones_below[i - span];
+      end
+    end
+    high_next = stage_base_q[57:20] ^ {high_ones_below[36:0], 1'b1};
+  end
+
+  assign stage_address = {low_sum[20] ? high_next : stage_base_q[57:20], low_sum[19:0]};
 
   logic        request_valid_q;
   logic [63:0] request_q;
@@ -313,9 +351,7 @@ module ipf_cache_port
   // Checks
   // ---------------------------------------------------------------------------
 
-  property grant_needs_credit;
-    @(posedge clk) disable iff (reset) request_sent |-> credit_q != 5'd0;
-  endproperty
-  assert property (grant_needs_credit);
+  grant_needs_credit : assert property (
+    @(posedge clk) disable iff (reset) !request_sent || credit_q != 5'd0);
 
 endmodule

@@ -82,9 +82,7 @@ module ipf_core_port
   // Checks
   // ---------------------------------------------------------------------------
 
-  property no_accept_while_held;
-    @(posedge clk) disable iff (reset) retire_hold |-> !retire_accept;
-  endproperty
-  assert property (no_accept_while_held);
+  no_accept_while_held : assert property (
+    @(posedge clk) disable iff (reset) !retire_hold || !retire_accept);
 
 endmodule

@@ -65,6 +65,38 @@ module ipf_registers
   logic [31:0] counter_q [COUNTERS];
 
   // ---------------------------------------------------------------------------
+  // Request capture
+  // ---------------------------------------------------------------------------
+
+  // A new request is first copied into clk-domain registers and performed in
+  // the next cycle, so the paths from the AXI domain end at plain registers.
+  logic        capture;
+  logic        pending_q;
+  logic        write_q;
+  logic [9:0]  word_q;
+  logic [31:0] wdata_q;
+  logic [3:0]  wstrb_q;
+
+  assign capture = (request_toggle != ack_toggle) & ~pending_q & ~reset & ~axi_reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_q <= 1'b0;
+    end else begin
+      pending_q <= capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      write_q <= request_write;
+      word_q    <= request_word;
+      wdata_q <= request_wdata;
+      wstrb_q <= request_wstrb;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Access decode
   // ---------------------------------------------------------------------------
 
@@ -79,7 +111,6 @@ module ipf_registers
   localparam logic [9:0] WORD_COUNTER   = 10'h040;
 
   logic        access;
-  logic [9:0]  word;
   logic        hit_base;
   logic        hit_counter;
   logic [1:0]  base_core;
@@ -89,37 +120,40 @@ module ipf_registers
   logic        writable;
   logic [31:0] read_data;
 
-  assign access        = (request_toggle != ack_toggle) & ~reset & ~axi_reset;
-  assign word          = request_word;
-  assign hit_base      = (word[9:3] == WORD_BASE[9:3]);
-  assign base_core     = word[2:1];
-  assign base_high     = word[0];
-  assign hit_counter   = (word >= WORD_COUNTER) & (word < WORD_COUNTER + 10'(COUNTERS));
-  assign counter_index = 5'(word - WORD_COUNTER);
+  assign access        = pending_q & ~axi_reset;
+  assign hit_base      = (word_q[9:3] == WORD_BASE[9:3]);
+  assign base_core     = word_q[2:1];
+  assign base_high     = word_q[0];
+  assign hit_counter   = (word_q >= WORD_COUNTER) & (word_q < WORD_COUNTER + 10'(COUNTERS));
+  assign counter_index = 5'(word_q - WORD_COUNTER);
 
   always_comb begin
     mapped    = 1'b1;
     writable  = 1'b1;
     read_data = 32'd0;
-    if (word == WORD_ID) begin
+    if (word_q == WORD_ID) begin
       writable  = 1'b0;
       read_data = ID_VALUE;
-    end else if (word == WORD_CTRL) begin
+    end else if (word_q == WORD_CTRL) begin
       read_data = {24'd0, core_enable_q, 3'd0, enable_q};
-    end else if (word == WORD_STATUS) begin
+    end else if (word_q == WORD_STATUS) begin
       writable  = 1'b0;
       read_data = {15'd0, 1'b1, lines_queued, core_link_up & peer_up_q, 3'd0, cache_link_active};
-    end else if (word == WORD_TIMEOUT) begin
+    end else if (word_q == WORD_TIMEOUT) begin
       read_data = {16'd0, timeout_q};
-    end else if (word == WORD_LOOKAHEAD) begin
+    end else if (word_q == WORD_LOOKAHEAD) begin
       read_data = {28'd0, config_lookahead};
-    end else if (word == WORD_HIST_SIZE) begin
+    end else if (word_q == WORD_HIST_SIZE) begin
       read_data = {27'd0, hist_size_q};
     end else if (hit_base) begin
       read_data = base_high ? {6'd0, hist_base_q[base_core][57:32]} : hist_base_q[base_core][31:0];
     end else if (hit_counter) begin
       writable  = 1'b0;
-      read_data = counter_q[counter_index];
+      for (int n = 0; n < COUNTERS; n++) begin
+        if (counter_index == 5'(n)) begin
+          read_data = counter_q[n];
+        end
+      end
     end else begin
       mapped   = 1'b0;
       writable = 1'b0;
@@ -129,8 +163,8 @@ module ipf_registers
   logic write_enable;
   logic error;
 
-  assign write_enable = access & request_write & writable;
-  assign error        = ~mapped | (request_write & ~writable);
+  assign write_enable = access & write_q & writable;
+  assign error        = ~mapped | (write_q & ~writable);
 
   // ---------------------------------------------------------------------------
   // Handshake with the AXI front end
@@ -153,7 +187,7 @@ module ipf_registers
 
   always_ff @(posedge clk) begin
     if (access) begin
-      ack_rdata <= request_write ? 32'd0 : read_data;
+      ack_rdata <= write_q ? 32'd0 : read_data;
     end
   end
 
@@ -173,11 +207,13 @@ module ipf_registers
   logic [31:0] base_written;
   logic [4:0]  hist_size_clamped;
 
-  assign base_written = merge(read_data, request_wdata, request_wstrb);
+  assign base_written = merge(base_high ? {6'd0, hist_base_q[base_core][57:32]}
+                                        : hist_base_q[base_core][31:0],
+                              wdata_q, wstrb_q);
 
-  assign hist_size_clamped = (request_wdata[4:0] < 5'd4)  ? 5'd4
-                           : (request_wdata[4:0] > 5'd20) ? 5'd20
-                           : request_wdata[4:0];
+  assign hist_size_clamped = (wdata_q[4:0] < 5'd4)  ? 5'd4
+                           : (wdata_q[4:0] > 5'd20) ? 5'd20
+                           : wdata_q[4:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -191,22 +227,22 @@ module ipf_registers
         hist_base_q[c] <= '0;
       end
     end else begin
-      flush_q <= write_enable & (word == WORD_CTRL) & request_wstrb[1] & request_wdata[8];
+      flush_q <= write_enable & (word_q == WORD_CTRL) & wstrb_q[1] & wdata_q[8];
       if (write_enable) begin
-        if (word == WORD_CTRL && request_wstrb[0]) begin
-          enable_q      <= request_wdata[0];
-          core_enable_q <= request_wdata[7:4];
+        if (word_q == WORD_CTRL && wstrb_q[0]) begin
+          enable_q      <= wdata_q[0];
+          core_enable_q <= wdata_q[7:4];
         end
-        if (word == WORD_TIMEOUT && request_wstrb[0]) begin
-          timeout_q[7:0] <= request_wdata[7:0];
+        if (word_q == WORD_TIMEOUT && wstrb_q[0]) begin
+          timeout_q[7:0] <= wdata_q[7:0];
         end
-        if (word == WORD_TIMEOUT && request_wstrb[1]) begin
-          timeout_q[15:8] <= request_wdata[15:8];
+        if (word_q == WORD_TIMEOUT && wstrb_q[1]) begin
+          timeout_q[15:8] <= wdata_q[15:8];
         end
-        if (word == WORD_LOOKAHEAD && request_wstrb[0]) begin
-          lookahead_q <= request_wdata[3:0];
+        if (word_q == WORD_LOOKAHEAD && wstrb_q[0]) begin
+          lookahead_q <= wdata_q[3:0];
         end
-        if (word == WORD_HIST_SIZE && request_wstrb[0]) begin
+        if (word_q == WORD_HIST_SIZE && wstrb_q[0]) begin
           hist_size_q <= hist_size_clamped;
         end
         if (hit_base && base_high) begin
@@ -240,18 +276,21 @@ module ipf_registers
   // Event counters
   // ---------------------------------------------------------------------------
 
-  // Events are registered first, and each counter adds the number of its
-  // events of the cycle.
+  // Events are registered first, as the number of events of the cycle, and
+  // each counter adds its number.
   logic [3:0] retire_q;
   logic [3:0] miss_q;
   logic [3:0] prefetch_q;
   logic       written_q;
-  logic [7:0] dropped_q;
-  logic       write_lost_q;
+  logic [8:0] dropped_q;
   logic       read_q;
   logic       hit_q;
-  logic [3:0] duplicate_q;
-  logic [3:0] index_drop_q;
+  logic [2:0] duplicate_q;
+  logic [2:0] index_drop_q;
+
+  function automatic logic [2:0] population(logic [3:0] bits);
+    return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -259,23 +298,21 @@ module ipf_registers
       miss_q       <= 4'd0;
       prefetch_q   <= 4'd0;
       written_q    <= 1'b0;
-      dropped_q    <= 8'd0;
-      write_lost_q <= 1'b0;
+      dropped_q    <= 9'd0;
       read_q       <= 1'b0;
       hit_q        <= 1'b0;
-      duplicate_q  <= 4'd0;
-      index_drop_q <= 4'd0;
+      duplicate_q  <= 3'd0;
+      index_drop_q <= 3'd0;
     end else begin
       retire_q     <= event_retire;
       miss_q       <= event_miss;
       prefetch_q   <= event_prefetch;
       written_q    <= event_line_written;
-      dropped_q    <= event_lines_dropped;
-      write_lost_q <= event_write_lost;
+      dropped_q    <= 9'(event_lines_dropped) + 9'(event_write_lost);
       read_q       <= event_read;
       hit_q        <= event_line_cache_hit;
-      duplicate_q  <= event_duplicate;
-      index_drop_q <= event_index_drop;
+      duplicate_q  <= population(event_duplicate);
+      index_drop_q <= population(event_index_drop);
     end
   end
 
@@ -288,12 +325,11 @@ module ipf_registers
       counter_step[8 + c] = 9'(prefetch_q[c]);
     end
     counter_step[12] = 9'(written_q);
-    counter_step[13] = 9'(dropped_q) + 9'(write_lost_q);
+    counter_step[13] = dropped_q;
     counter_step[14] = 9'(read_q);
     counter_step[15] = 9'(hit_q);
-    counter_step[16] = 9'(duplicate_q[0]) + 9'(duplicate_q[1]) + 9'(duplicate_q[2]) + 9'(duplicate_q[3]);
-    counter_step[17] = 9'(index_drop_q[0]) + 9'(index_drop_q[1]) + 9'(index_drop_q[2])
-                     + 9'(index_drop_q[3]);
+    counter_step[16] = 9'(duplicate_q);
+    counter_step[17] = 9'(index_drop_q);
   end
 
   always_ff @(posedge clk) begin

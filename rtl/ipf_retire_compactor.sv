@@ -108,10 +108,28 @@ module ipf_retire_compactor
     end
   end
 
+  // Upper bits plus one, with the carries from a prefix AND of the lower
+  // bits in log depth, so that the increment runs beside the fold decision.
+  logic [53:0] carry_in;
+  logic [53:0] retire_next_high;
+
+  always_comb begin
+    logic [53:0] ones_below;
+    ones_below = retire_addr[57:4];
+    for (int span = 1; span < 54; span = span * 2) begin
+      for (int i = 53; i >= span; i--) begin
+        ones_below[i] = ones_below[i] & ones_below[i - span];
+      end
+    end
+    carry_in = {ones_below[52:0], 1'b1};
+  end
+
+  assign retire_next_high = retire_addr[57:4] ^ carry_in;
+
   always_ff @(posedge clk) begin
     if (!stall && open_new) begin
       trigger_q           <= retire_addr;
-      trigger_next_high_q <= retire_addr[57:4] + 54'd1;
+      trigger_next_high_q <= retire_next_high;
     end
   end
 
@@ -137,8 +155,10 @@ module ipf_retire_compactor
     end
   end
 
+  // The record register follows the open record whenever it is free, so that
+  // only the valid bit waits for the fold decision.
   always_ff @(posedge clk) begin
-    if (!stall && emit) begin
+    if (!stall) begin
       record_q.trigger   <= trigger_q;
       record_q.footprint <= footprint_q;
       record_close_q     <= flush_now | timeout_now;
