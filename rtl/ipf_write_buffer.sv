@@ -65,7 +65,7 @@ module ipf_write_buffer
   // State
   // ---------------------------------------------------------------------------
 
-  // Queue of core c in rows 16c to 16c+15. The order queue keeps the row of
+  // Queue of core c in rows 16c to 16c+15. The order queue keeps the core of
   // every queued line in the order in which the lines were queued.
   logic [3:0]      head_q [4];
   logic [3:0]      tail_q [4];
@@ -73,7 +73,7 @@ module ipf_write_buffer
   logic [ROWS-1:0] entry_valid_q;
   pointer_t        entry_pointer_q [ROWS];
 
-  logic [5:0]      order_row_q [ROWS];
+  logic [1:0]      order_core_q [ROWS];
   logic [5:0]      order_head_q;
   logic [5:0]      order_tail_q;
   logic [6:0]      order_count_q;
@@ -117,55 +117,53 @@ module ipf_write_buffer
   assign queue_select = queue_write ? (4'b0001 << queue_core) : 4'b0000;
   assign queue_row    = {queue_core, tail_q[queue_core]};
 
-  logic drain_read;
+  // The write of a queued line reaches the buffer one cycle after the
+  // decision, through the same line mux as the writes to the cache. A write
+  // decision needs a cycle without request credit and a grant needs a credit,
+  // so the two never share the mux in one cycle.
+  logic       buffer_write_q;
+  logic [5:0] buffer_row_q;
+  logic       drain_read;
 
-  assign drain_read = ~queue_write & ~staging_busy_q & (order_count_q != 7'd0) & link_active;
-
-  // Unused record slots are masked to zero on the way out.
-  line_t queue_line;
-
-  always_comb begin
-    queue_line = '0;
-    for (int c = 0; c < 4; c++) begin
-      for (int r = 0; r < 2; r++) begin
-        for (int i = 0; i < LINE_RECORDS; i++) begin
-          if (queue_select[c] && candidate_register[c] == r[0] && 3'(i) < candidate_count[c]) begin
-            queue_line[RECORD_BITS*i +: RECORD_BITS] = queue_line[RECORD_BITS*i +: RECORD_BITS]
-                                                     | line_records[c][r][RECORD_BITS*i +: RECORD_BITS];
-          end
-        end
-      end
-      if (queue_select[c]) begin
-        queue_line[COUNT_LSB +: 3]              = candidate_count[c];
-        queue_line[CORE_LSB +: 2]               = 2'(c);
-        queue_line[POINTER_LSB +: POINTER_BITS] = candidate_pointer[c];
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_write_q <= 1'b0;
+    end else begin
+      buffer_write_q <= queue_write;
     end
   end
+
+  always_ff @(posedge clk) begin
+    buffer_row_q <= queue_row;
+  end
+
+  assign drain_read = ~buffer_write_q & ~staging_busy_q & (order_count_q != 7'd0) & link_active;
 
   logic         sram_enable;
   logic [5:0]   sram_address;
   logic [255:0] sram_read_low;
   logic [255:0] sram_read_high;
 
-  assign sram_enable  = queue_write | drain_read;
-  assign sram_address = queue_write ? queue_row : oldest_row_q;
+  line_t        out_line;
+
+  assign sram_enable  = buffer_write_q | drain_read;
+  assign sram_address = buffer_write_q ? buffer_row_q : oldest_row_q;
 
   ipf_sram_64x256 u_write_buffer_ram0 (
     .clk        (clk),
     .enable     (sram_enable),
-    .write      (queue_write),
+    .write      (buffer_write_q),
     .address    (sram_address),
-    .write_data (queue_line[255:0]),
+    .write_data (out_line[255:0]),
     .read_data  (sram_read_low)
   );
 
   ipf_sram_64x256 u_write_buffer_ram1 (
     .clk        (clk),
     .enable     (sram_enable),
-    .write      (queue_write),
+    .write      (buffer_write_q),
     .address    (sram_address),
-    .write_data (queue_line[511:256]),
+    .write_data (out_line[511:256]),
     .read_data  (sram_read_high)
   );
 
@@ -212,47 +210,55 @@ module ipf_write_buffer
   end
 
   // ---------------------------------------------------------------------------
-  // Line out, one cycle after the grant
+  // Line out, one cycle after the grant or the queue decision
   // ---------------------------------------------------------------------------
 
-  // The sources stay untouched for the cycle after the grant: a freed line
+  // The sources stay untouched for the cycle after the decision: a freed line
   // register takes its next record at the following edge at the earliest, and
-  // the staging register reloads two edges later.
+  // the staging register reloads two edges later. Unused record slots are
+  // masked to zero.
   logic [LINE_RECORDS-1:0] out_slot_q [4][2];
   logic                    out_staging_q;
   logic [49:0]             out_header_q;
+  logic [3:0]              line_taken;
+  logic [1:0]              taken_core;
+
+  assign line_taken = bypass_release | queue_select;
+  assign taken_core = queue_write ? queue_core : bypass_core;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       for (int r = 0; r < 2; r++) begin
         for (int i = 0; i < LINE_RECORDS; i++) begin
-          out_slot_q[c][r][i] <= bypass_release[c] & (candidate_register[c] == r[0])
+          out_slot_q[c][r][i] <= line_taken[c] & (candidate_register[c] == r[0])
                                & (3'(i) < candidate_count[c]);
         end
       end
     end
     out_staging_q <= grant_staging;
-    out_header_q  <= grant_bypass ? {25'd0, candidate_count[bypass_core], bypass_core,
-                                     candidate_pointer[bypass_core]}
-                                  : 50'd0;
+    out_header_q  <= (grant_bypass || queue_write)
+                   ? {25'd0, candidate_count[taken_core], taken_core, candidate_pointer[taken_core]}
+                   : 50'd0;
   end
 
   always_comb begin
-    write_line = {out_header_q, {HEADER_LSB{1'b0}}};
+    out_line = {out_header_q, {HEADER_LSB{1'b0}}};
     for (int c = 0; c < 4; c++) begin
       for (int r = 0; r < 2; r++) begin
         for (int i = 0; i < LINE_RECORDS; i++) begin
           if (out_slot_q[c][r][i]) begin
-            write_line[RECORD_BITS*i +: RECORD_BITS] = write_line[RECORD_BITS*i +: RECORD_BITS]
-                                                     | line_records[c][r][RECORD_BITS*i +: RECORD_BITS];
+            out_line[RECORD_BITS*i +: RECORD_BITS] = out_line[RECORD_BITS*i +: RECORD_BITS]
+                                                   | line_records[c][r][RECORD_BITS*i +: RECORD_BITS];
           end
         end
       end
     end
     if (out_staging_q) begin
-      write_line = write_line | staging_line_q;
+      out_line = out_line | staging_line_q;
     end
   end
+
+  assign write_line = out_line;
 
   // ---------------------------------------------------------------------------
   // Queues
@@ -314,21 +320,25 @@ module ipf_write_buffer
       end
     end
     if (queue_write) begin
-      order_row_q[order_tail_q] <= queue_row;
+      order_core_q[order_tail_q] <= queue_core;
     end
   end
 
   // The row of the oldest queued line is kept in a register, so that the
   // buffer read starts from a flop.
   logic [5:0] order_head_next;
+  logic [1:0] next_core;
+  logic [3:0] next_index;
 
   assign order_head_next = order_head_q + 6'd1;
+  assign next_core       = order_core_q[order_head_next];
+  assign next_index      = head_q[next_core] + 4'(next_core == oldest_row_q[5:4]);
 
   always_ff @(posedge clk) begin
     if (order_count_q == 7'd0) begin
       oldest_row_q <= queue_row;
     end else if (drain_read) begin
-      oldest_row_q <= order_row_q[order_head_next];
+      oldest_row_q <= {next_core, next_index};
     end
   end
 
