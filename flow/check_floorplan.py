@@ -11,6 +11,7 @@ The first DEF is the one after global placement, where the starting
 utilization is judged; every other check reads the second. Exits 1 on a miss.
 """
 
+import bisect
 import fnmatch
 import re
 import sys
@@ -30,6 +31,7 @@ HALO          = 2000    # nm, no cell this close to a macro
 CHANNEL       = 8000    # nm, between macros not paired back to back
 MIDDLE_WINDOW = 2000    # nm, clock, phase and reset around the west middle
 SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
+TAP_REACH     = 30000   # nm, the kit's well tap distance
 
 # Pin side of each macro, by instance pattern: W means the pins face west.
 MACRO_SIDES = {"*u_write_buffer_ram0*": "E", "*u_write_buffer_ram1*": "E",
@@ -261,6 +263,27 @@ def main():
             if max(gap_x, gap_y) < CHANNEL and not back_to_back:
                 narrow.append(f"{a['name']} / {b['name']} {max(gap_x, gap_y) / 1000:.2f} um")
     report.check(not narrow, "macro channels of 8 um or back to back", "; ".join(narrow[:2]))
+
+    # Well taps in reach of every cell, counted in the cell's own row
+    taps = {}
+    for component in placed.components:
+        if component["master"].startswith("TAPCELL"):
+            taps.setdefault(component["y"], []).append(component["x"] + masters[component["master"]]["width"] // 2)
+    for row in taps.values():
+        row.sort()
+    farthest, far_cell = 0, ""
+    for component in placed.components:
+        master = masters.get(component["master"])
+        if master is None or master["class"].startswith("BLOCK") or component["master"].startswith("TAPCELL"):
+            continue
+        centre = component["x"] + master["width"] / 2
+        row = taps.get(component["y"], [])
+        index = bisect.bisect(row, centre)
+        reach = min((abs(centre - row[near]) for near in (index - 1, index) if 0 <= near < len(row)), default=1e12)
+        if reach > farthest:
+            farthest, far_cell = reach, component["name"]
+    report.check(farthest <= TAP_REACH, "every cell within 30 um of a tap in its row",
+                 f"farthest {farthest / 1000:.1f} um ({far_cell})")
 
     # Pins by interface and edge
     signal_pins = [pin for pin in placed.pins if pin["use"] not in ("POWER", "GROUND")]
