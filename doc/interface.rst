@@ -82,6 +82,15 @@ The rules of the link are as follows.
   ``coreC_prefetch_valid`` while its ``coreC_peer_up`` is low.
 * Prefetches carry no response. Each core's prefetches leave in the order of
   its queue.
+* A peer (a core here, or the cache in section 3) registers ``link_up``, the
+  requests and the returns once, with no further pipeline flop on these nets,
+  and acts on that register. It keeps its own ``peer_up`` low for at least
+  3 cycles whenever it lowers it. With one flop on each side, a side that is
+  low for 3 edges is seen low by the other side before either grants credits
+  again. A second flop on a wire needs 5 edges, and the minimum ``rst_n``
+  length of the Capoeira-IPF specification, section 11.5, would then no longer
+  cover it (the credit link model of its section 16 shows a credit of an
+  earlier session counted twice).
 
 3. Cache port
 =============

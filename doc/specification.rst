@@ -235,7 +235,8 @@ rule that applies:
    queued line is sent as soon as it is in the staging register.
 2. Bypass. A closed line in a line register, round robin over the cores. A
    closed line waits while an older line of its core with the same region slot
-   is queued, so that the slot is written in pointer order.
+   is queued or held in the write staging register, so that the slot is
+   written in pointer order.
 3. Drain. A queued line, oldest first within each core and round robin over
    the cores, read out in a cycle with no buffer write.
 4. Reads, in the order in which they were requested (section 5.3).
@@ -255,8 +256,10 @@ A held read waits at the head of the read channel, and reads behind it wait
 too.
 
 A read sent to the cache before the close of a line with the same core and
-pointer is marked stale in the read table. Its return is discarded, with no
-line cache fill and no engine load.
+pointer is marked stale in the read table. A read granted in the cycle in which
+such a line closes is stale from the start. A stale return is discarded, with no
+line cache fill and no engine load, and it ends the stream of the engine that
+waited for it.
 
 5.4 Cache link
 --------------
