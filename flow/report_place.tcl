@@ -50,7 +50,18 @@ foreach kind {macro tap scan_flop plain_flop other slvt} {
     puts $out [format "%-16s %s" $kind [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
 }
 puts $out [format "utilization      %.1f %%" [expr {100.0 * $used / $core_area}]]
+set faults [check_placement -verbose]
+puts $out "placement faults [expr {$faults eq "" ? 0 : $faults}]"
 close $out
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+
+# check_power_grid stops the script on a supply shape that is not connected.
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 
 # -----------------------------------------------------------------------------
 # Worst paths
