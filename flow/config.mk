@@ -50,10 +50,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 # Die and core areas come from floorplan.py, which also writes the macro and
 # pin placement that the floorplan step sources.
 -include $(LAYOUT_DIR)/floorplan.mk
-export FOOTPRINT_TCL    = $(LAYOUT_DIR)/floorplan.tcl
-export IPF_UTILIZATION  = 0.52
+export FOOTPRINT_TCL   = $(LAYOUT_DIR)/floorplan.tcl
+export IPF_UTILIZATION = 0.52
 
-override export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+# Signals route on M2 to M7, the pins sit on M3 to M5, and M8 and M9 carry
+# power only.
+override export MAKE_TRACKS  = $(FLOW_DIR)/tracks.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
@@ -87,8 +89,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # One site on each side of scan flops and of cells with five or more signal
 # pins, set again in every step that legalizes.
-export PADDING_TCL                     = $(FLOW_DIR)/padding.tcl
-export PRE_DETAIL_PLACE_TCL            = $(PADDING_TCL)
+export PADDING_TCL                      = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL             = $(PADDING_TCL)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_setup.tcl
-
-export TNS_END_PERCENT = 100
+export TNS_END_PERCENT                  = 100
