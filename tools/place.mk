@@ -3,9 +3,9 @@
 # =============================================================================
 
 # Each rule runs one or a few steps of the OpenROAD flow scripts on laypnr and
-# leaves that step's database; a DEF copy of each is written beside it. A step
-# is redone when the content of its own scripts changes (content stamps) or
-# when the step before it was redone.
+# leaves that step's database, with a DEF copy beside it. A step is redone when
+# the content of its own scripts changes (content stamps) or when the step
+# before it was redone.
 
 PLACE_THREADS ?= 8
 PLACE_CPUS    ?= 7-14
