@@ -207,8 +207,11 @@ one closed and waiting. Each core also has a queue of 16 lines in the write
 buffer, in rows 16c to 16c+15.
 
 A closed line goes straight to the cache (bypass) when it wins a request slot.
-A closed line that is not sent in the cycle after it closes is written into its
-core's queue if the queue has room, and its line register is then free. The
+It is offered from the second cycle after it closes, once its slot hold
+(section 5.2) is known. A closed line that finds no request credit is written
+into its core's queue if the queue has room, and its line register is then
+free. A line that waits for its slot hold stays in its line register and is
+never queued, so that no line passes through the buffer twice. The
 write buffer makes one access per cycle, either the write of a closed line or
 the read of a queued line, and writes come first. A line read out of the buffer
 is held in the 512-bit write staging register until it is sent, and it counts
@@ -230,18 +233,18 @@ credit (section 5.4). In each such cycle the request is chosen by the first
 rule that applies:
 
 1. Share. While any line is queued, one write in eight is the oldest queued
-   line over all cores, in close order. A counter counts the writes sent since
+   line over all cores, by buffer entry. A counter counts the writes sent since
    the last write of a queued line, and once it has reached seven the oldest
    queued line is sent as soon as it is in the staging register.
 2. Bypass. A closed line in a line register, round robin over the cores. A
    closed line waits while an older line of its core with the same region slot
    is queued or held in the write staging register, so that the slot is
    written in pointer order.
-3. Drain. A queued line, oldest first within each core and round robin over
-   the cores, read out in a cycle with no buffer write.
+3. Drain. The queued line that entered the buffer first, over all cores, read
+   out in a cycle with no buffer write.
 4. Reads, in the order in which they were requested (section 5.3).
 
-The queues of one core leave in the order in which the lines were queued. For
+Queued lines leave in the order in which they entered the buffer. For
 each core and region slot, writes leave in pointer order. Between different
 slots, a newer line of a core can be written before an older one.
 
