@@ -5,10 +5,11 @@
 
 """Check a placed DEF and the flow settings against the floorplan targets.
 
-Usage: check_floorplan.py FIRST_PLACEMENT_DEF PLACED_DEF
+Usage: check_floorplan.py FLOORPLAN_DEF FIRST_PLACEMENT_DEF PLACED_DEF
 
-The first DEF is the one after global placement, where the starting
-utilization is judged; every other check reads the second. Exits 1 on a miss.
+The utilization of the netlist with scan flops is read from the floorplan,
+and that of the first placement after global placement. Every other check
+reads the placed DEF. Exits 1 on a miss.
 """
 
 import bisect
@@ -25,7 +26,8 @@ import floorplan  # noqa: E402
 # =============================================================================
 
 UTILIZATION   = 52.0    # percent of the core, cells, taps and macros
-TOLERANCE     = 2.0     # percentage points at the first placement
+TOLERANCE     = 0.5     # percentage points, netlist with scan flops
+PLACEMENT_ADD = 2.5     # percentage points that placement buffers may add
 ASPECT        = 1.5     # core and outline, height over width
 HALO          = 2000    # nm, no cell this close to a macro
 CHANNEL       = 8000    # nm, between macros not paired back to back
@@ -63,6 +65,8 @@ class Layout:
                 r"^\s+- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)",
                 text, re.M)]
         self.unplaced = len(re.findall(r"^\s+- \S+ \S+(?: \+ SOURCE \w+)? ;", text, re.M))
+        section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+        self.masters = re.findall(r"^\s+- \S+ (\S+)[ ;]", section, re.M)
         self.pins = []
         section = text[text.index("\nPINS "):text.index("END PINS")]
         for block in section.split("\n    - ")[1:]:
@@ -187,7 +191,7 @@ def overlaps(a, b):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 4:
         sys.exit(__doc__)
     settings = floorplan.read_settings(floorplan.FLOW_DIR / "config.mk")
     lefs = [floorplan.PLATFORM_DIR / "lef/asap7_tech_1x_201209.lef"]
@@ -195,7 +199,7 @@ def main():
     lefs += [floorplan.PLATFORM_DIR / "lef/fakeram7_64x256.lef", floorplan.PLATFORM_DIR / "lef/fakeram7_256x34.lef"]
     masters, sites = floorplan.read_lef(lefs)
     row_height = sites[settings.get("PLACE_SITE", "asap7sc7p5t")][1]
-    first, placed = Layout(sys.argv[1], row_height), Layout(sys.argv[2], row_height)
+    floorplan_def, first, placed = (Layout(path, row_height) for path in sys.argv[1:4])
     report = Report()
 
     # Outline
@@ -207,16 +211,22 @@ def main():
     report.check(abs(die_height / die_width - ASPECT) < 1e-3, "outline 1.5 times taller than wide",
                  f"{die_width / 1000:.3f} x {die_height / 1000:.3f} um")
 
-    # Utilization at the first placement
-    used = 0
-    for component in first.components:
-        master = masters.get(component["master"])
-        if master and not component["master"].startswith(("FILLER", "DECAP")):
-            used += master["width"] * master["height"]
-    fx0, fy0, fx1, fy1 = first.core
-    utilization = 100 * used / ((fx1 - fx0) * (fy1 - fy0))
-    report.check(abs(utilization - UTILIZATION) <= TOLERANCE, "utilization at the first placement",
-                 f"{utilization:.1f} % (target {UTILIZATION:.0f} +- {TOLERANCE:.0f})")
+    # Utilization of the netlist with scan flops, and at the first placement.
+    # Global placement adds port buffers and the buffer trees of high-fanout
+    # nets (scan enable reaches every scan flop), which may add a little.
+    def utilization(layout, components):
+        used = sum(masters[name]["width"] * masters[name]["height"] for name in components
+                   if name in masters and not name.startswith(("FILLER", "DECAP")))
+        x0, y0, x1, y1 = layout.core
+        return 100 * used / ((x1 - x0) * (y1 - y0))
+
+    netlist_share = utilization(floorplan_def, floorplan_def.masters)
+    report.check(abs(netlist_share - UTILIZATION) <= TOLERANCE, "utilization of the netlist with scan flops",
+                 f"{netlist_share:.1f} % (target {UTILIZATION:.0f} +- {TOLERANCE})")
+    first_share = utilization(first, [component["master"] for component in first.components])
+    report.check(UTILIZATION - TOLERANCE <= first_share <= UTILIZATION + PLACEMENT_ADD,
+                 "utilization at the first placement",
+                 f"{first_share:.1f} % (target {UTILIZATION:.0f}, placement buffers up to +{PLACEMENT_ADD})")
     report.check(placed.unplaced == 0, "every instance placed", f"{placed.unplaced} unplaced")
 
     # Macros: orientation, position, keep-outs and channels
