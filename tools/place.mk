@@ -94,7 +94,7 @@ place-report: $(LAYOUT_REPORT)/place_timing.rpt
 # -----------------------------------------------------------------------------
 
 check-floorplan: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb
-	python3 flow/check_floorplan.py $(LAYOUT_RESULT)/3_3_place_gp.def $(LAYOUT)/placed.def
+	python3 flow/check_floorplan.py $(LAYOUT_RESULT)/2_floorplan.def $(LAYOUT_RESULT)/3_3_place_gp.def $(LAYOUT)/placed.def
 
 # The picture is drawn fine enough for every cell row to show, then halved
 # into a small palette PNG for the documents.
