@@ -84,7 +84,7 @@ $(LAYOUT_RESULT)/3_6_place_repair_timing.odb: $(LAYOUT_RESULT)/3_5_place_dp.odb 
 
 place: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb
 
-$(LAYOUT_REPORT)/place_timing.rpt: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb flow/report_place.tcl
+$(LAYOUT_REPORT)/place_timing.rpt: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb $(call stamp,place_report,flow/report_place.tcl)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=report_place
 
 place-report: $(LAYOUT_REPORT)/place_timing.rpt
