@@ -1,0 +1,102 @@
+// =============================================================================
+// ipf_dup_filter.sv : duplicate filter of the four prefetch streams
+// =============================================================================
+
+module ipf_dup_filter
+  import ipf_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset,
+
+  input  logic [CORES-1:0] candidate_valid,
+  input  addr_t            candidate_addr [CORES],
+  output logic [CORES-1:0] candidate_unique,
+
+  output logic [CORES-1:0] event_duplicate
+);
+
+  localparam int ENTRIES = 16;
+
+  logic [ENTRIES-1:0] valid_q;
+  logic [1:0]         core_q [ENTRIES];
+  addr_t              block_q [ENTRIES];
+  logic [3:0]         next_entry_q;
+
+  // ---------------------------------------------------------------------------
+  // Lookup against the entries as they stood at the start of the cycle
+  // ---------------------------------------------------------------------------
+
+  logic [CORES-1:0] duplicate;
+  logic [CORES-1:0] insert;
+
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      duplicate[c] = 1'b0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        duplicate[c] = duplicate[c]
+                     | (valid_q[k] & (core_q[k] == 2'(c)) & (block_q[k] == candidate_addr[c]));
+      end
+      insert[c] = candidate_valid[c] & ~duplicate[c];
+    end
+  end
+
+  assign candidate_unique = insert;
+
+  // ---------------------------------------------------------------------------
+  // Insert in core order at the next entries
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]       rank [CORES];
+  logic [2:0]       insert_count;
+  logic [3:0]       offset [ENTRIES];
+  logic [CORES-1:0] write_select [ENTRIES];
+
+  always_comb begin
+    insert_count = '0;
+    for (int c = 0; c < CORES; c++) begin
+      rank[c]      = insert_count;
+      insert_count = insert_count + 3'(insert[c]);
+    end
+
+    for (int k = 0; k < ENTRIES; k++) begin
+      offset[k] = 4'(k) - next_entry_q;
+      for (int c = 0; c < CORES; c++) begin
+        write_select[k][c] = insert[c] & ({1'b0, rank[c]} == offset[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_q  <= '0;
+      next_entry_q <= '0;
+    end else begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (write_select[k] != '0) begin
+          valid_q[k] <= 1'b1;
+        end
+      end
+      next_entry_q <= next_entry_q + 4'(insert_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      for (int c = 0; c < CORES; c++) begin
+        if (write_select[k][c]) begin
+          core_q[k]  <= 2'(c);
+          block_q[k] <= candidate_addr[c];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_duplicate <= '0;
+    end else begin
+      event_duplicate <= candidate_valid & duplicate;
+    end
+  end
+
+endmodule
