@@ -1,0 +1,55 @@
+# ==============================================================================
+# ipf.toml : sign-off configuration of level ipf
+# ==============================================================================
+
+include = "signoff/ipf.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/ipf.v"
+def   = "build/layout/final.def"
+gds   = "build/layout/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ipf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ipf_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["model/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["model/macros/fakeram7_256x34.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "reset inputs, asserted and released through two flops on their own clock"
