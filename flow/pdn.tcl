@@ -16,9 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 
 # The mesh holds every fourth M6 and M7 track from the block origin (see
-# tracks.tcl). M5 and M8 straps are centred between two mesh tracks, and the
-# stacks between them are one cut row high, so that no M6 or M7 shape of the
-# grid reaches a mesh track.
+# tracks.tcl). M5 and M8 straps are centred between two mesh tracks, and each
+# stack between them holds at most two rows and two columns of cuts, 0.110 um
+# across, so that no M6 or M7 shape of the grid comes within 0.04 um of a mesh
+# track. The VDD and VSS straps of a pair are two mesh steps apart.
 set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -56,9 +57,9 @@ if {$mesh_step != 4 * [[[ord::get_db_tech] findLayer M7] getPitch]} {
     utl::error FLW 905 "M6 and M7 pitches differ, the strap positions assume one mesh step"
 }
 
-set m5_width   [expr {round(0.120 * $unit)}]
+set m5_width   [expr {round(0.216 * $unit)}]
 set m5_pitch   [expr {21 * $mesh_step}]
-set m5_spacing [expr {$mesh_step - $m5_width}]
+set m5_spacing [expr {2 * $mesh_step - $m5_width}]
 set m5_offset  [mesh_offset [$core xMin] $mesh_step [mesh_track M7]]
 
 set m8_width   [expr {round(1.500 * $unit)}]
