@@ -533,26 +533,14 @@ class Generator:
     # Single-block records at full load
     # -------------------------------------------------------------------------
 
-    def single(self, length=4000):
+    def single(self, length=10000):
+        """Single-block records on four cores at one retire per cycle."""
         rng = random.Random(11)
         streams = [single_block_stream(rng, core, length) for core in range(CORES)]
         history, close_position = build_history(streams)
         for (core, pointer), (records, line) in history.items():
             assert all(record.footprint == 0 for record in records)
-
-        misses = []
-        for core in range(CORES):
-            def fill(cycle, ready, core=core):
-                pointer = ready[max(0, len(ready) - 1 - rng.randrange(48))]
-                records = history[(core, pointer)][0]
-                return records[rng.randrange(len(records))].trigger
-            misses.append(replay_misses(rng, history, close_position, core,
-                                        length, 8, 120, fill))
-        for core in range(CORES):
-            misses[core] = [block if block else (core_space(core) | (1 << 45)) + cycle * 64
-                            for cycle, block in enumerate(misses[core])]
         write_streams(self.path("single_retire.hex"), streams)
-        write_streams(self.path("single_miss.hex"), misses)
         write_lines(self.path("single_lines.hex"), history)
         writes, reads, prefetches = sustained_rates()
         self.summary.append("single: %d retires per core, %d lines; request split "
@@ -587,10 +575,16 @@ class Generator:
     # Index stream on the banks of core 0
     # -------------------------------------------------------------------------
 
-    def index_stream(self, cycles=500):
+    def index_stream(self, cycles=500, lead=30):
+        """Core 0 retires single-block records and misses every cycle.
+
+        Misses start 'lead' cycles after the retires, once lines are indexed,
+        and go to the entries just written, each with another tag, so that
+        every lookup reads a bank that index writes also use.
+        """
         rng = random.Random(37)
         stream = []
-        for position in range(cycles):
+        for position in range(cycles + lead):
             while True:
                 block = core_space(0) + rng.randrange(1 << 40)
                 if position % LINE_RECORDS == 0:
@@ -608,19 +602,16 @@ class Generator:
         # misses on the entries being written, each with another tag
         table = IndexTable()
         written = []
-        misses = []
+        misses = [0] * lead
         margin = 16
-        for cycle in range(cycles):
+        for cycle in range(lead, cycles + lead):
             while (len(written) < len(close_position[0])
                    and close_position[0][len(written)] + margin <= cycle):
                 pointer = len(written)
                 table.write(0, line_starts[pointer], pointer)
                 written.append(pointer)
-            if written:
-                target = written[-1 - rng.randrange(min(len(written), 4))]
-                wanted = index_of(line_starts[target])
-            else:
-                wanted = 0x80 + rng.randrange(0x80)
+            target = written[-1 - rng.randrange(min(len(written), 4))]
+            wanted = index_of(line_starts[target])
             while True:
                 block = core_space(0) + (1 << 44) + rng.randrange(1 << 40)
                 block ^= index_of(block) ^ wanted
@@ -633,7 +624,7 @@ class Generator:
         write_streams(self.path("index_miss.hex"), [misses, [], [], []])
         write_lines(self.path("index_lines.hex"), history)
         self.summary.append("index_stream: %d lines indexed, %d misses, none "
-                            "matching an entry" % (len(history), len(misses)))
+                            "matching an entry" % (len(history), cycles))
 
     # -------------------------------------------------------------------------
     # Latency: a line cache hit without contention
