@@ -77,9 +77,23 @@ against each other and the insert select, 21 cells. It is long in the RTL, as
 the filter's one-cycle lookup and insert ask for, and meets with 45.8 ps to
 spare before the clock tree.
 
-5. Not checked
+5. Sign-off early check
+=======================
+
+The sign-off early check ran on the placed DEF once the design description was
+in the repository (``signoff run signoff/ipf.toml --early
+build/layout/placed.def``, 5 minutes). It passed every check that it runs::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 18 s
+            note: only taps were judged, by the rows and by the 104825 of 104825 cells that lie on one
+    PASS  exceptions   3 of 3 items passed, 293 s
+    PASS  constrained  19 of 19 items passed, 293 s
+    PASS  sdc          22 of 22 items passed, 296 s
+    SIGNOFF PARTIAL ipf (not signed off): 5 passed; not run: design, bench, ...
+
+6. Not checked
 ==============
 
-The clock tree, routing and the sign-off early check (it needs the design
-description, not yet in the repository) were not run. The figures rest on the
-kit's typical-only SRAM views and are estimates.
+The clock tree and routing were not run. The figures rest on the kit's
+typical-only SRAM views and are estimates.
