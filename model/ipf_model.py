@@ -640,11 +640,14 @@ class Generator:
         write_pointer = len(history)
         measured = history[(0, 2)][0][0]
         expected = expand_stream(history, 0, 2, measured.trigger, write_pointer)
+        short = expand_stream(history, 0, 5, history[(0, 5)][0][0].trigger,
+                              write_pointer, lookahead=2)
+        words = [len(expected)] + expected + [len(short)] + short
         write_streams(self.path("latency_retire.hex"), [stream, [], [], []])
         write_lines(self.path("latency_lines.hex"), history)
-        write_words(self.path("latency_expect.hex"), expected, 16)
-        self.summary.append("latency: first prefetch %#x of %d expected"
-                            % (expected[0], len(expected)))
+        write_words(self.path("latency_expect.hex"), words, 16)
+        self.summary.append("latency: first prefetch %#x of %d expected, %d at lookahead 2"
+                            % (expected[0], len(expected), len(short)))
 
     # -------------------------------------------------------------------------
     # Region wrap with a line held in the line cache
