@@ -35,20 +35,22 @@ SDC_SHIFT    := constraints/ipf_shift.sdc
 stamp = $(shell scripts/stamp.sh build/stamps/$(1).stamp '$(3)' $(2))
 
 # -----------------------------------------------------------------------------
-# Checks
-# -----------------------------------------------------------------------------
-
-.PHONY: lint
-lint:
-	verilator --lint-only --top-module ipf $(RTL) $(MACRO_MODELS)
-
-# -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 
 -include tools/*.mk
 -include model/model.mk
 -include tb/bench.mk
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+# The clock gate's cell model comes from the testbench rules, which copy the
+# kit's model under the LVT name.
+.PHONY: lint
+lint: $(BENCH_CELLS)
+	verilator --lint-only -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module ipf $(RTL) $(MACRO_MODELS) $(BENCH_CELLS)
 
 # -----------------------------------------------------------------------------
 # Housekeeping
