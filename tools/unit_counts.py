@@ -35,9 +35,12 @@ UNITS = {
     "ipf_reset_sync":        "Wrappers",
     "ipf_sram_64x256":       "Wrappers",
     "ipf_sram_256x34":       "Wrappers",
-    "ipf_replay":            "Top-level logic",
-    "ipf":                   "Top-level logic",
+    "ipf_replay":            "Replay side interconnect",
+    "ipf":                   "Top-level interconnect",
 }
+
+# Helpers are counted with the unit of the module that instantiates them.
+HELPERS = {"ipf_round_robin", "ipf_line_check", "ipf_read_arbiter"}
 
 ORDER = list(dict.fromkeys(UNITS.values()))
 
@@ -73,11 +76,13 @@ def read_usage(path):
 
 
 def base_name(module):
-    return re.sub(r"(\$\w+|__\w+)$", "", module)
+    return re.sub(r"(\$\w+|__[0-9a-f]+)+$", "", module)
 
 
-def unit_of(module):
+def unit_of(module, parent_unit):
     base = base_name(module)
+    if base in HELPERS and parent_unit:
+        return parent_unit
     return UNITS.get(base, base)
 
 
@@ -85,14 +90,15 @@ def by_unit(modules, top="ipf"):
     """{unit: Counter of cell types}, every instance of a module counted."""
     units = collections.defaultdict(collections.Counter)
 
-    def walk(module, copies):
+    def walk(module, copies, parent_unit):
         cells, children = modules[module]
+        unit = unit_of(module, parent_unit)
         for kind, count in cells.items():
-            units[unit_of(module)][kind] += count * copies
+            units[unit][kind] += count * copies
         for child, count in children.items():
-            walk(child, copies * count)
+            walk(child, copies * count, unit)
 
-    walk(top, 1)
+    walk(top, 1, None)
     return units
 
 
