@@ -642,12 +642,18 @@ class Generator:
         expected = expand_stream(history, 0, 2, measured.trigger, write_pointer)
         short = expand_stream(history, 0, 5, history[(0, 5)][0][0].trigger,
                               write_pointer, lookahead=2)
-        words = [len(expected)] + expected + [len(short)] + short
+        newest = expand_stream(history, 0, 8, history[(0, 8)][0][0].trigger,
+                               write_pointer, lookahead=15)
+        assert len(newest) < sum(len(r.blocks()) for r in
+                                 history[(0, 8)][0] + history[(0, 9)][0])
+        words = ([len(expected)] + expected + [len(short)] + short
+                 + [len(newest)] + newest)
         write_streams(self.path("latency_retire.hex"), [stream, [], [], []])
         write_lines(self.path("latency_lines.hex"), history)
         write_words(self.path("latency_expect.hex"), words, 16)
-        self.summary.append("latency: first prefetch %#x of %d expected, %d at lookahead 2"
-                            % (expected[0], len(expected), len(short)))
+        self.summary.append("latency: first prefetch %#x of %d expected, %d at lookahead 2, "
+                            "%d up to the newest line" % (expected[0], len(expected), len(short),
+                                                         len(newest)))
 
     # -------------------------------------------------------------------------
     # Region wrap with a line held in the line cache
