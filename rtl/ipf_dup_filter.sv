@@ -46,22 +46,26 @@ module ipf_dup_filter
   // Insert in core order at the next entries
   // ---------------------------------------------------------------------------
 
-  logic [2:0]       rank [CORES];
+  // Ranks and offsets are kept one-hot, so the write selects are two gates
+  // behind the duplicate compare.
+  logic [CORES-1:0] rank [CORES];
   logic [2:0]       insert_count;
-  logic [3:0]       offset [ENTRIES];
+  logic [CORES-1:0] offset [ENTRIES];
   logic [CORES-1:0] write_select [ENTRIES];
 
   always_comb begin
     insert_count = '0;
     for (int c = 0; c < CORES; c++) begin
-      rank[c]      = insert_count;
+      rank[c]      = CORES'(1) << insert_count;
       insert_count = insert_count + 3'(insert[c]);
     end
 
     for (int k = 0; k < ENTRIES; k++) begin
-      offset[k] = 4'(k) - next_entry_q;
+      for (int n = 0; n < CORES; n++) begin
+        offset[k][n] = 4'(k) == next_entry_q + 4'(n);
+      end
       for (int c = 0; c < CORES; c++) begin
-        write_select[k][c] = insert[c] & ({1'b0, rank[c]} == offset[k]);
+        write_select[k][c] = insert[c] & |(rank[c] & offset[k]);
       end
     end
   end

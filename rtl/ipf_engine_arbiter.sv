@@ -17,15 +17,21 @@ module ipf_engine_arbiter
   output addr_t      select_addr
 );
 
+  // The choice does not wait for queue room, so the duplicate compare can start
+  // from registers; room only gates the take.
+  logic [1:0] choice;
+
   ipf_round_robin #(.WIDTH(2)) u_choice (
     .clk     (clk),
     .reset   (reset),
     .request (candidate_valid),
-    .enable  (room),
-    .grant   (candidate_taken)
+    .enable  (1'b1),
+    .advance (room),
+    .grant   (choice)
   );
 
-  assign select_valid = |candidate_taken;
-  assign select_addr  = candidate_taken[1] ? candidate_addr[1] : candidate_addr[0];
+  assign candidate_taken = choice & {2{room}};
+  assign select_valid    = |candidate_taken;
+  assign select_addr     = choice[1] ? candidate_addr[1] : candidate_addr[0];
 
 endmodule

@@ -43,7 +43,14 @@ module ipf_line_cache
   output logic [1:0]         stage_core_q3,
   output logic [2:0]         stage_engine_q3,
   output pointer_t           stage_pointer_q3,
-  output line_t              stage_line_q3
+  output line_t              stage_line_q3,
+
+  // Line entering stage 3, for its check
+  output logic               stage_load,
+  output line_t              stage_line_d,
+  output logic               stage_new_stream_d,
+  output logic [1:0]         stage_core_d,
+  output pointer_t           stage_pointer_d
 );
 
   localparam int SETS     = 64;
@@ -123,6 +130,7 @@ module ipf_line_cache
     .reset   (reset),
     .request (stream_request),
     .enable  (launch_allowed),
+    .advance (1'b1),
     .grant   (stream_choice)
   );
 
@@ -131,6 +139,7 @@ module ipf_line_cache
     .reset   (reset),
     .request (engine_request),
     .enable  (launch_allowed & ~any_stream),
+    .advance (1'b1),
     .grant   (engine_choice)
   );
 
@@ -270,42 +279,42 @@ module ipf_line_cache
 
   logic stage_clk;
 
+  always_comb begin
+    stage_load         = capture | moves_q2;
+    stage_line_d       = capture ? return_data : ram_read_data;
+    stage_new_stream_d = capture ? engine_read_new_stream[return_engine] : new_stream_q2;
+    stage_core_d       = capture ? return_core : core_q2;
+    stage_pointer_d    = capture ? return_pointer : pointer_q2;
+  end
+
   ipf_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (capture | moves_q2),
+    .enable      (stage_load),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_line_q3 <= capture ? return_data : ram_read_data;
+    stage_line_q3 <= stage_line_d;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid_q3 <= 1'b0;
     end else begin
-      stage_valid_q3 <= capture | moves_q2;
+      stage_valid_q3 <= stage_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      stage_from_return_q3 <= 1'b1;
-      stage_new_stream_q3  <= engine_read_new_stream[return_engine];
-      stage_line_hit_q3    <= 1'b0;
-      stage_tag_hit_q3     <= 1'b0;
-      stage_core_q3        <= return_core;
-      stage_engine_q3      <= return_engine;
-      stage_pointer_q3     <= return_pointer;
-    end else if (moves_q2) begin
-      stage_from_return_q3 <= 1'b0;
-      stage_new_stream_q3  <= new_stream_q2;
-      stage_line_hit_q3    <= line_hit_q2;
-      stage_tag_hit_q3     <= tag_hit_q2;
-      stage_core_q3        <= core_q2;
-      stage_engine_q3      <= engine_q2;
-      stage_pointer_q3     <= pointer_q2;
+    if (stage_load) begin
+      stage_from_return_q3 <= capture;
+      stage_new_stream_q3  <= stage_new_stream_d;
+      stage_line_hit_q3    <= ~capture & line_hit_q2;
+      stage_tag_hit_q3     <= ~capture & tag_hit_q2;
+      stage_core_q3        <= stage_core_d;
+      stage_engine_q3      <= capture ? return_engine : engine_q2;
+      stage_pointer_q3     <= stage_pointer_d;
     end
   end
 

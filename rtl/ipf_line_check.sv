@@ -8,6 +8,13 @@ module ipf_line_check
   input  logic               clk,
   input  logic               reset,
 
+  // Line entering the staging register
+  input  logic               stage_load,
+  input  line_t              stage_line_d,
+  input  logic               stage_new_stream_d,
+  input  logic [1:0]         stage_core_d,
+  input  pointer_t           stage_pointer_d,
+
   // Line cache stage 3
   input  logic               stage_valid,
   input  logic               stage_from_return,
@@ -17,7 +24,6 @@ module ipf_line_check
   input  logic [1:0]         stage_core,
   input  logic [2:0]         stage_engine,
   input  pointer_t           stage_pointer,
-  input  line_t              stage_line,
 
   // New-stream slots
   input  addr_t              stream_addr [CORES],
@@ -35,49 +41,72 @@ module ipf_line_check
   output logic               event_line_cache_hit
 );
 
+  // ---------------------------------------------------------------------------
+  // Check of the line on its way into the staging register
+  // ---------------------------------------------------------------------------
+
+  // The compares run on the SRAM output or the return, one cycle ahead of the
+  // engine load, to keep the load cycle short.
   logic [2:0]              line_count;
   logic                    header_ok;
   addr_t                   miss;
   logic [LINE_RECORDS-1:0] record_match;
-  logic                    found;
-  logic                    stream_lookup;
-  logic                    deliver;
-  logic [2:0]              target;
-  logic                    loaded;
+  logic                    good_d;
+  logic [2:0]              head_d;
+  logic                    good_q3;
+  logic [2:0]              head_q3;
 
   always_comb begin
-    line_count = stage_line[COUNT_LSB +: 3];
-    header_ok  = (stage_line[CORE_LSB +: 2] == stage_core)
-               & (stage_line[POINTER_LSB +: POINTER_BITS] == stage_pointer)
+    line_count = stage_line_d[COUNT_LSB +: 3];
+    header_ok  = (stage_line_d[CORE_LSB +: 2] == stage_core_d)
+               & (stage_line_d[POINTER_LSB +: POINTER_BITS] == stage_pointer_d)
                & (line_count != 3'd0);
 
-    // Miss match of a new stream, first matching record wins
-    miss = stream_addr[stage_core];
+    miss = stream_addr[stage_core_d];
     for (int k = 0; k < LINE_RECORDS; k++) begin
       record_match[k] = (3'(k) < line_count)
-                      & (stage_line[k*RECORD_BITS +: ADDR_BITS] == miss);
+                      & (stage_line_d[k*RECORD_BITS +: ADDR_BITS] == miss);
     end
-    found       = |record_match;
-    result_head = '0;
+    head_d = '0;
     for (int k = LINE_RECORDS - 1; k >= 0; k--) begin
       if (record_match[k]) begin
-        result_head = 3'(k);
+        head_d = 3'(k);
       end
     end
+    good_d = header_ok & (~stage_new_stream_d | (|record_match));
+  end
 
-    result_good         = header_ok & (~stage_new_stream | found);
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      good_q3 <= good_d;
+      head_q3 <= head_d;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result of stage 3
+  // ---------------------------------------------------------------------------
+
+  logic       stream_lookup;
+  logic       deliver;
+  logic [2:0] target;
+  logic       loaded;
+
+  always_comb begin
+    result_good         = good_q3;
+    result_head         = head_q3;
     result_next_pointer = stage_pointer + POINTER_BITS'(1);
 
     // A new-stream lookup goes to the less recently used engine of its core,
     // and only if it brings a usable line or needs a cache read.
     stream_lookup = stage_new_stream & ~stage_from_return;
-    deliver       = stage_valid & (~stream_lookup | (stage_tag_hit & (~stage_line_hit | result_good)));
+    deliver       = stage_valid & (~stream_lookup | (stage_tag_hit & (~stage_line_hit | good_q3)));
     target        = stream_lookup ? {stage_core, stream_engine_choice[stage_core]} : stage_engine;
     for (int e = 0; e < ENGINES; e++) begin
       result_valid[e] = deliver & (target == 3'(e));
     end
 
-    loaded = stage_valid & stage_new_stream & result_good
+    loaded = stage_valid & stage_new_stream & good_q3
            & (stage_from_return | (stage_tag_hit & stage_line_hit));
     for (int c = 0; c < CORES; c++) begin
       stream_loaded[c] = loaded & (stage_core == 2'(c));

@@ -106,10 +106,9 @@ module ipf_prefetch_queue
     end
   end
 
+  // The address is loaded every cycle, and only means something with the valid.
   always_ff @(posedge clk) begin
-    if (send) begin
-      prefetch_addr_q <= entry_q[head_q];
-    end
+    prefetch_addr_q <= entry_q[head_q];
   end
 
   assign prefetch_valid = prefetch_valid_q;

@@ -34,6 +34,7 @@ module ipf_read_arbiter
     .reset   (reset),
     .request (engine_request),
     .enable  (load),
+    .advance (1'b1),
     .grant   (engine_grant)
   );
 

@@ -107,6 +107,11 @@ module ipf_replay
   logic [2:0]            stage_engine_q3;
   pointer_t              stage_pointer_q3;
   line_t                 stage_line_q3;
+  logic                  stage_load;
+  line_t                 stage_line_d;
+  logic                  stage_new_stream_d;
+  logic [1:0]            stage_core_d;
+  pointer_t              stage_pointer_d;
 
   // ---------------------------------------------------------------------------
   // Per core: miss pipeline, engine arbiter, prefetch queue
@@ -257,12 +262,22 @@ module ipf_replay
     .stage_core_q3          (stage_core_q3),
     .stage_engine_q3        (stage_engine_q3),
     .stage_pointer_q3       (stage_pointer_q3),
-    .stage_line_q3          (stage_line_q3)
+    .stage_line_q3          (stage_line_q3),
+    .stage_load             (stage_load),
+    .stage_line_d           (stage_line_d),
+    .stage_new_stream_d     (stage_new_stream_d),
+    .stage_core_d           (stage_core_d),
+    .stage_pointer_d        (stage_pointer_d)
   );
 
   ipf_line_check u_line_check (
     .clk                  (clk),
     .reset                (reset),
+    .stage_load           (stage_load),
+    .stage_line_d         (stage_line_d),
+    .stage_new_stream_d   (stage_new_stream_d),
+    .stage_core_d         (stage_core_d),
+    .stage_pointer_d      (stage_pointer_d),
     .stage_valid          (stage_valid_q3),
     .stage_from_return    (stage_from_return_q3),
     .stage_new_stream     (stage_new_stream_q3),
@@ -271,7 +286,6 @@ module ipf_replay
     .stage_core           (stage_core_q3),
     .stage_engine         (stage_engine_q3),
     .stage_pointer        (stage_pointer_q3),
-    .stage_line           (stage_line_q3),
     .stream_addr          (stream_addr),
     .stream_engine_choice (engine_choice),
     .result_valid         (result_valid),

@@ -238,6 +238,9 @@ module ipf_replay_engine
   logic                      emit;
   logic                      head_done;
   addr_t                     emit_addr;
+  logic [3:0]                offset_sum;
+  logic [ADDR_BITS-4:0]      upper_block;
+  logic [ADDR_BITS-4:0]      upper_next;
   logic [3:0]                lookahead_limit;
 
   always_comb begin
@@ -263,13 +266,17 @@ module ipf_replay_engine
 
     lookahead_limit = (config_lookahead == 4'd0) ? 4'd1 : config_lookahead;
     lookahead_ok    = completed_q < lookahead_limit;
-    expand_ok       = head_valid & lookahead_ok & ~any_hit & ~take_line;
+    expand_ok       = head_valid & lookahead_ok & ~any_hit;
     out_free        = ~out_valid_q | prefetch_taken;
     emit            = expand_ok & head_has_work & out_free;
     head_done       = expand_ok & (~head_has_work | (emit & head_last));
 
-    emit_addr = head_fetched_q ? head_record.trigger + ADDR_BITS'(block_offset)
-                               : head_record.trigger;
+    // Carry select: the offset is at most 8, so the upper bits add 0 or 1.
+    offset_sum  = {1'b0, head_record.trigger[2:0]} + block_offset;
+    upper_block = head_record.trigger[ADDR_BITS-1:3];
+    upper_next  = upper_block + (ADDR_BITS-3)'(1);
+    emit_addr   = head_fetched_q ? {offset_sum[3] ? upper_next : upper_block, offset_sum[2:0]}
+                                 : head_record.trigger;
   end
 
   // ---------------------------------------------------------------------------

@@ -9,6 +9,7 @@ module ipf_round_robin #(
   input  logic             reset,
   input  logic [WIDTH-1:0] request,
   input  logic             enable,
+  input  logic             advance,
   output logic [WIDTH-1:0] grant
 );
 
@@ -28,7 +29,7 @@ module ipf_round_robin #(
   always_ff @(posedge clk) begin
     if (reset) begin
       first_q <= WIDTH'(1);
-    end else if (grant != '0) begin
+    end else if (advance && grant != '0) begin
       first_q <= {grant[WIDTH-2:0], grant[WIDTH-1]};
     end
   end
