@@ -90,6 +90,7 @@ module ipf_replay
   logic [2:0]            result_head;
   pointer_t              result_next_pointer;
   logic [ENGINES-1:0]    candidate_valid;
+  logic [ENGINES-1:0]    candidate_valid_next;
   addr_t                 candidate_addr [ENGINES];
   logic [ENGINES-1:0]    candidate_taken;
 
@@ -145,14 +146,15 @@ module ipf_replay
     );
 
     ipf_engine_arbiter u_arbiter (
-      .clk             (clk),
-      .reset           (reset),
-      .candidate_valid (candidate_valid[2*c +: 2]),
-      .candidate_addr  (candidate_addr[2*c : 2*c+1]),
-      .candidate_taken (candidate_taken[2*c +: 2]),
-      .room            (queue_room[c]),
-      .select_valid    (select_valid[c]),
-      .select_addr     (select_addr[c])
+      .clk                  (clk),
+      .reset                (reset),
+      .candidate_valid      (candidate_valid[2*c +: 2]),
+      .candidate_valid_next (candidate_valid_next[2*c +: 2]),
+      .candidate_addr       (candidate_addr[2*c : 2*c+1]),
+      .candidate_taken      (candidate_taken[2*c +: 2]),
+      .room                 (queue_room[c]),
+      .select_valid         (select_valid[c]),
+      .select_addr          (select_addr[c])
     );
 
     ipf_prefetch_queue u_prefetch_queue (
@@ -211,6 +213,7 @@ module ipf_replay
       .result_next_pointer  (result_next_pointer),
       .staged_line          (stage_line_q3),
       .prefetch_valid       (candidate_valid[e]),
+      .prefetch_valid_next  (candidate_valid_next[e]),
       .prefetch_addr        (candidate_addr[e]),
       .prefetch_taken       (candidate_taken[e])
     );

@@ -50,6 +50,7 @@ module ipf_replay_engine
 
   // Expansion output
   output logic                 prefetch_valid,
+  output logic                 prefetch_valid_next,
   output addr_t                prefetch_addr,
   input  logic                 prefetch_taken
 );
@@ -423,7 +424,8 @@ module ipf_replay_engine
     end
   end
 
-  assign prefetch_valid = out_valid_q;
+  assign prefetch_valid      = out_valid_q;
+  assign prefetch_valid_next = emit | (out_valid_q & ~prefetch_taken);
   assign prefetch_addr  = out_addr_q;
 
   // ---------------------------------------------------------------------------
