@@ -8,7 +8,7 @@ package ipf_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  parameter int DEPTH          = 6;     // records in each engine window, 4 to 8
+  parameter int DEPTH          = 4;     // records in each engine window, 4 to 8
   parameter int CORES          = 4;
   parameter int ENGINES        = 8;
   parameter int ADDR_BITS      = 58;
