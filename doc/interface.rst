@@ -343,8 +343,8 @@ READS                0 to 1     read request sent
 LINE_CACHE_HITS      0 to 1     line cache read that hits, for a new stream or a next line
 DUPLICATES           0 to 4     candidate dropped by the duplicate filter
 INDEX_DROPS          0 to 4     one per core in a cycle in which an index write of the core
-                                was dropped or an unmatched miss of the core was not looked
-                                up, or both
+                                was dropped or an index tag hit of the core found its
+                                new-stream slot busy, or both
 ===================  =========  ===============================================================
 
 A read returns the count before the events of the cycle in which the access is
@@ -419,10 +419,13 @@ the one after may or may not find the new entry.
 9.5 Fill, read and invalidate on the line cache
 -----------------------------------------------
 
-A fill and a read in one cycle: the fill is made and the read is not. An
-engine's next-line read is made in a later cycle. A new-stream lookup is not
-made and is counted in INDEX_DROPS. A read after a fill of the same line hits.
-A hit decided in the cycle of an invalidate of the same set and tag is a miss.
+A fill and a read in one cycle: the fill is made and the read is not. The
+read, an engine's next line or a new stream's line, is made in a later cycle,
+and nothing is dropped. New streams of several cores that want the port in one
+cycle take it in round robin order, and the others read later. A read after a
+fill of the same line hits. A hit decided in the cycle of an invalidate of the
+same set and tag is a miss, and a fill in the cycle of an invalidate of its own
+line is stored invalid.
 
 9.6 AXI write and read of one register
 --------------------------------------

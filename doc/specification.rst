@@ -333,10 +333,12 @@ and fills come before reads.
   or by an engine.
 * Read. A read is launched on the core and pointer, and the hit is decided in
   the next cycle from the tag and valid bit. A read that loses the port to a
-  fill is not made in that cycle.
+  fill, or to another core's new stream, is made again in a later cycle.
+  Next-line reads of the engines wait for the port in the same way.
 * Invalidate. A line close clears the valid bit of set {core, pointer[3:0]} if
   its tag equals pointer[19:4]. A hit decided in the cycle of an invalidate of
-  the same set and tag is a miss.
+  the same set and tag is a miss, and a fill in the cycle of an invalidate of
+  its own line is stored invalid.
 
 Together with the stale mark of section 5.3, the invalidate keeps old history
 from being served after a line has been rewritten. The valid bits are cleared
@@ -383,15 +385,18 @@ match one miss.
 An engine emits the blocks of its head record in order, one block per cycle:
 the trigger unless it is marked fetched, then T+1+j for each set F[j] in
 ascending j. When the head is done it is removed and the window shifts by one.
-An engine expands while fewer than LOOKAHEAD records have been completed since
-its last match or load, and then waits for the next match. An emitted block is
-held until the engine arbiter takes it (section 9).
+A head with nothing left to emit takes one cycle to remove, and an engine
+emits nothing in the cycle in which it matches. An engine expands while fewer
+than LOOKAHEAD records have been completed since its last match or new-stream
+load, and then waits for the next match. Loading the next line of a stream
+does not restart the count. An emitted block is held until the engine arbiter
+takes it (section 9).
 
 8.4 Line register and next line
 -------------------------------
 
 While the window has room and the line register holds records, the window
-takes them in order. When the line register is empty, the engine requests the
+takes them in order, one record per cycle. When the line register is empty, the engine requests the
 next line, pointer + 1 modulo 2^20, from the line cache and, on a miss there,
 from the cache. When pointer + 1 equals the core's ``wp``, that line has not
 been written and the stream ends. A returned line whose header core or pointer
@@ -417,11 +422,23 @@ A miss that no engine of its core matches looks up the index:
    the same way when it returns.
 
 If no record of the line matches the miss (an alias of the partial tag), the
-line is not loaded and both engines keep their state. Each core has one
-new-stream slot, which is busy from the lookup until the line is loaded or
-given up. An unmatched miss that finds the slot busy, or the line cache port
-taken by a fill, is not looked up and is counted in INDEX_DROPS. Misses are
-always accepted.
+line is not loaded and both engines keep their state. A new stream that
+matches record m loads records m onward into the window at once; when m is
+``DEPTH`` or more, the head arrives one cycle later.
+
+Every miss that no engine matches is looked up, one per core per cycle, since
+the mirrored banks serve a lookup in every cycle. Each core has one new-stream
+slot, taken only on an index tag hit and busy until the line is loaded or given
+up. A tag hit that finds its core's slot busy is dropped and counted in
+INDEX_DROPS. A slot that loses the line cache port keeps its line and reads
+again later. Misses are always accepted.
+
+The engine that was used less recently changes on a new-stream load, and when
+exactly one engine of the core matches a miss. An engine chosen for a new
+stream that waits for a cache read keeps its own stream until the line returns
+and matches. If that engine has a read of its own outstanding, the new read
+waits for that return. An engine whose stream is replaced while its own read
+is in flight ignores that return, which still fills the line cache.
 
 9. Prefetch output
 ==================
@@ -443,6 +460,8 @@ The prefetch channel of each core runs on credits that are counted in the
 block, and a prefetch is sent only while a credit is held. The credit and link
 rules are given with the ports in the Capoeira-IPF interface, section 2.2. The
 peak rate is one prefetch per core per cycle, four per cycle for the block.
+While a core's link is down its engines keep running, and its candidates still
+pass the duplicate filter and are then dropped.
 
 10. Registers
 =============
@@ -593,12 +612,20 @@ requests                           1 per cycle
 history writes, single-block case  4/7 of the requests (4 records per cycle in
                                    lines of 7)
 history reads, single-block case   3/7 of the requests
-prefetches, single-block case      3 per cycle sustained (3/7 line of 7 blocks)
+prefetches, single-block case      up to 4 per cycle from the line cache; from
+                                   the cache, 7 blocks per engine and round
+                                   trip R, at most 56/R per cycle
 prefetches, peak                   4 per cycle, one per core
 line cache                         one access per line per engine
 =================================  =============================================
 
 Writes take priority over reads because retire acceptance is the binding rate.
+The read share of 3/7 line per cycle is not the bound on replay from the
+cache. Each engine holds one line register and asks for its next line only
+when that register is empty, so it has one read in flight. Eight engines give
+at most 56/R single-block prefetches per cycle for a round trip of R cycles
+(2.8 at R = 20, 0.76 at R = 74). Streams that hit the line cache are not held
+back in this way. The workload run reports the rate that its traffic reaches.
 The workload run of the testbench reports the figures below, whose limits are
 the specification's.
 
