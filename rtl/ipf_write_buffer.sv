@@ -325,17 +325,21 @@ module ipf_write_buffer
   end
 
   // The row of the oldest queued line is kept in a register, so that the
-  // buffer read starts from a flop.
+  // buffer read starts from a flop. When the last queued line is read out,
+  // the next oldest is the line queued in that cycle, whose order entry is
+  // only written at the edge, so its row is taken from the queue decision.
   logic [5:0] order_head_next;
   logic [1:0] next_core;
   logic [3:0] next_index;
+  logic       order_empties;
 
   assign order_head_next = order_head_q + 6'd1;
   assign next_core       = order_core_q[order_head_next];
   assign next_index      = head_q[next_core] + 4'(next_core == oldest_row_q[5:4]);
+  assign order_empties   = (order_count_q == 7'd0) | (drain_read & (order_count_q == 7'd1));
 
   always_ff @(posedge clk) begin
-    if (order_count_q == 7'd0) begin
+    if (order_empties) begin
       oldest_row_q <= queue_row;
     end else if (drain_read) begin
       oldest_row_q <= {next_core, next_index};
@@ -469,5 +473,8 @@ module ipf_write_buffer
 
   staging_after_load : assert property (
     @(posedge clk) disable iff (reset) !staging_loaded_q || staging_busy_q);
+
+  drain_from_queued_core : assert property (
+    @(posedge clk) disable iff (reset) !drain_read || count_q[oldest_row_q[5:4]] != 5'd0);
 
 endmodule
