@@ -476,6 +476,7 @@ module ipf
 
   ipf_registers u_registers (
     .clk                  (clk),
+    .clk_phase            (clk_phase),
     .reset                (reset),
     .axi_reset            (axi_reset),
     .request_toggle       (request_toggle),

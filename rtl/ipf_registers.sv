@@ -6,6 +6,7 @@ module ipf_registers
   import ipf_pkg::*;
 (
   input  logic        clk,
+  input  logic        clk_phase,
   input  logic        reset,
   input  logic        axi_reset,
 
@@ -65,25 +66,44 @@ module ipf_registers
   logic [31:0] counter_q [COUNTERS];
 
   // ---------------------------------------------------------------------------
+  // Phase of axi_clk
+  // ---------------------------------------------------------------------------
+
+  // This flop loads what the divider loads, so it is high while axi_clk is
+  // high and the next clk edge does not raise axi_clk. The acknowledge
+  // registers change only at such edges. In silicon axi_clk rises a little
+  // after clk, so a clk register that changed at an axi_clk edge would be seen
+  // a cycle earlier in simulation than in the chip. The flop has no reset and
+  // must not be merged with the divider, which is a clock source.
+  logic axi_clock_high_q;
+
+  always_ff @(posedge clk) begin
+    axi_clock_high_q <= ~clk_phase;
+  end
+
+  // ---------------------------------------------------------------------------
   // Request capture
   // ---------------------------------------------------------------------------
 
-  // A new request is first copied into clk-domain registers and performed in
-  // the next cycle, so the paths from the AXI domain end at plain registers.
+  // A new request is first copied into clk-domain registers and performed
+  // from the next cycle, at the first edge that is not an axi_clk edge, so
+  // the paths from the AXI domain end at plain registers.
   logic        capture;
   logic        pending_q;
+  logic        perform;
   logic        write_q;
   logic [9:0]  word_q;
   logic [31:0] wdata_q;
   logic [3:0]  wstrb_q;
 
   assign capture = (request_toggle != ack_toggle) & ~pending_q & ~reset & ~axi_reset;
+  assign perform = pending_q & axi_clock_high_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || axi_reset) begin
       pending_q <= 1'b0;
     end else begin
-      pending_q <= capture;
+      pending_q <= capture | (pending_q & ~perform);
     end
   end
 
@@ -120,7 +140,7 @@ module ipf_registers
   logic        writable;
   logic [31:0] read_data;
 
-  assign access        = pending_q & ~axi_reset;
+  assign access        = perform & ~axi_reset;
   assign hit_base      = (word_q[9:3] == WORD_BASE[9:3]);
   assign base_core     = word_q[2:1];
   assign base_high     = word_q[0];
@@ -174,14 +194,16 @@ module ipf_registers
   // that meets a reset is answered once with SLVERR. While the AXI domain is
   // in reset the request toggle is 0 and no request is taken.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      ack_toggle <= request_toggle;
-      ack_error  <= 1'b1;
-    end else if (axi_reset) begin
-      ack_toggle <= 1'b0;
-    end else if (access) begin
-      ack_toggle <= ~ack_toggle;
-      ack_error  <= error;
+    if (axi_clock_high_q) begin
+      if (reset) begin
+        ack_toggle <= request_toggle;
+        ack_error  <= 1'b1;
+      end else if (axi_reset) begin
+        ack_toggle <= 1'b0;
+      end else if (access) begin
+        ack_toggle <= ~ack_toggle;
+        ack_error  <= error;
+      end
     end
   end
 
