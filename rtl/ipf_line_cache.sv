@@ -22,10 +22,9 @@ module ipf_line_cache
   input  logic [CORES-1:0]   invalidate_valid,
   input  pointer_t           invalidate_pointer [CORES],
 
-  // New-stream lookups, from the index data
+  // New-stream reads, on an index tag hit
   input  logic [CORES-1:0]   stream_request,
   input  pointer_t           stream_pointer [CORES],
-  input  logic [CORES-1:0]   stream_tag_hit,
   output logic [CORES-1:0]   stream_grant,
   output logic [CORES-1:0]   stream_busy,
 
@@ -39,7 +38,6 @@ module ipf_line_cache
   output logic               stage_from_return_q3,
   output logic               stage_new_stream_q3,
   output logic               stage_line_hit_q3,
-  output logic               stage_tag_hit_q3,
   output logic [1:0]         stage_core_q3,
   output logic [2:0]         stage_engine_q3,
   output pointer_t           stage_pointer_q3,
@@ -94,7 +92,6 @@ module ipf_line_cache
   logic             read_q2;
   logic             reread_q2;
   logic             new_stream_q2;
-  logic             tag_hit_q2;
   logic [1:0]       core_q2;
   logic [2:0]       engine_q2;
   pointer_t         pointer_q2;
@@ -112,7 +109,6 @@ module ipf_line_cache
   logic [1:0]       launch_core;
   logic [2:0]       launch_engine;
   pointer_t         launch_pointer;
-  logic             launch_tag_hit;
   logic [5:0]       read_set;
 
   always_comb begin
@@ -150,12 +146,10 @@ module ipf_line_cache
 
     launch_core    = '0;
     launch_pointer = '0;
-    launch_tag_hit = 1'b0;
     for (int c = 0; c < CORES; c++) begin
       if (stream_choice[c]) begin
         launch_core    = 2'(c);
         launch_pointer = stream_pointer[c];
-        launch_tag_hit = stream_tag_hit[c];
       end
     end
     launch_engine = '0;
@@ -184,7 +178,6 @@ module ipf_line_cache
   always_ff @(posedge clk) begin
     if (launch) begin
       new_stream_q2 <= new_stream_launch;
-      tag_hit_q2    <= launch_tag_hit;
       core_q2       <= launch_core;
       engine_q2     <= launch_engine;
       pointer_q2    <= launch_pointer;
@@ -311,7 +304,6 @@ module ipf_line_cache
       stage_from_return_q3 <= capture;
       stage_new_stream_q3  <= stage_new_stream_d;
       stage_line_hit_q3    <= ~capture & line_hit_q2;
-      stage_tag_hit_q3     <= ~capture & tag_hit_q2;
       stage_core_q3        <= stage_core_d;
       stage_engine_q3      <= capture ? return_engine : engine_q2;
       stage_pointer_q3     <= stage_pointer_d;

@@ -20,7 +20,6 @@ module ipf_line_check
   input  logic               stage_from_return,
   input  logic               stage_new_stream,
   input  logic               stage_line_hit,
-  input  logic               stage_tag_hit,
   input  logic [1:0]         stage_core,
   input  logic [2:0]         stage_engine,
   input  pointer_t           stage_pointer,
@@ -97,17 +96,17 @@ module ipf_line_check
     result_head         = head_q3;
     result_next_pointer = stage_pointer + POINTER_BITS'(1);
 
-    // A new-stream lookup goes to the less recently used engine of its core,
+    // A new-stream read goes to the less recently used engine of its core,
     // and only if it brings a usable line or needs a cache read.
     stream_lookup = stage_new_stream & ~stage_from_return;
-    deliver       = stage_valid & (~stream_lookup | (stage_tag_hit & (~stage_line_hit | good_q3)));
+    deliver       = stage_valid & (~stream_lookup | ~stage_line_hit | good_q3);
     target        = stream_lookup ? {stage_core, stream_engine_choice[stage_core]} : stage_engine;
     for (int e = 0; e < ENGINES; e++) begin
       result_valid[e] = deliver & (target == 3'(e));
     end
 
     loaded = stage_valid & stage_new_stream & good_q3
-           & (stage_from_return | (stage_tag_hit & stage_line_hit));
+           & (stage_from_return | stage_line_hit);
     for (int c = 0; c < CORES; c++) begin
       stream_loaded[c] = loaded & (stage_core == 2'(c));
     end
@@ -118,8 +117,7 @@ module ipf_line_check
     if (reset) begin
       event_line_cache_hit <= 1'b0;
     end else begin
-      event_line_cache_hit <= stage_valid & ~stage_from_return & stage_line_hit
-                            & (~stage_new_stream | stage_tag_hit);
+      event_line_cache_hit <= stage_valid & ~stage_from_return & stage_line_hit;
     end
   end
 

@@ -24,10 +24,9 @@ module ipf_miss_control
   output logic [INDEX_BITS-1:0] index_read_index,
   input  logic [33:0]           index_read_data,
 
-  // Line cache lookup
+  // Line cache read of the new-stream slot
   output logic                  lookup_request,
   output pointer_t              lookup_pointer,
-  output logic                  lookup_tag_hit,
   input  logic                  lookup_grant,
   input  logic                  lookup_busy,
 
@@ -40,69 +39,79 @@ module ipf_miss_control
   output logic                  event_miss_dropped
 );
 
-  logic     lookup_q1;
-  logic     miss_q1;
-  logic     matched_q1;
+  logic       lookup_q1;
+  logic       matched_q1;
   logic [1:0] hit_q1;
-  logic     least_recent_q;
-  addr_t    stream_addr_q;
-  pointer_t stream_pointer_q;
+  addr_t      lookup_addr_q1;
+  logic       slot_waiting_q;
+  logic       least_recent_q;
+  addr_t      stream_addr_q;
+  pointer_t   stream_pointer_q;
 
   // ---------------------------------------------------------------------------
-  // Stage 1: index read, launched while the slot is free
+  // Stage 1: index read on every miss
   // ---------------------------------------------------------------------------
 
-  logic slot_busy;
-  logic launch;
-
-  always_comb begin
-    miss_active = miss_valid & core_enable;
-    slot_busy   = (lookup_q1 & ~matched_q1) | lookup_busy | (|engine_stream_waiting);
-    launch      = miss_active & ~slot_busy;
-  end
-
-  assign index_read_valid = launch;
+  // The read is launched beside the engine compare, so a miss that an engine
+  // matches also reads the index. Its result is dropped in stage 2.
+  assign miss_active      = miss_valid & core_enable;
+  assign index_read_valid = miss_active;
   assign index_read_index = index_of(miss_addr);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       lookup_q1  <= 1'b0;
-      miss_q1    <= 1'b0;
       matched_q1 <= 1'b0;
       hit_q1     <= '0;
     end else begin
-      lookup_q1  <= launch;
-      miss_q1    <= miss_active;
+      lookup_q1  <= miss_active;
       matched_q1 <= |engine_hit;
       hit_q1     <= engine_hit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (launch) begin
-      stream_addr_q <= miss_addr;
+    if (miss_active) begin
+      lookup_addr_q1 <= miss_addr;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: tag compare, line cache read on the pointer
+  // Stage 2: tag compare and the new-stream slot
   // ---------------------------------------------------------------------------
 
-  assign lookup_request = lookup_q1 & ~matched_q1;
-  assign lookup_pointer = index_read_data[POINTER_BITS-1:0];
-  assign lookup_tag_hit = index_read_data[33:POINTER_BITS] == tag_of(stream_addr_q);
+  // The slot is taken only on a tag hit and stays busy until its line is
+  // loaded or given up: while its read waits for the line cache port, while
+  // the line cache answers it, and while an engine waits for its cache read.
+  logic     tag_hit;
+  logic     slot_busy;
+  logic     take;
+  pointer_t index_pointer;
 
-  always_ff @(posedge clk) begin
-    if (lookup_request & lookup_grant) begin
-      stream_pointer_q <= lookup_pointer;
-    end
+  always_comb begin
+    index_pointer  = index_read_data[POINTER_BITS-1:0];
+    tag_hit        = lookup_q1 & ~matched_q1
+                   & (index_read_data[33:POINTER_BITS] == tag_of(lookup_addr_q1));
+    slot_busy      = slot_waiting_q | lookup_busy | (|engine_stream_waiting);
+    take           = tag_hit & ~slot_busy;
+    lookup_request = slot_waiting_q | take;
+    lookup_pointer = slot_waiting_q ? stream_pointer_q : index_pointer;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      slot_waiting_q     <= 1'b0;
       event_miss_dropped <= 1'b0;
     end else begin
-      event_miss_dropped <= miss_q1 & ~matched_q1 & ~(lookup_q1 & lookup_grant);
+      slot_waiting_q     <= lookup_request & ~lookup_grant;
+      event_miss_dropped <= tag_hit & slot_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      stream_addr_q    <= lookup_addr_q1;
+      stream_pointer_q <= index_pointer;
     end
   end
 

@@ -66,7 +66,6 @@ module ipf_replay
   logic [CORES-1:0]      miss_dropped;
   logic [CORES-1:0]      stream_request;
   pointer_t              stream_lookup_pointer [CORES];
-  logic [CORES-1:0]      stream_tag_hit;
   logic [CORES-1:0]      stream_grant;
   logic [CORES-1:0]      stream_busy;
   addr_t                 stream_addr [CORES];
@@ -103,7 +102,6 @@ module ipf_replay
   logic                  stage_from_return_q3;
   logic                  stage_new_stream_q3;
   logic                  stage_line_hit_q3;
-  logic                  stage_tag_hit_q3;
   logic [1:0]            stage_core_q3;
   logic [2:0]            stage_engine_q3;
   pointer_t              stage_pointer_q3;
@@ -135,7 +133,6 @@ module ipf_replay
       .index_read_data       (index_read_data[c]),
       .lookup_request        (stream_request[c]),
       .lookup_pointer        (stream_lookup_pointer[c]),
-      .lookup_tag_hit        (stream_tag_hit[c]),
       .lookup_grant          (stream_grant[c]),
       .lookup_busy           (stream_busy[c]),
       .stream_addr           (stream_addr[c]),
@@ -251,7 +248,6 @@ module ipf_replay
     .invalidate_pointer     (invalidate_pointer),
     .stream_request         (stream_request),
     .stream_pointer         (stream_lookup_pointer),
-    .stream_tag_hit         (stream_tag_hit),
     .stream_grant           (stream_grant),
     .stream_busy            (stream_busy),
     .engine_request         (lookup_request),
@@ -261,7 +257,6 @@ module ipf_replay
     .stage_from_return_q3   (stage_from_return_q3),
     .stage_new_stream_q3    (stage_new_stream_q3),
     .stage_line_hit_q3      (stage_line_hit_q3),
-    .stage_tag_hit_q3       (stage_tag_hit_q3),
     .stage_core_q3          (stage_core_q3),
     .stage_engine_q3        (stage_engine_q3),
     .stage_pointer_q3       (stage_pointer_q3),
@@ -285,7 +280,6 @@ module ipf_replay
     .stage_from_return    (stage_from_return_q3),
     .stage_new_stream     (stage_new_stream_q3),
     .stage_line_hit       (stage_line_hit_q3),
-    .stage_tag_hit        (stage_tag_hit_q3),
     .stage_core           (stage_core_q3),
     .stage_engine         (stage_engine_q3),
     .stage_pointer        (stage_pointer_q3),
