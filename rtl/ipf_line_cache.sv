@@ -130,38 +130,46 @@ module ipf_line_cache
     .grant   (stream_choice)
   );
 
+  // The engine choice is made as if no stream asked and only moves on when an
+  // engine launches, so the engine side of the address is ready early and a
+  // stream request, which comes from the index data, selects last.
   ipf_round_robin #(.WIDTH(ENGINES)) u_engine_choice (
     .clk     (clk),
     .reset   (reset),
     .request (engine_request),
-    .enable  (launch_allowed & ~any_stream),
-    .advance (1'b1),
+    .enable  (launch_allowed),
+    .advance (~any_stream),
     .grant   (engine_choice)
   );
 
+  pointer_t   stream_launch_pointer;
+  pointer_t   engine_launch_pointer;
+  logic [1:0] stream_launch_core;
+  logic [1:0] engine_launch_core;
+
   always_comb begin
     stream_grant      = stream_choice;
-    engine_grant      = engine_choice;
+    engine_grant      = engine_choice & {ENGINES{~any_stream}};
     new_stream_launch = any_stream;
 
-    launch_core    = '0;
-    launch_pointer = '0;
+    stream_launch_core    = '0;
+    stream_launch_pointer = '0;
     for (int c = 0; c < CORES; c++) begin
-      if (stream_choice[c]) begin
-        launch_core    = 2'(c);
-        launch_pointer = stream_pointer[c];
-      end
+      stream_launch_core    = stream_launch_core | ({2{stream_choice[c]}} & 2'(c));
+      stream_launch_pointer = stream_launch_pointer | ({POINTER_BITS{stream_choice[c]}} & stream_pointer[c]);
     end
-    launch_engine = '0;
+    launch_engine         = '0;
+    engine_launch_core    = '0;
+    engine_launch_pointer = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (engine_choice[e]) begin
-        launch_engine  = 3'(e);
-        launch_core    = 2'(e / 2);
-        launch_pointer = engine_pointer[e];
-      end
+      launch_engine         = launch_engine | ({3{engine_choice[e]}} & 3'(e));
+      engine_launch_core    = engine_launch_core | ({2{engine_choice[e]}} & 2'(e / 2));
+      engine_launch_pointer = engine_launch_pointer | ({POINTER_BITS{engine_choice[e]}} & engine_pointer[e]);
     end
+    launch_core    = any_stream ? stream_launch_core : engine_launch_core;
+    launch_pointer = any_stream ? stream_launch_pointer : engine_launch_pointer;
 
-    read_set = relaunch ? {core_q2, pointer_q2[3:0]} : {launch_core, launch_pointer[3:0]};
+    read_set = (read_q2 & reread_q2) ? {core_q2, pointer_q2[3:0]} : {launch_core, launch_pointer[3:0]};
   end
 
   always_ff @(posedge clk) begin

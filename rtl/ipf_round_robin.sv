@@ -15,16 +15,38 @@ module ipf_round_robin #(
 
   // One-hot pointer at the requester that comes first in the next choice
   logic [WIDTH-1:0] first_q;
-  logic [WIDTH-1:0] upper;
-  logic [WIDTH-1:0] upper_grant;
-  logic [WIDTH-1:0] lower_grant;
+
+  // ---------------------------------------------------------------------------
+  // Choice
+  // ---------------------------------------------------------------------------
+
+  // The order between every two requesters is decoded from the pointer alone,
+  // so a request that arrives late passes two gates to its grant.
+  logic [WIDTH-1:0] ahead [WIDTH];
+  logic [WIDTH-1:0] pick;
 
   always_comb begin
-    upper       = request & ~(first_q - WIDTH'(1));
-    upper_grant = upper & (~upper + WIDTH'(1));
-    lower_grant = request & (~request + WIDTH'(1));
-    grant       = enable ? ((upper != '0) ? upper_grant : lower_grant) : '0;
+    for (int i = 0; i < WIDTH; i++) begin
+      ahead[i] = '0;
+      for (int j = 0; j < WIDTH; j++) begin
+        for (int f = 0; f < WIDTH; f++) begin
+          if ((j - f + WIDTH) % WIDTH < (i - f + WIDTH) % WIDTH) begin
+            ahead[i][j] = ahead[i][j] | first_q[f];
+          end
+        end
+      end
+    end
   end
+
+  for (genvar i = 0; i < WIDTH; i++) begin : pick_slot
+    assign pick[i] = request[i] & ~|(request & ahead[i]);
+  end
+
+  assign grant = enable ? pick : '0;
+
+  // ---------------------------------------------------------------------------
+  // Pointer
+  // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (reset) begin
