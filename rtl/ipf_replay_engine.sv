@@ -57,6 +57,8 @@ module ipf_replay_engine
 
   localparam int POSITION_BITS    = 3;
   localparam int LOAD_LIMIT       = (DEPTH < LINE_RECORDS) ? DEPTH : LINE_RECORDS;
+  localparam int UPPER_BITS       = ADDR_BITS - 3;
+  localparam int PREFIX_LEVELS    = $clog2(UPPER_BITS);
 
   typedef logic [POSITION_BITS-1:0] position_t;
 
@@ -240,8 +242,9 @@ module ipf_replay_engine
   logic                      head_done;
   addr_t                     emit_addr;
   logic [3:0]                offset_sum;
-  logic [ADDR_BITS-4:0]      upper_block;
-  logic [ADDR_BITS-4:0]      upper_next;
+  logic [UPPER_BITS-1:0]     upper_block;
+  logic [UPPER_BITS-1:0]     upper_ones [PREFIX_LEVELS+1];
+  logic [UPPER_BITS-1:0]     upper_next;
   logic [3:0]                lookahead_limit;
 
   always_comb begin
@@ -254,7 +257,9 @@ module ipf_replay_engine
     head_valid = |(head_q & valid_q);
 
     head_mask     = head_fresh_q ? head_record.footprint : head_mask_q;
-    lowest_bit    = head_mask & (~head_mask + FOOTPRINT_BITS'(1));
+    for (int b = 0; b < FOOTPRINT_BITS; b++) begin
+      lowest_bit[b] = head_mask[b] & ~|(head_mask & FOOTPRINT_BITS'((1 << b) - 1));
+    end
     mask_after    = head_mask & ~lowest_bit;
     block_offset  = 4'd1;
     for (int b = 0; b < FOOTPRINT_BITS; b++) begin
@@ -273,11 +278,23 @@ module ipf_replay_engine
     head_done       = expand_ok & (~head_has_work | (emit & head_last));
 
     // Carry select: the offset is at most 8, so the upper bits add 0 or 1.
-    offset_sum  = {1'b0, head_record.trigger[2:0]} + block_offset;
-    upper_block = head_record.trigger[ADDR_BITS-1:3];
-    upper_next  = upper_block + (ADDR_BITS-3)'(1);
-    emit_addr   = head_fetched_q ? {offset_sum[3] ? upper_next : upper_block, offset_sum[2:0]}
-                                 : head_record.trigger;
+    // The increment is a Sklansky prefix of all-ones runs, six AND levels,
+    // because a plain +1 was mapped as a ripple chain.
+    offset_sum    = {1'b0, head_record.trigger[2:0]} + block_offset;
+    upper_block   = head_record.trigger[ADDR_BITS-1:3];
+    upper_ones[0] = upper_block;
+    for (int level = 0; level < PREFIX_LEVELS; level++) begin
+      for (int i = 0; i < UPPER_BITS; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          upper_ones[level+1][i] = upper_ones[level][i] & upper_ones[level][((i >> level) << level) - 1];
+        end else begin
+          upper_ones[level+1][i] = upper_ones[level][i];
+        end
+      end
+    end
+    upper_next = upper_block ^ {upper_ones[PREFIX_LEVELS][UPPER_BITS-2:0], 1'b1};
+    emit_addr  = head_fetched_q ? {offset_sum[3] ? upper_next : upper_block, offset_sum[2:0]}
+                                : head_record.trigger;
   end
 
   // ---------------------------------------------------------------------------
