@@ -63,7 +63,6 @@ module ipf_registers
   pointer_t    hist_mask_q;
   addr_t       hist_base_q [4];
   logic [3:0]  peer_up_q;
-  logic [31:0] counter_q [COUNTERS];
 
   // ---------------------------------------------------------------------------
   // Phase of axi_clk
@@ -130,6 +129,7 @@ module ipf_registers
   localparam logic [9:0] WORD_BASE      = 10'h008;
   localparam logic [9:0] WORD_COUNTER   = 10'h040;
 
+  logic [31:0] counter_read;
   logic        access;
   logic        hit_base;
   logic        hit_counter;
@@ -169,11 +169,7 @@ module ipf_registers
       read_data = base_high ? {6'd0, hist_base_q[base_core][57:32]} : hist_base_q[base_core][31:0];
     end else if (hit_counter) begin
       writable  = 1'b0;
-      for (int n = 0; n < COUNTERS; n++) begin
-        if (counter_index == 5'(n)) begin
-          read_data = counter_q[n];
-        end
-      end
+      read_data = counter_read;
     end else begin
       mapped   = 1'b0;
       writable = 1'b0;
@@ -354,16 +350,46 @@ module ipf_registers
     counter_step[17] = 9'(index_drop_q);
   end
 
+  // Each counter is split in halves with the carry between them registered,
+  // to shorten the adder. The upper half lags by the carry of the last cycle,
+  // which is added back on the read, so a read gives the exact count.
+  logic [15:0]         count_low_q [COUNTERS];
+  logic [15:0]         count_high_q [COUNTERS];
+  logic [COUNTERS-1:0] count_carry_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int n = 0; n < COUNTERS; n++) begin
-        counter_q[n] <= 32'd0;
+        count_low_q[n]   <= 16'd0;
+        count_high_q[n]  <= 16'd0;
+        count_carry_q[n] <= 1'b0;
       end
     end else begin
       for (int n = 0; n < COUNTERS; n++) begin
-        counter_q[n] <= counter_q[n] + 32'(counter_step[n]);
+        {count_carry_q[n], count_low_q[n]} <= {1'b0, count_low_q[n]} + 17'(counter_step[n]);
+        count_high_q[n] <= count_high_q[n] + 16'(count_carry_q[n]);
       end
     end
   end
+
+  // Read of the addressed counter
+  logic [15:0] read_low;
+  logic [15:0] read_high;
+  logic        read_carry;
+
+  always_comb begin
+    read_low   = 16'd0;
+    read_high  = 16'd0;
+    read_carry = 1'b0;
+    for (int n = 0; n < COUNTERS; n++) begin
+      if (counter_index == 5'(n)) begin
+        read_low   = count_low_q[n];
+        read_high  = count_high_q[n];
+        read_carry = count_carry_q[n];
+      end
+    end
+  end
+
+  assign counter_read = {read_high + 16'(read_carry), read_low};
 
 endmodule
