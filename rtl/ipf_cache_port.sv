@@ -204,11 +204,28 @@ module ipf_cache_port
   // Tag table update
   // ---------------------------------------------------------------------------
 
-  // The tag of a return is looked up on the port input, so the replay side
-  // sees the return straight from registers.
-  logic return_hit;
+  // A return is registered at the port, its tag is looked up in the next
+  // cycle, and the result is registered again, so the replay side sees the
+  // return straight from registers.
+  logic       rsp_valid_q;
+  logic [4:0] rsp_tag_q;
+  line_t      rsp_data_q;
+  logic       return_hit;
 
-  assign return_hit = cache_rsp_valid & tag_busy_q[cache_rsp_tag] & link_active;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_valid_q <= 1'b0;
+    end else begin
+      rsp_valid_q <= cache_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_tag_q  <= cache_rsp_tag;
+    rsp_data_q <= cache_rsp_data;
+  end
+
+  assign return_hit = rsp_valid_q & tag_busy_q[rsp_tag_q] & link_active;
 
   always_ff @(posedge clk) begin
     if (reset || !link_active) begin
@@ -220,7 +237,7 @@ module ipf_cache_port
           tag_busy_q[t]  <= 1'b1;
           tag_stale_q[t] <= stale_at_grant;
         end else begin
-          if (cache_rsp_valid && cache_rsp_tag == 5'(t)) begin
+          if (rsp_valid_q && rsp_tag_q == 5'(t)) begin
             tag_busy_q[t] <= 1'b0;
           end
           if (stale_set[t]) begin
@@ -257,9 +274,9 @@ module ipf_cache_port
   end
 
   always_ff @(posedge clk) begin
-    return_discard_q <= tag_stale_q[cache_rsp_tag] | stale_set[cache_rsp_tag];
-    return_engine_q  <= tag_engine_q[cache_rsp_tag];
-    return_data_q    <= cache_rsp_data;
+    return_discard_q <= tag_stale_q[rsp_tag_q] | stale_set[rsp_tag_q];
+    return_engine_q  <= tag_engine_q[rsp_tag_q];
+    return_data_q    <= rsp_data_q;
   end
 
   assign return_valid   = return_valid_q & link_active;
