@@ -170,7 +170,31 @@ module ipf_replay
 
   end
 
-  assign event_index_drop = miss_dropped | index_write_dropped;
+  // ---------------------------------------------------------------------------
+  // Index drop events
+  // ---------------------------------------------------------------------------
+
+  // The counter takes one drop per core and cycle, but a core can drop an
+  // index write and a tag hit in the same cycle. The second drop is held and
+  // counted in a later cycle.
+  logic [1:0] drops_held_q [CORES];
+
+  for (genvar c = 0; c < CORES; c++) begin : drop_slot
+
+    logic [2:0] drops;
+
+    assign drops               = 3'(miss_dropped[c]) + 3'(index_write_dropped[c]) + 3'(drops_held_q[c]);
+    assign event_index_drop[c] = drops != '0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        drops_held_q[c] <= '0;
+      end else begin
+        drops_held_q[c] <= (drops == '0) ? 2'd0 : (drops >= 3'd4) ? 2'd3 : 2'(drops - 3'd1);
+      end
+    end
+
+  end
 
   // ---------------------------------------------------------------------------
   // Replay engines, 2c and 2c+1 for core c
