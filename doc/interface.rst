@@ -342,9 +342,10 @@ LINES_DROPPED        0 to 72    line dropped while the cache link is not active,
 READS                0 to 1     read request sent
 LINE_CACHE_HITS      0 to 1     line cache read that hits, for a new stream or a next line
 DUPLICATES           0 to 4     candidate dropped by the duplicate filter
-INDEX_DROPS          0 to 4     one per core in a cycle in which an index write of the core
-                                was dropped or an index tag hit of the core found its
-                                new-stream slot busy, or both
+INDEX_DROPS          0 to 4     one per core and cycle for an index write of the core that
+                                found its queue full or an index tag hit that found the
+                                core's new-stream slot busy; when both happen in one cycle
+                                the second is counted one cycle later
 ===================  =========  ===============================================================
 
 A read returns the count before the events of the cycle in which the access is
@@ -421,8 +422,10 @@ the one after may or may not find the new entry.
 
 A fill and a read in one cycle: the fill is made and the read is not. The
 read, an engine's next line or a new stream's line, is made in a later cycle,
-and nothing is dropped. New streams of several cores that want the port in one
-cycle take it in round robin order, and the others read later. A read after a
+and nothing is dropped. The port serves, in this order: a fill, a read
+displaced by a return that takes the staging register, the new streams of the
+cores in round robin order, and the engines' next-line reads in round robin
+order. A read that loses tries again in every cycle. A read after a
 fill of the same line hits. A hit decided in the cycle of an invalidate of the
 same set and tag is a miss, and a fill in the cycle of an invalidate of its own
 line is stored invalid.

@@ -388,7 +388,8 @@ ascending j. When the head is done it is removed and the window shifts by one.
 A head with nothing left to emit takes one cycle to remove, and an engine
 emits nothing in the cycle in which it matches. An engine expands while fewer
 than LOOKAHEAD records have been completed since its last match or new-stream
-load, and then waits for the next match. Loading the next line of a stream
+load, and then waits for the next match. The count saturates at 15, and a
+LOOKAHEAD of 0 acts as 1. Loading the next line of a stream
 does not restart the count. An emitted block is held until the engine arbiter
 takes it (section 9).
 
@@ -433,8 +434,16 @@ up. A tag hit that finds its core's slot busy is dropped and counted in
 INDEX_DROPS. A slot that loses the line cache port keeps its line and reads
 again later. Misses are always accepted.
 
-The engine that was used less recently changes on a new-stream load, and when
-exactly one engine of the core matches a miss. An engine chosen for a new
+The new-stream slot stays busy while its read waits for the line cache port,
+while the line cache answers and while an engine waits for the slot's cache
+read. It is freed when the line loads, when the line is rejected (no matching
+record, or a header that fails), when its return is discarded, and when the
+cache link goes down.
+
+The engine that was used less recently changes when a new stream loads (the
+other engine becomes the less recent one), and one cycle after a miss that
+exactly one engine of the core matches. The choice is read when the line cache
+result is ready, at E3 to E4 of section 12.1, not at the miss. An engine chosen for a new
 stream that waits for a cache read keeps its own stream until the line returns
 and matches. If that engine has a read of its own outstanding, the new read
 waits for that return. An engine whose stream is replaced while its own read
