@@ -9,7 +9,9 @@ module ipf_axi_slave (
   // AXI4-Lite
   input  logic        axi_awvalid,
   output logic        axi_awready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] axi_awaddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        axi_wvalid,
   output logic        axi_wready,
   input  logic [31:0] axi_wdata,
@@ -19,7 +21,9 @@ module ipf_axi_slave (
   output logic [1:0]  axi_bresp,
   input  logic        axi_arvalid,
   output logic        axi_arready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] axi_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        axi_rvalid,
   input  logic        axi_rready,
   output logic [31:0] axi_rdata,
