@@ -12,6 +12,7 @@ PLACE_CPUS    ?= 7-14
 LAYOUT        ?= build/layout
 LAYOUT_RESULT := $(LAYOUT)/results/asap7/ipf/base
 LAYOUT_REPORT := $(LAYOUT)/reports/asap7/ipf/base
+LAYOUT_LOG    := $(LAYOUT)/logs/asap7/ipf/base
 NETLIST       ?= build/synth/ipf.v
 
 ORFS := taskset -c $(PLACE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -23,7 +24,7 @@ save_def = $(ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STE
 
 FLOW_SETTINGS := flow/config.mk flow/parasitics.tcl
 
-.PHONY: floorplan place place-report place-picture check-floorplan
+.PHONY: floorplan global-place place place-report place-picture check-floorplan check-floorplan-global gate
 
 # -----------------------------------------------------------------------------
 # Netlist into the database
@@ -69,6 +70,14 @@ $(LAYOUT_RESULT)/3_3_place_gp.odb: $(LAYOUT_RESULT)/2_floorplan.odb $(call stamp
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call save_def,3_3_place_gp)
 
+global-place: $(LAYOUT_RESULT)/3_3_place_gp.odb
+
+# The netlist of the first placement, with scan flops and chains, and a copy
+# without scan outputs and taps for the comparison with the RTL.
+$(LAYOUT_RESULT)/3_3_place_gp.v $(LAYOUT_RESULT)/3_3_place_gp_no_scan_out.v &: $(LAYOUT_RESULT)/3_3_place_gp.odb \
+        flow/write_netlist.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=netlist_3_3_place_gp STAGE=3_3_place_gp > /dev/null
+
 $(LAYOUT_RESULT)/3_4_place_resized.odb: $(LAYOUT_RESULT)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized
 	$(call save_def,3_4_place_resized)
@@ -92,6 +101,25 @@ place-report: $(LAYOUT_REPORT)/place_timing.rpt
 # -----------------------------------------------------------------------------
 # Checks and picture
 # -----------------------------------------------------------------------------
+
+# The gate reads each mode's constraints on the first placement, or on the
+# database and constraints given in GATE_DATABASE and GATE_SDCS, and fails on
+# a constraint that matches nothing, an unconstrained endpoint, a misplaced
+# macro or an open supply.
+GATE_DATABASE ?= $(LAYOUT_RESULT)/3_3_place_gp.odb
+GATE_SDCS     ?= $(SDC_FUNC) $(SDC_SHIFT)
+
+gate: $(GATE_DATABASE)
+	@for sdc in $(GATE_SDCS); do \
+	    mode=$$(basename $$sdc .sdc); \
+	    GATE_DATABASE=$(abspath $(GATE_DATABASE)) GATE_SDC=$$(realpath $$sdc) \
+	        $(ORFS) run RUN_SCRIPT=$(abspath flow/ci_gate.tcl) RUN_LOG_NAME_STEM=gate_$$mode > /dev/null \
+	        || { grep 'FLW-091[01]' $(LAYOUT_LOG)/gate_$$mode.log; exit 1; }; \
+	    grep 'FLW-0912' $(LAYOUT_LOG)/gate_$$mode.log; \
+	done
+
+check-floorplan-global: $(LAYOUT_RESULT)/3_3_place_gp.odb
+	python3 flow/check_floorplan.py --global $(LAYOUT_RESULT)/2_floorplan.def $(LAYOUT_RESULT)/3_3_place_gp.def
 
 check-floorplan: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb
 	python3 flow/check_floorplan.py $(LAYOUT_RESULT)/2_floorplan.def $(LAYOUT_RESULT)/3_3_place_gp.def $(LAYOUT)/placed.def

@@ -86,7 +86,12 @@ set_dont_touch [get_nets u_clock_mux.clk_out]
 # Synthesis
 # -----------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence checker through the flat netlist.
+if {$hierarchy eq "flat"} {
+    synthesize -stages $out_dir/stages
+} else {
+    synthesize
+}
 
 # The mux that drives axi_clk is renamed by mapping, so the constraints are
 # read again for the reports to find the clock on the mapped cell.

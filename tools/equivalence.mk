@@ -1,0 +1,40 @@
+# =============================================================================
+# equivalence.mk : eqcheck proof of the placed netlist against the RTL
+# =============================================================================
+
+EQUIV_THREADS ?= 4
+EQUIV_CPUS    ?=
+EQUIV_WALL_S  ?= 600
+EQUIV_DIR     := build/equivalence
+EQUIV_NETLIST ?= build/layout/results/asap7/ipf/base/3_3_place_gp_no_scan_out.v
+EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+EQUIV_TASKSET := $(if $(EQUIV_CPUS),taskset -c $(EQUIV_CPUS))
+
+.PHONY: equivalence
+
+# -----------------------------------------------------------------------------
+# Reference, job and proof
+# -----------------------------------------------------------------------------
+
+# The checker refuses a path through a link and inputs in its own folder, so
+# it runs in the real folder behind build/ with its inputs in in/. The scan
+# outputs are tied to zero in the RTL and stitched in the netlist, so both
+# sides leave them out. Only exit 0 is a proof: 2 means no answer.
+$(EQUIV_DIR)/passed: $(RTL) $(EQUIV_NETLIST) build/synth/ipf.v tools/equivalence.yaml
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	TMPDIR=/tmp $(EQUIV_TASKSET) gatesyn ref --top ipf \
+	    --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	    --lib $(EQUIV_LIB_DIR)/fakeram7_64x256.lib --lib $(EQUIV_LIB_DIR)/fakeram7_256x34.lib \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v \
+	    $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@LIB_DIR@|$(EQUIV_LIB_DIR)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	    tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TASKSET) eqcheck --config job.yaml > run.log 2>&1 \
+	    || { status=$$?; grep -i 'verdict\|error' run.log | tail -20; echo "equivalence: exit $$status"; exit 1; }
+	grep -o 'Verdict: .*' $(EQUIV_DIR)/run.log | cut -c 1-100
+	touch $@
+
+equivalence: $(EQUIV_DIR)/passed
