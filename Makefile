@@ -43,6 +43,57 @@ stamp = $(shell scripts/stamp.sh build/stamps/$(1).stamp '$(3)' $(2))
 -include tb/bench.mk
 
 # -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# CI runs the sign-off checks of the RTL and bench, then the flow to the first
+# placement with its gate, the comparison of that netlist with the RTL, the
+# early sign-off check and the floorplan check, in this order. Each step is
+# timed into build/ci/steps.txt, and the first failure ends the run.
+CI_CHECKS  ?= lock,design,bench
+CI_CPUS    ?= 4-7
+CI_THREADS ?= 4
+CI_STEPS   := signoff synthesis placement gate equivalence early floorplan
+CI_PINNING := SYNTH_CPUS=$(CI_CPUS) SYNTH_THREADS=$(CI_THREADS) PLACE_CPUS=$(CI_CPUS) PLACE_THREADS=$(CI_THREADS) \
+              EQUIV_CPUS=$(CI_CPUS) EQUIV_THREADS=$(CI_THREADS)
+SIGNOFF    := taskset -c $(CI_CPUS) signoff run signoff/ipf.toml -j $(CI_THREADS)
+
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p build/ci && rm -f build/ci/steps.txt
+	@for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    start=$$(date +%s); \
+	    status=pass; \
+	    $(MAKE) --no-print-directory ci-$$step $(CI_PINNING) || status=fail; \
+	    printf '%-12s %-6s %6d s\n' $$step $$status $$(( $$(date +%s) - start )) | tee -a build/ci/steps.txt; \
+	    [ $$status = pass ] || exit 1; \
+	done
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-signoff:
+	$(SIGNOFF) --only $(CI_CHECKS) --out build/signoff-ci | tee build/ci/signoff.log
+	tail -n 1 build/ci/signoff.log | grep -q '^SIGNOFF PARTIAL'
+
+ci-synthesis: build/synth/ipf.v
+
+ci-placement: global-place
+
+ci-gate: gate
+
+ci-equivalence: equivalence
+
+# The early check must pass every item that it runs.
+ci-early: global-place
+	$(SIGNOFF) --early $(LAYOUT_RESULT)/3_3_place_gp.def --out build/signoff-early | tee build/ci/early.log
+	tail -n 1 build/ci/early.log | grep -q '^SIGNOFF PARTIAL'
+	! grep -q -i '^ *fail' build/ci/early.log
+
+ci-floorplan: check-floorplan-global
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -61,6 +112,7 @@ help:
 	@echo "make lint      lint the RTL"
 	@echo "make synth     synthesize the netlist build/synth/ipf.v"
 	@echo "make counts    count the cells by unit (DEPTHS=\"4 5 6 7 8\" for depth-counts)"
+	@echo "make ci        run the CI steps (CI_CHECKS names the sign-off checks)"
 	@echo "make clean     empty the build folder"
 
 clean:

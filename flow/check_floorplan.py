@@ -6,10 +6,13 @@
 """Check a placed DEF and the flow settings against the floorplan targets.
 
 Usage: check_floorplan.py FLOORPLAN_DEF FIRST_PLACEMENT_DEF PLACED_DEF
+       check_floorplan.py --global FLOORPLAN_DEF FIRST_PLACEMENT_DEF
 
 The utilization of the netlist with scan flops is read from the floorplan,
 and that of the first placement after global placement. Every other check
-reads the placed DEF. Exits 1 on a miss.
+reads the placed DEF. With --global the first placement stands in for the
+placed design, and the halo and tap checks, which need cells on their rows,
+are skipped. Exits 1 on a miss.
 """
 
 import bisect
@@ -185,13 +188,19 @@ class Report:
         print(f"{'pass' if ok else 'MISS'}  {label:42s} {detail}")
         self.misses += not ok
 
+    def skip(self, label, reason):
+        print(f"skip  {label:42s} {reason}")
+
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
 def main():
-    if len(sys.argv) != 4:
+    arguments = sys.argv[1:]
+    global_only = arguments[:1] == ["--global"]
+    paths = arguments[1:] + arguments[2:] if global_only else arguments
+    if len(paths) != 3 or "--global" in paths:
         sys.exit(__doc__)
     settings = floorplan.read_settings(floorplan.FLOW_DIR / "config.mk")
     lefs = [floorplan.PLATFORM_DIR / "lef/asap7_tech_1x_201209.lef"]
@@ -199,7 +208,7 @@ def main():
     lefs += [floorplan.PLATFORM_DIR / "lef/fakeram7_64x256.lef", floorplan.PLATFORM_DIR / "lef/fakeram7_256x34.lef"]
     masters, sites = floorplan.read_lef(lefs)
     row_height = sites[settings.get("PLACE_SITE", "asap7sc7p5t")][1]
-    floorplan_def, first, placed = (Layout(path, row_height) for path in sys.argv[1:4])
+    floorplan_def, first, placed = (Layout(path, row_height) for path in paths)
     report = Report()
 
     # Outline
@@ -252,7 +261,7 @@ def main():
                                            for c in placed.components) == 12, "twelve macros")
 
     intruders = []
-    for component in placed.components:
+    for component in [] if global_only else placed.components:
         master = masters.get(component["master"])
         if master is None or master["class"].startswith("BLOCK"):
             continue
@@ -261,7 +270,10 @@ def main():
             keep_out = (macro["box"][0] - HALO, macro["box"][1] - HALO, macro["box"][2] + HALO, macro["box"][3] + HALO)
             if overlaps(box, keep_out):
                 intruders.append(component["name"])
-    report.check(not intruders, "no cell within 2 um of a macro", ", ".join(intruders[:3]))
+    if global_only:
+        report.skip("no cell within 2 um of a macro", "cells not yet legalized")
+    else:
+        report.check(not intruders, "no cell within 2 um of a macro", ", ".join(intruders[:3]))
 
     narrow = []
     for index, a in enumerate(macros):
@@ -282,7 +294,7 @@ def main():
     for row in taps.values():
         row.sort()
     farthest, far_cell = 0, ""
-    for component in placed.components:
+    for component in [] if global_only else placed.components:
         master = masters.get(component["master"])
         if master is None or master["class"].startswith("BLOCK") or component["master"].startswith("TAPCELL"):
             continue
@@ -292,8 +304,11 @@ def main():
         reach = min((abs(centre - row[near]) for near in (index - 1, index) if 0 <= near < len(row)), default=1e12)
         if reach > farthest:
             farthest, far_cell = reach, component["name"]
-    report.check(farthest <= TAP_REACH, "every cell within 30 um of a tap in its row",
-                 f"farthest {farthest / 1000:.1f} um ({far_cell})")
+    if global_only:
+        report.skip("every cell within 30 um of a tap in its row", "cells not yet on rows")
+    else:
+        report.check(farthest <= TAP_REACH, "every cell within 30 um of a tap in its row",
+                     f"farthest {farthest / 1000:.1f} um ({far_cell})")
 
     # Pins by interface and edge
     signal_pins = [pin for pin in placed.pins if pin["use"] not in ("POWER", "GROUND")]
