@@ -2,7 +2,7 @@
 # bench.mk : build and runs of the top-level testbench
 # =============================================================================
 
-BENCH_DIR     := build/tb
+BENCH_DIR     ?= build/tb
 BENCH_THREADS ?= 4
 BENCH_CPUS    ?= 8-11
 BENCH_PERIOD  := +period_ns=1
@@ -11,7 +11,7 @@ BENCH_MACROS  ?= $(sort $(wildcard model/macros/*.sv))
 BENCH_SOURCES := tb/ipf_tb.sv
 BENCH_BINARY  := $(BENCH_DIR)/Vipf_tb
 BENCH_CELLS   := $(BENCH_DIR)/kit_cells.v
-BENCH_KIT_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_KIT_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # Runs, with the extra plusargs of each
 BENCH_RUNS := workload latency credit_stall index_stream link_reset \
@@ -19,18 +19,26 @@ BENCH_RUNS := workload latency credit_stall index_stream link_reset \
 BENCH_ARGS_reset_random := +verilator+rand+reset+2
 
 # -----------------------------------------------------------------------------
-# Clock gate cell model
+# Kit cell models
 # -----------------------------------------------------------------------------
 
-# The kit ships a simulation model of the RVT clock gate only. Its function is
-# that of the LVT cell, so the model is copied under the LVT name into the
-# build folder.
-$(BENCH_CELLS): $(BENCH_KIT_SEQ)
+# Kit cells that the RTL instantiates, as cell:file of the kit's models. The
+# kit ships simulation models of its RVT cells only. Their function is that of
+# the LVT cells, so each model is copied under the LVT name into the build
+# folder.
+BENCH_KIT_CELLS := ICGx1:asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   INVx2:asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                   AO22x2:asap7sc7p5t_AO_RVT_TT_201020.v
+
+$(BENCH_CELLS): $(addprefix $(BENCH_KIT_DIR)/,$(sort $(foreach cell,$(BENCH_KIT_CELLS),$(word 2,$(subst :, ,$(cell))))))
 	mkdir -p $(BENCH_DIR)
 	{ echo '`timescale 1ns/10ps'; \
-	  awk '/^primitive altos_latch \(/{f=1} f{print} f&&/^endprimitive/{exit}' $<; \
-	  awk '/^module ICGx1_ASAP7_75t_R/{f=1} f{print} f&&/^endmodule/{exit}' $< \
-	    | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/'; } > $@
+	  awk '/^primitive altos_latch \(/{f=1} f{print} f&&/^endprimitive/{exit}' $(BENCH_KIT_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+	  for pair in $(BENCH_KIT_CELLS); do \
+	    cell=$${pair%%:*}; \
+	    awk "/^module $${cell}_ASAP7_75t_R/{f=1} f{print} f&&/^endmodule/{exit}" $(BENCH_KIT_DIR)/$${pair#*:} \
+	      | sed "s/$${cell}_ASAP7_75t_R/$${cell}_ASAP7_75t_L/"; \
+	  done; } > $@
 
 # -----------------------------------------------------------------------------
 # Build
