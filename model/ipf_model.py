@@ -31,7 +31,7 @@ LINE_CACHE_SETS = 64
 TIMEOUT_DEFAULT = 1024
 LOOKAHEAD_DEFAULT = 8
 HIST_SIZE_DEFAULT = 12
-DEPTH_DEFAULT = 6
+DEPTH_DEFAULT = 4
 
 # =============================================================================
 # Index hash
@@ -291,7 +291,8 @@ class ReplayEngine:
     fetch_line(pointer) gives the packed line or None for a pointer that is
     not yet written (the stream ends there). The engine is untimed: step()
     emits the next block, or None once the lookahead is spent or the stream
-    has ended.
+    has ended. The next line is fetched as soon as the line register is
+    empty.
     """
 
     def __init__(self, core, depth=DEPTH_DEFAULT, lookahead=LOOKAHEAD_DEFAULT):
@@ -303,22 +304,23 @@ class ReplayEngine:
         self.pointer = None
         self.completed = 0
         self.pending = []
-        self.busy = False
         self.ended = False
 
     def _refill(self, fetch_line):
-        while len(self.window) < self.depth and not self.ended:
-            if self.line_records:
+        while True:
+            while len(self.window) < self.depth and self.line_records:
                 self.window.append([self.line_records.pop(0), False])
-                continue
-            line = fetch_line(self.pointer + 1)
+            if self.line_records or self.ended:
+                return
+            wanted = (self.pointer + 1) & POINTER_MASK
+            line = fetch_line(wanted)
             if line is None:
                 self.ended = True
-                break
+                return
             pointer, core, count, records = unpack_line(line)
-            if pointer != ((self.pointer + 1) & POINTER_MASK) or core != self.core:
+            if pointer != wanted or core != self.core or count == 0:
                 self.ended = True
-                break
+                return
             self.pointer = pointer
             self.line_records = records
 
@@ -326,21 +328,19 @@ class ReplayEngine:
         self.pending = self.window[0][0].blocks(self.window[0][1]) if self.window else []
 
     def load(self, line, pointer, miss, fetch_line):
+        """New stream; a line with no record equal to the miss is not loaded."""
         line_pointer, core, count, records = unpack_line(line)
-        if line_pointer != pointer or core != self.core:
+        if line_pointer != pointer or core != self.core or count == 0:
             return False
-        start = 0
-        for i, record in enumerate(records):
-            if record.trigger == miss:
-                start = i
-                break
+        starts = [i for i, record in enumerate(records) if record.trigger == miss]
+        if not starts:
+            return False
+        start = starts[0]
         self.window = [[record, False] for record in records[start:start + self.depth]]
         self.line_records = records[start + self.depth:]
         self.pointer = pointer
         self.ended = False
-        self.busy = True
-        if self.window and self.window[0][0].trigger == miss:
-            self.window[0][1] = True
+        self.window[0][1] = True
         self.completed = 0
         self._refill(fetch_line)
         self._restart_head()
@@ -371,26 +371,114 @@ class ReplayEngine:
             self._restart_head()
         return None
 
+    def run(self, fetch_line):
+        blocks = []
+        while True:
+            block = self.step(fetch_line)
+            if block is None:
+                return blocks
+            blocks.append(block)
+
+
+class HistoryReader:
+    """Line reads of one core through its sets of the line cache.
+
+    A read of a pointer held in its set is a hit, any other goes to the
+    cache and fills the set when the header is good. A line address that was
+    never written returns all ones, as the testbench's cache does.
+    """
+
+    def __init__(self, history, core, write_pointer):
+        self.history = history
+        self.core = core
+        self.write_pointer = write_pointer
+        self.sets = {}
+        self.hits = 0
+        self.reads = 0
+        self.written = True
+
+    def read(self, pointer):
+        pointer &= POINTER_MASK
+        if self.sets.get(pointer & 0xF) == pointer:
+            self.hits += 1
+            return self.history[(self.core, pointer)][1]
+        self.reads += 1
+        if not self.written or (self.core, pointer) not in self.history:
+            return (1 << LINE_BITS) - 1
+        self.sets[pointer & 0xF] = pointer
+        return self.history[(self.core, pointer)][1]
+
+    def next_line(self, pointer):
+        if (pointer & POINTER_MASK) == self.write_pointer:
+            return None
+        return self.read(pointer)
+
+
+class CoreReplay:
+    """Both engines of one core with the index, line cache and filter."""
+
+    def __init__(self, history, core, write_pointer, depth=DEPTH_DEFAULT,
+                 lookahead=LOOKAHEAD_DEFAULT):
+        self.reader = HistoryReader(history, core, write_pointer)
+        self.index = IndexTable()
+        for (line_core, pointer), (records, line) in sorted(history.items()):
+            if line_core == core:
+                self.index.write(core, records[0].trigger, pointer)
+        self.core = core
+        self.depth = depth
+        self.lookahead = lookahead
+        self.engines = [None, None]
+        self.older = 0
+        self.filter = DuplicateFilter()
+
+    def set_lookahead(self, lookahead):
+        self.lookahead = max(1, lookahead)
+        for engine in self.engines:
+            if engine is not None:
+                engine.lookahead = self.lookahead
+
+    def miss(self, block):
+        fetch = self.reader.next_line
+        matched = [i for i, engine in enumerate(self.engines)
+                   if engine is not None and engine.match(block, fetch)]
+        if len(matched) == 1:
+            self.older = 1 - matched[0]
+        if matched:
+            return
+        pointer = self.index.lookup(self.core, block)
+        if pointer is None:
+            return
+        engine = ReplayEngine(self.core, self.depth, self.lookahead)
+        if engine.load(self.reader.read(pointer), pointer, block, fetch):
+            self.engines[self.older] = engine
+            self.older = 1 - self.older
+
+    def run(self):
+        """Candidates of both engines after the filter, and the dropped count."""
+        passed = []
+        dropped = self.filter.duplicates
+        for engine in self.engines:
+            if engine is None:
+                continue
+            for block in engine.run(self.reader.next_line):
+                passed += [key[1] for key in self.filter.cycle([(self.core, block)])]
+        return passed, self.filter.duplicates - dropped
+
+    def take_counts(self):
+        counts = (self.reader.hits, self.reader.reads)
+        self.reader.hits = 0
+        self.reader.reads = 0
+        return counts
+
 
 def expand_stream(history, core, pointer, miss, write_pointer,
                   depth=DEPTH_DEFAULT, lookahead=LOOKAHEAD_DEFAULT):
     """Blocks one engine emits after loading line pointer on a miss."""
-
-    def fetch_line(wanted):
-        wanted &= POINTER_MASK
-        if wanted == write_pointer or (core, wanted) not in history:
-            return None
-        return history[(core, wanted)][1]
-
+    reader = HistoryReader(history, core, write_pointer)
     engine = ReplayEngine(core, depth, lookahead)
-    if not engine.load(history[(core, pointer)][1], pointer, miss, fetch_line):
+    if not engine.load(history[(core, pointer)][1], pointer, miss, reader.next_line):
         return []
-    blocks = []
-    while True:
-        block = engine.step(fetch_line)
-        if block is None:
-            return blocks
-        blocks.append(block)
+    return engine.run(reader.next_line)
 
 
 # =============================================================================
@@ -398,11 +486,17 @@ def expand_stream(history, core, pointer, miss, write_pointer,
 # =============================================================================
 
 
-def sustained_rates(records_per_line=LINE_RECORDS, blocks_per_record=1):
-    """Request channel split and prefetch rate at full four-core load."""
+def sustained_rates(round_trip, records_per_line=LINE_RECORDS, blocks_per_record=1):
+    """Request split at full four-core load and the replay bound from the cache.
+
+    Each engine has one read in flight, so eight engines replay at most one
+    line of blocks each per round trip.
+    """
     writes = CORES / records_per_line
     reads = 1.0 - writes
-    prefetches = min(float(CORES), reads * records_per_line * blocks_per_record)
+    engines = 2 * CORES
+    prefetches = min(float(CORES),
+                     engines * records_per_line * blocks_per_record / round_trip)
     return writes, reads, prefetches
 
 
@@ -542,10 +636,12 @@ class Generator:
             assert all(record.footprint == 0 for record in records)
         write_streams(self.path("single_retire.hex"), streams)
         write_lines(self.path("single_lines.hex"), history)
-        writes, reads, prefetches = sustained_rates()
+        writes, reads, fastest = sustained_rates(20)
+        slowest = sustained_rates(74)[2]
         self.summary.append("single: %d retires per core, %d lines; request split "
-                            "%.3f writes %.3f reads, prefetch ceiling %.2f per cycle"
-                            % (length, len(history), writes, reads, prefetches))
+                            "%.3f writes %.3f reads, replay from the cache at most "
+                            "%.2f to %.2f per cycle" % (length, len(history), writes,
+                                                         reads, slowest, fastest))
 
     # -------------------------------------------------------------------------
     # Records with footprints, replayed at a moderate rate
@@ -631,29 +727,53 @@ class Generator:
     # -------------------------------------------------------------------------
 
     def latency(self):
+        """New streams, advances and lookahead changes on the lines of core 0.
+
+        Each step is a section of the expectation file: flags (bit 0 order
+        fixed, bit 1 the region base moved to memory never written, bit 2 the
+        measured miss), the miss (0 for none), the LOOKAHEAD written before it
+        (0 for no change), the prefetch count, the line cache hits, the cache
+        reads, the duplicates, then the prefetched blocks.
+        """
         rng = random.Random(41)
         records = footprint_records(rng, core_space(0) + 0x1000, 70, density=3)
         records[14].footprint |= 1
         stream = retires_of(rng, records)
         history, close_position = build_history([stream, [], [], []])
         assert len(history) == 10
-        write_pointer = len(history)
-        measured = history[(0, 2)][0][0]
-        expected = expand_stream(history, 0, 2, measured.trigger, write_pointer)
-        short = expand_stream(history, 0, 5, history[(0, 5)][0][0].trigger,
-                              write_pointer, lookahead=2)
-        newest = expand_stream(history, 0, 8, history[(0, 8)][0][0].trigger,
-                               write_pointer, lookahead=15)
-        assert len(newest) < sum(len(r.blocks()) for r in
-                                 history[(0, 8)][0] + history[(0, 9)][0])
-        words = ([len(expected)] + expected + [len(short)] + short
-                 + [len(newest)] + newest)
+        replay = CoreReplay(history, 0, len(history))
+
+        def trigger(pointer, record):
+            return history[(0, pointer)][0][record].trigger
+
+        steps = [
+            (2, trigger(2, 0), 0), (2, trigger(2, 0), 0),
+            (1, trigger(2, 0), 0), (1, trigger(6, 0), 0), (5, trigger(2, 0), 0),
+            (1, trigger(5, 0), 2), (1, trigger(5, 0), 0),
+            (0, 0, 15), (1, trigger(8, 0), 0),
+            (1, trigger(0, 0), 2), (1, trigger(1, 0), 0), (1, trigger(0, 2), 0),
+            (1, trigger(4, 0), 0), (1, trigger(1, 2), 0), (1, trigger(0, 4), 0),
+        ]
+        assert replay.index.lookup(0, trigger(1, 2)) is None
+        words = [len(steps)]
+        sizes = []
+        for flags, miss, lookahead in steps:
+            if lookahead:
+                replay.set_lookahead(lookahead)
+            replay.reader.written = not flags & 2
+            if miss:
+                replay.miss(miss)
+            passed, dropped = replay.run()
+            hits, reads = replay.take_counts()
+            words += [flags, miss, lookahead, len(passed), hits, reads, dropped] + passed
+            sizes.append(len(passed))
+        replay.reader.written = True
+        assert sizes[4] > 0 and sizes[6] == 0 and sizes[13] == 0 and sizes[14] > 0
         write_streams(self.path("latency_retire.hex"), [stream, [], [], []])
         write_lines(self.path("latency_lines.hex"), history)
         write_words(self.path("latency_expect.hex"), words, 16)
-        self.summary.append("latency: first prefetch %#x of %d expected, %d at lookahead 2, "
-                            "%d up to the newest line" % (expected[0], len(expected), len(short),
-                                                         len(newest)))
+        self.summary.append("latency: %d steps, prefetches per step %s"
+                            % (len(steps), " ".join(str(n) for n in sizes)))
 
     # -------------------------------------------------------------------------
     # Region wrap with a line held in the line cache
