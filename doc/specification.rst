@@ -272,11 +272,15 @@ reset. The link is active while ``cache_link_up`` and the registered
 ``cache_peer_up`` are both high. Request credits are counted in the block, with
 the rules of the Capoeira-IPF interface, section 3.1.
 
-A read takes a free tag from 0 to 31 when it is sent, and the tag is freed by
-its return. The read table keeps, per tag, the core, the pointer, the engine
-and the stale mark. Returns need no credit. A return whose tag is not
-outstanding is ignored. With 32 tags, reads at 3/7 of the request channel cover
-a round trip of 74 cycles.
+A read takes a free tag from 0 to 31 when it is sent. A return is registered
+at the port, its tag is looked up in the read table in the next cycle, and the
+result is registered again, so the return reaches the replay side two cycles
+after the port edge and the tag is free one cycle after that edge. Whether a
+return is stale, and whether the link is active for it, is decided at the
+lookup. The read table keeps, per tag, the core, the pointer, the engine and
+the stale mark. Returns need no credit. A return whose tag is not outstanding
+is ignored. With 32 tags, reads at 3/7 of the request channel cover a round
+trip of 73 cycles from the request to the return at the port.
 
 While the link is not active:
 
@@ -677,10 +681,20 @@ as the chip's AXI clock, through every reset and after scan, from the second
 ``clk`` edge after power-up.
 
 A clock mux after the divider selects ``clk`` when ``scan_mode`` is 1 and the
-divider output otherwise. ``axi_clk`` is defined at the mux output as a clock
-generated from port ``clk``, divided by 2. A path from ``axi_clk`` to ``clk`` is
-timed at one ``clk`` period, since the ``clk`` domain samples at every ``clk``
-edge.
+divider output otherwise. It is built from two kit cells, an inverter
+(``u_select``) and an AND-OR (``u_cell``), so that the cell that drives
+``axi_clk`` keeps its name, and ``axi_clk`` is defined on the driver of net
+``u_clock_mux.clk_out`` as a clock generated from port ``clk``, divided by 2. A
+path from ``axi_clk`` to ``clk`` is timed at one ``clk`` period, since the
+``clk`` domain samples at every ``clk`` edge.
+
+The ``clk`` domain keeps its own copy of the divider's next state, a data flop
+that loads the inverse of ``clk_phase`` and has no reset. The registers that
+the ``axi_clk`` domain reads (the acknowledge toggle, the error flag and the
+read data) change only at ``clk`` edges at which ``axi_clk`` does not rise, in
+reset as well. A simulation, in which ``axi_clk`` rises after the ``clk``
+registers have taken their new values, therefore sees what the silicon sees.
+An AXI access can wait one extra ``clk`` cycle for such an edge.
 
 Integrated clock gates (``ICGx1_ASAP7_75t_L``, behind wrapper
 ``ipf_clock_gate``) gate the large load-enabled registers and nothing else:
