@@ -9,6 +9,18 @@ EQUIV_DIR     := build/equivalence
 EQUIV_NETLIST ?= build/layout/results/asap7/ipf/base/3_3_place_gp_no_scan_out.v
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# The libraries of synthesis, SS LVT flops first and the macros last. The RTL
+# instantiates kit cells (clock gate, clock mux), so the reference reads them
+# too.
+EQUIV_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
+                  SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
+              $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+              $(EQUIV_LIB_DIR)/fakeram7_64x256.lib $(EQUIV_LIB_DIR)/fakeram7_256x34.lib
+EQUIV_COMMA   := ,
+EQUIV_SPACE   := $(subst ,, )
+EQUIV_LIBERTY := $(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip $(patsubst %,'%',$(EQUIV_LIBS))))
+
 EQUIV_TASKSET := $(if $(EQUIV_CPUS),taskset -c $(EQUIV_CPUS))
 
 .PHONY: equivalence
@@ -23,14 +35,12 @@ EQUIV_TASKSET := $(if $(EQUIV_CPUS),taskset -c $(EQUIV_CPUS))
 # sides leave them out. Only exit 0 is a proof: 2 means no answer.
 $(EQUIV_DIR)/passed: $(RTL) $(EQUIV_NETLIST) build/synth/ipf.v tools/equivalence.yaml
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	TMPDIR=/tmp $(EQUIV_TASKSET) gatesyn ref --top ipf \
-	    --lib $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-	    --lib $(EQUIV_LIB_DIR)/fakeram7_64x256.lib --lib $(EQUIV_LIB_DIR)/fakeram7_256x34.lib \
+	TMPDIR=/tmp $(EQUIV_TASKSET) gatesyn ref --top ipf $(addprefix --lib ,$(EQUIV_LIBS)) \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v \
 	    $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
 	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@LIB_DIR@|$(EQUIV_LIB_DIR)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
 	    tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TASKSET) eqcheck --config job.yaml > run.log 2>&1 \
 	    || { status=$$?; grep -i 'verdict\|error' run.log | tail -20; echo "equivalence: exit $$status"; exit 1; }
