@@ -207,13 +207,15 @@ module ipf_replay_engine
   logic [DEPTH-1:0] drop_on_match;
   logic             any_hit;
   logic             head_hit;
+  logic             head_dropped;
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
       hit[j] = miss_valid & valid_q[j] & (window_q[j].trigger == miss_addr);
     end
-    any_hit  = |hit;
-    head_hit = |(hit & head_q);
+    any_hit      = |hit;
+    head_hit     = |(hit & head_q);
+    head_dropped = any_hit & ~head_hit;
 
     for (int j = 0; j < DEPTH; j++) begin
       winner[j]        = hit[j] & ~|(hit & earlier[j]);
@@ -314,7 +316,8 @@ module ipf_replay_engine
 
   always_comb begin
     dropped     = any_hit ? drop_on_match : (head_done ? head_q : '0);
-    insert_slot = window_full ? (head_q & {DEPTH{any_hit | head_done}}) : first_empty;
+    // A match on the head drops nothing, so a full window takes no record.
+    insert_slot = window_full ? (head_q & {DEPTH{head_dropped | head_done}}) : first_empty;
     insert      = line_holds & (insert_slot != '0);
 
     for (int j = 0; j < DEPTH; j++) begin
