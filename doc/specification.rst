@@ -389,8 +389,11 @@ match one miss.
 An engine emits the blocks of its head record in order, one block per cycle:
 the trigger unless it is marked fetched, then T+1+j for each set F[j] in
 ascending j. When the head is done it is removed and the window shifts by one.
-A head with nothing left to emit takes one cycle to remove, and an engine
-emits nothing in the cycle in which it matches. An engine expands while fewer
+A head with nothing left to emit takes one cycle to remove. An engine emits
+nothing in a cycle in which a miss matches past its head, since its window
+changes then. A match on the head changes nothing that is being emitted, so
+the expansion goes on in that cycle; a core that misses on the head's trigger
+in every cycle does not hold the stream back. An engine expands while fewer
 than LOOKAHEAD records have been completed since its last match or new-stream
 load, and then waits for the next match. The count saturates at 15, and a
 LOOKAHEAD of 0 acts as 1. Loading the next line of a stream
