@@ -235,6 +235,7 @@ module ipf_replay_engine
   logic [FOOTPRINT_BITS-1:0] lowest_bit;
   logic [FOOTPRINT_BITS-1:0] mask_after;
   logic [3:0]                block_offset;
+  logic                      head_fetched;
   logic                      head_has_work;
   logic                      head_last;
   logic                      lookahead_ok;
@@ -269,12 +270,15 @@ module ipf_replay_engine
         block_offset = 4'(b + 1);
       end
     end
-    head_has_work = ~head_fetched_q | (head_mask != '0);
-    head_last     = head_fetched_q ? (mask_after == '0) : (head_mask == '0);
+    // A miss on the head's trigger marks it fetched in the same cycle, so the
+    // expansion that goes on skips the trigger the core has just missed on.
+    head_fetched  = head_fetched_q | head_hit;
+    head_has_work = ~head_fetched | (head_mask != '0);
+    head_last     = head_fetched ? (mask_after == '0) : (head_mask == '0);
 
     lookahead_limit = (config_lookahead == 4'd0) ? 4'd1 : config_lookahead;
     lookahead_ok    = completed_q < lookahead_limit;
-    expand_ok       = head_valid & lookahead_ok & ~any_hit;
+    expand_ok       = head_valid & lookahead_ok & ~head_dropped;
     out_free        = ~out_valid_q | prefetch_taken;
     emit            = expand_ok & head_has_work & out_free;
     head_done       = expand_ok & (~head_has_work | (emit & head_last));
@@ -295,8 +299,8 @@ module ipf_replay_engine
       end
     end
     upper_next = upper_block ^ {upper_ones[PREFIX_LEVELS][UPPER_BITS-2:0], 1'b1};
-    emit_addr  = head_fetched_q ? {offset_sum[3] ? upper_next : upper_block, offset_sum[2:0]}
-                                : head_record.trigger;
+    emit_addr  = head_fetched ? {offset_sum[3] ? upper_next : upper_block, offset_sum[2:0]}
+                              : head_record.trigger;
   end
 
   // ---------------------------------------------------------------------------
@@ -315,7 +319,7 @@ module ipf_replay_engine
   logic [2:0]       load_next_record;
 
   always_comb begin
-    dropped     = any_hit ? drop_on_match : (head_done ? head_q : '0);
+    dropped     = head_dropped ? drop_on_match : (head_done ? head_q : '0);
     // A match on the head drops nothing, so a full window takes no record.
     insert_slot = window_full ? (head_q & {DEPTH{head_dropped | head_done}}) : first_empty;
     insert      = line_holds & (insert_slot != '0);
@@ -332,7 +336,7 @@ module ipf_replay_engine
     end
 
     valid_d      = (valid_q & ~dropped) | (insert_slot & {DEPTH{line_holds}});
-    head_d       = any_hit ? winner : (head_done ? {head_q[DEPTH-2:0], head_q[DEPTH-1]} : head_q);
+    head_d       = head_dropped ? winner : (head_done ? {head_q[DEPTH-2:0], head_q[DEPTH-1]} : head_q);
     line_next_d  = line_next_q + 3'(insert);
     line_count_d = line_count_q;
 
@@ -403,15 +407,21 @@ module ipf_replay_engine
       head_fresh_q   <= 1'b1;
       head_fetched_q <= 1'b1;
       completed_q    <= '0;
-    end else if (any_hit) begin
-      // A match on the head keeps its expansion where it was.
-      head_fresh_q   <= head_fresh_q | ~head_hit;
-      head_fetched_q <= 1'b1;
-      completed_q    <= '0;
     end else if (head_done) begin
+      // A head finished in the cycle of its own match is the first record
+      // completed after that match.
       head_fresh_q   <= 1'b1;
       head_fetched_q <= 1'b0;
-      completed_q    <= (completed_q == 4'd15) ? completed_q : completed_q + 4'd1;
+      if (head_hit) begin
+        completed_q <= 4'd1;
+      end else begin
+        completed_q <= (completed_q == 4'd15) ? completed_q : completed_q + 4'd1;
+      end
+    end else if (any_hit) begin
+      // A match on the head keeps its expansion where it was.
+      head_fresh_q   <= (head_fresh_q & ~emit) | ~head_hit;
+      head_fetched_q <= 1'b1;
+      completed_q    <= '0;
     end else if (emit) begin
       head_fresh_q   <= 1'b0;
       head_fetched_q <= 1'b1;
@@ -419,7 +429,7 @@ module ipf_replay_engine
   end
 
   always_ff @(posedge clk) begin
-    if (emit & head_fetched_q) begin
+    if (emit & head_fetched) begin
       head_mask_q <= mask_after;
     end else if (emit) begin
       head_mask_q <= head_mask;
