@@ -30,6 +30,11 @@ ASPECT      = 1.5       # core height over width
 HALO        = 2000      # nm, keep-out on every macro side
 MIN_CHANNEL = 8000      # nm, between macros that are not paired back to back
 
+# Centre of the lowest M4 pin above the origin of both SRAM macros (kit LEFs,
+# rd_out[0] from 0.048 to 0.072 um). The detailed router finds no access
+# to a pin off its track.
+MACRO_PIN_CENTER = 60   # nm
+
 # Planned widths of the standard-cell columns, west to east, in um. The
 # macro columns take their LEF widths and these share the rest of the core.
 CELL_COLUMNS = {
@@ -197,16 +202,17 @@ def outline(cell_nm2, macro_nm2, utilization, site, tap, tap_distance):
 def on_pin_track(y, core_y, row_height, track, direction=0):
     """Snap a macro's lower edge to a row whose M4 pins land on tracks.
 
-    The macro pins sit at multiples of the M4 pitch above the macro origin,
-    so the origin must lie on a track offset as well as on a row. A direction
-    of -1 or 1 takes the nearest such row at or below, or at or above, y.
+    The macro pin centres sit MACRO_PIN_CENTER above the macro origin and then
+    at multiples of the M4 pitch, so the origin plus that centre must lie on a
+    track as well as the origin on a row. A direction of -1 or 1 takes the
+    nearest such row at or below, or at or above, y.
     """
     offset, pitch = track
     row = round((y - core_y) / row_height)
     for step in range(0, 200):
         for candidate in (row + step, row - step):
             origin = core_y + candidate * row_height
-            if (origin - offset) % pitch or (origin - y) * direction < 0:
+            if (origin + MACRO_PIN_CENTER - offset) % pitch or (origin - y) * direction < 0:
                 continue
             return origin
     sys.exit("floorplan: no row puts the macro pins on track")
