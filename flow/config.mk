@@ -54,10 +54,11 @@ export FOOTPRINT_TCL   = $(LAYOUT_DIR)/floorplan.tcl
 export IPF_UTILIZATION = 0.52
 
 # Signals route on M2 to M7, the pins sit on M3 to M5, and M8 and M9 carry
-# power only.
+# power only. The clock trunks, every clock net that reaches no register or
+# macro clock pin, route on M6 and M7 only.
 override export MAKE_TRACKS  = $(FLOW_DIR)/tracks.tcl
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
 
 # Synthesis buffers are taken out at the floorplan, ahead of the scan swap,
@@ -93,3 +94,11 @@ export PADDING_TCL                      = $(FLOW_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL             = $(PADDING_TCL)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_setup.tcl
 export TNS_END_PERCENT                  = 100
+
+# =============================================================================
+# Clock tree and routing
+# =============================================================================
+
+# Their settings stand apart, so that a change to them leaves the placement
+# as it is.
+include $(FLOW_DIR)/config_route.mk

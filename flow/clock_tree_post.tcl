@@ -1,0 +1,207 @@
+# =============================================================================
+# clock_tree_post.tcl : SRAMs and divider back on the tree, then repair
+# =============================================================================
+
+set block [ord::get_db_block]
+set root  [[$block findBTerm clk] getNet]
+
+# -----------------------------------------------------------------------------
+# Leaf nets of the register tree
+# -----------------------------------------------------------------------------
+
+# A leaf net drives register clock pins and is reached from the root net
+# through buffers alone, so it carries the ungated, upright clock.
+proc register_clock_pin {iterm} {
+    return [expr {[[$iterm getMTerm] getName] eq "CLK"
+                  && [string match {[DS]DF*} [[[$iterm getInst] getMaster] getName]]}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc buffered_from_root {net root} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq $root} {
+            return 1
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![register_clock_pin $clock_pin]} {
+        continue
+    }
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [dict exists $leaves $net]} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [buffered_from_root $net $root]} {
+        dict set leaves $net 1
+    }
+}
+if {[dict size $leaves] == 0} {
+    utl::error FLW 913 "clock tree: no leaf net of the register tree found"
+}
+
+# -----------------------------------------------------------------------------
+# Clock pins back on the tree
+# -----------------------------------------------------------------------------
+
+# Each SRAM takes the leaf net that comes nearest its clock pin, so it is
+# clocked at the depth of the registers around it.
+foreach pin $::detached_clock_pins {
+    set inst [$pin getInst]
+    set box [$pin getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best     NULL
+    set distance 0
+    foreach net [dict keys $leaves] {
+        foreach iterm [$net getITerms] {
+            set box    [$iterm getBBox]
+            set length [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+            if {$best eq "NULL" || $length < $distance} {
+                set best     $net
+                set distance $length
+            }
+        }
+    }
+    $pin connect $best
+    utl::info FLW 915 [format "clock tree: %s on %s, %.1f um from its nearest pin" \
+        [$inst getName] [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# -----------------------------------------------------------------------------
+# Divider on the trunk
+# -----------------------------------------------------------------------------
+
+# The tree builder clocks the divider register as one of the registers, at
+# the far end of the tree, and balances the clock mux's clk input, which
+# serves scan shift, against the registers. The divider moves up to the trunk
+# net on the way to that input at which the divided clock reaches the mux
+# nearest the time clk does, so that axi_clk is balanced with clk in both
+# modes.
+proc rise_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    with_output_to_variable text {report_arrival -scene [lindex $::env(CORNERS) 0] $pin}
+    regexp {\(clk \^\) r [^:]+:(\S+)} $text -> late
+    return $late
+}
+
+proc behind_divider {iterm divider} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        if {[$driver getInst] eq $divider} {
+            return 1
+        }
+        set iterm [[$driver getInst] findITerm A]
+        if {$iterm eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+set mux     [[driver_of [$block findNet $::env(CLOCK_MUX_NET)]] getInst]
+set divider NULL
+foreach inst [$block getInsts] {
+    if {[string match $::env(CLOCK_DIVIDER) [$inst getName]]} {
+        set divider $inst
+    }
+}
+set clock_input   NULL
+set divided_input NULL
+foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    if {[buffered_from_root [$iterm getNet] $root]} {
+        set clock_input $iterm
+    } elseif {[behind_divider $iterm $divider]} {
+        set divided_input $iterm
+    }
+}
+if {$clock_input eq "NULL" || $divided_input eq "NULL"} {
+    utl::error FLW 914 "clock tree: no clk and divided clock inputs found on [$mux getName]"
+}
+
+# trunk nets from the mux's clk input up to the root
+set trunk [list [$clock_input getNet]]
+while {[lindex $trunk end] ne $root} {
+    lappend trunk [[[[driver_of [lindex $trunk end]] getInst] findITerm A] getNet]
+}
+
+set clock_pin [$divider findITerm CLK]
+set best      NULL
+foreach net $trunk {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set gap [expr {abs([rise_arrival $divided_input] - [rise_arrival $clock_input])}]
+    if {$best eq "NULL" || $gap < $best_gap} {
+        set best     $net
+        set best_gap $gap
+    }
+}
+$clock_pin disconnect
+$clock_pin connect $best
+utl::info FLW 917 [format "clock tree: %s on %s, %d levels below the root, divided clock %.1f ps from clk at %s" \
+    [$divider getName] [$best getName] [expr {[llength $trunk] - 1 - [lsearch $trunk $best]}] $best_gap [$mux getName]]
+
+# -----------------------------------------------------------------------------
+# Constraints with the tree
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers, which the
+# constraints find once the tree is marked as built.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Scan shift times the AXI inputs against the mean arrival of clk, which
+# reaches the AXI registers about 40 ps later than the others, and the flow
+# times the functional mode alone. The AXI inputs get a hold margin for that
+# here: at a minimum input delay of 0, 56 of them missed hold in shift at FF
+# by up to 4.4 ps.
+set_input_delay {*}[at_mean_arrival axi_clk] -min -$::env(AXI_SHIFT_HOLD_MARGIN) \
+    [get_ports -filter "direction == input" axi_*]
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing_helper
+
+source $::env(PADDING_TCL)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+foreach corner $::env(CORNERS) {
+    utl::info FLW 916 [format "clock tree: %s setup wns %.1f tns %.1f hold wns %.1f" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner]]
+}
+report_clock_skew
