@@ -1,0 +1,150 @@
+# =============================================================================
+# clock_report.tcl : skew, insertion and slack of the routed design
+# =============================================================================
+
+# One corner is loaded in each session (CLOCK_CORNER is WC, TC or BC), so
+# that a generated clock takes the latency of that corner alone. The routed
+# DEF is read and its parasitics are extracted afresh.
+
+set corner $::env(CLOCK_CORNER)
+set label  [dict get {WC SS TC TT BC FF} $corner]
+set mode   $::env(CLOCK_MODE)
+
+# -----------------------------------------------------------------------------
+# Limits (Capoeira-IPF specification, clocking targets)
+# -----------------------------------------------------------------------------
+
+set skew_limit      80.0
+set insertion_limit [dict create clk 350.0 axi_clk 420.0]
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+# The macros' views and the input driver's come from ADDITIONAL_LIBS, which
+# names the driver's SS view.
+foreach library [concat $::env(${corner}_NLDM_LIB_FILES) [string map [list _SS_ _${label}_] $::env(ADDITIONAL_LIBS)]] {
+    read_liberty $library
+}
+read_def $::env(FINAL_DEF)
+
+# The timer takes the extracted parasitics through a SPEF file. The
+# constraints are read after it, since their port budgets take the mean
+# clock arrival that the parasitics give.
+source $::env(LAYER_PARASITICS_FILE)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(CLOCK_REPORT).spef
+read_spef $::env(CLOCK_REPORT).spef
+file delete $::env(CLOCK_REPORT).spef
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+
+set report [open $::env(CLOCK_REPORT) w]
+set misses 0
+
+proc line {text} {
+    upvar report report
+    puts $report $text
+    puts $text
+}
+
+# -----------------------------------------------------------------------------
+# Slack
+# -----------------------------------------------------------------------------
+
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $::env(CLOCK_REPORT).hold
+line [format "%-4s %-6s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps  tns %10.1f ps" \
+    $label $mode [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
+# -----------------------------------------------------------------------------
+# Clock pin slew, where the constraints limit it
+# -----------------------------------------------------------------------------
+
+# The limit is read from the constraints file itself, since the timer has no
+# query for a clock-path transition limit.
+set slew_limit ""
+set text [read [set file [open $::env(CLOCK_SDC)]]]
+close $file
+foreach {-> value} [regexp -all -inline -line {^\s*set_max_transition\s+(\S+)\s+[^#]*-clock_path} $text] {
+    set slew_limit $value
+}
+if {$slew_limit ne ""} {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin]} {
+            continue
+        }
+        foreach side {rise fall} {
+            set slew [get_property $pin slew_max_$side]
+            if {$slew > $worst} {
+                set worst     $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    set ok [expr {$worst <= $slew_limit}]
+    incr misses [expr {!$ok}]
+    line [format "%s  clock pin slew %.1f ps at %s (limit %s ps)" [expr {$ok ? "pass" : "MISS"}] $worst $worst_pin $slew_limit]
+} else {
+    line "pass  clock pin slew: the constraints set no clock-path transition limit"
+}
+
+# -----------------------------------------------------------------------------
+# Skew and insertion delay
+# -----------------------------------------------------------------------------
+
+# Latency is the late arrival of the rising edge at each register and macro
+# clock pin, counted from the clk port, without the derates. The divider
+# register and the clock gates drive clocks and are left out.
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells */fakeram7_*]
+set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */fakeram7_*]
+
+set latencies [dict create]
+set sinks [all_registers -clock_pins]
+foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
+    lappend sinks [get_pins [get_full_name $macro]/clk]
+}
+foreach pin $sinks {
+    set cell [get_cells -of_objects $pin]
+    if {[string match $::env(CLOCK_DIVIDER) [get_full_name $cell]]
+        || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+    }
+    with_output_to_variable text {report_arrival $pin}
+    foreach {-> clock late} [regexp -all -inline {\((\S+) \^\) r [^:]+:(\S+)} $text] {
+        if {[string is double -strict $late]} {
+            dict lappend latencies $clock $late
+        }
+    }
+}
+
+if {$mode eq "func"} {
+    foreach clock {clk axi_clk} {
+        if {![dict exists $latencies $clock]} {
+            incr misses
+            line "MISS  $clock reaches no register"
+            continue
+        }
+        set values [dict get $latencies $clock]
+        set low    [tcl::mathfunc::min {*}$values]
+        set high   [tcl::mathfunc::max {*}$values]
+        set skew_ok      [expr {$high - $low <= $skew_limit}]
+        set insertion_ok [expr {$high <= [dict get $insertion_limit $clock]}]
+        incr misses [expr {!$skew_ok + !$insertion_ok}]
+        line [format "%s  %-8s skew      %6.1f ps  (limit %.0f, %d clock pins)" \
+            [expr {$skew_ok ? "pass" : "MISS"}] $clock [expr {$high - $low}] $skew_limit [llength $values]]
+        line [format "%s  %-8s insertion %6.1f ps  (limit %.0f, least %.1f ps)" \
+            [expr {$insertion_ok ? "pass" : "MISS"}] $clock $high [dict get $insertion_limit $clock] $low]
+    }
+}
+
+line "$misses missed"
+close $report
+exit [expr {$misses ? 1 : 0}]
