@@ -1,0 +1,126 @@
+# =============================================================================
+# route.mk : clock tree, routing, GDS and sign-off rules, on laypnr
+# =============================================================================
+
+# Each rule runs one step of the OpenROAD flow scripts on laypnr after the
+# placement rules of place.mk, and leaves that step's database with a DEF
+# copy beside it. A step is redone when the content of its own scripts or
+# settings changes, or when the step before it was redone.
+
+ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/parasitics.tcl flow/padding.tcl
+
+# laypnr's tree builder spends skew on timing unless a limit bounds it. The
+# limit leaves room below the specification's 80 ps for the SRAMs, which join
+# the tree after it is built, and for routing.
+CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 50
+
+ORFS_ROUTE := $(ORFS) CTS_ARGS="$(CTS_ARGS)" PRE_DETAIL_ROUTE_TCL=$(abspath tools/trunk_layers.tcl)
+
+.PHONY: cts grt route final gds route-picture
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The stock tree step reads 3_place.odb, the placement before its timing
+# repair, so the repaired placement is copied over it first.
+$(LAYOUT_RESULT)/4_cts.odb: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb \
+        $(call stamp,route_4,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl $(SDC_FUNC) $(ROUTE_SETTINGS))
+	cp $(LAYOUT_RESULT)/3_6_place_repair_timing.odb $(LAYOUT_RESULT)/3_place.odb
+	$(ORFS_ROUTE) do-4_1_cts do-4_cts
+	$(call save_def,4_cts)
+
+cts: $(LAYOUT_RESULT)/4_cts.odb
+
+# -----------------------------------------------------------------------------
+# Global and detailed routing
+# -----------------------------------------------------------------------------
+
+# Global routing stops with an error where overflow is left.
+$(LAYOUT_RESULT)/5_1_grt.odb: $(LAYOUT_RESULT)/4_cts.odb $(call stamp,route_5_1,flow/route_pre.tcl flow/route_post.tcl $(ROUTE_SETTINGS))
+	$(ORFS_ROUTE) do-5_1_grt
+	$(call save_def,5_1_grt)
+
+grt: $(LAYOUT_RESULT)/5_1_grt.odb
+
+$(LAYOUT_RESULT)/5_2_route.odb: $(LAYOUT_RESULT)/5_1_grt.odb $(call stamp,route_5_2,tools/trunk_layers.tcl $(ROUTE_SETTINGS))
+	$(ORFS_ROUTE) do-5_2_route
+	$(call save_def,5_2_route)
+
+$(LAYOUT_RESULT)/5_route.odb: $(LAYOUT_RESULT)/5_2_route.odb
+	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_def,5_route)
+
+route: $(LAYOUT_RESULT)/5_route.odb
+
+# -----------------------------------------------------------------------------
+# Final database and GDS
+# -----------------------------------------------------------------------------
+
+$(LAYOUT_RESULT)/6_final.odb: $(LAYOUT_RESULT)/5_route.odb
+	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(LAYOUT_RESULT)/6_final.def $(LAYOUT)/final.def
+
+final: $(LAYOUT_RESULT)/6_final.odb
+
+$(LAYOUT)/final.gds: $(LAYOUT_RESULT)/6_final.odb
+	$(ORFS_ROUTE) do-gds
+	cp $(LAYOUT_RESULT)/6_final.gds $@
+
+gds: $(LAYOUT)/final.gds
+
+# -----------------------------------------------------------------------------
+# Own checks of the final layout
+# -----------------------------------------------------------------------------
+
+# Each check writes its report under build/layout/checks and fails where its
+# target is missed. The clock check runs one session for each corner, and
+# for scan shift too where its constraints limit the clock-path slew.
+CHECKS        := $(LAYOUT)/checks
+CLOCK_CORNERS := WC TC BC
+CLOCK_MODES   := func $(if $(shell grep -l 'set_max_transition.*-clock_path' $(SDC_SHIFT)),shift)
+CLOCK_CHECKS  := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),check-clock-$(mode)-$(corner)))
+
+.PHONY: checks check-rules check-cells check-clocks $(CLOCK_CHECKS) signoff
+
+check-rules: $(LAYOUT_RESULT)/6_final.odb
+	mkdir -p $(CHECKS)
+	python3 flow/rule_report.py $(LAYOUT)/final.def $(CHECKS)/rules.rpt
+
+check-cells: $(LAYOUT_RESULT)/6_final.odb
+	mkdir -p $(CHECKS)
+	python3 flow/cell_report.py $(LAYOUT_RESULT)/2_floorplan.def $(LAYOUT)/final.def $(CHECKS)/cells.rpt
+
+$(CLOCK_CHECKS): check-clock-%: $(LAYOUT_RESULT)/6_final.odb
+	mkdir -p $(CHECKS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_$* \
+	    CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)) \
+	    CLOCK_SDC=$(abspath constraints/ipf_$(word 1,$(subst -, ,$*)).sdc) \
+	    FINAL_DEF=$(abspath $(LAYOUT)/final.def) CLOCK_REPORT=$(abspath $(CHECKS)/clock_$*.rpt) > /dev/null
+
+check-clocks: $(CLOCK_CHECKS)
+	cat $(foreach check,$(CLOCK_CHECKS),$(CHECKS)/clock_$(check:check-clock-%=%).rpt)
+
+checks: check-rules check-cells check-clocks
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# From a clean checkout this builds every stage from synthesis to GDS, then
+# runs the sign-off command and the own checks. Both run whatever the other
+# gives, and either failing fails the target.
+signoff: $(LAYOUT)/final.gds
+	status=0; \
+	signoff run signoff/ipf.toml || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+route-picture: $(LAYOUT_RESULT)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $(LAYOUT)/layout_full.png) DEF=$(abspath $(LAYOUT)/final.def) \
+	    openroad -no_splash -exit flow/picture.tcl > $(LAYOUT)/route_picture.log 2>&1
+	python3 flow/shrink_png.py $(LAYOUT)/layout_full.png doc/layout.png
