@@ -112,6 +112,9 @@ help:
 	@echo "make lint      lint the RTL"
 	@echo "make synth     synthesize the netlist build/synth/ipf.v"
 	@echo "make counts    count the cells by unit (DEPTHS=\"4 5 6 7 8\" for depth-counts)"
+	@echo "make gds       clock tree, routing and GDS, build/layout/final.gds"
+	@echo "make checks    own checks of the final layout (rules, cells, clocks)"
+	@echo "make signoff   every stage to GDS, then sign-off and the own checks"
 	@echo "make ci        run the CI steps (CI_CHECKS names the sign-off checks)"
 	@echo "make clean     empty the build folder"
 
