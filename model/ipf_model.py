@@ -5,6 +5,7 @@
 
 import os
 import random
+import re
 import sys
 
 # =============================================================================
@@ -32,6 +33,20 @@ TIMEOUT_DEFAULT = 1024
 LOOKAHEAD_DEFAULT = 8
 HIST_SIZE_DEFAULT = 12
 DEPTH_DEFAULT = 4
+
+# line cache timing seen by the engines, in cycles from the request
+LINE_CACHE_HIT_CYCLES = 3
+
+
+
+def package_depth(path):
+    """Parameter DEPTH of the RTL package, or the default without one."""
+    if not os.path.exists(path):
+        return DEPTH_DEFAULT
+    with open(path) as handle:
+        found = re.search(r"parameter\s+int\s+DEPTH\s*=\s*(\d+)", handle.read())
+    return int(found.group(1)) if found else DEPTH_DEFAULT
+
 
 # =============================================================================
 # Index hash
@@ -288,11 +303,12 @@ class DuplicateFilter:
 class ReplayEngine:
     """Window of DEPTH records refilled from a one-line register.
 
-    fetch_line(pointer) gives the packed line or None for a pointer that is
-    not yet written (the stream ends there). The engine is untimed: step()
-    emits the next block, or None once the lookahead is spent or the stream
-    has ended. The next line is fetched as soon as the line register is
-    empty.
+    fetch_line(pointer, now) gives (packed line, cycle it arrives), or None
+    for a pointer that is not yet written (the stream ends there). step()
+    gives the block emitted in cycle 'now', or None when the engine has
+    nothing to emit in that cycle. The next line is requested as soon as the
+    line register is empty, and the window takes its records once it has
+    arrived.
     """
 
     def __init__(self, core, depth=DEPTH_DEFAULT, lookahead=LOOKAHEAD_DEFAULT):
@@ -303,29 +319,34 @@ class ReplayEngine:
         self.line_records = []
         self.pointer = None
         self.completed = 0
-        self.pending = []
+        self.pending = None
         self.ended = False
+        self.incoming = None
+        self.now = 0
 
     def _refill(self, fetch_line):
         while True:
+            if self.incoming is not None:
+                arrival, line, wanted = self.incoming
+                if self.now < arrival:
+                    return
+                self.incoming = None
+                pointer, core, count, records = unpack_line(line)
+                if pointer != wanted or core != self.core or count == 0:
+                    self.ended = True
+                    return
+                self.pointer = pointer
+                self.line_records = records
             while len(self.window) < self.depth and self.line_records:
                 self.window.append([self.line_records.pop(0), False])
             if self.line_records or self.ended:
                 return
             wanted = (self.pointer + 1) & POINTER_MASK
-            line = fetch_line(wanted)
-            if line is None:
+            fetched = fetch_line(wanted, self.now)
+            if fetched is None:
                 self.ended = True
                 return
-            pointer, core, count, records = unpack_line(line)
-            if pointer != wanted or core != self.core or count == 0:
-                self.ended = True
-                return
-            self.pointer = pointer
-            self.line_records = records
-
-    def _restart_head(self):
-        self.pending = self.window[0][0].blocks(self.window[0][1]) if self.window else []
+            self.incoming = (fetched[1], fetched[0], wanted)
 
     def load(self, line, pointer, miss, fetch_line):
         """New stream; a line with no record equal to the miss is not loaded."""
@@ -340,10 +361,11 @@ class ReplayEngine:
         self.line_records = records[start + self.depth:]
         self.pointer = pointer
         self.ended = False
+        self.incoming = None
         self.window[0][1] = True
         self.completed = 0
+        self.pending = None
         self._refill(fetch_line)
-        self._restart_head()
         return True
 
     def match(self, miss, fetch_line):
@@ -353,22 +375,29 @@ class ReplayEngine:
                 self.window[0][1] = True
                 self.completed = 0
                 self._refill(fetch_line)
-                if i == 0:
+                if i == 0 and self.pending is not None:
                     # the head carries on, less its trigger
                     self.pending = [block for block in self.pending if block != miss]
                 else:
-                    self._restart_head()
+                    self.pending = None
                 return True
         return False
 
+    def waiting(self):
+        """A line is on its way and the lookahead is not spent."""
+        return self.incoming is not None and self.completed < self.lookahead
+
     def step(self, fetch_line):
+        self._refill(fetch_line)
         while self.window and self.completed < self.lookahead:
+            if self.pending is None:
+                self.pending = self.window[0][0].blocks(self.window[0][1])
             if self.pending:
                 return self.pending.pop(0)
             self.window.pop(0)
+            self.pending = None
             self.completed += 1
             self._refill(fetch_line)
-            self._restart_head()
         return None
 
     def run(self, fetch_line):
@@ -376,50 +405,65 @@ class ReplayEngine:
         while True:
             block = self.step(fetch_line)
             if block is None:
-                return blocks
+                if not self.waiting():
+                    return blocks
+                self.now = self.incoming[0]
+                continue
             blocks.append(block)
 
 
 class HistoryReader:
     """Line reads of one core through its sets of the line cache.
 
-    A read of a pointer held in its set is a hit, any other goes to the
-    cache and fills the set when the header is good. A line address that was
-    never written returns all ones, as the testbench's cache does.
+    A read of a pointer held in its set is a hit once the fill that brought
+    it has landed. Any other read goes to the cache, answers round_trip
+    cycles later and fills the set then when the header is good. A line
+    address that was never written returns all ones, as the testbench's
+    cache does.
     """
 
-    def __init__(self, history, core, write_pointer):
+    def __init__(self, history, core, write_pointer, round_trip=0):
         self.history = history
         self.core = core
         self.write_pointer = write_pointer
+        self.round_trip = round_trip
         self.sets = {}
         self.hits = 0
         self.reads = 0
         self.written = True
 
-    def read(self, pointer):
+    def read(self, pointer, now=0):
         pointer &= POINTER_MASK
-        if self.sets.get(pointer & 0xF) == pointer:
+        held = self.sets.get(pointer & 0xF)
+        if held is not None and held[0] == pointer and held[1] <= now:
             self.hits += 1
-            return self.history[(self.core, pointer)][1]
+            return self.history[(self.core, pointer)][1], now + LINE_CACHE_HIT_CYCLES
         self.reads += 1
+        arrival = now + self.round_trip
         if not self.written or (self.core, pointer) not in self.history:
-            return (1 << LINE_BITS) - 1
-        self.sets[pointer & 0xF] = pointer
-        return self.history[(self.core, pointer)][1]
+            return (1 << LINE_BITS) - 1, arrival
+        if held is None or held[0] != pointer or held[1] > arrival:
+            self.sets[pointer & 0xF] = (pointer, arrival)
+        return self.history[(self.core, pointer)][1], arrival
 
-    def next_line(self, pointer):
+    def next_line(self, pointer, now=0):
         if (pointer & POINTER_MASK) == self.write_pointer:
             return None
-        return self.read(pointer)
+        return self.read(pointer, now)
 
 
 class CoreReplay:
-    """Both engines of one core with the index, line cache and filter."""
+    """Both engines of one core with the index, line cache and filter.
+
+    The engines run side by side. Each cycle the core's arbiter takes one
+    held block, round robin between the engines, and passes it to the
+    duplicate filter, so the copy of a block that the second engine offers
+    a cycle or two after the first is dropped there.
+    """
 
     def __init__(self, history, core, write_pointer, depth=DEPTH_DEFAULT,
-                 lookahead=LOOKAHEAD_DEFAULT):
-        self.reader = HistoryReader(history, core, write_pointer)
+                 lookahead=LOOKAHEAD_DEFAULT, round_trip=0, dup_filter=None):
+        self.reader = HistoryReader(history, core, write_pointer, round_trip)
         self.index = IndexTable()
         for (line_core, pointer), (records, line) in sorted(history.items()):
             if line_core == core:
@@ -429,7 +473,9 @@ class CoreReplay:
         self.lookahead = lookahead
         self.engines = [None, None]
         self.older = 0
-        self.filter = DuplicateFilter()
+        self.turn = 0
+        self.now = 0
+        self.filter = dup_filter if dup_filter is not None else DuplicateFilter()
 
     def set_lookahead(self, lookahead):
         self.lookahead = max(1, lookahead)
@@ -437,8 +483,14 @@ class CoreReplay:
             if engine is not None:
                 engine.lookahead = self.lookahead
 
+    def _sync(self):
+        for engine in self.engines:
+            if engine is not None:
+                engine.now = self.now
+
     def miss(self, block):
         fetch = self.reader.next_line
+        self._sync()
         matched = [i for i, engine in enumerate(self.engines)
                    if engine is not None and engine.match(block, fetch)]
         if len(matched) == 1:
@@ -448,8 +500,11 @@ class CoreReplay:
         pointer = self.index.lookup(self.core, block)
         if pointer is None:
             return
+        line, arrival = self.reader.read(pointer, self.now)
+        self.now = max(self.now, arrival)
         engine = ReplayEngine(self.core, self.depth, self.lookahead)
-        if engine.load(self.reader.read(pointer), pointer, block, fetch):
+        engine.now = self.now
+        if engine.load(line, pointer, block, fetch):
             self.engines[self.older] = engine
             self.older = 1 - self.older
 
@@ -457,11 +512,23 @@ class CoreReplay:
         """Candidates of both engines after the filter, and the dropped count."""
         passed = []
         dropped = self.filter.duplicates
-        for engine in self.engines:
-            if engine is None:
-                continue
-            for block in engine.run(self.reader.next_line):
+        held = [None, None]
+        while True:
+            self._sync()
+            for number, engine in enumerate(self.engines):
+                if engine is not None and held[number] is None:
+                    held[number] = engine.step(self.reader.next_line)
+            offered = [number for number in (0, 1) if held[number] is not None]
+            if offered:
+                pick = self.turn if self.turn in offered else offered[0]
+                self.turn = 1 - pick
+                block, held[pick] = held[pick], None
                 passed += [key[1] for key in self.filter.cycle([(self.core, block)])]
+            elif not any(engine is not None and engine.waiting() for engine in self.engines):
+                break
+            self.now += 1
+        # the run waits for quiet before its next step
+        self.now += 1000
         return passed, self.filter.duplicates - dropped
 
     def take_counts(self):
@@ -588,6 +655,10 @@ def replay_misses(rng, history, close_position, core, length, period, offset,
 # Case files
 # =============================================================================
 
+# Cycles from a line cache miss to the fill, with the latency run's fixed
+# cache latency of 30 cycles
+LATENCY_ROUND_TRIP = 36
+
 BANNER = "// generated by model/ipf_model.py gen; do not edit, run the generator instead"
 
 
@@ -616,8 +687,9 @@ def write_lines(path, history):
 
 
 class Generator:
-    def __init__(self, directory):
+    def __init__(self, directory, depth=DEPTH_DEFAULT):
         self.directory = directory
+        self.depth = depth
         self.summary = []
 
     def path(self, name):
@@ -741,7 +813,8 @@ class Generator:
         stream = retires_of(rng, records)
         history, close_position = build_history([stream, [], [], []])
         assert len(history) == 10
-        replay = CoreReplay(history, 0, len(history))
+        replay = CoreReplay(history, 0, len(history), self.depth,
+                            round_trip=LATENCY_ROUND_TRIP)
 
         def trigger(pointer, record):
             return history[(0, pointer)][0][record].trigger
@@ -768,7 +841,11 @@ class Generator:
             words += [flags, miss, lookahead, len(passed), hits, reads, dropped] + passed
             sizes.append(len(passed))
         replay.reader.written = True
-        assert sizes[4] > 0 and sizes[6] == 0 and sizes[13] == 0 and sizes[14] > 0
+        assert sizes[4] > 0 and sizes[6] == 0
+        # a deeper window already holds record 2 of line 1 and record 4 of
+        # line 0 at steps 13 and 14
+        if self.depth == 4:
+            assert sizes[13] == 0 and sizes[14] > 0
         write_streams(self.path("latency_retire.hex"), [stream, [], [], []])
         write_lines(self.path("latency_lines.hex"), history)
         write_words(self.path("latency_expect.hex"), words, 16)
@@ -798,7 +875,7 @@ class Generator:
         assert history[(0, 3)][0][0] == Record(shared, 0x01)
         assert history[(0, 19)][0][0] == Record(shared, 0x02)
         write_pointer = len(history)
-        expected = expand_stream(history, 0, 19, shared, write_pointer)
+        expected = expand_stream(history, 0, 19, shared, write_pointer, self.depth)
         old = set()
         for pointer in range(16):
             for record in history[(0, pointer)][0]:
@@ -844,22 +921,30 @@ def self_check():
 
 
 def main(argv):
-    if len(argv) < 2 or argv[1] not in ("gen", "check"):
-        print("usage: ipf_model.py gen [DIRECTORY] | check")
+    arguments = argv[1:]
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    package = os.path.join(root, "rtl", "ipf_pkg.sv")
+    if "--package" in arguments:
+        place = arguments.index("--package")
+        package = arguments[place + 1]
+        del arguments[place:place + 2]
+    if not arguments or arguments[0] not in ("gen", "check"):
+        print("usage: ipf_model.py gen [DIRECTORY] [--package FILE] | check")
         return 2
     self_check()
-    if argv[1] == "check":
+    if arguments[0] == "check":
         print("model self check passed")
         return 0
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    directory = argv[2] if len(argv) > 2 else os.path.join(root, "tests", "cases")
+    directory = arguments[1] if len(arguments) > 1 else os.path.join(root, "tests", "cases")
     os.makedirs(directory, exist_ok=True)
-    generator = Generator(directory)
+    depth = package_depth(package)
+    generator = Generator(directory, depth)
     generator.single()
     generator.traffic()
     generator.index_stream()
     generator.latency()
     generator.wrap()
+    print("DEPTH %d from %s" % (depth, os.path.relpath(package, root)))
     for line in generator.summary:
         print(line)
     return 0
