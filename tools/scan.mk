@@ -1,5 +1,5 @@
 # =============================================================================
-# scan.mk : scan shift simulation, on poppy
+# scan.mk : scan shift and reset simulations, on poppy
 # =============================================================================
 
 SCAN_DIR      ?= build/scan
@@ -18,7 +18,7 @@ SCAN_BENCH    := tb/ipf_ports.svh
 # Four-state simulation of netlists with the kit's cell models, timing off
 POPPY := taskset -c $(SCAN_CPUS) poppy sim --threads $(SCAN_THREADS) --seed $(SCAN_SEED) -nospecify -Itb
 
-.PHONY: scan-sim scan-sim-mutant scan-copy
+.PHONY: scan-sim scan-sim-mutant scan-copy xcheck xcheck-rtl xcheck-synth xcheck-routed xcheck-mutant
 
 # -----------------------------------------------------------------------------
 # Netlist with stitched chains
@@ -73,3 +73,67 @@ scan-sim-mutant: $(SCAN_SIM_INPUTS) $(SCAN_NETLIST) $(SCAN_FLOPS) tb/swap_links.
 	! $(call scan_sim,$(SCAN_MUTANT),$(SCAN_DIR)/mutant/scan_sim.log)
 	grep -m 4 '^chain [0-9]*:' $(SCAN_DIR)/mutant/scan_sim.log
 	grep '^ERROR.*SCAN FAIL' $(SCAN_DIR)/mutant/scan_sim.log
+
+# -----------------------------------------------------------------------------
+# Unknown outputs after reset
+# -----------------------------------------------------------------------------
+
+# The RTL, a netlist synthesized from it in a folder of its own (so that the
+# check never puts the layout's netlist out of date), and the routed netlist,
+# whose chains are flushed for the longest chain's length before scan_out is
+# checked.
+XCHECK_DIR     := $(SCAN_DIR)/xcheck
+XCHECK_SYNTH   := $(XCHECK_DIR)/synth/ipf.v
+XCHECK_INPUTS  := tb/xcheck_tb.sv $(SCAN_BENCH) $(MACRO_MODELS)
+XCHECK_RUNS    := rtl synth routed
+
+# $(call xcheck_sim,CELLS,SOURCES,LOG,PLUSARGS)
+xcheck_sim = $(POPPY) $(1) $(MACRO_MODELS) $(2) tb/xcheck_tb.sv --top xcheck_tb $(4) > $(3) 2>&1
+
+$(XCHECK_DIR)/rtl_cells.v: $(RTL) tb/kit_models.py
+	mkdir -p $(XCHECK_DIR)
+	python3 tb/kit_models.py $(RTL) --kit $(SCAN_KIT_DIR) -o $@
+
+$(XCHECK_SYNTH): $(call stamp,xcheck_synth,$(RTL) $(SDC_FUNC) tools/synthesis.tcl)
+	mkdir -p $(dir $@)
+	TMPDIR=/tmp SYNTH_THREADS=$(SCAN_THREADS) taskset -c $(SCAN_CPUS) gatesyn tools/synthesis.tcl rtl $(dir $@) flat \
+	    > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
+
+$(XCHECK_DIR)/synth/cells.v: $(XCHECK_SYNTH) tb/kit_models.py
+	python3 tb/kit_models.py $(XCHECK_SYNTH) --kit $(SCAN_KIT_DIR) -o $@
+
+xcheck-rtl: $(XCHECK_DIR)/rtl_cells.v $(RTL) $(XCHECK_INPUTS)
+	$(call xcheck_sim,$(XCHECK_DIR)/rtl_cells.v,$(RTL),$(XCHECK_DIR)/rtl.log)
+
+xcheck-synth: $(XCHECK_DIR)/synth/cells.v $(XCHECK_SYNTH) $(XCHECK_INPUTS)
+	$(call xcheck_sim,$(XCHECK_DIR)/synth/cells.v,$(XCHECK_SYNTH),$(XCHECK_DIR)/synth.log)
+
+xcheck-routed: $(SCAN_CELLS) $(SCAN_NETLIST) $(SCAN_CHAINS) $(XCHECK_INPUTS)
+	$(call xcheck_sim,$(SCAN_CELLS),$(SCAN_NETLIST),$(XCHECK_DIR)/routed.log,\
+	    +flush_cycles=$$(awk '!/^#/ && $$2 > longest {longest = $$2} END {print longest}' $(SCAN_CHAINS)))
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@failed=0; \
+	for run in $(XCHECK_RUNS); do \
+	    start=$$(date +%s.%N); \
+	    $(MAKE) --no-print-directory xcheck-$$run > $(XCHECK_DIR)/$$run.make.log 2>&1 || failed=1; \
+	    seconds=$$(awk "BEGIN {print $$(date +%s.%N) - $$start}"); \
+	    verdict=$$(grep -h -o 'XCHECK [A-Z]*:.*' $(XCHECK_DIR)/$$run.log 2>/dev/null | tail -1); \
+	    printf '%-7s %6.1f s  %s\n' $$run $$seconds "$${verdict:-no verdict, see $(XCHECK_DIR)/$$run.make.log}"; \
+	    grep '^cycle' $(XCHECK_DIR)/$$run.log 2>/dev/null | head -5 | sed 's/^/    /' || true; \
+	done; \
+	exit $$failed
+
+# The RTL run again with the reset of axi_bvalid's register taken out of a
+# scratch copy of the AXI slave. The target passes only where the check fails.
+XCHECK_MUTANT := $(XCHECK_DIR)/mutant
+
+xcheck-mutant: $(XCHECK_DIR)/rtl_cells.v $(RTL) $(XCHECK_INPUTS)
+	rm -rf $(XCHECK_MUTANT) && mkdir -p $(XCHECK_MUTANT)
+	cp $(RTL) $(XCHECK_MUTANT)/
+	sed -i "/^      bvalid_q  <= 1'b0;$$/d" $(XCHECK_MUTANT)/ipf_axi_slave.sv
+	test $$(diff rtl/ipf_axi_slave.sv $(XCHECK_MUTANT)/ipf_axi_slave.sv | grep -c '^<') -eq 1
+	! $(call xcheck_sim,$(XCHECK_DIR)/rtl_cells.v,$(addprefix $(XCHECK_MUTANT)/,$(notdir $(RTL))),$(XCHECK_MUTANT)/sim.log)
+	grep -m 3 '^cycle' $(XCHECK_MUTANT)/sim.log
+	grep '^ERROR.*XCHECK FAIL' $(XCHECK_MUTANT)/sim.log
