@@ -57,8 +57,10 @@ The ten findings of the plan's review are listed below.
      - Each engine has a 512-bit line register, loaded from the return or the
        line cache, that refills its window. Fills come first on the port
        (sections 7 and 8.4). About 5,000 cells are added.
-     - ``+test=workload`` at ``DEPTH`` 4 and 8, with equal prefetch rates and
-       one line cache access per line.
+     - ``make depth-rates``, the workload at ``DEPTH`` 4 and 8, which asks for
+       equal prefetch rates and equal line cache accesses per line. It fails
+       at present (0.541 against 0.416 prefetches per cycle, 2.92 against
+       3.11 accesses per seven prefetches) and is listed as open.
    * - 4
      - Core 0 misses every cycle on blocks that hash to one bank and retires
        the same blocks as single records, so its index writes go to that bank
@@ -200,5 +202,6 @@ for the plan, and each is fixed in the specification.
      - high
      - One write in eight goes to the oldest queued line, and a closed line
        waits while an older line of its core with the same region slot is
-       queued (section 5.2).
-     - ``+test=credit_stall`` and ``+test=wrap``.
+       queued or held in the write staging register (section 5.2).
+     - ``+test=credit_stall`` and ``+test=wrap``, with one credit every
+       other cycle so that lines queue while closed lines bypass.
