@@ -65,29 +65,47 @@ if {[dict size $leaves] == 0} {
 # Clock pins back on the tree
 # -----------------------------------------------------------------------------
 
-# Each SRAM takes the leaf net that comes nearest its clock pin, so it is
-# clocked at the depth of the registers around it.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the leaf buffer nearest the pin, so it is clocked at the depth
+# of the registers around it. Hung on the leaf net itself, two SRAMs and
+# 30 um of wire slowed one leaf's clock edge to 110 ps at TT.
+set unit  [$block getDbUnitsPerMicron]
+set index 0
 foreach pin $::detached_clock_pins {
     set inst [$pin getInst]
-    set box [$pin getBBox]
-    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    set box  [$pin getBBox]
+    set x    [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y    [expr {([$box yMin] + [$box yMax]) / 2}]
     set best     NULL
     set distance 0
     foreach net [dict keys $leaves] {
-        foreach iterm [$net getITerms] {
-            set box    [$iterm getBBox]
-            set length [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-            if {$best eq "NULL" || $length < $distance} {
-                set best     $net
-                set distance $length
-            }
+        set driver_box [[driver_of $net] getBBox]
+        set length     [expr {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y)}]
+        if {$best eq "NULL" || $length < $distance} {
+            set best     $net
+            set distance $length
         }
     }
-    $pin connect $best
-    utl::info FLW 915 [format "clock tree: %s on %s, %.1f um from its nearest pin" \
-        [$inst getName] [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    set leaf_buffer [[driver_of $best] getInst]
+    set feed        [[$leaf_buffer findITerm A] getNet]
+    set buffer      [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_[incr index]"]
+    set net         [odb::dbNet_create $block "sram_clock_net_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+
+    # The pins lie on one long side of the macro: the buffer goes 3 um out
+    # from that side and is legalized with the repair's cells.
+    set macro [$inst getBBox]
+    set side  [expr {abs($x - [$macro xMin]) < abs($x - [$macro xMax]) ? -1 : 1}]
+    set edge  [expr {$side < 0 ? [$macro xMin] - 3 * $unit - [[$buffer getMaster] getWidth] : [$macro xMax] + 3 * $unit}]
+    $buffer setLocation $edge $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 915 [format "clock tree: %s on %s, fed from %s, %.1f um from its leaf buffer" \
+        [$inst getName] [$buffer getName] [$feed getName] [expr {$distance / double($unit)}]]
 }
+global_connect
 
 # -----------------------------------------------------------------------------
 # Divider on the trunk
@@ -152,11 +170,27 @@ while {[lindex $trunk end] ne $root} {
     lappend trunk [[[[driver_of [lindex $trunk end]] getInst] findITerm A] getNet]
 }
 
-set clock_pin [$divider findITerm CLK]
-set best      NULL
+# The divider is clocked through a buffer of its own beside it, which keeps
+# its clock edge sharp: hung on the trunk net directly, it saw 105 ps at TT
+# at the end of a long branch.
+set clock_pin   [$divider findITerm CLK]
+set leaf_master [[[driver_of [$clock_pin getNet]] getInst] getMaster]
+set buffer      [odb::dbInst_create $block $leaf_master divider_clock_buffer]
+set net         [odb::dbNet_create $block divider_clock_net]
+$net setSigType CLOCK
+$clock_pin disconnect
+$clock_pin connect $net
+[$buffer findITerm Y] connect $net
+lassign [$divider getLocation] x y
+$buffer setLocation [expr {$x + [[$divider getMaster] getWidth]}] $y
+$buffer setPlacementStatus PLACED
+global_connect
+
+set buffer_input [$buffer findITerm A]
+set best         NULL
 foreach net $trunk {
-    $clock_pin disconnect
-    $clock_pin connect $net
+    $buffer_input disconnect
+    $buffer_input connect $net
     estimate_parasitics -placement
     set gap [expr {abs([rise_arrival $divided_input] - [rise_arrival $clock_input])}]
     if {$best eq "NULL" || $gap < $best_gap} {
@@ -164,8 +198,8 @@ foreach net $trunk {
         set best_gap $gap
     }
 }
-$clock_pin disconnect
-$clock_pin connect $best
+$buffer_input disconnect
+$buffer_input connect $best
 utl::info FLW 917 [format "clock tree: %s on %s, %d levels below the root, divided clock %.1f ps from clk at %s" \
     [$divider getName] [$best getName] [expr {[llength $trunk] - 1 - [lsearch $trunk $best]}] $best_gap [$mux getName]]
 
