@@ -73,23 +73,25 @@ foreach {-> value} [regexp -all -inline -line {^\s*set_max_transition\s+(\S+)\s+
     set slew_limit $value
 }
 if {$slew_limit ne ""} {
-    set worst 0.0
+    set worst     0.0
     set worst_pin ""
+    set over      0
     foreach pin [get_pins -hierarchical *] {
         if {![sta::is_clock $pin]} {
             continue
         }
-        foreach side {rise fall} {
-            set slew [get_property $pin slew_max_$side]
-            if {$slew > $worst} {
-                set worst     $slew
-                set worst_pin [get_full_name $pin]
-            }
+        set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        if {$slew > $slew_limit} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst     $slew
+            set worst_pin [get_full_name $pin]
         }
     }
-    set ok [expr {$worst <= $slew_limit}]
-    incr misses [expr {!$ok}]
-    line [format "%s  clock pin slew %.1f ps at %s (limit %s ps)" [expr {$ok ? "pass" : "MISS"}] $worst $worst_pin $slew_limit]
+    incr misses [expr {$over > 0}]
+    line [format "%s  clock pin slew %.1f ps at %s, %d pins over the limit of %s ps" \
+        [expr {$over ? "MISS" : "pass"}] $worst $worst_pin $over $slew_limit]
 } else {
     line "pass  clock pin slew: the constraints set no clock-path transition limit"
 }

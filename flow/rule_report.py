@@ -158,7 +158,8 @@ def clock_network(nets, components, cells, divider):
     """Return the clock nets from the clk port, and those that reach a sink.
 
     The walk passes through combinational cells, clock gates and the divider
-    register. A sink is a clock pin of any other register or of a macro.
+    register. A sink is a clock pin of a register, the divider's too, or of a
+    macro.
     """
     outputs = defaultdict(list)
     for name, (connections, _, _) in nets.items():
@@ -178,11 +179,10 @@ def clock_network(nets, components, cells, divider):
             master = components.get(inst)
             if master is None or cells[master]["pins"].get(pin, ("OUTPUT",))[0] != "INPUT":
                 continue
-            generator = fnmatch.fnmatchcase(inst, divider) or master.startswith("ICG")
             register = master.startswith(("DFF", "SDF", "DHL", "DLL")) or cells[master]["class"].startswith("BLOCK")
-            if register and not generator:
+            if register:
                 leaves.add(net)
-            else:
+            if not register or fnmatch.fnmatchcase(inst, divider):
                 frontier.extend(outputs[inst])
     return clock, leaves
 
