@@ -221,6 +221,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_input_delay {*}[at_mean_arrival axi_clk] -min -$::env(AXI_SHIFT_HOLD_MARGIN) \
     [get_ports -filter "direction == input" axi_*]
 
+# A scan input reaches the first register of its chain, which can lie far
+# off in the chain's strip, and one missed hold by 1.2 ps at FF once the
+# wires were extracted, so the scan inputs get a margin as well.
+set_input_delay {*}[at_mean_arrival clk] -min -$::env(SCAN_IN_HOLD_MARGIN) [get_ports scan_in*]
+
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------

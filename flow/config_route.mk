@@ -21,6 +21,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 export AXI_SHIFT_HOLD_MARGIN  = 30
+export SCAN_IN_HOLD_MARGIN    = 10
 
 # =============================================================================
 # Routing
