@@ -8,7 +8,7 @@ route-2 : shift hold at the AXI inputs, trunk layers
 ``make gds checks`` ran from the clock tree step on the placement of route-1
 (netlist sha256 b934073b7064), with four threads, and the sign-off timing
 check (``signoff run signoff/ipf.toml --only slack,clocks,electrical``) ran
-on its result. The run is the source of ``doc/layout.png``.
+on its result.
 
 2. Causes and fixes
 ===================
