@@ -50,7 +50,7 @@ stamp = $(shell scripts/stamp.sh build/stamps/$(1).stamp '$(3)' $(2))
 # placement with its gate, the comparison of that netlist with the RTL, the
 # early sign-off check and the floorplan check, in this order. Each step is
 # timed into build/ci/steps.txt, and the first failure ends the run.
-CI_CHECKS  ?= lock,design,bench,mutants
+CI_CHECKS  ?= lock,design,bench,coverage,mutants
 CI_CPUS    ?= 4-7
 CI_THREADS ?= 4
 CI_STEPS   := signoff synthesis placement gate equivalence early floorplan
