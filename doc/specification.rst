@@ -746,27 +746,32 @@ The port budgets are given with the ports in the Capoeira-IPF interface.
 
 The outline is a rectangle 1.5 times taller than wide, sized for 52%
 utilization (standard cells, taps and macros over the core area) at the first
-placement with scan flops. It is derived from the synthesized netlist and fixed
-at RTL freeze. Until the first synthesis the cell area is the estimate below,
-and every size derived from it is an estimate.
+placement with scan flops. It is derived from the synthesized netlist by the
+floorplan generator and is fixed at RTL freeze (section 14.6). The figures
+below are those of the frozen netlist at a replay depth of four records.
 
 ==================================  ===============================================
 Quantity                            Value
 ==================================  ===============================================
-standard cells (est.)               9,900 um2 at 50,000 instances
+instances at synthesis              88,632, of which 23,935 flops become scan flops
+standard cells with scan flops      15,473.9 um2
 macros                              4 x 1,556.1 + 8 x 375.1 = 9,224.9 um2
-core area at 52%                    (9,900 + 9,225) / 0.52 = 36,779 um2
-core                                156.6 x 234.9 um (870 rows of 2,900 sites)
+taps (estimate)                     8,937 cells
+core                                178.740 x 268.110 um (993 rows of 3,310 sites),
+                                    52.1% utilization
 margins                             1.08 um (20 sites) west and east, 1.62 um
                                     (6 rows) south and north
-die                                 158.8 x 238.1 um
+die                                 180.900 x 271.350 um
 ==================================  ===============================================
 
-The core width W solves W x 1.5 W = 36,779 um2. A core of 3n rows has 10n
-sites per row, which makes it exactly 1.5 times taller than wide on the 0.054
-um site and 0.27 um row. The margins are in the same ratio, so the die keeps
-that shape. Coordinates below are core coordinates from the south-west corner
-of the core.
+The core width W solves W x 1.5 W = (cells + taps + macros) / 0.52, rounded to
+whole rows and sites. A core of 3n rows has 10n sites per row, which makes it
+exactly 1.5 times taller than wide on the 0.054 um site and 0.27 um row. The
+margins are in the same ratio, so the die keeps that shape. The plan's
+estimate of 50,000 instances (9,900 um2 of cells) gave a core of 156.6 x
+234.9 um; the netlist holds 1.8 times those instances, mostly registers and
+their load muxes, so the core is 14% wider and taller. Coordinates below are
+core coordinates from the south-west corner of the core.
 
 14.2 Columns
 ------------
@@ -774,27 +779,28 @@ of the core.
 The core is divided into seven columns from west to east, which follow the data
 flow from the cores on the west to the cache port on the east. The two macro
 columns take the widths of their macros and halos. The five standard-cell
-columns share the rest in the planned ratio 55 : 10 : 12 : 12 : 12, which at
-the estimated outline gives the widths below.
+columns share the rest in the planned ratio 55 : 10 : 12 : 12 : 12, with the
+bus column at least 12.85 um wide so that its 288 pins per edge use at most
+half of its M3 and M5 tracks. The widths are as follows.
 
 ===================  ================  ======  ================================================
 Column               x (um)            Width   Contents
 ===================  ================  ======  ================================================
-Core bands           0 to 55.27        55.27   four bands of 58.7 um, core 0 at the north.
+Core bands           0 to 67.32        67.32   four bands of 67.0 um, core 0 at the north.
                                                Each holds its core's port, compactor, miss
                                                path, two engines and prefetch queue. The
                                                duplicate filter is at the middle.
-Index banks          55.27 to 77.13    21.86   two banks per band, back to back
-Line channel         77.13 to 87.18    10.05   line cache control and the line staging register
-SRAM column          87.18 to 120.43   33.25   line cache pair in the middle, write buffer
+Index banks          67.34 to 89.20    21.86   two banks per band, back to back
+Line channel         89.20 to 101.44   12.24   line cache control and the line staging register
+SRAM column          101.47 to 134.72  33.25   line cache pair in the middle, write buffer
                                                macros at the north and south ends
-Write channel        120.43 to 132.48  12.06   line assembly, queues and write-out
-Bus column           132.48 to 144.54  12.06   the two response bus stages
-Cache strip          144.54 to 156.60  12.06   cache port registers, credits and read table
+Write channel        134.72 to 149.40  14.69   line assembly, queues and write-out
+Bus column           149.40 to 164.09  14.69   the two response bus stages
+Cache strip          164.09 to 178.74  14.65   cache port registers, credits and read table
 ===================  ================  ======  ================================================
 
-The bus column holds 576 scan flops of 1.35 um plus 0.108 um of padding, eight
-to a row of 12.06 um, which is 36 rows (9.7 um) per stage. Stage 1 is at the
+The bus column holds 576 scan flops of 1.35 um plus 0.108 um of padding, ten
+to a row of 14.69 um, which is 29 rows (7.8 um) per stage. Stage 1 is at the
 north edge and stage 2 at the south edge, so the bus crosses the block in two
 cycles against the three allowed.
 
@@ -866,12 +872,24 @@ south       ``bus_out`` within the bus column, bit i below bit i of ``bus_in``.
 ---------------
 
 The clock root is at ``clk``, at the middle of the west edge. The farthest flop
-is about 157.7 + 117.5 = 275 um away. At the 1.1 ps per um of an LVT tree (347 ps
-over 314 um) that is about 305 ps of insertion delay against 350 ps. The
-divider is clocked from the trunk near the root. ``axi_clk`` is built from the
+is about 178.7 + 134.1 = 313 um away. At the 1.1 ps per um of an LVT tree (347 ps
+over 314 um) that is about 345 ps of insertion delay against 350 ps. This
+leaves little margin, so the tree is built with its trunks on M6 and M7 and its
+wires estimated on M5, and its measured insertion is given in the run records.
+The divider is clocked from the trunk near the root. ``axi_clk`` is built from the
 mux near the root to the AXI front end in the south-west, about 150 um away,
 so its insertion delay is about 165 ps of tree after the ``clk`` stub, the
 divider and the mux, an estimate well inside 420 ps.
+
+14.6 RTL freeze
+---------------
+
+The RTL is frozen at commit ee5384b, the last commit that changes ``rtl/``.
+The outline of section 14.1 is fixed with it: a core of 178.740 x 268.110 um in
+a die of 180.900 x 271.350 um, both 1.5 times taller than wide, at 52.1%
+starting utilization for the frozen netlist with scan flops. After the freeze
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
 
 15. Physical rules
 ==================
