@@ -53,3 +53,12 @@ scheme = "synchroniser"
 from   = ["rst_n", "rst_axi_n"]
 modes  = ["func"]
 reason = "reset inputs, asserted and released through two flops on their own clock"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset of an AXI address is not decoded"
