@@ -1,0 +1,33 @@
+.. =============================================================================
+.. table.rst : table of the layout runs of level ipf
+.. =============================================================================
+
+==============
+Runs of ipf
+==============
+
+The table below lists every run that decided something, with its record in
+this folder. Slack is in ps at the slow corner (SS) in mode ``func`` unless a
+column says otherwise. Placement runs time with ideal clocks, and routed runs
+with the clock tree and extracted parasitics. Hold is the worst over SS and FF
+and both modes. Overflow is global routing overflow in tracks, and DRC is the
+router's violation count. The figures rest on the kit's typical-only SRAM
+views and are estimates.
+
+=================  ========  ===========  ======  ===  ======  ========  ===  ===========
+Run                Netlist   Stage        WNS     TNS  Hold    Overflow  DRC  Utilization
+=================  ========  ===========  ======  ===  ======  ========  ===  ===========
+synthesis-depth    7d46acd   synthesis    -177.6  -    -       -         -    -
+place-1            early     placement    +74.5   0    +0.5    -         -    54.0%
+place-2            depth 6   placement    +72.8   0    +0.3    -         -    53.8%
+place-3            depth 6   placement    +47.0   0    +1.0    -         -    54.3%
+place-4            depth 6   placement    +45.8   0    +1.0    -         -    54.1%
+route-1            77528b1   GDS          +71.8   0    -4.4    0         0    57.8%
+route-2            77528b1   GDS          +62.2   0    +6.5    0         0    57.8%
+route-3            77528b1   GDS          +55.5   0    +4.7    0         0    57.0%
+signoff-1          ee5384b   GDS          +34.6   0    +4.5    0         0    56.9%
+=================  ========  ===========  ======  ===  ======  ========  ===  ===========
+
+The synthesis figure is the synthesis tool's own estimate at depth 4 before
+placement, with no wires. Route-1's hold miss was in scan shift at FF on the
+AXI inputs and was mended in route-2.
