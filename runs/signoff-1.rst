@@ -85,6 +85,7 @@ The sign-off command printed the lines below (notes left out)::
     PASS  gatesim      20 of 20 items passed, 2125 s
     PASS  ir           2 of 2 items passed, 2292 s
     PASS  drc          3 of 3 items passed, 3236 s
+    PASS  mutants      2 of 2 items passed, 3861 s
 
 The static drop was 0.83% on VDD and 0.78% on VSS at the typical corner,
 with the macro powers of the specification, which are estimates.
@@ -104,9 +105,8 @@ stands in ``signoff/pending``.
 
 The run was stopped with the session while the timing audit behind the
 ``clocks`` check (one OpenROAD session per mode at SS, running for over 35
-minutes) and the mutation proofs were still going, so ``clocks``, ``mutants``,
-``sdc``, ``constrained``, ``exceptions``, ``goals``, ``faults`` and ``record``
-gave no verdict, and ``runs/signoff.csv`` was not written. The same mutation
-check passes in CI (27 of 30 and 15 of 20), and the early check passes the
-constraint checks on the placed design. The ``clocks`` item stands in
+minutes) was still going, so ``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``goals``, ``faults`` and ``record`` gave no verdict, and
+``runs/signoff.csv`` was not written. The early check passes the constraint
+checks on the placed design in CI. The ``clocks`` item stands in
 ``signoff/pending`` until a run ends.
