@@ -17,7 +17,8 @@ NETLIST       ?= build/synth/ipf.v
 
 ORFS := taskset -c $(PLACE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT)) LAYOUT_DIR=$(abspath $(LAYOUT)) \
-        OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(PLACE_THREADS)
+        OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(PLACE_THREADS) \
+        PRE_GLOBAL_PLACE_TCL=$(abspath tools/port_buffers.tcl)
 
 # $(call save_def,STAGE) writes the DEF copy of a stage's database.
 save_def = $(ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=def_$(1) STAGE=$(1) > /dev/null
@@ -66,7 +67,7 @@ floorplan: $(LAYOUT_RESULT)/2_floorplan.odb
 # Placement
 # -----------------------------------------------------------------------------
 
-$(LAYOUT_RESULT)/3_3_place_gp.odb: $(LAYOUT_RESULT)/2_floorplan.odb $(call stamp,place_3_3,flow/scan_stitch.tcl $(FLOW_SETTINGS))
+$(LAYOUT_RESULT)/3_3_place_gp.odb: $(LAYOUT_RESULT)/2_floorplan.odb $(call stamp,place_3_3,flow/scan_stitch.tcl tools/port_buffers.tcl $(FLOW_SETTINGS))
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call save_def,3_3_place_gp)
 
