@@ -78,3 +78,17 @@ foreach group {clk axi_clk} {
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $paths
 
 puts [exec cat $report]
+
+# -----------------------------------------------------------------------------
+# Index bank to line cache address
+# -----------------------------------------------------------------------------
+
+# The line cache read is launched on the pointer from the index bank's read
+# data in the same cycle, so this path holds cycle 2 of the miss pipeline.
+set pointer_path $::env(REPORTS_DIR)/place_index_to_line_cache.rpt
+set index_data   [get_pins -hierarchical *u_index_bank*/rd_out*]
+set line_address [get_pins -hierarchical *u_line_cache_ram*/addr_in*]
+report_checks -path_delay max -corner slow -through $index_data -to $line_address \
+    -group_path_count 16 -endpoint_path_count 1 -format end -digits 1 > $pointer_path
+report_checks -path_delay max -corner slow -through $index_data -to $line_address \
+    -fields {fanout capacitance slew} -digits 1 >> $pointer_path

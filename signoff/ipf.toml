@@ -5,6 +5,12 @@
 include = "signoff/ipf.limits.toml"
 design  = "design.json"
 
+# The timing audit searches from each of the 2,537 ports in turn, once before
+# and once after the path exceptions, in one session per mode. At 88,000
+# instances that ran past an hour, the default time-out, in the first whole
+# run, so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/synth/ipf.v"
 def   = "build/layout/final.def"
