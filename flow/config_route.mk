@@ -29,3 +29,8 @@ export SCAN_IN_HOLD_MARGIN    = 10
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
+
+# Ports whose buffer the repairs took out get one of these after the last
+# repair.
+export REBUFFER_PORTS_TCL = $(FLOW_DIR)/rebuffer_ports.tcl
+export PORT_BUFFER_CELL   = BUFx3_ASAP7_75t_L

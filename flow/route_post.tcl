@@ -1,6 +1,10 @@
 # =============================================================================
-# route_post.tcl : global routing again after the repairs
+# route_post.tcl : port buffers and global routing after the repairs
 # =============================================================================
+
+# The repairs at global routing are the last ones, so the ports that lost
+# their buffer to them get one again here.
+source $::env(REBUFFER_PORTS_TCL)
 
 # The repairs' incremental routing left one gcell edge a track over capacity
 # beside the index banks. Routing the whole design again removes it, and
