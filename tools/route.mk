@@ -37,7 +37,7 @@ cts: $(LAYOUT_RESULT)/4_cts.odb
 # -----------------------------------------------------------------------------
 
 # Global routing stops with an error where overflow is left.
-$(LAYOUT_RESULT)/5_1_grt.odb: $(LAYOUT_RESULT)/4_cts.odb $(call stamp,route_5_1,flow/route_pre.tcl flow/route_post.tcl $(ROUTE_SETTINGS))
+$(LAYOUT_RESULT)/5_1_grt.odb: $(LAYOUT_RESULT)/4_cts.odb $(call stamp,route_5_1,flow/route_pre.tcl flow/route_post.tcl flow/rebuffer_ports.tcl $(ROUTE_SETTINGS))
 	$(ORFS_ROUTE) do-5_1_grt
 	$(call save_def,5_1_grt)
 
@@ -108,12 +108,19 @@ checks: check-rules check-cells check-clocks
 # -----------------------------------------------------------------------------
 
 # From a clean checkout this builds every stage from synthesis to GDS, then
-# runs the sign-off command and the own checks. Both run whatever the other
-# gives, and either failing fails the target.
+# runs the sign-off command, the own layout checks, the scan shift simulation
+# and the four-state reset simulation. Each runs whatever the others give, and
+# any failing fails the target. The run's figures are written to
+# runs/signoff.csv, against which later runs are compared.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?= --record
+
 signoff: $(LAYOUT)/final.gds
 	status=0; \
-	signoff run signoff/ipf.toml || status=1; \
+	signoff run signoff/ipf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
