@@ -57,10 +57,12 @@ The ten findings of the plan's review are listed below.
      - Each engine has a 512-bit line register, loaded from the return or the
        line cache, that refills its window. Fills come first on the port
        (sections 7 and 8.4). About 5,000 cells are added.
-     - ``make depth-rates``, the workload at ``DEPTH`` 4 and 8, which asks for
-       equal prefetch rates and equal line cache accesses per line. It fails
-       at present (0.541 against 0.416 prefetches per cycle, 2.92 against
-       3.11 accesses per seven prefetches) and is listed as open.
+     - ``make depth-rates``, the workload at ``DEPTH`` 4 and 8 over 16
+       seeds, which asks for equal prefetch rates and equal line cache
+       requests per line. It fails at present (0.559 against 0.582
+       prefetches per cycle, 2.90 against 3.07 requests per seven
+       prefetches) and is listed as open. The causes are in the run record
+       depth-rates-1.
    * - 4
      - Core 0 misses every cycle on blocks that hash to one bank and retires
        the same blocks as single records, so its index writes go to that bank

@@ -87,10 +87,17 @@ bench: $(BENCH_BINARY)
 # accesses (LINE_CACHE_HITS plus READS) per line's worth of prefetches, seven
 # blocks. The walk starts new streams and repeats its windows, so that figure
 # is above one at any depth, and a depth that reads a line more than once
-# raises it.
+# raises it. It counts line requests rather than SRAM cycles (lookups that
+# miss, fills and retries are left out), and a visit to a line yields about
+# six prefetches, not seven, so it is a comparison between depths only.
 DEPTH_RATES_DIR    := build/depth-rates
 DEPTH_RATES_DEPTHS := 4 8
+DEPTH_RATES_SEEDS  ?= $(shell seq 1 16)
 
+# One run's rate swings by about 12% with the seed, because the walk's
+# returns to old windows find their index entries overwritten at random and
+# then wait out the stream timeout. The figures are therefore summed over
+# the seeds in DEPTH_RATES_SEEDS.
 define depth_rates_rules
 $(DEPTH_RATES_DIR)/$(1)/built: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) model/ipf_model.py
 	rm -rf $(DEPTH_RATES_DIR)/$(1) && mkdir -p $(DEPTH_RATES_DIR)/$(1)/rtl
@@ -104,29 +111,39 @@ $(DEPTH_RATES_DIR)/$(1)/built: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) mod
 	touch $$@
 
 $(DEPTH_RATES_DIR)/$(1)/workload.log: $(DEPTH_RATES_DIR)/$(1)/built
-	cd $(DEPTH_RATES_DIR)/$(1) && taskset -c $(BENCH_CPUS) ./Vipf_tb +test=workload $(BENCH_PERIOD) > workload.log 2>&1 || true
-	grep -q '^BENCH PASS' $$@ || { grep -m 5 '^ERROR' $$@; echo "workload at DEPTH $(1) failed"; exit 1; }
+	rm -f $(DEPTH_RATES_DIR)/$(1)/workload*.log
+	cd $(DEPTH_RATES_DIR)/$(1) && for seed in $(DEPTH_RATES_SEEDS); do \
+	  taskset -c $(BENCH_CPUS) ./Vipf_tb +test=workload $(BENCH_PERIOD) +verilator+seed+$$$$seed > workload_$$$$seed.log 2>&1 || true; \
+	  grep -q '^BENCH PASS' workload_$$$$seed.log || { grep -m 5 '^ERROR' workload_$$$$seed.log; echo "workload at DEPTH $(1), seed $$$$seed failed"; exit 1; }; \
+	done
+	cat $(foreach seed,$(DEPTH_RATES_SEEDS),$(DEPTH_RATES_DIR)/$(1)/workload_$(seed).log) > $$@
 endef
 $(foreach depth,$(DEPTH_RATES_DEPTHS),$(eval $(call depth_rates_rules,$(depth))))
 
 .PHONY: depth-rates
 depth-rates: $(foreach depth,$(DEPTH_RATES_DEPTHS),$(DEPTH_RATES_DIR)/$(depth)/workload.log)
 	@for depth in $(DEPTH_RATES_DEPTHS); do \
-	  log=$(DEPTH_RATES_DIR)/$$depth/workload.log; \
-	  rate=$$(awk '/^FIGURE prefetches_per_cycle/{print $$3}' $$log); \
-	  hits=$$(sed -n 's/^counters: .*line cache hits \([0-9]*\).*/\1/p' $$log); \
-	  reads=$$(sed -n 's/^counters: .*reads \([0-9]*\),.*/\1/p' $$log); \
-	  sent=$$(sed -n 's/^lines checked .*prefetches \([0-9]*\),.*/\1/p' $$log); \
-	  echo "$$depth $$rate $$hits $$reads $$sent"; \
+	  for seed in $(DEPTH_RATES_SEEDS); do \
+	    log=$(DEPTH_RATES_DIR)/$$depth/workload_$$seed.log; \
+	    rate=$$(awk '/^FIGURE prefetches_per_cycle/{print $$3}' $$log); \
+	    hits=$$(sed -n 's/^counters: .*line cache hits \([0-9]*\).*/\1/p' $$log); \
+	    reads=$$(sed -n 's/^counters: .*reads \([0-9]*\),.*/\1/p' $$log); \
+	    sent=$$(sed -n 's/^lines checked .*prefetches \([0-9]*\),.*/\1/p' $$log); \
+	    echo "$$depth $$rate $$hits $$reads $$sent"; \
+	  done; \
 	done | awk '{ \
-	    per_line = ($$3 + $$4) * 7 / $$5; \
-	    printf "DEPTH %s: %s prefetches per cycle, %s line cache hits, %s reads, %s prefetches, %.3f accesses per line\n", \
-	           $$1, $$2, $$3, $$4, $$5, per_line; \
-	    rate[NR] = $$2; access[NR] = per_line \
+	    if (NF != 5) { print "figures missing at DEPTH " $$1; bad = 1; next } \
+	    if (!($$1 in runs)) order[++depths] = $$1; \
+	    runs[$$1]++; rate[$$1] += $$2; hits[$$1] += $$3; reads[$$1] += $$4; sent[$$1] += $$5 \
 	  } \
 	  END { \
-	    if (NR != 2) { print "figures missing"; exit 1 } \
-	    rates = (rate[1] > rate[2] ? rate[1] - rate[2] : rate[2] - rate[1]) / rate[1]; \
+	    if (bad || depths != 2) { print "figures missing"; exit 1 } \
+	    for (i = 1; i <= 2; i++) { \
+	      d = order[i]; mean[i] = rate[d] / runs[d]; access[i] = (hits[d] + reads[d]) * 7 / sent[d]; \
+	      printf "DEPTH %s: %.3f prefetches per cycle over %d seeds, %d line cache hits, %d reads, %d prefetches, %.3f accesses per line\n", \
+	             d, mean[i], runs[d], hits[d], reads[d], sent[d], access[i] \
+	    } \
+	    rates = (mean[1] > mean[2] ? mean[1] - mean[2] : mean[2] - mean[1]) / mean[1]; \
 	    accesses = (access[1] > access[2] ? access[1] - access[2] : access[2] - access[1]) / access[1]; \
 	    printf "prefetch rates differ by %.1f%%, accesses per line by %.1f%%\n", 100 * rates, 100 * accesses; \
 	    if (rates > 0.02) { print "prefetch rates differ by more than 2%"; bad = 1 } \
