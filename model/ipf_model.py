@@ -65,6 +65,35 @@ def tag_of(block):
             ^ ((block >> 36) & 0x3FFF) ^ ((block >> 50) & 0xFF))
 
 
+def hash_alias(rng, lowest=13):
+    """A nonzero offset v with index_of(v) = tag_of(v) = 0 and no bit below lowest.
+
+    Both hashes are linear over GF(2), so T ^ v has the index and tag of T.
+    """
+    pivots = {}
+    kernel = []
+    for bit in range(lowest, ADDR_BITS):
+        image = index_of(1 << bit) | (tag_of(1 << bit) << 8)
+        vector = 1 << bit
+        while image:
+            top = image.bit_length() - 1
+            if top not in pivots:
+                pivots[top] = (image, vector)
+                break
+            image ^= pivots[top][0]
+            vector ^= pivots[top][1]
+        if not image:
+            kernel.append(vector)
+    while True:
+        offset = 0
+        for vector in kernel:
+            if rng.random() < 0.5:
+                offset ^= vector
+        if offset:
+            assert index_of(offset) == 0 and tag_of(offset) == 0
+            return offset
+
+
 # =============================================================================
 # Records and lines
 # =============================================================================
@@ -496,10 +525,10 @@ class CoreReplay:
         if len(matched) == 1:
             self.older = 1 - matched[0]
         if matched:
-            return
+            return "match"
         pointer = self.index.lookup(self.core, block)
         if pointer is None:
-            return
+            return "none"
         line, arrival = self.reader.read(pointer, self.now)
         self.now = max(self.now, arrival)
         engine = ReplayEngine(self.core, self.depth, self.lookahead)
@@ -507,6 +536,8 @@ class CoreReplay:
         if engine.load(line, pointer, block, fetch):
             self.engines[self.older] = engine
             self.older = 1 - self.older
+            return "stream"
+        return "none"
 
     def run(self):
         """Candidates of both engines after the filter, and the dropped count."""
@@ -914,6 +945,103 @@ class Generator:
                             % (len(history), len(first_stream), len(expected)))
 
 
+    # -------------------------------------------------------------------------
+    # Folds that carry across every bit of the trigger
+    # -------------------------------------------------------------------------
+
+    def fold(self):
+        """Retires at a distance of 1 to 8 from a trigger whose sum carries.
+
+        Each trigger has bit p clear and every bit below it set, so that
+        T + d carries up to bit p, for every p from 0 to 57 and once with all
+        bits set, where the sum wraps. The bits above p are all set in one
+        pass and random in the next. A block far from both separates the
+        records.
+        """
+        rng = random.Random(61)
+        streams = []
+        for core in range(CORES):
+            stream = []
+            separator = core_space(core) + (7 << 40)
+            for random_above in (False, True):
+                for p in list(range(ADDR_BITS)) + [ADDR_BITS]:
+                    above = ADDR_MASK if not random_above else rng.randrange(1 << ADDR_BITS)
+                    trigger = (above | ((1 << p) - 1)) & ~(1 << p) & ADDR_MASK
+                    distance = 1 + (p + core) % 8
+                    stream += [separator, trigger, (trigger + distance) & ADDR_MASK,
+                               (trigger + 8) & ADDR_MASK]
+                    separator += 4096
+            streams.append(stream)
+        history, close_position = build_history(streams)
+        folded = sum(1 for records, line in history.values()
+                     for record in records if record.footprint)
+        assert folded == CORES * 2 * (ADDR_BITS + 1)
+        write_streams(self.path("fold_retire.hex"), streams)
+        write_lines(self.path("fold_lines.hex"), history)
+        self.summary.append("fold: %d retires per core, %d lines, %d folded records"
+                            % (len(streams[0]), len(history), folded))
+
+    # -------------------------------------------------------------------------
+    # New streams that start past record 0 of their line
+    # -------------------------------------------------------------------------
+
+    def alias(self):
+        """New streams on a record m > 0 whose trigger aliases record 0.
+
+        Record m of every fourth line has the index and tag of the line's
+        record 0, for m from 1 to 6, and the last line holds three records
+        with the alias at m = 2. A miss on the alias finds the line through
+        the index and loads it from record m. Each alias is missed on twice,
+        so that both engines of the core load it. LOOKAHEAD 15 lets each
+        stream run on into the next lines, which a later step never reaches.
+        The steps use the expectation format of the latency case.
+        """
+        streams = []
+        words = []
+        counts = []
+        lines = {}
+        places = [(4 * n, n + 1) for n in range(6)] + [(24, 2)]
+        steps = [place for place in places for visit in range(2)]
+        for core in range(CORES):
+            rng = random.Random(67 + core)
+            while True:
+                start = core_space(core) + (9 << 40) + 0x2000
+                records = footprint_records(rng, start, 7 * 24 + 3, density=2)
+                starts = [records[7 * line].trigger for line in range(25)]
+                if len(set(index_of(t) for t in starts)) == len(starts):
+                    break
+            for line, m in places:
+                records[7 * line + m].trigger = records[7 * line].trigger ^ hash_alias(rng)
+            stream = retires_of(rng, records)
+            streams.append(stream)
+            history, close_position = build_history([stream if c == core else [] for c in range(CORES)])
+            assert len(history) == 25 and len(history[(core, 24)][0]) == 3
+            replay = CoreReplay(history, core, len(history), self.depth,
+                                round_trip=LATENCY_ROUND_TRIP)
+            sizes = []
+            for step, (line, m) in enumerate(steps):
+                records_of_line = history[(core, line)][0]
+                miss = records_of_line[m].trigger
+                assert replay.index.lookup(core, miss) == line
+                lookahead = 15 if step == 0 else 0
+                if lookahead:
+                    replay.set_lookahead(lookahead)
+                assert replay.miss(miss) == "stream"
+                passed, dropped = replay.run()
+                hits, reads = replay.take_counts()
+                words += [1, miss, lookahead, len(passed), hits, reads, dropped] + passed
+                sizes.append(len(passed))
+                # the second visit of the short line repeats blocks still in the filter
+                assert (passed and dropped == 0) or step == len(steps) - 1
+            counts.append(" ".join(str(n) for n in sizes))
+            lines.update(history)
+        write_streams(self.path("alias_retire.hex"), streams)
+        write_lines(self.path("alias_lines.hex"), lines)
+        write_words(self.path("alias_expect.hex"), [len(steps)] + words, 16)
+        self.summary.append("alias: %d steps on each core, prefetches per step %s"
+                            % (len(steps), ", ".join(counts)))
+
+
 # =============================================================================
 # Self check of the layout against fixed values
 # =============================================================================
@@ -966,6 +1094,8 @@ def main(argv):
     generator.index_stream()
     generator.latency()
     generator.wrap()
+    generator.fold()
+    generator.alias()
     print("DEPTH %d from %s" % (depth, os.path.relpath(package, root)))
     for line in generator.summary:
         print(line)
