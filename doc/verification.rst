@@ -1,5 +1,5 @@
 .. =============================================================================
-.. verification.rst : scan shift and reset simulations of level ipf
+.. verification.rst : testbench mutants, scan shift and reset simulations
 .. =============================================================================
 
 =========================
@@ -183,7 +183,123 @@ The routed run needs the full flush. With 1,400 flush cycles, fewer than the
 longest chain, ``scan_out`` was still unknown in 16 bits, because wide data
 registers have no reset and were still unknown when shifted out.
 
-5. What was not run
+5. Mutants left by the testbench
+================================
+
+5.1 Added checks
+----------------
+
+The mutation check of the sign-off command left seven mutants that none of the
+ten testbench runs failed on. Each was applied by hand to a scratch copy of the
+RTL, limited to the instance that the sign-off report names, and the runs were
+extended until one of them failed on it. The clean RTL passes every run. The
+mutants, what each breaks at the ports and the run that now fails are as
+follows.
+
+====================================  =====================================  ==========================================
+Mutant                                Effect at the ports                    Run and failing check
+====================================  =====================================  ==========================================
+``ipf_index_table.sv:99``,            a lookup of core 3 in the cycle of a   ``index_stream``: a line of core 3 is not
+``bank_enable[7]`` stuck at 0         bank 6 write reads a bank that was     replayed from a miss on its trigger
+                                      never written, and finds no entry
+``ipf_sram_256x34.sv:14``, bit 15     the lookup in bank 7 returns pointer   ``index_stream``: as above, at pointers
+of the entry written into bank 7      P - 2^15, whose line fails the         from 32,844 on
+stuck at 0                            header check
+``ipf_dup_filter.sv:68``, one bit     one entry is overwritten by one        ``workload`` and ``latency``: a prefetch
+of ``write_select`` inverted          core's inserts, so a candidate still   repeats one of the 16 sent before it
+                                      among the 16 newest passes again
+``ipf_replay_engine.sv:277``,         engine 2 leaves a cycle without a      ``latency``: two blocks of one line are
+``head_last`` of a fetched head       block after every record               sent 2 cycles apart
+stuck at 0
+``ipf_replay_engine.sv:333``,         a new stream that loads fewer records  ``latency``, alias steps: prefetch of
+load count of engine 4 stuck at       than the limit takes empty slots as    block 0, which no core retired
+its limit                             records
+``ipf_retire_compactor.sv:121``,      a fold whose sum carries into the      ``wrap``, fold case: a line of core 2
+prefix term of core 2 stuck at 1      upper bits of the trigger is missed    differs from the model
+``ipf_cache_port.sv:236``, bit 4 of   none, section 5.2                      not caught
+the tag constant inverted
+====================================  =====================================  ==========================================
+
+The added stimulus and checks are these.
+
+* Duplicate filter. While every link is active and no core has been short of
+  credits for 40 cycles, each candidate that passes the filter reaches its core
+  a fixed number of cycles later, in the order in which it was inserted. A
+  prefetch must therefore differ from each of the 16 prefetches sent in earlier
+  cycles. This holds in every run, and the workload checks 5,482 prefetches
+  against it. Four pairs of entry and core were tried for the mutant, (0, 0),
+  (7, 1), (10, 2) and (15, 3), and the workload failed on each within 1,000
+  cycles.
+* Cadence. In the latency steps that have a fixed order and no duplicate, two
+  blocks of one line must reach the core in consecutive cycles.
+* Alias case. Record m of every fourth line has the index and tag of record 0
+  of its line, for m from 1 to 6, and the last line holds three records with
+  the alias at m = 2. A miss on the alias starts a new stream from record m,
+  with LOOKAHEAD at 15, and each alias is missed twice so that both engines of
+  the core load it. The model gives the prefetches, line cache hits and reads
+  of each of the 14 steps per core. The mutant of the load count failed in
+  engine 4 and, applied there instead, in engine 5, with the RTL's own
+  assertions turned off as in the mutation check.
+* Fold case. For every bit p from 0 to 57, and once with all bits set, a
+  trigger with bit p clear and every lower bit set is followed by retires at
+  distances of 1 to 8 and at 8, so that the sum carries up to bit p. The bits
+  above p are all set in one pass and random in the second. The stuck prefix
+  term differs from the true one at 264 places (bit and span of the prefix)
+  during the fold case, and the case fails on 258 of them. The other six are
+  all at the top place, 53, whose carry leaves the 58-bit difference, which is
+  taken modulo 2^58. No stimulus tried shows them, and they are taken to be
+  equivalent.
+* High pointers. With TIMEOUT at 1 and the cache link down, every core retires
+  one block every other cycle, so that 32,768 lines of one record close and
+  are dropped. LINES_DROPPED must rise by exactly 131,072. With the link up,
+  lines of one record then close every 6 cycles from pointer 32,844, and each
+  core misses 12 times, 61 cycles apart, on the trigger of a line closed 10
+  lines earlier, so that the misses fall in each cycle of the index write
+  period twice. With LOOKAHEAD at 2 every miss must be replayed as the trigger
+  of the next line, and INDEX_DROPS must not rise.
+
+The runs passed on the clean RTL in the times below, 4.4 s in all.
+
+==================  =======  ==================================
+Run                 Time     Prefetches checked by the filter
+==================  =======  ==================================
+``workload``        0.29 s   5,482
+``latency``         0.65 s   3,411
+``credit_stall``    0.30 s   0
+``index_stream``    1.16 s   2,487
+``link_reset``      0.13 s   3,726
+``reset_release``   0.10 s   750
+``reset_edges``     0.13 s   5,573
+``reset_random``    0.12 s   3,792
+``axi``             0.18 s   3,268
+``wrap``            1.36 s   2,980
+==================  =======  ==================================
+
+With these runs the bench and coverage checks of the sign-off command pass,
+with 1,149 of 1,149 lines and 491 of 495 branches of the RTL covered.
+
+5.2 Read tag comparator
+-----------------------
+
+The mutant sets the busy bit of tag t when the tag taken is t XOR 16, instead
+of t. At most eight reads can be outstanding, one per
+engine, because an engine asks for its next line only with its line register
+empty and a new stream's read waits for the chosen engine's own read
+(Capoeira-IPF specification, sections 8.5 and 12.2). Every run reports at most
+8 reads outstanding and tag 7 as the highest tag taken, also the index run,
+whose cache answers after 300 cycles while every new stream replaces a stream
+with a read in flight. Tags are taken lowest first. A mutant at t from 0 to 7
+would give a tag twice, which the cache model fails, so the surviving one has
+t from 8 to 31. For t from 8 to 15 and from 24 to 31 neither t nor t XOR 16 is
+ever taken, and nothing changes. For t from 16 to 23, tag t is marked busy
+whenever tag t - 16 is taken, but tag t is never wanted. A return with tag t
+would then be looked up in an entry of the read table that was never written.
+The cache never sends one, since tag t is never outstanding, and what the
+block does with an unwritten entry is fixed by no specification, so no check
+can rest on it. The mutant was applied with t = 8 and t = 16, and every run
+passed.
+
+6. What was not run
 ===================
 
 The following were not covered by these runs.
@@ -199,3 +315,7 @@ The following were not covered by these runs.
 * The routed netlist was made from a netlist synthesized before the RTL's last
   two changes (commits 19c0442 and ee5384b, both in
   ``ipf_replay_engine.sv``). The synthesized run is of the current RTL.
+* The mutation check of the sign-off command was not run again after the
+  testbench changes of section 5. Its mutants were applied by hand, and where
+  the report leaves the bit or the pair of entry and core open, only the
+  choices listed there were tried.
