@@ -246,8 +246,8 @@ The added stimulus and checks are these.
   above p are all set in one pass and random in the second. The stuck prefix
   term differs from the true one at 264 places (bit and span of the prefix)
   during the fold case, and the case fails on 258 of them. The other six are
-  all at the top place, 53, whose carry leaves the 58-bit difference, which is
-  taken modulo 2^58. No stimulus tried shows them, and they are taken to be
+  all at the top place, 53. No stimulus tried shows them, the trigger with all
+  bits set, whose sum wraps modulo 2^58, included, and they are taken to be
   equivalent.
 * High pointers. With TIMEOUT at 1 and the cache link down, every core retires
   one block every other cycle, so that 32,768 lines of one record close and
