@@ -157,8 +157,9 @@ for the plan, and each is fixed in the specification.
        the block's ``axi_clk`` rises where the chip's falls, which is the
        70 ps case of finding 6 after every start.
      - high
-     - The divider loads the inverse of ``clk_phase``, so the two AXI clocks
-       rise at the same ``clk`` edges (section 13.1).
+     - The divider loads the level of ``clk_phase`` one edge late, through a
+       port register, which is its inverse at that edge, so the two AXI
+       clocks rise at the same ``clk`` edges (section 13.1).
      - ``+test=reset_release`` against a chip-side divider, in which the AXI
        outputs change only at the chip's AXI clock edges.
    * - 12

@@ -673,15 +673,19 @@ Clock          Source                       ``func``   ``shift``  Notes
                mux                                                ``clk`` in ``shift``
 =============  ===========================  =========  =========  =============================================
 
-The divider is one flop, ``u_clock_divider``, clocked by ``clk`` with D =
-``~clk_phase``. It has no reset and is in no scan chain. ``clk_phase`` is the
-level of the chip's AXI clock as produced by the chip's divider register, so it
-is 1 in the ``clk`` cycle after the chip's AXI clock rose. If the chip's AXI
-clock rises at ``clk`` edges 0, 2, 4 and so on, ``clk_phase`` is 1 between
-edges 0 and 1. The block samples it at edge 1 and loads 0, samples 0 at edge 2
-and loads 1. The block's ``axi_clk`` therefore rises at the same ``clk`` edges
-as the chip's AXI clock, through every reset and after scan, from the second
-``clk`` edge after power-up.
+The divider, ``u_clock_divider``, is two flops clocked by ``clk``, neither
+with a reset nor in a scan chain. A port register on the register tree takes
+``clk_phase``, and the divider register loads that register's output. The
+divider register is clocked from the trunk near the root (section 14.5), far
+ahead of the other registers, so it does not sample the port itself.
+``clk_phase`` is the level of the chip's AXI clock as produced by the chip's
+divider register, so it is 1 in the ``clk`` cycle after the chip's AXI clock
+rose. If the chip's AXI clock rises at ``clk`` edges 0, 2, 4 and so on,
+``clk_phase`` is 1 between edges 0 and 1. The port register samples 1 at edge
+1, and the divider loads it at edge 2, which is the inverse of the level that
+the port shows at edge 2. The block's ``axi_clk`` therefore rises at the same
+``clk`` edges as the chip's AXI clock, through every reset and after scan,
+from the third ``clk`` edge after power-up.
 
 A clock mux after the divider selects ``clk`` when ``scan_mode`` is 1 and the
 divider output otherwise. It is built from two kit cells, an inverter
@@ -876,7 +880,8 @@ is about 178.7 + 134.1 = 313 um away. At the 1.1 ps per um of an LVT tree (347 p
 over 314 um) that is about 345 ps of insertion delay against 350 ps. This
 leaves little margin, so the tree is built with its trunks on M6 and M7 and its
 wires estimated on M5, and its measured insertion is given in the run records.
-The divider is clocked from the trunk near the root. ``axi_clk`` is built from the
+The divider register is clocked from the trunk near the root, and its port
+register for ``clk_phase`` from the register tree. ``axi_clk`` is built from the
 mux near the root to the AXI front end in the south-west, about 150 um away,
 so its insertion delay is about 165 ps of tree after the ``clk`` stub, the
 divider and the mux, an estimate well inside 420 ps.
@@ -890,6 +895,12 @@ a die of 180.900 x 271.350 um, both 1.5 times taller than wide, at 52.1%
 starting utilization for the frozen netlist with scan flops. After the freeze
 an RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
+
+One such change followed. The whole sign-off run signoff-2 failed the port
+skew of the divider register, which sampled ``clk_phase`` 130 ps ahead of the
+mean clock arrival at SS, so ``clk_phase`` gained a port register of its own
+on the register tree (section 13.1). The netlist gains one flop and the
+outline stays as frozen.
 
 15. Physical rules
 ==================

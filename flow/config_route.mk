@@ -9,7 +9,7 @@
 # The SRAM clock pins are taken off the clock before the tree is built and
 # put on the register tree afterwards. The divider register then moves up to
 # the trunk net that balances axi_clk, at the mux output, with clk.
-export CLOCK_DIVIDER = u_clock_divider.*
+export CLOCK_DIVIDER = u_clock_divider.divided_clk*
 export CLOCK_MUX_NET = u_clock_mux.clk_out
 export PRE_CTS_TCL   = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL  = $(FLOW_DIR)/clock_tree_post.tcl

@@ -8,11 +8,16 @@ module ipf_clock_divider (
   output logic divided_clk
 );
 
-  // No reset and no scan: the register takes the inverse of the chip divider's
-  // level at every edge, so the divided clock keeps the chip's phase through
-  // every reset and after scan.
+  logic phase_q;
+
+  // No reset and no scan in either register, so the divided clock keeps the
+  // chip's phase through every reset and after scan. The divider register is
+  // clocked from the trunk near the root, far ahead of the other registers,
+  // so clk_phase is first taken by a port register on the register tree. Its
+  // level one edge later equals the inverse of the level at that edge.
   always_ff @(posedge clk) begin
-    divided_clk <= ~clk_phase;
+    phase_q     <= clk_phase;
+    divided_clk <= phase_q;
   end
 
 endmodule
