@@ -26,8 +26,12 @@ route-1            77528b1   GDS          +71.8   0    -4.4    0         0    57
 route-2            77528b1   GDS          +62.2   0    +6.5    0         0    57.8%
 route-3            77528b1   GDS          +55.5   0    +4.7    0         0    57.0%
 signoff-1          ee5384b   GDS          +34.6   0    +4.5    0         0    56.9%
+signoff-2          ee5384b   GDS          +33.3   0    +5.2    0         0    56.9%
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========
 
 The synthesis figure is the synthesis tool's own estimate at depth 4 before
 placement, with no wires. Route-1's hold miss was in scan shift at FF on the
 AXI inputs and was mended in route-2.
+
+The depth comparison of the workload, ``make depth-rates``, has its own
+record, depth-rates-1, outside this table, since it times no layout.
