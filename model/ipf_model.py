@@ -994,14 +994,27 @@ class Generator:
         the index and loads it from record m. Each alias is missed on twice,
         so that both engines of the core load it. LOOKAHEAD 15 lets each
         stream run on into the next lines, which a later step never reaches.
-        The steps use the expectation format of the latency case.
+
+        After the two visits of each of the first five places n, a block that
+        is in no record but has the index and tag of record 0 of a line is
+        missed on twice. The line is 4n + 2, which the streams have already
+        brought into the line cache, for even n, and 4n + 5, which no stream
+        has reached yet, for odd n. The line is read, and filled on a line
+        cache miss, but never loaded, so both engines keep their streams, and
+        a miss on record 1 of their window then advances both. The steps use
+        the expectation format of the latency case.
         """
         streams = []
         words = []
         counts = []
         lines = {}
         places = [(4 * n, n + 1) for n in range(6)] + [(24, 2)]
-        steps = [place for place in places for visit in range(2)]
+        steps = []
+        for number, (line, m) in enumerate(places):
+            steps += [("stream", line, m), ("stream", line, m)]
+            if number < 5:
+                stranger = line + (5 if number % 2 else 2)
+                steps += [("stranger", stranger, 0), ("stranger", stranger, 0), ("advance", 0, 0)]
         for core in range(CORES):
             rng = random.Random(67 + core)
             while True:
@@ -1016,23 +1029,54 @@ class Generator:
             streams.append(stream)
             history, close_position = build_history([stream if c == core else [] for c in range(CORES)])
             assert len(history) == 25 and len(history[(core, 24)][0]) == 3
+            triggers = set(record.trigger for record in records)
+            strangers = {}
+            for kind, line, m in steps:
+                if kind == "stranger" and line not in strangers:
+                    while True:
+                        block = history[(core, line)][0][0].trigger ^ hash_alias(rng)
+                        if block not in triggers:
+                            break
+                    strangers[line] = block
             replay = CoreReplay(history, core, len(history), self.depth,
                                 round_trip=LATENCY_ROUND_TRIP)
             sizes = []
-            for step, (line, m) in enumerate(steps):
-                records_of_line = history[(core, line)][0]
-                miss = records_of_line[m].trigger
-                assert replay.index.lookup(core, miss) == line
+            hits_and_reads = []
+            for step, (kind, line, m) in enumerate(steps):
+                if kind == "stream":
+                    miss = history[(core, line)][0][m].trigger
+                elif kind == "stranger":
+                    miss = strangers[line]
+                else:
+                    windows = [[record.trigger for record, fetched in engine.window]
+                               for engine in replay.engines]
+                    assert windows[0] == windows[1] and len(windows[0]) > 1
+                    miss = windows[0][1]
+                assert (replay.index.lookup(core, miss) == line) == (kind != "advance")
                 lookahead = 15 if step == 0 else 0
                 if lookahead:
                     replay.set_lookahead(lookahead)
-                assert replay.miss(miss) == "stream"
+                assert replay.miss(miss) == {"stream": "stream", "stranger": "none",
+                                             "advance": "match"}[kind]
                 passed, dropped = replay.run()
                 hits, reads = replay.take_counts()
                 words += [1, miss, lookahead, len(passed), hits, reads, dropped] + passed
                 sizes.append(len(passed))
-                # the second visit of the short line repeats blocks still in the filter
-                assert (passed and dropped == 0) or step == len(steps) - 1
+                if kind == "stream":
+                    # the second visit of the short line, and a first visit
+                    # that the advance before it ran into, repeat blocks
+                    # still in the filter
+                    assert step == len(steps) - 1 or (passed and (dropped == 0 or steps[step - 1][0] == "advance"))
+                elif kind == "stranger":
+                    assert not passed and hits + reads == 1
+                    hits_and_reads.append((hits, reads))
+                else:
+                    # the second engine's copies reach the filter behind the first's
+                    assert passed and dropped == len(passed)
+            # the first miss on a stranger finds its line in the line cache
+            # at some places and reads it at others, the second always hits
+            assert (0, 1) in hits_and_reads[0::2] and (1, 0) in hits_and_reads[0::2]
+            assert all(pair == (1, 0) for pair in hits_and_reads[1::2])
             counts.append(" ".join(str(n) for n in sizes))
             lines.update(history)
         write_streams(self.path("alias_retire.hex"), streams)
