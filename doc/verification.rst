@@ -189,7 +189,7 @@ registers have no reset and were still unknown when shifted out.
 5.1 Added checks
 ----------------
 
-The mutation check of the sign-off command left seven mutants that none of the
+The mutation check of the sign-off command left eight mutants that none of the
 ten testbench runs failed on. Each was applied by hand to a scratch copy of the
 RTL, limited to the instance that the sign-off report names, and the runs were
 extended until one of them failed on it. The clean RTL passes every run. The
@@ -216,6 +216,9 @@ load count of engine 4 stuck at       than the limit takes empty slots as    blo
 its limit                             records
 ``ipf_retire_compactor.sv:121``,      a fold whose sum carries into the      ``wrap``, fold case: a line of core 2
 prefix term of core 2 stuck at 1      upper bits of the trigger is missed    differs from the model
+``ipf_line_check.sv:75``,             a new stream's line that holds no      ``latency``, alias steps: 39 prefetches
+``stage_new_stream_d`` stuck at 0 in  record equal to the miss is loaded     after a miss that the model answers with
+the good decision                     into an engine and prefetched          none
 ``ipf_cache_port.sv:236``, bit 4 of   none, section 5.2                      not caught
 the tag constant inverted
 ====================================  =====================================  ==========================================
@@ -249,6 +252,17 @@ The added stimulus and checks are these.
   all at the top place, 53. No stimulus tried shows them, the trigger with all
   bits set, whose sum wraps modulo 2^58, included, and they are taken to be
   equivalent.
+* Lines that no record matches. After the two visits of each of the first five
+  alias lines, each core misses twice on a block that is in no record but has
+  the index and tag of record 0 of another line. That line is already in the
+  line cache for three of the blocks and is read from the cache for the other
+  two, whose second miss must then hit the line cache, since a line that
+  passes the header check is filled whether or not it is loaded. No prefetch
+  may follow, and a miss on record 1 of the window then advances both engines,
+  so every block that it prefetches is dropped once as a duplicate. The
+  mutant loaded the line at the first such miss, on core 0, and the run
+  failed on the prefetch count, the line cache hits and reads and the
+  duplicates of that step.
 * High pointers. With TIMEOUT at 1 and the cache link down, every core retires
   one block every other cycle, so that 32,768 lines of one record close and
   are dropped. LINES_DROPPED must rise by exactly 131,072. With the link up,
@@ -258,25 +272,27 @@ The added stimulus and checks are these.
   period twice. With LOOKAHEAD at 2 every miss must be replayed as the trigger
   of the next line, and INDEX_DROPS must not rise.
 
-The runs passed on the clean RTL in the times below, 4.4 s in all.
+The runs passed on the clean RTL in the times below, 4.9 s in all. Single
+runs varied by up to 0.4 s between repeats with the load of the machine.
 
 ==================  =======  ==================================
 Run                 Time     Prefetches checked by the filter
 ==================  =======  ==================================
-``workload``        0.29 s   5,482
-``latency``         0.65 s   3,411
-``credit_stall``    0.30 s   0
-``index_stream``    1.16 s   2,487
-``link_reset``      0.13 s   3,726
-``reset_release``   0.10 s   750
-``reset_edges``     0.13 s   5,573
-``reset_random``    0.12 s   3,792
-``axi``             0.18 s   3,268
-``wrap``            1.36 s   2,980
+``workload``        0.36 s   5,482
+``latency``         0.92 s   4,191
+``credit_stall``    0.41 s   0
+``index_stream``    1.24 s   2,487
+``link_reset``      0.20 s   3,726
+``reset_release``   0.13 s   750
+``reset_edges``     0.14 s   5,573
+``reset_random``    0.10 s   3,792
+``axi``             0.20 s   3,268
+``wrap``            1.16 s   2,980
 ==================  =======  ==================================
 
-With these runs the bench and coverage checks of the sign-off command pass,
-with 1,149 of 1,149 lines and 491 of 495 branches of the RTL covered.
+With these runs the coverage check of the sign-off command passes, with 1,149
+of 1,149 lines and 491 of 495 branches of the RTL covered. Its bench check was
+not run again after the lines that no record matches were added.
 
 5.2 Read tag comparator
 -----------------------
