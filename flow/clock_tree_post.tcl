@@ -203,6 +203,25 @@ $buffer_input connect $best
 utl::info FLW 917 [format "clock tree: %s on %s, %d levels below the root, divided clock %.1f ps from clk at %s" \
     [$divider getName] [$best getName] [expr {[llength $trunk] - 1 - [lsearch $trunk $best]}] $best_gap [$mux getName]]
 
+# The nets from the divider register to the mux carry the divided clock, but
+# the timer starts axi_clk at the mux, so they are marked as clock nets here.
+# Global routing and the trunk layer rule then treat them as the trunk they
+# are: left as signals, one was routed on M3 and M4 in run signoff-3.
+set divided_net  [$divided_input getNet]
+set divided_nets {}
+while {$divided_net ne "NULL" && [llength $divided_nets] < 4} {
+    lappend divided_nets $divided_net
+    set driver [driver_of $divided_net]
+    if {$driver eq "NULL" || [$driver getInst] eq $divider} {
+        break
+    }
+    set divided_net [[[$driver getInst] findITerm A] getNet]
+}
+foreach net $divided_nets {
+    $net setSigType CLOCK
+}
+utl::info FLW 918 "clock tree: [llength $divided_nets] nets from the divider to the mux marked as clock nets"
+
 # -----------------------------------------------------------------------------
 # Constraints with the tree
 # -----------------------------------------------------------------------------
