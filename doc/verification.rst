@@ -10,9 +10,9 @@ Capoeira-IPF verification
 =========
 
 After the floorplan every plain flop of level ``ipf`` is replaced by the kit's
-scan flop (SDFH), except the four flops of the two reset synchronizers and the
-clock divider flop. After global placement the scan flops are stitched by
-location into 16 chains, from ``scan_in[c]`` to ``scan_out[c]``. ``scan_en``
+scan flop (SDFH), except the four flops of the two reset synchronizers and
+the two flops of the clock divider. After global placement the scan flops are
+stitched by location into 16 chains, from ``scan_in[c]`` to ``scan_out[c]``. ``scan_en``
 is the shift enable, and ``scan_mode`` = 1 makes ``axi_clk`` equal to ``clk``
 through the test clock mux. The scan flop has only a QN output, so every stage
 of a chain inverts.
@@ -45,7 +45,7 @@ Total      23,935
 =========  ======  ===============================
 
 Each chain's polarity follows from its length alone, so no link between two
-flops inverts. The five plain flops are in no chain.
+flops inverts. The six plain flops are in no chain.
 
 3. Scan shift simulation
 ========================
