@@ -28,6 +28,7 @@ route-3            77528b1   GDS          +55.5   0    +4.7    0         0    57
 signoff-1          ee5384b   GDS          +34.6   0    +4.5    0         0    56.9%
 signoff-2          ee5384b   GDS          +33.3   0    +5.2    0         0    56.9%
 signoff-3          5845373   GDS          +31.1   0    +1.4    0         0    56.9%
+signoff-4          5845373   GDS          +20.6   0    +4.1    0         0    56.9%
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========
 
 The synthesis figure is the synthesis tool's own estimate at depth 4 before
