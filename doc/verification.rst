@@ -291,8 +291,10 @@ Run                 Time     Prefetches checked by the filter
 ==================  =======  ==================================
 
 With these runs the coverage check of the sign-off command passes, with 1,149
-of 1,149 lines and 491 of 495 branches of the RTL covered. Its bench check was
-not run again after the lines that no record matches were added.
+of 1,149 lines and 491 of 495 branches of the RTL covered. In the whole
+sign-off run signoff-4, with every check of this section in place, the bench
+check passed and the mutation check caught 29 of 30 mutants and 20 of 20 in
+control logic, the one left being that of section 5.2.
 
 5.2 Read tag comparator
 -----------------------
@@ -331,7 +333,6 @@ The following were not covered by these runs.
 * The routed netlist was made from a netlist synthesized before the RTL's last
   two changes (commits 19c0442 and ee5384b, both in
   ``ipf_replay_engine.sv``). The synthesized run is of the current RTL.
-* The mutation check of the sign-off command was not run again after the
-  testbench changes of section 5. Its mutants were applied by hand, and where
-  the report leaves the bit or the pair of entry and core open, only the
-  choices listed there were tried.
+* The mutants of section 5 were applied by hand, and where the report leaves
+  the bit or the pair of entry and core open, only the choices listed there
+  were tried. The mutation check of signoff-4 drew its own mutants again.
