@@ -88,3 +88,22 @@ comparison of the review's finding 3 (record depth-rates-1) and the instance
 count against the plan. One mutant, bit 4 of the read table's free-tag
 compare, is not caught, because the design keeps at most eight reads
 outstanding.
+
+5. Review runs that need a layout
+=================================
+
+Finding 9 asks for the placed slack of the path from the index banks' read
+data to the line cache address pins at SS. ``make place-report`` on this
+run's placement (ideal clocks, derates off) wrote
+``place_index_to_line_cache.rpt``, whose worst endpoints are::
+
+    u_replay.u_line_cache.u_line_cache_ram0.u_macro/addr_in[0] (fakeram7_64x256)  920.0  816.8  103.2 (MET)
+    u_replay.u_line_cache.u_line_cache_ram0.u_macro/addr_in[2] (fakeram7_64x256)  920.0  814.5  105.5 (MET)
+
+The path arrives at 816.8 ps against the review's estimate of about 1,045 ps
+for a read that waits for the tag compares. The placement's worst setup slack
+at SS was +73.2 ps. For finding 8, the pin access step before global routing
+reported no cell pin without an access point (``stdCellPinNoAp = 0``), global
+routing ended with no overflow, and detailed routing with no violation. The
+floorplan check of finding 8 runs in CI. For finding 10, the insertion delay
+of ``clk`` at SS was 300.8 ps against 350 ps (section 3).
