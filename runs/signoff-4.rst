@@ -94,7 +94,7 @@ outstanding.
 
 Finding 9 asks for the placed slack of the path from the index banks' read
 data to the line cache address pins at SS. ``make place-report`` on this
-run's placement (ideal clocks, derates off) wrote
+run's placement (ideal clocks, estimated wires) wrote
 ``place_index_to_line_cache.rpt``, whose worst endpoints are::
 
     u_replay.u_line_cache.u_line_cache_ram0.u_macro/addr_in[0] (fakeram7_64x256)  920.0  816.8  103.2 (MET)
