@@ -23,7 +23,8 @@ response bus of the neighbouring cache slice passes north to south through two
 flop stages inside the block and is not otherwise touched.
 
 The block is one level, ``ipf``, closed flat on ASAP7 at 1.0 GHz at the SS
-corner (0.63 V, 100 C). It holds about 50,000 instances and 12 SRAM macros.
+corner (0.63 V, 100 C). It holds about 86,500 instances at synthesis, the
+planned size of section 2.1, and 12 SRAM macros.
 Ports and registers are specified in the Capoeira-IPF interface, which is part
 of this specification.
 
@@ -33,33 +34,49 @@ of this specification.
 2.1 Units
 ---------
 
-The block contains the units below. Cell counts are estimates for a replay
-depth of six records and stand until the first synthesis replaces them.
+The block contains the units below. The cell counts are those of the first
+synthesis at ``DEPTH`` 4 (run synthesis-depth, section 2), which replaced the
+plan's estimates. Each count covers every instance of the unit, and macros are
+counted apart.
 
-==================================  =========  ============  =============================================================
-Unit                                Instances  Cells (est.)  Function
-==================================  =========  ============  =============================================================
-Core port                           4          1,200         port registers of the retire, miss and prefetch channels
-Retire compactor                    4          2,400         folds retired blocks into records
-Line assembly and write buffer      1          8,000         two line registers per core, close and flush control, 16-line
-                                                             queue per core, write-out
-Index table                         1          3,000         eight banks, hash of a trigger to a partial tag and a history
-                                                             pointer
-History line cache                  1          4,700         64 lines, tags in flops, direct mapped on the pointer
-Replay engine                       8          32,000        two per core, record window, line register, match and advance,
-                                                             footprint expansion
-Engine arbiter and prefetch queue   4          2,000         one candidate per core and cycle, output queue, link credits
-Duplicate filter                    1          6,800         16 entries of {core, block}, four lookups and inserts per cycle
-Cache port                          1          2,500         request arbiter, request credits, 32-entry read table, returns
-AXI4-Lite slave and registers       1          2,000         front end on ``axi_clk``, registers and counters on ``clk``
-Response bus stages                 1          600           two 288-bit flop stages, no logic, no reset
-Clock and reset wrappers            \-         100           divider, test clock mux, clock gates, two reset synchronizers
-==================================  =========  ============  =============================================================
+=================================  =========  ===========  ==========  =============================================================
+Unit                               Instances  Cells, plan  Cells,      Function
+                                              estimate     synthesis
+=================================  =========  ===========  ==========  =============================================================
+Core port                          4          1,200        732         port registers of the retire, miss and prefetch channels
+Retire compactor                   4          2,400        3,496       folds retired blocks into records
+Line assembly                      1          8,000        4,923       two line registers per core, close and flush control
+Write buffer                       1          (above)      7,046       16-line queue per core, write-out
+Index table                        1          3,000        3,199       eight banks, hash of a trigger to a partial tag and a pointer
+History line cache                 1          4,700        6,053       64 lines, tags in flops, direct mapped on the pointer
+Miss control                       4          (below)      840         index lookup and new-stream slot of each core
+Replay engine                      8          32,000       17,998      two per core, record window, line register, match and
+                                                                       advance, footprint expansion
+Engine arbiter and prefetch queue  4          2,000        4,002       one candidate per core and cycle, output queue, link credits
+Duplicate filter                   1          6,800        3,969       16 entries of {core, block}, four lookups and inserts per
+                                                                       cycle
+Cache port                         1          2,500        9,157       request arbiter, request credits, read table, returns
+AXI4-Lite slave and registers      1          2,000        4,117       front end on ``axi_clk``, registers and counters on ``clk``
+Response bus stages                1          600          864         two 288-bit flop stages, no logic, no reset
+Clock and reset wrappers           \-         100          105         divider, test clock mux, clock gates, two reset synchronizers
+Replay side interconnect           1          \-           13,846      line and address multiplexers between the replay units
+Top-level interconnect             1          \-           6,145       multiplexers and gating between the top-level units
+=================================  =========  ===========  ==========  =============================================================
 
-The sum is about 65,000 cells. The sizing parameter ``DEPTH`` is the number of
-records in each engine's window. It ranges from 4 to 8 and is planned at 6. It
-is set once, after the first synthesis, to the value whose instance count comes
-nearest 50,000. No rate in section 12 depends on it.
+The sizing parameter ``DEPTH`` is the number of records in each engine's
+window, from 4 to 8. Every depth synthesized to between 86,500 and 97,700
+instances, so ``DEPTH`` is 4, the value nearest the 50,000 instances that
+the requirements estimated. No rate in section 12 depends on it.
+
+The planned size of the block is that of the first synthesis at depth 4:
+86,504 instances, which are 86,492 cells and 12 macros, with 23,157
+registers. The estimate of 50,000 instances was made before any synthesis
+and was short mainly on registers. The kit's flops that synthesis may use
+have an inverted output and no enable, so a register that holds its value
+costs a flop, a load multiplexer and an inverter. About 18,500 of the cells
+are inverters. The interconnect between the units, which the estimate left
+out, adds about 20,000 cells. The design is neither padded nor cut to meet
+the old figure, and later counts are compared with the planned size.
 
 2.2 Memories
 ------------
