@@ -14,26 +14,30 @@ and both modes. Overflow is global routing overflow in tracks, and DRC is the
 router's violation count. The figures rest on the kit's typical-only SRAM
 views and are estimates.
 
-=================  ========  ===========  ======  ===  ======  ========  ===  ===========
-Run                Netlist   Stage        WNS     TNS  Hold    Overflow  DRC  Utilization
-=================  ========  ===========  ======  ===  ======  ========  ===  ===========
-synthesis-depth    7d46acd   synthesis    -177.6  -    -       -         -    -
-place-1            early     placement    +74.5   0    +0.5    -         -    54.0%
-place-2            depth 6   placement    +72.8   0    +0.3    -         -    53.8%
-place-3            depth 6   placement    +47.0   0    +1.0    -         -    54.3%
-place-4            depth 6   placement    +45.8   0    +1.0    -         -    54.1%
-route-1            77528b1   GDS          +71.8   0    -4.4    0         0    57.8%
-route-2            77528b1   GDS          +62.2   0    +6.5    0         0    57.8%
-route-3            77528b1   GDS          +55.5   0    +4.7    0         0    57.0%
-signoff-1          ee5384b   GDS          +34.6   0    +4.5    0         0    56.9%
-signoff-2          ee5384b   GDS          +33.3   0    +5.2    0         0    56.9%
-signoff-3          5845373   GDS          +31.1   0    +1.4    0         0    56.9%
-signoff-4          5845373   GDS          +20.6   0    +4.1    0         0    56.9%
-=================  ========  ===========  ======  ===  ======  ========  ===  ===========
+=================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
+Run                Netlist   Stage        WNS     TNS  Hold    Overflow  DRC  Utilization  Die (um2)   Cells (um2)
+=================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
+synthesis-depth    7d46acd   synthesis    -177.6  -    -       -         -    -                     -      13,413
+place-1            early     placement    +74.5   0    +0.5    -         -    54.0%                 -           -
+place-2            depth 6   placement    +72.8   0    +0.3    -         -    53.8%          51,160.0    16,473.8
+place-3            depth 6   placement    +47.0   0    +1.0    -         -    54.3%          50,266.0           -
+place-4            depth 6   placement    +45.8   0    +1.0    -         -    54.1%                 -           -
+route-1            77528b1   GDS          +71.8   0    -4.4    0         0    57.8%                 -           -
+route-2            77528b1   GDS          +62.2   0    +6.5    0         0    57.8%                 -           -
+route-3            77528b1   GDS          +55.5   0    +4.7    0         0    57.0%                 -           -
+signoff-1          ee5384b   GDS          +34.6   0    +4.5    0         0    56.9%          49,087.2           -
+signoff-2          ee5384b   GDS          +33.3   0    +5.2    0         0    56.9%          49,087.2           -
+signoff-3          5845373   GDS          +31.1   0    +1.4    0         0    56.9%          49,087.2           -
+signoff-4          5845373   GDS          +20.6   0    +4.1    0         0    56.9%          49,087.2    17,830.2
+=================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
 The synthesis figure is the synthesis tool's own estimate at depth 4 before
-placement, with no wires. Route-1's hold miss was in scan shift at FF on the
-AXI inputs and was mended in route-2.
+placement, with no wires. Die area is the outline's, and cell area is the
+standard-cell area with macros apart: of the netlist for synthesis-depth and
+place-2 (with scan flops), and the sign-off command's figure of the final
+layout from signoff-4 on. A dash marks a figure that the run did not
+record. Route-1's hold miss was in scan shift at FF on the AXI inputs and was
+mended in route-2.
 
 The depth comparison of the workload, ``make depth-rates``, has its own
 record, depth-rates-1, outside this table, since it times no layout.
