@@ -104,6 +104,19 @@ lint: $(BENCH_CELLS)
 	verilator --lint-only -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module ipf $(RTL) $(MACRO_MODELS) $(BENCH_CELLS)
 
 # -----------------------------------------------------------------------------
+# Documents
+# -----------------------------------------------------------------------------
+
+# The pin order tables are written from a final layout and cite the run that
+# made it, so LAYOUT_RUN must name that run.
+PIN_ORDER_DEF ?= build/layout/final.def
+
+.PHONY: pin-order
+pin-order: $(PIN_ORDER_DEF)
+	@test -n "$(LAYOUT_RUN)" || { echo "pin-order: name the layout run, make pin-order LAYOUT_RUN=NAME"; exit 1; }
+	python3 flow/pin_order.py $(PIN_ORDER_DEF) $(LAYOUT_RUN) doc/pin_order.rst
+
+# -----------------------------------------------------------------------------
 # Housekeeping
 # -----------------------------------------------------------------------------
 
@@ -118,6 +131,7 @@ help:
 	@echo "make xcheck    four-state reset run: no unknown control output after reset"
 	@echo "make signoff   every stage to GDS, then sign-off and the own checks"
 	@echo "make ci        run the CI steps (CI_CHECKS names the sign-off checks)"
+	@echo "make pin-order pin tables of build/layout/final.def (LAYOUT_RUN names its run)"
 	@echo "make clean     empty the build folder"
 
 clean:
