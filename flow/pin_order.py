@@ -229,15 +229,15 @@ def main(def_path, run, output):
     if not supplies:
         errors.append("the DEF has no supply pin")
 
-    # response bus stages stacked
-    bus_offsets = {}
-    for name, (edge, _, centre, _, _) in signals.items():
+    # response bus bits stacked
+    bus = {}
+    for name, (_, layer, centre, width, _) in signals.items():
         match = re.fullmatch(r"bus_(in|out)\[(\d+)\]", name)
         if match:
-            bus_offsets.setdefault(int(match.group(2)), {})[match.group(1)] = centre
-    bus_shift = max((abs(pair["in"] - pair["out"]) for pair in bus_offsets.values() if len(pair) == 2), default=None)
-    if bus_shift is None or any(len(pair) != 2 for pair in bus_offsets.values()):
+            bus.setdefault(int(match.group(2)), {})[match.group(1)] = (layer, centre, width)
+    if not bus or any(len(pair) != 2 for pair in bus.values()):
         errors.append("bus_in and bus_out are not paired bit for bit")
+    unstacked = sum(1 for pair in bus.values() if pair.get("in") != pair.get("out"))
 
     if errors:
         for error in errors:
@@ -258,10 +258,11 @@ def main(def_path, run, output):
         f"{' to '.join(depths)} um into the block from the die edge. The west and east edges "
         "are listed from north to south, and the north and south edges from west to east."
     )
-    if bus_shift == 0:
-        introduction += " Every ``bus_out[i]`` has the offset of ``bus_in[i]``."
+    if unstacked:
+        introduction += (f" Of the {len(bus)} ``bus_out`` bits, {unstacked} differ from the same bit "
+                         "of ``bus_in`` in layer, offset or width.")
     else:
-        introduction += f" ``bus_out[i]`` is up to {um(bus_shift, units)} um off the offset of ``bus_in[i]``."
+        introduction += " Every ``bus_out[i]`` has the layer, offset and width of ``bus_in[i]``."
     lines = [
         ".. " + "=" * 77,
         f".. {Path(output).name} : pin order of each edge, generated",
