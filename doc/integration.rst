@@ -1,0 +1,357 @@
+.. =============================================================================
+.. integration.rst : integration notes of level ipf for the chip
+.. =============================================================================
+
+==============================
+Capoeira-IPF integration notes
+==============================
+
+1. Design
+=========
+
+The chip carries 32 Capoeira-IPF blocks, one beside each cluster's slice of
+the last-level cache. The block is one flat level, ``ipf``, with the four cores
+on its west edge, the cache slice on its east edge and the slice's response
+bus passing from its north edge to its south edge. The AXI4-Lite slave, the
+test pins and ``rst_axi_n`` are on the south edge. Every port is registered
+inside the block. The ports and registers are given in the Capoeira-IPF
+interface, and the position, layer and width of every pin in the Capoeira-IPF
+pin order, which is generated from the final layout.
+
+The figures below that come from a layout are those of the whole sign-off run
+signoff-4, and each names that run. They rest on the kit's typical-only SRAM
+views (section 10).
+
+2. Clocks
+=========
+
+2.1 Clock inputs
+----------------
+
+The chip drives the two clock inputs below. The block makes ``axi_clk``
+itself from them (Capoeira-IPF specification, section 13.1).
+
+===============  ==============================================================
+Port             Driven by the chip
+===============  ==============================================================
+``clk``          core clock, 1.0 GHz in mode ``func`` and the shift clock in
+                 mode ``shift`` (section 7), to the clock root at the middle
+                 of the west edge
+``clk_phase``    the level of the chip's AXI clock as its divider register
+                 produces it, 1 in the ``clk`` cycle after that clock rose,
+                 timed as a data input on ``clk``
+===============  ==============================================================
+
+2.2 Phase of axi_clk
+--------------------
+
+``clk_phase`` passes a port register and then loads the divider register,
+which has no reset and is in no scan chain. The divider keeps no other
+state, so the block's ``axi_clk`` rises at the same ``clk`` edges as the
+chip's AXI clock from the third ``clk`` edge after ``clk_phase`` first
+follows that clock, and stays in phase through every reset and after scan.
+The chip must keep ``clk_phase`` running while a reset is low. In mode
+``shift`` the test clock mux gives ``axi_clk`` equal to ``clk``, and the
+divider output is unused.
+
+The AXI outputs change only at ``clk`` edges after which ``clk_phase`` is 1
+(Capoeira-IPF interface, section 6). The two clocks are synchronous, and no
+signal between them passes a synchronizer.
+
+3. Port timing
+==============
+
+3.1 Budgets
+-----------
+
+The budget of a port is the delay outside the block, counted from the mean
+clock arrival at the port registers. An input may arrive that long after the
+clock edge, and an output must be valid that long before the next edge
+(Capoeira-IPF interface, section 1). The budgets of mode ``func`` are as
+follows, by group of ports.
+
+=================================  ===========  ==============================
+Ports                              Clock        Budget in ``func``
+=================================  ===========  ==============================
+``coreC_*``                        ``clk``      400 ps
+``cache_*``                        ``clk``      500 ps
+``bus_in``, ``bus_out``            ``clk``      550 ps
+``axi_*``                          ``axi_clk``  900 ps
+``clk_phase``, ``scan_*``          ``clk``      400 ps
+``rst_n``, ``rst_axi_n``           none         1.0 ns at most, port to
+                                                synchronizer
+=================================  ===========  ==============================
+
+In mode ``shift`` every port has 4.0 ns. The budgets assume that every input
+is driven by a ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF.
+
+3.2 Clock arrival
+-----------------
+
+The chip places its own registers against the clock arrival inside the
+block. The table below gives, for mode ``func`` in run signoff-4, the mean
+arrival that the port budgets count from, as the sign-off command measured
+it, and the latest and earliest arrival at any register or macro clock pin
+from the project's clock check (``make checks``, derates off). Every time is
+in ps from the clock edge at the ``clk`` pin.
+
+======  ========  ==========  ============  ============  ==============  ================
+Corner  clk mean  clk latest  clk earliest  axi_clk mean  axi_clk latest  axi_clk earliest
+======  ========  ==========  ============  ============  ==============  ================
+SS      276.9     300.8       267.8         297.1         303.8           301.2
+TT      208.2     225.5       198.6         221.5         225.2           222.8
+FF      169.8     183.9       159.8         179.0         181.1           178.7
+======  ========  ==========  ============  ============  ==============  ================
+
+At SS, for example, a core input may arrive at its pin up to 276.9 + 400 =
+676.9 ps after the edge at the ``clk`` pin. A core output is valid at its pin
+400 ps before the next edge reaches the port registers, at 1,276.9 - 400 =
+876.9 ps. The latest ``clk`` arrival stays
+below the insertion target of 350 ps (Capoeira-IPF specification, section
+13.3).
+
+4. Resets
+=========
+
+4.1 Reset inputs
+----------------
+
+Both resets are active low and asynchronous, and each passes a two-flop
+synchronizer on its own clock, which synchronizes both its assertion and its
+release (Capoeira-IPF specification, section 11). They may be asserted and
+released in any order and overlap in any way. The chip must meet the
+minimum lengths below, counted in consecutive edges of the domain's clock
+that sample the reset low.
+
+===============  ============  ===========================  ====================
+Port             Domain        Minimum length               Edge
+===============  ============  ===========================  ====================
+``rst_n``        ``clk``       4 ``clk`` cycles             west, middle
+``rst_axi_n``    ``axi_clk``   4 ``axi_clk`` cycles (8 ns)  south, west end
+===============  ============  ===========================  ====================
+
+Both clocks and ``clk_phase`` must run while a reset is low. In silicon the
+first synchronizer stage can resolve one edge later than in simulation. The
+AXI master must be reset together with ``rst_axi_n``, since the block drops
+a transaction that is cut by that reset without a response.
+
+4.2 Effect on the links
+-----------------------
+
+A reset on either side of a link takes that link down. The block clears its
+side, and the peer drops what it holds for the block (Capoeira-IPF interface,
+sections 8 and 9.10). A reset of the cache slice or of a core reaches the
+block as its ``cache_peer_up`` or ``coreC_peer_up`` held low. Edges a and b
+are those of the Capoeira-IPF specification, section 11.1. The outcome of
+each reset is as follows.
+
+===============  ================================  ================================  ===============================
+Reset            Cache link                        Core prefetch links               AXI slave
+===============  ================================  ================================  ===============================
+``rst_n``        ``cache_link_up`` is low from     every ``coreC_link_up`` is low    requests pending or arriving
+                 edge a+2 to b+2. Lines not yet    from edge a+2 to b+2. Credits     are answered once with SLVERR
+                 sent are lost, reads are          and prefetch queues are
+                 forgotten and credits are zero.   cleared. Retire and miss ready
+                                                   are low from edge a+1 to b+1.
+``rst_axi_n``    unaffected                        unaffected                        a transaction not yet answered
+                                                                                     is dropped with no response. A
+                                                                                     write already passed on may or
+                                                                                     may not take effect.
+cache slice      closed, queued and staged lines   unaffected                        unaffected
+                 are dropped and counted, reads
+                 are forgotten, tags are freed,
+                 credits are zero and returns are
+                 ignored
+core c           unaffected                        link c only. Its credits and      unaffected
+                                                   queue are cleared, and its
+                                                   queued prefetches are lost.
+===============  ================================  ================================  ===============================
+
+Retires and misses keep flowing while a link is down. The response bus is
+not reset and passes data through any reset. After a reset the first
+transfer can be accepted at edge b+2. The history held in the cache and the
+content of the index SRAMs survive every reset.
+
+5. Credit links
+===============
+
+The cache port and each core's prefetch channel are credit links with a
+``link_up`` output and a ``peer_up`` input (Capoeira-IPF interface, sections
+2.2 and 3.1). Their rules are as follows.
+
+* ``link_up`` is high while the ``clk`` domain is out of reset. The block
+  registers ``peer_up``, and the link is active in a cycle when ``link_up``
+  is high and the edge before sampled ``peer_up`` high.
+* The peer grants credits only in cycles in which it sees ``link_up`` high
+  and its own ``peer_up`` has been high since the cycle before. Each time the
+  link becomes active, it grants its credits afresh.
+* The peer keeps its ``peer_up`` low for at least 3 cycles whenever it
+  lowers it.
+* The peer registers ``link_up``, the requests and the returns once, with no
+  further pipeline flop on these nets, and acts on that register. A second
+  flop would need a low time of 5 edges, which the minimum ``rst_n`` length
+  does not cover.
+* The peer ignores the block's valid while its own ``peer_up`` is low,
+  because one can still show in the cycle after the edge that samples
+  ``peer_up`` low.
+
+The two kinds of link differ in the figures below.
+
+=============  ===================  ===================  ==============
+Link           Peer grants at most  Block counts         Credit carries
+=============  ===================  ===================  ==============
+cache port     16 outstanding       0 to 31              one request
+core prefetch  15 outstanding       0 to 15, saturating  one prefetch
+=============  ===================  ===================  ==============
+
+Cache returns take no credit. The cache answers each read once, in any order,
+and serves requests to one line address in the order received (Capoeira-IPF
+interface, section 3.2).
+
+6. Response bus
+===============
+
+The neighbouring cache slice's 288-bit response bus passes through two flop
+stages with no logic and no reset. A value that ``bus_in`` holds at edge n is
+on ``bus_out`` from edge n+1 to edge n+2, so the next slice samples it at edge
+n+2, two ``clk`` cycles later (Capoeira-IPF interface, section 4). Stage 1 is
+at the north edge of the bus column and stage 2 at its south edge, which
+keeps the crossing within two cycles against the three allowed. The latency
+holds through any reset in mode ``func``. In mode ``shift`` both stages are
+part of the scan chains, so ``bus_out`` carries scan data until two ``clk``
+edges have passed in mode ``func``.
+
+``bus_in`` is on the north edge and ``bus_out`` on the south edge. Each bit of
+``bus_out`` lies directly below the same bit of ``bus_in``, on the same layer
+and with the same width, so the neighbours to the north and south can place
+their pins at the same offsets. In run signoff-4 the bits lie between x =
+150.993 um (bit 287) and x = 164.673 um (bit 0), 165 of them on M3 and 123 on
+M5. Each pin is listed in the Capoeira-IPF pin order, sections 4 and 5.
+
+7. Scan and test mode
+=====================
+
+The block has 16 scan chains, from ``scan_in[c]`` to ``scan_out[c]``. They are
+stitched by location after placement, so their order changes with every
+layout, and the scan chain list of the hand-off views (section 9) gives it.
+The test controls and the chains of run signoff-4 are as follows.
+
+=========================  ====================================================
+Item                       Value
+=========================  ====================================================
+``scan_mode``              1 in test, selects ``clk`` for ``axi_clk``
+``scan_en``                shift enable, also the test enable of the clock
+                           gates
+shift clock                ``clk`` at 100 MHz
+chain lengths, signoff-4   chain 0 1,495 flops, chains 1 to 15 1,496 flops,
+                           23,935 in all
+polarity, signoff-4        chain 0 inverted at ``scan_out``, chains 1 to 15 as
+                           shifted in
+flops in no chain          6, those of the two reset synchronizers and of the
+                           clock divider
+=========================  ====================================================
+
+In mode ``func`` the chip must hold ``scan_mode`` and ``scan_en`` at 0. The
+kit's scan flop (SDFH) has only a QN output, so every stage of a chain
+inverts, and a chain of odd length inverts from ``scan_in`` to ``scan_out``.
+Every reset enters its flops through the data input, so a reset has no
+effect on shifting. Wide data registers have no reset, so after power-up
+``scan_out`` is known only once the chains have been flushed for the length
+of the longest chain (Capoeira-IPF verification, section 4.2).
+
+8. Power grid and routing over the block
+========================================
+
+8.1 Supply pins and straps
+--------------------------
+
+The block's supply pins are its M9 straps, which run north to south over
+almost the whole height. Below them, M8 straps run east to west over the core
+and connect to the M5 straps over the rows and macros. The straps of run
+signoff-4 are as follows. The position of every M9 strap is listed in the
+Capoeira-IPF pin order, section 6.
+
+=======  ===========  ==========  =======================  ====================
+Layer    Direction    Width       Pitch per net            Straps (VDD / VSS)
+=======  ===========  ==========  =======================  ====================
+M9       vertical     1.600 um    20.48 um, VSS 2.816 um   9 / 9, the pins
+                                  west of VDD
+M8       horizontal   1.500 um    5.12 um, VDD and VSS     52 / 53
+                                  alternate every 2.56 um
+=======  ===========  ==========  =======================  ====================
+
+The chip connects its supply to the M9 straps of both nets. Signals and
+clocks of the block use M1 to M7, and M8 and M9 carry the block's grid only.
+
+8.2 Reserved tracks
+-------------------
+
+Every fourth M6 and M7 track, counted from the block origin, holds no shape
+of the block and is left to the chip's mesh (Capoeira-IPF specification,
+section 15). On the 0.064 um pitch of both layers the reserved tracks are
+0.256 um apart, the first at 0.016 um from the origin. They are the
+horizontal M6 tracks at y = 0.016 + 0.256 k um (1,060 tracks) and the
+vertical M7 tracks at x = 0.016 + 0.256 k um (707 tracks). The stacked vias
+from M5 to M8 are placed off them. The rule report of run signoff-4 found no
+signal or supply shape on a reserved track.
+
+8.3 IR drop and power
+---------------------
+
+Static IR drop is limited to 2% per rail, and the block is flat, so the whole
+budget belongs to it. The analysis feeds each net from its M9 pins as ideal
+supplies, so the drop of the chip's grid comes on top. It runs at 0.70 V
+with the typical power of the testbench's workload run, 95.4 mW in run
+signoff-4, of which the macros take 57.9 mW. The macro power is what the
+kit's SRAM views give (about 2.8 mW per macro) plus an estimate of 3 mW for
+each 64x256 macro and 1.5 mW for each 256x34 macro (24 mW for the 12
+macros). The drop of run signoff-4 is given below.
+
+======  ========  =========  ==================
+Rail    Drop (%)  Drop (mV)  Worst point (um)
+======  ========  =========  ==================
+VDD     0.69      4.82       (155.574, 93.150)
+VSS     0.72      5.06       (155.034, 93.420)
+======  ========  =========  ==================
+
+9. Hand-off views
+=================
+
+``make handoff`` writes the views of the final layout into
+``build/handoff/``. The views are as follows.
+
+==========================  ==================================================
+View                        Content
+==========================  ==================================================
+routed database             the final layout of level ``ipf``
+GDS                         the merged layout
+abstract LEF                outline, pins and obstructions
+Liberty                     the block's timing model in mode ``func`` at SS,
+                            TT and FF
+Verilog netlist             the routed netlist with its scan chains
+scan chain list             order and polarity of the chains
+SPEF                        the extracted parasitics at each corner
+SDC                         stand-alone constraints of modes ``func`` and
+                            ``shift``
+rule report                 clock trunks, padding and reserved tracks
+==========================  ==================================================
+
+Two checks run with the views. The first compares the pins of the abstract
+LEF with those of the final DEF. The second compares a sample of the
+Liberty arcs with flat timing of the routed block at the same corner.
+
+**Tolerance not yet set.** The tolerance of the Liberty comparison will be
+stated here.
+
+10. Figures that rest on typical SRAM views
+===========================================
+
+The kit gives the SRAM macros a typical view only, so every figure that
+depends on their timing or power is an estimate (Capoeira-IPF specification,
+section 2.2). This applies as follows.
+
+* The macros' cell delays are derated by 10%, twice the derate of the other
+  cells, so the block's internal setup and hold slack are estimates.
+* The IR drop and power of section 8.3 use the estimated macro power.
+* Every port is registered, so no port budget and no Liberty arc of the block
+  passes through a macro. These rest on the kit's SS, TT and FF cell views.
