@@ -45,7 +45,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # -----------------------------------------------------------------------------
-# Port budgets, from the mean clock arrival at the port registers
+# Port budgets, from the mean clock arrival at the clock's registers
 # -----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl

@@ -65,7 +65,7 @@ signal between them passes a synchronizer.
 -----------
 
 The budget of a port is the delay outside the block, counted from the mean
-clock arrival at the port registers. An input may arrive that long after the
+clock arrival at the registers of its clock (macros aside). An input may arrive that long after the
 clock edge, and an output must be valid that long before the next edge
 (Capoeira-IPF interface, section 1). The budgets of mode ``func`` are as
 follows, by group of ports.
@@ -105,7 +105,7 @@ FF      169.8     183.9       159.8         179.0         181.1           178.7
 
 At SS, for example, a core input may arrive at its pin up to 276.9 + 400 =
 676.9 ps after the edge at the ``clk`` pin. A core output is valid at its pin
-400 ps before the next edge reaches the port registers, at 1,276.9 - 400 =
+400 ps before the mean arrival of the next edge, at 1,276.9 - 400 =
 876.9 ps. The latest ``clk`` arrival stays
 below the insertion target of 350 ps (Capoeira-IPF specification, section
 13.3).

@@ -15,7 +15,8 @@ response valids, which pass one AND gate with their domain's reset after their
 register. Data outputs are not reset and are meaningful only with their valid.
 
 The timing budget of a port is the delay outside the block, counted from the
-mean clock arrival at the port registers. An input arrives that long after the
+mean clock arrival at the registers of the port's clock (macros aside), as the
+sign-off constraints measure it on the clock tree. An input arrives that long after the
 clock edge, and an output must be valid that long before the next edge. The
 budgets hold in mode ``func``. In mode ``shift`` every port has 4.0 ns. Every
 input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.

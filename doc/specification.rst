@@ -886,7 +886,8 @@ east        the cache port over the whole height, north to south: link, credit a
             write buffer macro and the return faces the line cache
 north       ``bus_in`` within the bus column
 south       ``bus_out`` within the bus column, bit i below bit i of ``bus_in``.
-            ``rst_axi_n``, the AXI4-Lite pins and the test pins below the core bands.
+            ``rst_axi_n``, the AXI4-Lite pins and the test pins west of the SRAM
+            column, below the core bands, the index banks and the line channel.
 ==========  ============================================================================
 
 14.5 Clock root
