@@ -57,8 +57,26 @@ proc line {text} {
 # -----------------------------------------------------------------------------
 
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $::env(CLOCK_REPORT).hold
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $::env(CLOCK_REPORT).setup
 line [format "%-4s %-6s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps  tns %10.1f ps" \
     $label $mode [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
+# The output budgets count from a reference register. This timer captures
+# them at that register's early clock arrival, with the shared tree credited,
+# where the sign-off's timer takes its late arrival, so output ports are given
+# apart from the registers and macros.
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input"]
+foreach {kind ends} [list registers [concat [all_registers -data_pins] $macro_inputs] "output ports" [all_outputs]] {
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -to $ends] 0]
+    if {$path eq ""} {
+        incr misses
+        line "MISS  setup: no constrained path ends at the $kind"
+        continue
+    }
+    set end [get_property $path endpoint]
+    line [format "%-4s %-6s setup wns %8.1f ps  %-12s at %s" $label $mode [get_property $path slack] $kind [get_full_name $end]]
+    report_checks -path_delay max -to $end -format full_clock_expanded -digits 1 >> $::env(CLOCK_REPORT).setup
+}
 
 # -----------------------------------------------------------------------------
 # Clock pin slew, where the constraints limit it
