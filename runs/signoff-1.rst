@@ -36,8 +36,9 @@ final utilization                       56.9%
 3. Own checks
 =============
 
-``make checks`` read the final database with extracted parasitics, derates
-off, at each corner::
+``make checks`` read the final database with the layout tool's own
+extraction at each corner. Slack is timed with the constraints' derates, and
+skew and insertion with derates off::
 
     SS   func   setup wns     34.6 ps  tns  0.0 ps  hold wns  18.1 ps
     pass  clk      skew        34.5 ps  (limit 80, 23848 clock pins)

@@ -55,8 +55,10 @@ router violations, DRC              0, 0
 3. Project checks
 =================
 
-The project's checks of the final database printed the lines below, at SS
-with derates off and the sign-off's extracted parasitics::
+The project's checks of the final database printed the lines below. The
+clock check reads the layout tool's own extraction of the final DEF, times
+slack with the constraints' derates and measures skew and insertion with
+derates off::
 
     pass  trunk wire on M6 and M7    13274.8 um, 0.0 um on other layers beyond pin access
     pass  padding violations         0 (364 padded masters, 59311 padded cells)
@@ -77,8 +79,40 @@ with derates off and the sign-off's extracted parasitics::
     routed     3.1 s  XCHECK PASS: 200 functional and 1512 shift cycles after reset, 36 reads answered
 
 The own clock check read setup at SS 31.6 ps lower than the sign-off did, in
-signoff-3 only 5.1 ps lower. The cause of that difference was not looked
-into. Both pass, and the sign-off's figure is the one of record.
+signoff-3 only 5.1 ps lower. The two worst paths were compared afterwards on
+this database. They are different endpoints, and each timer reads the
+other's worst path close to its own figure once the causes below are taken
+out.
+
+======================  ==========================================  ==========================================
+                        Sign-off command                            Project's clock check
+======================  ==========================================  ==========================================
+worst path              ``head_q[2]`` to ``out_addr_q[56]``,        ``bus_stage2_q[101]`` to output
+                        replay engine 2                             ``bus_out[101]``
+its slack               +52.2 ps                                    +20.6 ps
+the other's worst path  +60.3 ps at ``bus_out[101]``                +43.1 ps at ``out_addr_q[56]`` (+51.7 ps on
+                                                                    the sign-off's parasitics)
+parasitics              its own extraction                          the layout tool's extraction of the DEF
+output capture          reference register's late arrival, no       reference register's early arrival with
+                        common-path credit                          common-path credit
+======================  ==========================================  ==========================================
+
+Libraries, constraints, derates, uncertainty and propagated clocks are the
+same in both. Two effects make up the difference. An output budget counts
+from a reference register's clock pin, which the project's timer captures at
+its early arrival with common-path credit, the usual setup reading, and the
+sign-off's timer at its late arrival without credit: about 34 ps on
+``bus_out[101]``, with equal data arrival (658.6 ps). The layout tool's
+extraction has 7.9% more capacitance than the sign-off's over 116,862 nets,
+which costs register paths about 9 ps. On the same parasitics the two timers
+agree on the register path within 0.5 ps. Neither is a fault of a script or
+setting, so nothing was corrected. The clock check now prints register and
+output-port slack apart, each with its endpoint (+43.1 ps and +20.6 ps here),
+and fails a mode in which no path ends at either kind of endpoint. The
+sign-off command's +52.2 ps is the setup figure of record, since it is the
+project's sign-off and reproduces in the project's timer on its parasitics.
+The project's +20.6 ps is the output-port margin under the stricter capture,
+and is kept beside it.
 
 4. What stays open
 ==================

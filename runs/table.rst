@@ -26,12 +26,17 @@ route-1            77528b1   GDS          +71.8   0    -4.4    0         0    57
 route-2            77528b1   GDS          +62.2   0    +6.5    0         0    57.8%                 -           -
 route-3            77528b1   GDS          +55.5   0    +4.7    0         0    57.0%                 -           -
 signoff-1          ee5384b   GDS          +34.6   0    +4.5    0         0    56.9%          49,087.2           -
-signoff-2          ee5384b   GDS          +33.3   0    +5.2    0         0    56.9%          49,087.2           -
-signoff-3          5845373   GDS          +31.1   0    +1.4    0         0    56.9%          49,087.2           -
-signoff-4          5845373   GDS          +20.6   0    +4.1    0         0    56.9%          49,087.2    17,830.2
+signoff-2          ee5384b   GDS          +41.6   0    +5.2    0         0    56.9%          49,087.2           -
+signoff-3          5845373   GDS          +36.2   0    +1.4    0         0    56.9%          49,087.2           -
+signoff-4          5845373   GDS          +52.2   0    +4.1    0         0    56.9%          49,087.2    17,830.2
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
-The synthesis figure is the synthesis tool's own estimate at depth 4 before
+WNS of a sign-off run is the sign-off command's setup slack, the figure of
+record. Signoff-1 gave no timing verdict, so its figure is the project's
+clock check. The clock check's figures of signoff-2 to signoff-4 (+33.3,
++31.1 and +20.6 ps) are lower because its worst endpoint is an output port,
+captured at the reference register's early arrival (record signoff-4,
+section 3). The synthesis figure is the synthesis tool's own estimate at depth 4 before
 placement, with no wires. Die area is the outline's, and cell area is the
 standard-cell area with macros apart: of the netlist for synthesis-depth and
 place-2 (with scan flops), and the sign-off command's figure of the final
