@@ -151,3 +151,71 @@ depth-rates: $(foreach depth,$(DEPTH_RATES_DEPTHS),$(DEPTH_RATES_DIR)/$(depth)/w
 	    exit bad \
 	  }'
 
+
+# -----------------------------------------------------------------------------
+# Stated rates at each replay depth
+# -----------------------------------------------------------------------------
+
+# The workload and latency runs at each depth give the four figures of the
+# specification's throughput table, against its limits. Depths 4 and 8 use
+# the builds of depth-rates, and any other depth is built by the same rules.
+DEPTH_FIGURES_DEPTHS  := 4 6 8
+DEPTH_FIGURES_RETIRES := 4.0
+DEPTH_FIGURES_MISSES  := 4.0
+DEPTH_FIGURES_PEAK    := 4
+DEPTH_FIGURES_LATENCY := 8
+
+# The simulator picks a random seed unless one is given, so one is fixed.
+# These figures are bounds of the design rather than means over the walk,
+# so a single seed is enough.
+DEPTH_FIGURES_SEED ?= 1
+
+$(foreach depth,$(filter-out $(DEPTH_RATES_DEPTHS),$(DEPTH_FIGURES_DEPTHS)),$(eval $(call depth_rates_rules,$(depth))))
+
+.PHONY: depth-figures
+depth-figures: $(foreach depth,$(DEPTH_FIGURES_DEPTHS),$(DEPTH_RATES_DIR)/$(depth)/built)
+	@for depth in $(DEPTH_FIGURES_DEPTHS); do \
+	  for run in workload latency; do \
+	    log=$(DEPTH_RATES_DIR)/$$depth/figures_$$run.log; \
+	    ( cd $(DEPTH_RATES_DIR)/$$depth && \
+	      taskset -c $(BENCH_CPUS) ./Vipf_tb +test=$$run $(BENCH_PERIOD) +verilator+seed+$(DEPTH_FIGURES_SEED) ) > $$log 2>&1 || true; \
+	    verdict=$$(grep '^BENCH ' $$log | tail -1 || true); \
+	    if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	      echo "$$depth $$run pass"; \
+	    else \
+	      echo "$$depth $$run fail"; \
+	    fi; \
+	    awk -v depth=$$depth '/^FIGURE /{print depth, $$2, $$3}' $$log; \
+	  done; \
+	done | awk -v depths='$(DEPTH_FIGURES_DEPTHS)' -v seed=$(DEPTH_FIGURES_SEED) \
+	    -v retires=$(DEPTH_FIGURES_RETIRES) -v misses=$(DEPTH_FIGURES_MISSES) \
+	    -v peak=$(DEPTH_FIGURES_PEAK) -v latency=$(DEPTH_FIGURES_LATENCY) ' \
+	  function check(depth, name, limit, lower, format,    value) { \
+	    if (!((depth, name) in figure)) { bad = 1; return sprintf("%-16s", "missing") } \
+	    value = figure[depth, name]; \
+	    if (lower ? value + 0 >= limit + 0 : value + 0 <= limit + 0) return sprintf("%-16s", sprintf(format, value) " pass"); \
+	    bad = 1; \
+	    return sprintf("%-16s", sprintf(format, value) " FAIL") \
+	  } \
+	  NF == 3 && $$3 ~ /^(pass|fail)$$/ { run[$$1, $$2] = $$3; next } \
+	  NF == 3 { figure[$$1, $$2] = $$3 } \
+	  END { \
+	    printf "Workload and latency runs at seed %s\n\n", seed; \
+	    printf "%-6s %-16s %-16s %-16s %-16s %s\n", "Depth", "Retires/cycle", "Misses/cycle", "Peak prefetches", "Miss to prefetch", "Runs"; \
+	    printf "%-6s %-16s %-16s %-16s %-16s %s\n", "", ">= " retires, ">= " misses, ">= " peak, "<= " latency " cycles", ""; \
+	    count = split(depths, list, " "); \
+	    for (i = 1; i <= count; i++) { \
+	      depth = list[i]; \
+	      runs = "pass"; \
+	      if (run[depth, "workload"] != "pass") { runs = "workload FAIL"; bad = 1 } \
+	      if (run[depth, "latency"] != "pass") { runs = (runs == "pass" ? "" : runs ", ") "latency FAIL"; bad = 1 } \
+	      printf "%-6s %-16s %-16s %-16s %-16s %s\n", depth, \
+	             check(depth, "retires_per_cycle", retires, 1, "%.3f"), \
+	             check(depth, "misses_per_cycle", misses, 1, "%.3f"), \
+	             check(depth, "prefetches_peak", peak, 1, "%d"), \
+	             check(depth, "miss_to_prefetch_cycles", latency, 0, "%d"), runs \
+	    } \
+	    print ""; \
+	    print (bad ? "DEPTH FIGURES FAIL" : "DEPTH FIGURES PASS"); \
+	    exit bad \
+	  }'
