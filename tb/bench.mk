@@ -216,6 +216,17 @@ depth-figures: $(foreach depth,$(DEPTH_FIGURES_DEPTHS),$(DEPTH_RATES_DIR)/$(dept
 	             check(depth, "miss_to_prefetch_cycles", latency, 0, "%d"), runs \
 	    } \
 	    print ""; \
+	    for (i = 1; i <= count; i++) { \
+	      for (name in run) { \
+	        split(name, key, SUBSEP); \
+	        if (key[1] != list[i] || run[name] == "pass") continue; \
+	        file = "$(DEPTH_RATES_DIR)/" key[1] "/figures_" key[2] ".log"; \
+	        printf "%s run at DEPTH %s failed (%s):\n", key[2], key[1], file; \
+	        shown = 0; \
+	        while ((getline line < file) > 0) if (line ~ /^ERROR|%Error/ && shown++ < 3) print "    " line; \
+	        close(file) \
+	      } \
+	    } \
 	    print (bad ? "DEPTH FIGURES FAIL" : "DEPTH FIGURES PASS"); \
 	    exit bad \
 	  }'
