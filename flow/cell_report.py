@@ -58,10 +58,13 @@ def main():
     check(share <= SLVT_SHARE, "SLVT share of the cells", f"{share:.1f} % ({slvt} of {len(cells)}, limit {SLVT_SHARE:.0f} %)")
 
     # Utilization: cells, taps and macros over the core
+    # The core is the one sized at RTL freeze, so the starting utilization
+    # of a later netlist is bounded from above and given with the freeze's.
     netlist_share = utilization(start, start.masters)
-    check(abs(netlist_share - check_floorplan.UTILIZATION) <= check_floorplan.TOLERANCE,
-          "starting utilization, netlist with scan flops",
-          f"{netlist_share:.1f} % (target {check_floorplan.UTILIZATION:.0f} +- {check_floorplan.TOLERANCE})")
+    limit = check_floorplan.UTILIZATION + check_floorplan.TOLERANCE
+    check(netlist_share <= limit, "starting utilization, netlist with scan flops",
+          f"{netlist_share:.1f} % in the frozen core (at most {limit:.1f}, "
+          f"{check_floorplan.FROZEN_SHARE} at RTL freeze)")
     lines.append(f"      {'final utilization':46s} {utilization(final, final.masters):.1f} %")
 
     # Outline

@@ -30,6 +30,7 @@ import floorplan  # noqa: E402
 
 UTILIZATION   = 52.0    # percent of the core, cells, taps and macros
 TOLERANCE     = 0.5     # percentage points, netlist with scan flops
+FROZEN_SHARE  = 52.0    # percent, the frozen netlist in the frozen core
 PLACEMENT_ADD = 2.5     # percentage points that placement buffers may add
 ASPECT        = 1.5     # core and outline, height over width
 HALO          = 2000    # nm, no cell this close to a macro
@@ -229,9 +230,20 @@ def main():
         x0, y0, x1, y1 = layout.core
         return 100 * used / ((x1 - x0) * (y1 - y0))
 
+    # The core was sized at RTL freeze and is held since, so a later netlist
+    # is checked against that core: it must not fill it beyond the target,
+    # and a netlist that fills less of it is reported with the freeze figure.
     netlist_share = utilization(floorplan_def, floorplan_def.masters)
-    report.check(abs(netlist_share - UTILIZATION) <= TOLERANCE, "utilization of the netlist with scan flops",
-                 f"{netlist_share:.1f} % (target {UTILIZATION:.0f} +- {TOLERANCE})")
+    site = sites[settings.get("PLACE_SITE", "asap7sc7p5t")]
+    frozen_rows = int(settings["IPF_CORE_ROWS"])
+    frozen_x, frozen_y = 20 * site[0], 6 * site[1]
+    frozen = (frozen_x, frozen_y, frozen_x + frozen_rows * 10 // 3 * site[0], frozen_y + frozen_rows * site[1])
+    report.check(tuple(floorplan_def.core) == frozen, "core of the RTL freeze",
+                 f"{core_width / 1000:.3f} x {core_height / 1000:.3f} um, frozen "
+                 f"{(frozen[2] - frozen[0]) / 1000:.3f} x {(frozen[3] - frozen[1]) / 1000:.3f} um")
+    report.check(netlist_share <= UTILIZATION + TOLERANCE, "utilization of the netlist with scan flops",
+                 f"{netlist_share:.1f} % in the frozen core (at most {UTILIZATION + TOLERANCE:.1f}, "
+                 f"{FROZEN_SHARE} at RTL freeze)")
     first_share = utilization(first, [component["master"] for component in first.components])
     report.check(UTILIZATION - TOLERANCE <= first_share <= UTILIZATION + PLACEMENT_ADD,
                  "utilization at the first placement",

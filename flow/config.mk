@@ -53,6 +53,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export FOOTPRINT_TCL   = $(LAYOUT_DIR)/floorplan.tcl
 export IPF_UTILIZATION = 0.52
 
+# The outline was fixed at RTL freeze, for 52% starting utilization of the
+# frozen netlist: 993 rows of 3,310 sites, a core of 178.740 x 268.110 um.
+# Later netlists are placed in that core.
+export IPF_CORE_ROWS = 993
+
 # Signals route on M2 to M7, the pins sit on M3 to M5, and M8 and M9 carry
 # power only. The clock trunks, every clock net that reaches no register or
 # macro clock pin, route on M6 and M7 only.

@@ -177,15 +177,16 @@ def cell_area(instances, masters, keep_plain):
 # Outline
 # =============================================================================
 
-def outline(cell_nm2, macro_nm2, utilization, site, tap, tap_distance):
+def outline(cell_nm2, macro_nm2, utilization, site, tap, tap_distance, frozen_rows=None):
     """Return rows and sites of the smallest 1.5:1 core at the utilization.
 
     The row count is a multiple of three, so that 10/3 of it in sites gives
-    a height of exactly 1.5 times the width.
+    a height of exactly 1.5 times the width. A frozen row count gives that
+    core whatever the netlist, with its utilization.
     """
     site_width, row_height = site
     best = None
-    for rows in range(30, 3000, 3):
+    for rows in ([frozen_rows] if frozen_rows else range(30, 3000, 3)):
         sites = rows * 10 // 3
         width = sites * site_width
         height = rows * row_height
@@ -434,8 +435,9 @@ def main():
     # Outline
     tap = masters["TAPCELL_ASAP7_75t_L"]
     area, macro_area, scan_flops = cell_area(instances, masters, keep_plain)
+    frozen_rows = int(settings["IPF_CORE_ROWS"]) if settings.get("IPF_CORE_ROWS") else None
     rows, sites_per_row, ratio, taps = outline(area, macro_area, utilization, site,
-                                               tap["width"] * tap["height"], tap_distance)
+                                               tap["width"] * tap["height"], tap_distance, frozen_rows)
     core_width, core_height = sites_per_row * site[0], rows * site[1]
     margin_x, margin_y = 20 * site[0], 6 * site[1]
     die = (core_width + 2 * margin_x, core_height + 2 * margin_y)
