@@ -318,30 +318,58 @@ VSS     0.72      5.06       (155.034, 93.420)
 =================
 
 ``make handoff`` writes the views of the final layout into
-``build/handoff/``. The views are as follows.
+``build/handoff/``. It builds the final layout first where that is missing or
+out of date. The views are as follows.
 
 ==========================  ==================================================
 View                        Content
 ==========================  ==================================================
-routed database             the final layout of level ``ipf``
-GDS                         the merged layout
-abstract LEF                outline, pins and obstructions
-Liberty                     the block's timing model in mode ``func`` at SS,
-                            TT and FF
-Verilog netlist             the routed netlist with its scan chains
-scan chain list             order and polarity of the chains
-SPEF                        the extracted parasitics at each corner
-SDC                         stand-alone constraints of modes ``func`` and
-                            ``shift``
-rule report                 clock trunks, padding and reserved tracks
+``ipf.odb``, ``ipf.def``    the final layout of level ``ipf``
+``ipf.gds``                 the merged layout
+``ipf.lef``                 abstract: outline, signal pins on their layers,
+                            VDD and VSS pins on M8 and M9, and obstructions
+                            over the whole block on M1 to M7
+``ipf_SS.lib``,             timing models in mode ``func`` at SS, TT and FF,
+``ipf_TT.lib``,             each written in a session of its own
+``ipf_FF.lib``
+``ipf.v``                   the routed netlist with its scan chains
+``ipf_scan_chains.txt``     each chain's ports, length, polarity and flops in
+                            order
+``ipf_SS.spef`` and others  the routed parasitics, one file per corner
+``ipf_func.sdc``,           stand-alone constraints of both modes, with every
+``ipf_shift.sdc``           budget resolved to a number
+``rules.rpt``               the rule report: clock trunks by layer, padding
+                            and reserved tracks
 ==========================  ==================================================
 
-Two checks run with the views. The first compares the pins of the abstract
-LEF with those of the final DEF. The second compares a sample of the
-Liberty arcs with flat timing of the routed block at the same corner.
+The timing models carry the block's clock tree, so the chip must propagate
+``clk`` into them. With an ideal clock the arcs are off by the insertion
+delay (133 ps in setup and 293 ps in hold at SS in a trial). Their setup and
+hold arcs carry the block's derates, and their clock-to-output arcs carry
+none, so the chip applies the same cell delay derates (0.95 early and 1.05
+late) to them and no derate on checks. The models were written from the
+constraints without a driving cell on ``clk``, so each arc starts at the
+``clk`` pin. Each header gives the insertion delay and the mean arrival at
+its corner.
 
-**Tolerance not yet set.** The tolerance of the Liberty comparison will be
-stated here.
+The parasitics come from the layout tool's extraction with the kit's rule
+file, which holds one model for all corners, so the three SPEF files differ
+only by rounding and the corners differ in their cell libraries. The kit's
+technology file gives vias no resistance, so the SPEF carries none, where
+the sign-off command's own extraction adds 6.3 to 17.2 ohm per cut.
+
+In the stand-alone constraints each input and output delay names the clock
+and a reference register's clock pin whose arrival is the mean arrival of
+section 3.2, within 0.2 ps at every corner. No file is sourced.
+
+Two checks run with the views, and ``make handoff`` fails where either
+fails. The first compares every pin of the abstract with the final DEF in
+name, layer and place. The second times 27 ports of every interface (54
+setup, hold and clock-to-output figures) in the SS model and in flat timing
+of the routed block at SS, and passes when every figure agrees within 2.0 ps.
+The tolerance covers the model's interpolation between its load indices
+(5.76 and 11.52 fF around the 10 fF load) and its rounding to 0.01 ps. On
+the layout of run signoff-4 the largest difference was 0.55 ps.
 
 10. Figures that rest on typical SRAM views
 ===========================================
