@@ -50,7 +50,7 @@ Replay engine                       8          32,000        two per core, recor
                                                              footprint expansion
 Engine arbiter and prefetch queue   4          2,000         one candidate per core and cycle, output queue, link credits
 Duplicate filter                    1          6,800         16 entries of {core, block}, four lookups and inserts per cycle
-Cache port                          1          2,500         request arbiter, request credits, 32-entry read table, returns
+Cache port                          1          2,500         request arbiter, request credits, 8-entry read table, returns 
 AXI4-Lite slave and registers       1          2,000         front end on ``axi_clk``, registers and counters on ``clk``
 Response bus stages                 1          600           two 288-bit flop stages, no logic, no reset
 Clock and reset wrappers            \-         100           divider, test clock mux, clock gates, two reset synchronizers
@@ -272,15 +272,22 @@ reset. The link is active while ``cache_link_up`` and the registered
 ``cache_peer_up`` are both high. Request credits are counted in the block, with
 the rules of the Capoeira-IPF interface, section 3.1.
 
-A read takes a free tag from 0 to 31 when it is sent. A return is registered
+A read takes the lowest free tag from 0 to 7 when it is sent. A return is registered
 at the port, its tag is looked up in the read table in the next cycle, and the
 result is registered again, so the return reaches the replay side two cycles
 after the port edge and the tag is free one cycle after that edge. Whether a
 return is stale, and whether the link is active for it, is decided at the
 lookup. The read table keeps, per tag, the core, the pointer, the engine and
 the stale mark. Returns need no credit. A return whose tag is not outstanding
-is ignored. With 32 tags, reads at 3/7 of the request channel cover a round
-trip of 73 cycles from the request to the return at the port.
+is ignored, and so is any return with a tag from 8 to 31.
+
+The table has eight entries because at most eight reads can be outstanding,
+one per engine. An engine asks for its next line only when its line register
+is empty, and a new stream's read waits until the chosen engine's own read
+has returned (section 8.5), so each engine waits for at most one return. The
+cache port's tag field keeps five bits, and its upper two bits are 0 in every
+read. Section 12.2 gives the replay rate from the cache that follows from one
+read per engine.
 
 While the link is not active:
 
@@ -362,9 +369,15 @@ engine holds:
   position of its expansion;
 * a 512-bit line register with the records of the current line not yet in the
   window;
-* the pointer of the current line;
+* the pointer of its next line, one more than that of the current line (the
+  line loaded last);
 * a lookahead counter;
-* a flag that a stream is active, and its age for the choice of engine.
+* a flag that a stream goes on, and its age for the choice of engine.
+
+An engine holds line P when P is its current line and its window or line
+register is not empty. It follows line P when its stream goes on and P is its
+current line or its next line. Sections 8.4 and 8.5 use these terms so that
+the two engines of a core never replay the same part of one history.
 
 8.2 Match and advance
 ---------------------
@@ -404,14 +417,23 @@ takes it (section 9).
 -------------------------------
 
 While the window has room and the line register holds records, the window
-takes them in order, one record per cycle. When the line register is empty, the engine requests the
-next line, pointer + 1 modulo 2^20, from the line cache and, on a miss there,
-from the cache. When pointer + 1 equals the core's ``wp``, that line has not
-been written and the stream ends. A returned line whose header core or pointer
+takes them in order, one record per cycle. When the line register is empty,
+the engine requests its next line, the current pointer + 1 modulo 2^20, from
+the line cache and, on a miss there, from the cache. When the next line's
+pointer equals the core's ``wp``, that line has not been written and the
+stream ends. A returned line whose header core or pointer
 differs from the request is discarded, and the stream ends. An engine whose
 stream has ended keeps its window, which can still be matched and expanded.
-Each line costs one line cache access whatever the depth, because the whole
-line is held in the line register.
+
+An engine never fetches a line that the other engine of its core already
+replays. At the edge at which it would request its next line N, its stream
+ends instead when the other engine's stream goes on and the other engine
+holds N or has already requested N. Where both engines of core c would
+request the same line at one edge, engine 2c+1 ends its stream and engine 2c
+requests the line. Together with the choice of engine in section 8.5, this
+keeps each line of a stream in one engine. Each line therefore costs one line
+cache access whatever the depth, because the whole line is held in the line
+register.
 
 8.5 New streams
 ---------------
@@ -422,8 +444,8 @@ A miss that no engine of its core matches looks up the index:
    the miss. On a match, the line cache read is launched on the entry's pointer
    straight from the index macro output, and the hit is decided in the next
    cycle.
-2. On a line cache hit the line is loaded into the core's engine that was used
-   less recently. The miss is matched against the line's records (normally
+2. On a line cache hit the line is loaded into the core's engine that is
+   chosen as given below, normally the one used less recently. The miss is matched against the line's records (normally
    record 0), and the window takes the records from the matching one on, with
    the head's trigger marked fetched. The engine then expands.
 3. On a line cache miss a cache read is requested, and the line is loaded in
@@ -449,8 +471,19 @@ cache link goes down.
 
 The engine that was used less recently changes when a new stream loads (the
 other engine becomes the less recent one), and one cycle after a miss that
-exactly one engine of the core matches. The choice is read when the line cache
-result is ready, at E3 to E4 of section 12.1, not at the miss. An engine chosen for a new
+exactly one engine of the core matches.
+
+A new stream on line P goes to the engine of the core that holds or follows
+P, in place of the less recently used engine, so that the core's other engine
+keeps its own stream. This is the case when a miss reaches record 0 of a line
+that an engine is still fetching as its next line: no window holds that
+record yet, so no engine matches, and the lookup finds the same line. Where
+both engines hold or follow P, or neither does, the less recently used engine
+is chosen. The choice is read when the line cache result is ready, at E3 to
+E4 of section 12.1, not at the miss. On a line cache miss, when the chosen
+engine's own read in flight is of line P itself, the new stream sends no read
+and its slot is freed. That read brings P, and the engine loads it as its next
+line, from record 0, so the line is read from the cache once. An engine chosen for a new
 stream that waits for a cache read keeps its own stream until the line returns
 and matches. If that engine has a read of its own outstanding, the new read
 waits for that return. An engine whose stream is replaced while its own read
@@ -632,7 +665,7 @@ prefetches, single-block case      up to 4 per cycle from the line cache; from
                                    the cache, 7 blocks per engine and round
                                    trip R, at most 56/R per cycle
 prefetches, peak                   4 per cycle, one per core
-line cache                         one access per line per engine
+line cache                         one access per line of a stream
 =================================  =============================================
 
 Writes take priority over reads because retire acceptance is the binding rate.
