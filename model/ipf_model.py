@@ -356,7 +356,7 @@ class ReplayEngine:
     def _refill(self, fetch_line):
         while True:
             if self.incoming is not None:
-                arrival, line, wanted = self.incoming
+                arrival, line, wanted, unused = self.incoming
                 if self.now < arrival:
                     return
                 self.incoming = None
@@ -375,7 +375,7 @@ class ReplayEngine:
             if fetched is None:
                 self.ended = True
                 return
-            self.incoming = (fetched[1], fetched[0], wanted)
+            self.incoming = (fetched[1], fetched[0], wanted, fetched[2])
 
     def load(self, line, pointer, miss, fetch_line):
         """New stream; a line with no record equal to the miss is not loaded."""
@@ -411,6 +411,25 @@ class ReplayEngine:
                     self.pending = None
                 return True
         return False
+
+    def holds(self, pointer):
+        """Line pointer is the current line, with records left in the engine."""
+        return self.pointer == pointer and bool(self.window or self.line_records)
+
+    def follows(self, pointer):
+        """The stream goes on, and pointer is its current or next line."""
+        if self.ended or self.pointer is None:
+            return False
+        return pointer in (self.pointer, (self.pointer + 1) & POINTER_MASK)
+
+    def requested(self, pointer):
+        """The next line has been asked for and is not yet in the line register."""
+        return self.incoming is not None and self.incoming[2] == pointer
+
+    def read_in_flight(self, pointer):
+        """A cache read of the next line, sent and not yet returned."""
+        return (self.requested(pointer) and self.incoming[3]
+                and self.now < self.incoming[0])
 
     def waiting(self):
         """A line is on its way and the lookahead is not spent."""
@@ -466,14 +485,18 @@ class HistoryReader:
         held = self.sets.get(pointer & 0xF)
         if held is not None and held[0] == pointer and held[1] <= now:
             self.hits += 1
-            return self.history[(self.core, pointer)][1], now + LINE_CACHE_HIT_CYCLES
+            return self.history[(self.core, pointer)][1], now + LINE_CACHE_HIT_CYCLES, False
         self.reads += 1
         arrival = now + self.round_trip
         if not self.written or (self.core, pointer) not in self.history:
-            return (1 << LINE_BITS) - 1, arrival
+            return (1 << LINE_BITS) - 1, arrival, True
         if held is None or held[0] != pointer or held[1] > arrival:
             self.sets[pointer & 0xF] = (pointer, arrival)
-        return self.history[(self.core, pointer)][1], arrival
+        return self.history[(self.core, pointer)][1], arrival, True
+
+    def cached(self, pointer, now=0):
+        held = self.sets.get(pointer & 0xF)
+        return held is not None and held[0] == (pointer & POINTER_MASK) and held[1] <= now
 
     def next_line(self, pointer, now=0):
         if (pointer & POINTER_MASK) == self.write_pointer:
@@ -517,11 +540,35 @@ class CoreReplay:
             if engine is not None:
                 engine.now = self.now
 
+    def fetch_for(self, number):
+        """Next-line reads of one engine, under the rule between the two.
+
+        An engine ends its stream in place of fetching a line that the other
+        engine holds or has requested while that stream goes on. Engine 0 is
+        stepped first in every cycle, so where both would request one line
+        at once, engine 1 finds it requested and ends.
+        """
+        def fetch(pointer, now):
+            other = self.engines[1 - number]
+            if (other is not None and not other.ended
+                    and (other.holds(pointer) or other.requested(pointer))):
+                return None
+            return self.reader.next_line(pointer, now)
+        return fetch
+
+    def choose(self, pointer):
+        """Engine for a new stream on line pointer."""
+        owners = [number for number, engine in enumerate(self.engines)
+                  if engine is not None and (engine.holds(pointer) or engine.follows(pointer))]
+        return owners[0] if len(owners) == 1 else self.older
+
     def miss(self, block):
-        fetch = self.reader.next_line
         self._sync()
-        matched = [i for i, engine in enumerate(self.engines)
-                   if engine is not None and engine.match(block, fetch)]
+        for number, engine in enumerate(self.engines):
+            if engine is not None:
+                engine._refill(self.fetch_for(number))
+        matched = [number for number, engine in enumerate(self.engines)
+                   if engine is not None and engine.match(block, self.fetch_for(number))]
         if len(matched) == 1:
             self.older = 1 - matched[0]
         if matched:
@@ -529,15 +576,22 @@ class CoreReplay:
         pointer = self.index.lookup(self.core, block)
         if pointer is None:
             return "none"
-        line, arrival = self.reader.read(pointer, self.now)
+        chosen = self.choose(pointer)
+        owner = self.engines[chosen]
+        if (owner is not None and not self.reader.cached(pointer, self.now)
+                and owner.read_in_flight(pointer)):
+            # the engine's own read brings the line as its next line
+            return "next line"
+        line, arrival, unused = self.reader.read(pointer, self.now)
         self.now = max(self.now, arrival)
+        self._sync()
         engine = ReplayEngine(self.core, self.depth, self.lookahead)
         engine.now = self.now
-        if engine.load(line, pointer, block, fetch):
-            self.engines[self.older] = engine
-            self.older = 1 - self.older
-            return "stream"
-        return "none"
+        if not engine.load(line, pointer, block, self.fetch_for(chosen)):
+            return "none"
+        self.engines[chosen] = engine
+        self.older = 1 - chosen
+        return "stream"
 
     def run(self):
         """Candidates of both engines after the filter, and the dropped count."""
@@ -548,7 +602,7 @@ class CoreReplay:
             self._sync()
             for number, engine in enumerate(self.engines):
                 if engine is not None and held[number] is None:
-                    held[number] = engine.step(self.reader.next_line)
+                    held[number] = engine.step(self.fetch_for(number))
             offered = [number for number in (0, 1) if held[number] is not None]
             if offered:
                 pick = self.turn if self.turn in offered else offered[0]
@@ -560,7 +614,27 @@ class CoreReplay:
             self.now += 1
         # the run waits for quiet before its next step
         self.now += 1000
+        self.settle()
         return passed, self.filter.duplicates - dropped
+
+    def settle(self):
+        """Lines that arrive while the engines wait, in the order they arrive.
+
+        An engine whose lookahead is spent still fills its window and asks
+        for its next lines, so each arrival is taken at its own time and may
+        send the next request from there.
+        """
+        while True:
+            due = [(engine.incoming[0], number) for number, engine in enumerate(self.engines)
+                   if engine is not None and engine.incoming is not None
+                   and engine.incoming[0] <= self.now]
+            if not due:
+                break
+            arrival, number = min(due)
+            engine = self.engines[number]
+            engine.now = arrival
+            engine._refill(self.fetch_for(number))
+        self._sync()
 
     def take_counts(self):
         counts = (self.reader.hits, self.reader.reads)
@@ -890,10 +964,9 @@ class Generator:
                 words += [flags, miss, lookahead, len(passed), hits, reads, dropped] + passed
                 sizes.append(len(passed))
             assert sizes[4] > 0 and sizes[6] == 0
-            # a deeper window already holds record 2 of line 1 and record 4 of
-            # line 0 at steps 13 and 14
-            if self.depth == 4:
-                assert sizes[13] == 0 and sizes[14] > 0
+            # The stream on line 0 follows line 1, so step 10 moves it onto
+            # line 1 and the records of line 0 are gone at steps 11 and 14.
+            assert sizes[11] == 0 and sizes[13] > 0 and sizes[14] == 0
             counts.append(" ".join(str(n) for n in sizes))
             if core == 0:
                 lines = dict(history)
@@ -991,9 +1064,11 @@ class Generator:
         Record m of every fourth line has the index and tag of the line's
         record 0, for m from 1 to 6, and the last line holds three records
         with the alias at m = 2. A miss on the alias finds the line through
-        the index and loads it from record m. Each alias is missed on twice,
-        so that both engines of the core load it. LOOKAHEAD 15 lets each
-        stream run on into the next lines, which a later step never reaches.
+        the index and loads it from record m. Each alias is missed on twice.
+        The second miss goes to the engine that holds or follows the line, or
+        else to the other engine, which then runs until it reaches the line
+        that the first engine holds. LOOKAHEAD 15 lets each stream run on
+        into the next lines.
 
         After the two visits of each of the first five places n, a block that
         is in no record but has the index and tag of record 0 of a line is
@@ -1001,8 +1076,8 @@ class Generator:
         brought into the line cache, for even n, and 4n + 5, which no stream
         has reached yet, for odd n. The line is read, and filled on a line
         cache miss, but never loaded, so both engines keep their streams, and
-        a miss on record 1 of their window then advances both. The steps use
-        the expectation format of the latency case.
+        a miss on record 1 of the longer window then advances that engine.
+        The steps use the expectation format of the latency case.
         """
         streams = []
         words = []
@@ -1050,8 +1125,9 @@ class Generator:
                 else:
                     windows = [[record.trigger for record, fetched in engine.window]
                                for engine in replay.engines]
-                    assert windows[0] == windows[1] and len(windows[0]) > 1
-                    miss = windows[0][1]
+                    ahead = max(windows, key=len)
+                    assert len(ahead) > 1
+                    miss = ahead[1]
                 assert (replay.index.lookup(core, miss) == line) == (kind != "advance")
                 lookahead = 15 if step == 0 else 0
                 if lookahead:
@@ -1063,16 +1139,16 @@ class Generator:
                 words += [1, miss, lookahead, len(passed), hits, reads, dropped] + passed
                 sizes.append(len(passed))
                 if kind == "stream":
-                    # the second visit of the short line, and a first visit
-                    # that the advance before it ran into, repeat blocks
-                    # still in the filter
-                    assert step == len(steps) - 1 or (passed and (dropped == 0 or steps[step - 1][0] == "advance"))
+                    # a visit can repeat blocks that the other engine has
+                    # just sent, which the filter drops
+                    assert passed or dropped
                 elif kind == "stranger":
                     assert not passed and hits + reads == 1
                     hits_and_reads.append((hits, reads))
                 else:
-                    # the second engine's copies reach the filter behind the first's
-                    assert passed and dropped == len(passed)
+                    # the second engine ended where the first one holds the
+                    # stream, so only the first advances
+                    assert passed
             # the first miss on a stranger finds its line in the line cache
             # at some places and reads it at others, the second always hits
             assert (0, 1) in hits_and_reads[0::2] and (1, 0) in hits_and_reads[0::2]
