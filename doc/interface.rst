@@ -137,8 +137,8 @@ one, a request takes one, and both in one cycle leave the count unchanged. The
 cache grants at most 16 credits outstanding (granted minus requests received)
 and grants them afresh each time the link becomes active.
 
-A read takes the lowest free tag from 0 to 7, so bits [4:3] of the tag are 0
-in every read. At most eight reads are outstanding, each with its own tag. The
+A read takes a tag from 0 to 7 that no outstanding read holds, so bits [4:3]
+of the tag are 0 in every read. At most eight reads are outstanding. The
 cache returns each read once, in any order and after any delay, with
 ``cache_rsp_tag`` equal to the read's tag, at most one return per cycle.
 Returns take no credit. A return whose tag is not outstanding is ignored, and

@@ -282,12 +282,12 @@ the stale mark. Returns need no credit. A return whose tag is not outstanding
 is ignored, and so is any return with a tag from 8 to 31.
 
 The table has eight entries because at most eight reads can be outstanding,
-one per engine. An engine asks for its next line only when its line register
-is empty, and a new stream's read waits until the chosen engine's own read
-has returned (section 8.5), so each engine waits for at most one return. The
-cache port's tag field keeps five bits, and its upper two bits are 0 in every
-read. Section 12.2 gives the replay rate from the cache that follows from one
-read per engine.
+one per engine (section 8.4). A read that is ignored on return, because its
+engine's stream was replaced, keeps its tag and its engine until the return,
+and the engine sends no other read meanwhile. Every read therefore finds a
+free tag. The cache port's tag field keeps five bits, and its upper two bits
+are 0 in every read. Section 12.2 gives the replay rate from the cache that
+follows from one read per engine.
 
 While the link is not active:
 
@@ -425,15 +425,35 @@ stream ends. A returned line whose header core or pointer
 differs from the request is discarded, and the stream ends. An engine whose
 stream has ended keeps its window, which can still be matched and expanded.
 
+An engine has a request of line N open from the edge at which it asks the
+line cache for N as its next line, or is chosen for a new stream on N (section
+8.5), until N loads into it or the request ends without a load: a discarded
+or stale return, a line with no matching record, the cache link going down,
+or a new stream that replaces it.
+
 An engine never fetches a line that the other engine of its core already
-replays. At the edge at which it would request its next line N, its stream
-ends instead when the other engine's stream goes on and the other engine
-holds N or has already requested N. Where both engines of core c would
-request the same line at one edge, engine 2c+1 ends its stream and engine 2c
-requests the line. Together with the choice of engine in section 8.5, this
-keeps each line of a stream in one engine. Each line therefore costs one line
-cache access whatever the depth, because the whole line is held in the line
-register.
+replays. When its line register is empty and its next line N is due, it reads
+the other engine's state as registered at the edge before, and:
+
+* ends its stream, if the other engine's stream goes on and the other engine
+  holds N;
+* waits, requesting nothing and deciding again at the next edge, if the other
+  engine has a request of N open;
+* requests N otherwise.
+
+Where both engines of core c would request the same line at one edge,
+engine 2c+1 waits. Together with the choice of engine in section 8.5, this
+keeps each line of a stream in one engine, so each line costs one next-line
+access to the line cache whatever the depth, because the whole line is held
+in the line register.
+
+An engine has at most one read outstanding to the cache. It sends no read,
+its own or a new stream's, while a read for it is outstanding, also one whose
+return it will ignore, and it sends no read of its own while a new stream's
+request is open for it. An engine that loads a new stream at an edge drops
+its open request of its next line, ignores the return of its own read in
+flight and requests nothing at that edge; its next line is then the one after
+the new stream's line.
 
 8.5 New streams
 ---------------
@@ -445,8 +465,8 @@ A miss that no engine of its core matches looks up the index:
    straight from the index macro output, and the hit is decided in the next
    cycle.
 2. On a line cache hit the line is loaded into the core's engine that is
-   chosen as given below, normally the one used less recently. The miss is matched against the line's records (normally
-   record 0), and the window takes the records from the matching one on, with
+   chosen as given below, normally the one used less recently. The miss is
+   matched against the line's records (normally record 0), and the window takes the records from the matching one on, with
    the head's trigger marked fetched. The engine then expands.
 3. On a line cache miss a cache read is requested, and the line is loaded in
    the same way when it returns.
@@ -480,14 +500,17 @@ that an engine is still fetching as its next line: no window holds that
 record yet, so no engine matches, and the lookup finds the same line. Where
 both engines hold or follow P, or neither does, the less recently used engine
 is chosen. The choice is read when the line cache result is ready, at E3 to
-E4 of section 12.1, not at the miss. On a line cache miss, when the chosen
-engine's own read in flight is of line P itself, the new stream sends no read
-and its slot is freed. That read brings P, and the engine loads it as its next
-line, from record 0, so the line is read from the cache once. An engine chosen for a new
-stream that waits for a cache read keeps its own stream until the line returns
-and matches. If that engine has a read of its own outstanding, the new read
-waits for that return. An engine whose stream is replaced while its own read
-is in flight ignores that return, which still fills the line cache.
+E4 of section 12.1, not at the miss.
+
+On a line cache miss, when the chosen engine's own read in flight is of line
+P and its return will be loaded, the new stream sends no read of its own.
+That read becomes the new stream's read: the slot stays busy, and the return
+loads P as a new stream, matched against the miss, so the line is read from
+the cache once. Otherwise an engine chosen for a new stream that waits for a
+cache read keeps its own stream until the line returns and matches. If that
+engine has a read outstanding, the new read waits for that return (section
+8.4). An engine whose stream is replaced while its own read is in flight
+ignores that return, which still fills the line cache.
 
 9. Prefetch output
 ==================
@@ -660,20 +683,25 @@ misses accepted                    1 per core per cycle, 4 per cycle
 requests                           1 per cycle
 history writes, single-block case  4/7 of the requests (4 records per cycle in
                                    lines of 7)
-history reads, single-block case   3/7 of the requests
+history reads, single-block case   3/7 of the requests, and at most
+                                   8/(R+1) per cycle
 prefetches, single-block case      up to 4 per cycle from the line cache; from
                                    the cache, 7 blocks per engine and round
                                    trip R, at most 56/R per cycle
 prefetches, peak                   4 per cycle, one per core
-line cache                         one access per line of a stream
+line cache                         one next-line access per line of a
+                                   stream, and one lookup per new stream
 =================================  =============================================
 
 Writes take priority over reads because retire acceptance is the binding rate.
 The read share of 3/7 line per cycle is not the bound on replay from the
 cache. Each engine holds one line register and asks for its next line only
-when that register is empty, so it has one read in flight. Eight engines give
-at most 56/R single-block prefetches per cycle for a round trip of R cycles
-(2.8 at R = 20, 0.76 at R = 74). Streams that hit the line cache are not held
+when that register is empty, so it has one read in flight (section 8.4). The
+round trip R is counted from the edge at which a read is sent to the return
+at the port, and a tag is free again one cycle after the return, so reads are
+at most 8/(R+1) per cycle, below 3/7 for R above 17. Eight engines give at
+most 56/R single-block prefetches per cycle (2.8 at R = 20, 0.76 at R = 74),
+less where new streams' reads and ignored returns hold tags. Streams that hit the line cache are not held
 back in this way. The workload run reports the rate that its traffic reaches.
 The workload run of the testbench reports the figures below, whose limits are
 the specification's.
