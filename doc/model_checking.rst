@@ -93,18 +93,22 @@ Index                  one trigger, two mirrored banks written in consecutive
 Line cache             SETS direct-mapped sets, fills before lookups on the
                        port, hit decided one edge after the read is launched
 Reads                  one read head with the hold rule, TAGS tags, stale marks,
-                       returns in any order
+                       returns in any order, a read sent only while no read of
+                       the engine is outstanding
 New stream and engine  miss, index read, line cache read, hit decision, load or
-                       cache read, and one engine that fetches its next lines
-                       through the line cache or the cache
+                       cache read, no read on a line cache miss of the line
+                       that the engine's own read fetches, and one engine that
+                       fetches its next lines through the line cache or the
+                       cache
 =====================  ========================================================
 
 The model fails when any of the following occurs.
 
 * Ownership. A closed line is not in exactly one of the line registers, the
   queue, the staging register or the cache memory, a line is written twice,
-  the engine waits on a tag that does not belong to it, or two outstanding
-  reads belong to the engine.
+  the engine waits on a tag that does not belong to it, or two reads are
+  outstanding at once. Every read of the model belongs to its one engine, so
+  the last check is the rule of one read per engine (section 5.4).
 * Data. The engine is loaded for pointer P with a line whose header matches
   but which is older than the last line closed with pointer P. A line that the
   header check discards is allowed.
@@ -129,12 +133,15 @@ Cache link          CREDITS 2, TAGS 2, WIRE 1, both          16,413     1,368,91
                     resets 4 edges
 Prefetch channel    CREDITS 2, WIRE 1, both resets 4          1,290        18,200    0.2 s
                     edges
-History pipeline    LINES 4, SLOTS 2, QUEUE 2, SETS 2,    1,942,846    18,763,900    177 s
+History pipeline    LINES 4, SLOTS 2, QUEUE 2, SETS 2,      226,524     1,611,147     21 s
                     TAGS 2, SHARE 2
 ==================  ==================================  ===========  ============  =======
 
-All three end with no error. About half of the time of the history pipeline
-goes to the liveness proof after the states are explored.
+All three end with no error. More than half of the time of the history
+pipeline goes to the liveness proof after the states are explored. Its state
+count fell from 1,942,846 to 226,524 when a read began to wait for the
+engine's read outstanding, since the orderings of two reads of the engine
+are gone.
 
 16.4 Decisions taken in the models
 ----------------------------------
@@ -156,10 +163,16 @@ Each is stated here so that the RTL and the testbench can be held to it.
   and the next staged line goes first.
 * The cache answers a read with the line in memory when the read is sent, as
   the cache's order per line address implies.
-* A read for a new stream is given to the engine when it is sent. An earlier
-  read of that engine is then orphaned, and its return fills the line cache but
-  loads nothing. A read request of the engine that waits in the read head is
-  withdrawn when a new stream reloads the engine.
+* A read for a new stream is given to the engine when it is sent. No read
+  enters the read head while a read of the engine is outstanding. This holds
+  also for a read left behind when a new stream reloaded the engine, whose
+  return fills the line cache but loads nothing. A read request of the engine
+  that waits in the read head is withdrawn when a new stream reloads the
+  engine.
+* The engine that a new stream goes to is the model's one engine, whichever
+  line it holds or follows. A new stream that misses the line cache while the
+  engine waits for its own read of the same line frees its slot and sends no
+  read, and that return loads the line.
 * A load at the edge of a close is ordered before the close. A line cache hit
   decided in the cycle before the close therefore loads the earlier line at
   the close edge, like a read answered before the close.
@@ -209,6 +222,13 @@ Two further faults, a missing hold of reads and missing stale marks, were put
 into the pipeline model to confirm that the data check catches them. It does,
 after 3,008 and 2,851 states.
 
+**Two reads of one engine.** With ``READ_WAITS`` false, a read enters the read
+head while a read of the engine is outstanding, as before the read table was
+cut to one read per engine. A new stream misses the line cache and its read
+is sent. A second miss starts a new stream on another line, which misses the
+line cache too, and its read is sent while the first is outstanding. The check
+"one read per engine" fails after 38,448 states.
+
 16.6 Wire delay of the credit links
 -----------------------------------
 
@@ -250,13 +270,15 @@ The models leave out the following.
 * A second core, and with it the round robin between cores, the oldest line
   over all cores for the share slot, and the sharing of the buffer, staging
   register and read tags between cores.
-* The second engine of a core, the window, matching, lookahead, expansion and
-  the prefetch path after the engine load.
+* The second engine of a core, and with it the choice of engine for a new
+  stream and the rule by which an engine leaves its next line to the other
+  (sections 8.4 and 8.5), the window, matching, lookahead, expansion and the
+  prefetch path after the engine load.
 * Link down and the reset of the ``clk`` domain in the pipeline model, apart
   from the state that a reset leaves behind at the start. Lines dropped at
   link down are not modelled.
 * Pointer wrap beyond four lines, the full counter widths (32 request credits,
-  15 prefetch credits with saturation, 32 tags, a 16-line queue) and the share
+  15 prefetch credits with saturation, 8 tags, a 16-line queue) and the share
   period of 8.
 * The AXI slave, the reset synchronizers and clocking, and the cache's own
   ordering, which is assumed as stated in the Capoeira-IPF interface.

@@ -22,6 +22,7 @@ const
   STALE_SAME_EDGE   : true;    -- a read sent at the edge of the close is marked stale
   HOLD_STAGING      : true;    -- the same-slot hold also looks at the staging register
   STALE_ENDS_STREAM : true;    -- a stale return releases the engine waiting on it
+  READ_WAITS        : true;    -- a read waits for the return of the engine's read outstanding
 
 type
   Pointer     : 0..LINES-1;
@@ -152,6 +153,12 @@ begin
     end;
   end;
   return n;
+end;
+
+-- every read belongs to the one engine, whether it loads anything or not
+function read_outstanding() : boolean;
+begin
+  return exists t : Tag do reads[t].valid end;
 end;
 
 -- a line of this pointer has closed and not yet left the block
@@ -490,6 +497,11 @@ begin
       stream := NS_IDLE;
       undefine stream_pointer;
       undefine stream_data;
+    elsif engine.phase = WAIT_READ & engine.pointer = stream_pointer then
+      -- the engine's own read brings the line, so the slot sends none
+      stream := NS_IDLE;
+      undefine stream_pointer;
+      undefine stream_data;
     else
       stream := NS_WANT_READ;
       undefine stream_data;
@@ -529,7 +541,7 @@ begin
   end;
 
   -- read head fill, one requester at a time
-  if !read_head.valid then
+  if !read_head.valid & !(READ_WAITS & read_outstanding()) then
     if stream = NS_WANT_READ & (pick | engine.phase != WANT_READ) then
       read_head.valid   := true;
       read_head.pointer := stream_pointer;
@@ -640,7 +652,7 @@ invariant "the engine waits on a tag that it owns"
 
 invariant "one read per engine"
   forall t : Tag do forall u : Tag do
-    (t != u & reads[t].valid & reads[u].valid) -> !(reads[t].engine & reads[u].engine)
+    !(t != u & reads[t].valid & reads[u].valid)
   end end;
 
 liveness "every closed line leaves the block"
