@@ -37,6 +37,9 @@ DEPTH_DEFAULT = 4
 # line cache timing seen by the engines, in cycles from the request
 LINE_CACHE_HIT_CYCLES = 3
 
+# answer to a next-line request that must wait for the other engine
+DEFER = "defer"
+
 
 
 def package_depth(path):
@@ -351,6 +354,7 @@ class ReplayEngine:
         self.pending = None
         self.ended = False
         self.incoming = None
+        self.deferred = False
         self.now = 0
 
     def _refill(self, fetch_line):
@@ -372,6 +376,9 @@ class ReplayEngine:
                 return
             wanted = (self.pointer + 1) & POINTER_MASK
             fetched = fetch_line(wanted, self.now)
+            self.deferred = fetched == DEFER
+            if self.deferred:
+                return
             if fetched is None:
                 self.ended = True
                 return
@@ -432,8 +439,10 @@ class ReplayEngine:
                 and self.now < self.incoming[0])
 
     def waiting(self):
-        """A line is on its way and the lookahead is not spent."""
-        return self.incoming is not None and self.completed < self.lookahead
+        """A line is on its way, or left to the other engine for now, and the
+        lookahead is not spent."""
+        return ((self.incoming is not None or self.deferred)
+                and self.completed < self.lookahead)
 
     def step(self, fetch_line):
         self._refill(fetch_line)
@@ -544,15 +553,18 @@ class CoreReplay:
         """Next-line reads of one engine, under the rule between the two.
 
         An engine ends its stream in place of fetching a line that the other
-        engine holds or has requested while that stream goes on. Engine 0 is
-        stepped first in every cycle, so where both would request one line
-        at once, engine 1 finds it requested and ends.
+        engine holds while that stream goes on, and waits while the other has
+        a request of that line open. Engine 0 is stepped first in every
+        cycle, so where both would request one line at once, engine 1 finds
+        it requested and waits.
         """
         def fetch(pointer, now):
             other = self.engines[1 - number]
-            if (other is not None and not other.ended
-                    and (other.holds(pointer) or other.requested(pointer))):
-                return None
+            if other is not None:
+                if not other.ended and other.holds(pointer):
+                    return None
+                if other.requested(pointer):
+                    return DEFER
             return self.reader.next_line(pointer, now)
         return fetch
 
@@ -578,16 +590,28 @@ class CoreReplay:
             return "none"
         chosen = self.choose(pointer)
         owner = self.engines[chosen]
-        if (owner is not None and not self.reader.cached(pointer, self.now)
-                and owner.read_in_flight(pointer)):
-            # the engine's own read brings the line as its next line
-            return "next line"
-        line, arrival, unused = self.reader.read(pointer, self.now)
+        adopted = (owner is not None and not self.reader.cached(pointer, self.now)
+                   and owner.read_in_flight(pointer))
+        if adopted:
+            # the engine's own read of the line becomes the new stream's read
+            arrival, line = owner.incoming[:2]
+        else:
+            # a new read waits for the engine's read outstanding
+            start = self.now
+            if owner is not None and owner.incoming is not None and owner.incoming[3]:
+                start = max(start, owner.incoming[0])
+            if self.reader.cached(pointer, self.now):
+                start = self.now
+            line, arrival, unused = self.reader.read(pointer, start)
         self.now = max(self.now, arrival)
         self._sync()
         engine = ReplayEngine(self.core, self.depth, self.lookahead)
         engine.now = self.now
         if not engine.load(line, pointer, block, self.fetch_for(chosen)):
+            if adopted:
+                # the request ended without a load; the stream asks again
+                owner.incoming = None
+                owner._refill(self.fetch_for(chosen))
             return "none"
         self.engines[chosen] = engine
         self.older = 1 - chosen
@@ -631,9 +655,11 @@ class CoreReplay:
             if not due:
                 break
             arrival, number = min(due)
-            engine = self.engines[number]
-            engine.now = arrival
-            engine._refill(self.fetch_for(number))
+            for order in (number, 1 - number):
+                engine = self.engines[order]
+                if engine is not None:
+                    engine.now = arrival
+                    engine._refill(self.fetch_for(order))
         self._sync()
 
     def take_counts(self):
