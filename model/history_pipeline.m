@@ -498,7 +498,7 @@ begin
       undefine stream_pointer;
       undefine stream_data;
     elsif engine.phase = WAIT_READ & engine.pointer = stream_pointer then
-      -- the engine's own read brings the line, so the slot sends none
+      -- the engine's own read becomes the new stream's read
       stream := NS_IDLE;
       undefine stream_pointer;
       undefine stream_data;
