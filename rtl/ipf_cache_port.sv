@@ -132,15 +132,15 @@ module ipf_cache_port
   logic [1:0]           tag_core_q [READ_TAGS];
   pointer_t             tag_pointer_q [READ_TAGS];
 
-  logic [4:0]           free_tag;
+  logic [2:0]           free_tag;
   logic                 tag_free;
   logic [READ_TAGS-1:0] stale_set;
 
   always_comb begin
-    free_tag = 5'd0;
+    free_tag = 3'd0;
     for (int t = READ_TAGS - 1; t >= 0; t--) begin
       if (!tag_busy_q[t]) begin
-        free_tag = 5'(t);
+        free_tag = 3'(t);
       end
     end
   end
@@ -210,6 +210,8 @@ module ipf_cache_port
   logic       rsp_valid_q;
   logic [4:0] rsp_tag_q;
   line_t      rsp_data_q;
+  logic       rsp_low_tag;
+  logic [2:0] rsp_entry;
   logic       return_hit;
 
   always_ff @(posedge clk) begin
@@ -225,7 +227,11 @@ module ipf_cache_port
     rsp_data_q <= cache_rsp_data;
   end
 
-  assign return_hit = rsp_valid_q & tag_busy_q[rsp_tag_q] & link_active;
+  // Reads use tags 0 to 7 only, so a return with bit 3 or 4 set matches no
+  // entry and is ignored.
+  assign rsp_low_tag = rsp_tag_q[4:3] == 2'b00;
+  assign rsp_entry   = rsp_tag_q[2:0];
+  assign return_hit  = rsp_valid_q & rsp_low_tag & tag_busy_q[rsp_entry] & link_active;
 
   always_ff @(posedge clk) begin
     if (reset || !link_active) begin
@@ -233,7 +239,7 @@ module ipf_cache_port
       tag_stale_q <= '0;
     end else begin
       for (int t = 0; t < READ_TAGS; t++) begin
-        if (read_grant && free_tag == 5'(t)) begin
+        if (read_grant && free_tag == 3'(t)) begin
           tag_busy_q[t]  <= 1'b1;
           tag_stale_q[t] <= stale_at_grant;
         end else begin
@@ -274,8 +280,8 @@ module ipf_cache_port
   end
 
   always_ff @(posedge clk) begin
-    return_discard_q <= tag_stale_q[rsp_tag_q] | stale_set[rsp_tag_q];
-    return_engine_q  <= tag_engine_q[rsp_tag_q];
+    return_discard_q <= tag_stale_q[rsp_entry] | stale_set[rsp_entry];
+    return_engine_q  <= tag_engine_q[rsp_entry];
     return_data_q    <= rsp_data_q;
   end
 
@@ -308,7 +314,7 @@ module ipf_cache_port
   always_ff @(posedge clk) begin
     if (request_sent) begin
       stage_write_q <= write_grant;
-      stage_tag_q   <= write_grant ? 5'd0 : free_tag;
+      stage_tag_q   <= write_grant ? 5'd0 : {2'b00, free_tag};
     end
     stage_base_q <= write_offer ? hist_base[write_core] : hist_base[read_queue_core_q[0]];
     stage_slot_q <= (write_offer ? write_pointer : read_queue_pointer_q[0]) & hist_mask;

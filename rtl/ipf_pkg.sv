@@ -19,7 +19,7 @@ package ipf_pkg;
   parameter int POINTER_BITS   = 20;
   parameter int TAG_BITS       = 14;
   parameter int INDEX_BITS     = 8;
-  parameter int READ_TAGS      = 32;
+  parameter int READ_TAGS      = 8;     // tags 0 to 7 of the five-bit field
 
   typedef logic [ADDR_BITS-1:0]    addr_t;
   typedef logic [POINTER_BITS-1:0] pointer_t;
