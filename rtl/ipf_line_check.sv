@@ -96,8 +96,8 @@ module ipf_line_check
     result_head         = head_q3;
     result_next_pointer = stage_pointer + POINTER_BITS'(1);
 
-    // A new-stream read goes to the less recently used engine of its core,
-    // and only if it brings a usable line or needs a cache read.
+    // A new-stream read goes to the engine chosen by its core, and only if
+    // it brings a usable line or needs a cache read.
     stream_lookup = stage_new_stream & ~stage_from_return;
     deliver       = stage_valid & (~stream_lookup | ~stage_line_hit | good_q3);
     target        = stream_lookup ? {stage_core, stream_engine_choice[stage_core]} : stage_engine;

@@ -17,6 +17,7 @@ module ipf_miss_control
   // Engines of the core
   input  logic [1:0]            engine_hit,
   input  logic [1:0]            engine_stream_waiting,
+  input  logic [1:0]            engine_owner,
   output logic                  engine_choice,
 
   // Index lookup
@@ -116,9 +117,12 @@ module ipf_miss_control
   end
 
   // ---------------------------------------------------------------------------
-  // Less recently used engine
+  // Engine choice
   // ---------------------------------------------------------------------------
 
+  // An engine that alone holds or follows the new stream's line takes it, so
+  // that the other keeps its own stream. Otherwise the less recently used
+  // engine is chosen.
   always_ff @(posedge clk) begin
     if (reset) begin
       least_recent_q <= 1'b0;
@@ -131,7 +135,7 @@ module ipf_miss_control
     end
   end
 
-  assign engine_choice  = least_recent_q;
+  assign engine_choice  = (engine_owner[0] ^ engine_owner[1]) ? engine_owner[1] : least_recent_q;
   assign stream_addr    = stream_addr_q;
   assign stream_pointer = stream_pointer_q;
 

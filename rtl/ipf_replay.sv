@@ -75,6 +75,13 @@ module ipf_replay
 
   logic [ENGINES-1:0]    engine_hit;
   logic [ENGINES-1:0]    engine_stream_waiting;
+  logic [ENGINES-1:0]    engine_owner;
+  logic [ENGINES-1:0]    engine_more;
+  logic [ENGINES-1:0]    engine_active;
+  logic [ENGINES-1:0]    engine_pending;
+  logic [ENGINES-1:0]    engine_wanted;
+  pointer_t              engine_current [ENGINES];
+  pointer_t              engine_next [ENGINES];
   logic [ENGINES-1:0]    lookup_request;
   pointer_t              lookup_pointer [ENGINES];
   logic [ENGINES-1:0]    lookup_grant;
@@ -127,6 +134,7 @@ module ipf_replay
       .miss_active           (miss_active[c]),
       .engine_hit            (engine_hit[2*c +: 2]),
       .engine_stream_waiting (engine_stream_waiting[2*c +: 2]),
+      .engine_owner          (engine_owner[2*c +: 2]),
       .engine_choice         (engine_choice[c]),
       .index_read_valid      (index_read_valid[c]),
       .index_read_index      (index_read_index[c]),
@@ -202,7 +210,7 @@ module ipf_replay
 
   for (genvar e = 0; e < ENGINES; e++) begin : engine_slot
 
-    ipf_replay_engine #(.DEPTH(DEPTH)) u_engine (
+    ipf_replay_engine #(.DEPTH(DEPTH), .SECOND(e % 2 == 1)) u_engine (
       .clk                  (clk),
       .reset                (reset),
       .scan_en              (scan_en),
@@ -215,7 +223,21 @@ module ipf_replay
       .lookup_request       (lookup_request[e]),
       .lookup_pointer       (lookup_pointer[e]),
       .lookup_grant         (lookup_grant[e]),
+      .stream_more          (engine_more[e]),
+      .line_active          (engine_active[e]),
+      .next_pending         (engine_pending[e]),
+      .next_wanted          (engine_wanted[e]),
+      .current_pointer      (engine_current[e]),
+      .next_pointer         (engine_next[e]),
+      .other_more           (engine_more[e^1]),
+      .other_active         (engine_active[e^1]),
+      .other_pending        (engine_pending[e^1]),
+      .other_wanted         (engine_wanted[e^1]),
+      .other_stream_open    (engine_stream_waiting[e^1]),
+      .other_current        (engine_current[e^1]),
+      .other_next           (engine_next[e^1]),
       .stream_pointer       (stream_pointer[e/2]),
+      .stream_owner         (engine_owner[e]),
       .stream_waiting       (engine_stream_waiting[e]),
       .read_request         (read_request[e]),
       .read_request_pointer (read_request_pointer[e]),
@@ -231,6 +253,7 @@ module ipf_replay
       .result_line_hit      (stage_line_hit_q3),
       .result_good          (result_good),
       .result_head          (result_head),
+      .result_pointer       (stage_pointer_q3),
       .result_next_pointer  (result_next_pointer),
       .staged_line          (stage_line_q3),
       .prefetch_valid       (candidate_valid[e]),

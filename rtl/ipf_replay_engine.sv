@@ -5,7 +5,8 @@
 module ipf_replay_engine
   import ipf_pkg::addr_t, ipf_pkg::pointer_t, ipf_pkg::line_t, ipf_pkg::record_t, ipf_pkg::LINE_RECORDS, ipf_pkg::RECORD_BITS, ipf_pkg::COUNT_LSB, ipf_pkg::FOOTPRINT_BITS, ipf_pkg::ADDR_BITS;
 #(
-  parameter int DEPTH = ipf_pkg::DEPTH
+  parameter int DEPTH  = ipf_pkg::DEPTH,
+  parameter bit SECOND = 1'b0             // engine 2c+1, which waits on a tie
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -26,8 +27,24 @@ module ipf_replay_engine
   output pointer_t             lookup_pointer,
   input  logic                 lookup_grant,
 
+  // State shared with the other engine of the core
+  output logic                 stream_more,
+  output logic                 line_active,
+  output logic                 next_pending,
+  output logic                 next_wanted,
+  output pointer_t             current_pointer,
+  output pointer_t             next_pointer,
+  input  logic                 other_more,
+  input  logic                 other_active,
+  input  logic                 other_pending,
+  input  logic                 other_wanted,
+  input  logic                 other_stream_open,
+  input  pointer_t             other_current,
+  input  pointer_t             other_next,
+
   // Cache reads
   input  pointer_t             stream_pointer,
+  output logic                 stream_owner,
   output logic                 stream_waiting,
   output logic                 read_request,
   output pointer_t             read_request_pointer,
@@ -45,6 +62,7 @@ module ipf_replay_engine
   input  logic                 result_line_hit,
   input  logic                 result_good,
   input  logic [2:0]           result_head,
+  input  pointer_t             result_pointer,
   input  pointer_t             result_next_pointer,
   input  line_t                staged_line,
 
@@ -99,6 +117,7 @@ module ipf_replay_engine
   logic                     stream_more_q;
   logic                     stale_read_q;
   pointer_t                 fetch_pointer_q;
+  pointer_t                 current_pointer_q;
   pointer_t                 read_pointer_q;
 
   logic                     out_valid_q;
@@ -128,7 +147,14 @@ module ipf_replay_engine
   logic stream_return_result;
   logic take_line;
   logic stream_start;
+  logic stream_adopt;
   logic load_next;
+  logic next_is_stream;
+
+  // A new stream that misses the line cache on the line that the own read in
+  // flight fetches sends no read of its own. It adopts that read, whose return
+  // then loads as a new stream. A return discarded at this edge is not adopted.
+  assign next_is_stream = fetch_pointer_q == stream_pointer;
 
   always_comb begin
     stream_lookup_result = result_valid & result_new_stream & ~result_from_return;
@@ -139,7 +165,9 @@ module ipf_replay_engine
 
     take_line    = (stream_lookup_result & result_line_hit & result_good)
                  | (stream_return_result & result_good);
-    stream_start = stream_lookup_result & ~result_line_hit;
+    stream_adopt = stream_lookup_result & ~result_line_hit & (fetch_state_q == FETCH_READ_WAIT)
+                 & next_is_stream & cache_link_active & ~(return_arrived & return_discard);
+    stream_start = stream_lookup_result & ~result_line_hit & ~stream_adopt;
     load_next    = (lookup_result & result_line_hit & result_good)
                  | (own_return_result & result_good);
   end
@@ -459,6 +487,52 @@ module ipf_replay_engine
   assign prefetch_addr  = out_addr_q;
 
   // ---------------------------------------------------------------------------
+  // Lines of the other engine
+  // ---------------------------------------------------------------------------
+
+  // The stream ends where the other engine's stream goes on and holds the
+  // next line. While a request of that line is open, in either engine, the
+  // engine waits and decides again at the next edge. Where both would ask at
+  // one edge, engine 2c+1 waits.
+  logic active;
+  logic next_taken;
+  logic next_open;
+
+  always_comb begin
+    active     = (valid_q != '0) | line_holds;
+    next_taken = other_more & other_active & (other_current == fetch_pointer_q);
+    next_open  = (other_pending & (other_next == fetch_pointer_q))
+               | (SECOND & other_wanted & (other_next == fetch_pointer_q))
+               | (((stream_state_q != STREAM_NONE) | other_stream_open) & next_is_stream);
+  end
+
+  assign stream_more     = stream_more_q;
+  assign line_active     = active;
+  assign next_pending    = fetch_state_q != FETCH_IDLE;
+  assign next_wanted     = (fetch_state_q == FETCH_IDLE) & stream_more_q & ~line_holds;
+  assign current_pointer = current_pointer_q;
+  assign next_pointer    = fetch_pointer_q;
+
+  // ---------------------------------------------------------------------------
+  // Owner of the new stream's line
+  // ---------------------------------------------------------------------------
+
+  // The engine that holds or follows the line of its core's new stream takes
+  // it. The pointers are compared from flops a cycle ahead of the choice.
+  logic owner_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      owner_q <= 1'b0;
+    end else begin
+      owner_q <= ((current_pointer_q == stream_pointer) & (active | stream_more_q))
+               | ((fetch_pointer_q == stream_pointer) & stream_more_q);
+    end
+  end
+
+  assign stream_owner = owner_q;
+
+  // ---------------------------------------------------------------------------
   // Next line and cache reads
   // ---------------------------------------------------------------------------
 
@@ -488,9 +562,9 @@ module ipf_replay_engine
     unique case (fetch_state_q)
       FETCH_IDLE: begin
         if (stream_more_q & ~line_holds) begin
-          if (fetch_pointer_q == write_pointer) begin
+          if ((fetch_pointer_q == write_pointer) || next_taken) begin
             stream_more_d = 1'b0;
-          end else begin
+          end else if (!next_open) begin
             fetch_state_d = FETCH_LOOKUP;
           end
         end
@@ -563,6 +637,11 @@ module ipf_replay_engine
       stream_state_d = STREAM_REQUEST;
     end
 
+    if (stream_adopt) begin
+      fetch_state_d  = FETCH_IDLE;
+      stream_state_d = return_arrived ? STREAM_LOAD : STREAM_WAIT;
+    end
+
     if (take_line) begin
       fetch_state_d  = FETCH_IDLE;
       stream_state_d = STREAM_NONE;
@@ -599,7 +678,8 @@ module ipf_replay_engine
 
   always_ff @(posedge clk) begin
     if (take_line | load_next) begin
-      fetch_pointer_q <= result_next_pointer;
+      current_pointer_q <= result_pointer;
+      fetch_pointer_q   <= result_next_pointer;
     end
     if (stream_granted) begin
       read_pointer_q <= stream_pointer;
@@ -616,7 +696,7 @@ module ipf_replay_engine
   assign read_wanted          = ((fetch_state_q == FETCH_READ_WAIT) | (stream_state_q == STREAM_WAIT))
                               & ~stale_read_q;
   assign read_pointer         = read_pointer_q;
-  assign read_new_stream      = stream_state_q == STREAM_WAIT;
+  assign read_new_stream      = (stream_state_q == STREAM_WAIT) | (stream_adopt & return_arrived);
 
   // ---------------------------------------------------------------------------
   // Assertions
