@@ -289,15 +289,22 @@ reset. The link is active while ``cache_link_up`` and the registered
 ``cache_peer_up`` are both high. Request credits are counted in the block, with
 the rules of the Capoeira-IPF interface, section 3.1.
 
-A read takes a free tag from 0 to 31 when it is sent. A return is registered
+A read takes the lowest free tag from 0 to 7 when it is sent. A return is registered
 at the port, its tag is looked up in the read table in the next cycle, and the
 result is registered again, so the return reaches the replay side two cycles
 after the port edge and the tag is free one cycle after that edge. Whether a
 return is stale, and whether the link is active for it, is decided at the
 lookup. The read table keeps, per tag, the core, the pointer, the engine and
 the stale mark. Returns need no credit. A return whose tag is not outstanding
-is ignored. With 32 tags, reads at 3/7 of the request channel cover a round
-trip of 73 cycles from the request to the return at the port.
+is ignored, and so is any return with a tag from 8 to 31.
+
+The table has eight entries because at most eight reads can be outstanding,
+one per engine (section 8.4). A read that is ignored on return, because its
+engine's stream was replaced, keeps its tag and its engine until the return,
+and the engine sends no other read meanwhile. Every read therefore finds a
+free tag. The cache port's tag field keeps five bits, and its upper two bits
+are 0 in every read. Section 12.2 gives the replay rate from the cache that
+follows from one read per engine.
 
 While the link is not active:
 
@@ -379,9 +386,15 @@ engine holds:
   position of its expansion;
 * a 512-bit line register with the records of the current line not yet in the
   window;
-* the pointer of the current line;
+* the pointer of its next line, one more than that of the current line (the
+  line loaded last);
 * a lookahead counter;
-* a flag that a stream is active, and its age for the choice of engine.
+* a flag that a stream goes on, and its age for the choice of engine.
+
+An engine holds line P when P is its current line and its window or line
+register is not empty. It follows line P when its stream goes on and P is its
+current line or its next line. Sections 8.4 and 8.5 use these terms so that
+the two engines of a core never replay the same part of one history.
 
 8.2 Match and advance
 ---------------------
@@ -421,14 +434,43 @@ takes it (section 9).
 -------------------------------
 
 While the window has room and the line register holds records, the window
-takes them in order, one record per cycle. When the line register is empty, the engine requests the
-next line, pointer + 1 modulo 2^20, from the line cache and, on a miss there,
-from the cache. When pointer + 1 equals the core's ``wp``, that line has not
-been written and the stream ends. A returned line whose header core or pointer
+takes them in order, one record per cycle. When the line register is empty,
+the engine requests its next line, the current pointer + 1 modulo 2^20, from
+the line cache and, on a miss there, from the cache. When the next line's
+pointer equals the core's ``wp``, that line has not been written and the
+stream ends. A returned line whose header core or pointer
 differs from the request is discarded, and the stream ends. An engine whose
 stream has ended keeps its window, which can still be matched and expanded.
-Each line costs one line cache access whatever the depth, because the whole
-line is held in the line register.
+
+An engine has a request of line N open from the edge at which it asks the
+line cache for N as its next line, or is chosen for a new stream on N (section
+8.5), until N loads into it or the request ends without a load: a discarded
+or stale return, a line with no matching record, the cache link going down,
+or a new stream that replaces it.
+
+An engine never fetches a line that the other engine of its core already
+replays. When its line register is empty and its next line N is due, it reads
+the other engine's state as registered at the edge before, and:
+
+* ends its stream, if the other engine's stream goes on and the other engine
+  holds N;
+* waits, requesting nothing and deciding again at the next edge, if the other
+  engine has a request of N open;
+* requests N otherwise.
+
+Where both engines of core c would request the same line at one edge,
+engine 2c+1 waits. Together with the choice of engine in section 8.5, this
+keeps each line of a stream in one engine, so each line costs one next-line
+access to the line cache whatever the depth, because the whole line is held
+in the line register.
+
+An engine has at most one read outstanding to the cache. It sends no read,
+its own or a new stream's, while a read for it is outstanding, also one whose
+return it will ignore, and it sends no read of its own while a new stream's
+request is open for it. An engine that loads a new stream at an edge drops
+its open request of its next line, ignores the return of its own read in
+flight and requests nothing at that edge; its next line is then the one after
+the new stream's line.
 
 8.5 New streams
 ---------------
@@ -439,9 +481,9 @@ A miss that no engine of its core matches looks up the index:
    the miss. On a match, the line cache read is launched on the entry's pointer
    straight from the index macro output, and the hit is decided in the next
    cycle.
-2. On a line cache hit the line is loaded into the core's engine that was used
-   less recently. The miss is matched against the line's records (normally
-   record 0), and the window takes the records from the matching one on, with
+2. On a line cache hit the line is loaded into the core's engine that is
+   chosen as given below, normally the one used less recently. The miss is
+   matched against the line's records (normally record 0), and the window takes the records from the matching one on, with
    the head's trigger marked fetched. The engine then expands.
 3. On a line cache miss a cache read is requested, and the line is loaded in
    the same way when it returns.
@@ -466,12 +508,26 @@ cache link goes down.
 
 The engine that was used less recently changes when a new stream loads (the
 other engine becomes the less recent one), and one cycle after a miss that
-exactly one engine of the core matches. The choice is read when the line cache
-result is ready, at E3 to E4 of section 12.1, not at the miss. An engine chosen for a new
-stream that waits for a cache read keeps its own stream until the line returns
-and matches. If that engine has a read of its own outstanding, the new read
-waits for that return. An engine whose stream is replaced while its own read
-is in flight ignores that return, which still fills the line cache.
+exactly one engine of the core matches.
+
+A new stream on line P goes to the engine of the core that holds or follows
+P, in place of the less recently used engine, so that the core's other engine
+keeps its own stream. This is the case when a miss reaches record 0 of a line
+that an engine is still fetching as its next line: no window holds that
+record yet, so no engine matches, and the lookup finds the same line. Where
+both engines hold or follow P, or neither does, the less recently used engine
+is chosen. The choice is read when the line cache result is ready, at E3 to
+E4 of section 12.1, not at the miss.
+
+On a line cache miss, when the chosen engine's own read in flight is of line
+P and its return will be loaded, the new stream sends no read of its own.
+That read becomes the new stream's read: the slot stays busy, and the return
+loads P as a new stream, matched against the miss, so the line is read from
+the cache once. Otherwise an engine chosen for a new stream that waits for a
+cache read keeps its own stream until the line returns and matches. If that
+engine has a read outstanding, the new read waits for that return (section
+8.4). An engine whose stream is replaced while its own read is in flight
+ignores that return, which still fills the line cache.
 
 9. Prefetch output
 ==================
@@ -644,20 +700,25 @@ misses accepted                    1 per core per cycle, 4 per cycle
 requests                           1 per cycle
 history writes, single-block case  4/7 of the requests (4 records per cycle in
                                    lines of 7)
-history reads, single-block case   3/7 of the requests
+history reads, single-block case   3/7 of the requests, and at most
+                                   8/(R+1) per cycle
 prefetches, single-block case      up to 4 per cycle from the line cache; from
                                    the cache, 7 blocks per engine and round
                                    trip R, at most 56/R per cycle
 prefetches, peak                   4 per cycle, one per core
-line cache                         one access per line per engine
+line cache                         one next-line access per line of a
+                                   stream, and one lookup per new stream
 =================================  =============================================
 
 Writes take priority over reads because retire acceptance is the binding rate.
 The read share of 3/7 line per cycle is not the bound on replay from the
 cache. Each engine holds one line register and asks for its next line only
-when that register is empty, so it has one read in flight. Eight engines give
-at most 56/R single-block prefetches per cycle for a round trip of R cycles
-(2.8 at R = 20, 0.76 at R = 74). Streams that hit the line cache are not held
+when that register is empty, so it has one read in flight (section 8.4). The
+round trip R is counted from the edge at which a read is sent to the return
+at the port, and a tag is free again one cycle after the return, so reads are
+at most 8/(R+1) per cycle, below 3/7 for R above 17. Eight engines give at
+most 56/R single-block prefetches per cycle (2.8 at R = 20, 0.76 at R = 74),
+less where new streams' reads and ignored returns hold tags. Streams that hit the line cache are not held
 back in this way. The workload run reports the rate that its traffic reaches.
 The workload run of the testbench reports the figures below, whose limits are
 the specification's.
@@ -907,8 +968,8 @@ divider and the mux, an estimate well inside 420 ps.
 14.6 RTL freeze
 ---------------
 
-The RTL is frozen at commit ee5384b, the last commit that changes ``rtl/``.
-The outline of section 14.1 is fixed with it: a core of 178.740 x 268.110 um in
+The RTL was frozen at commit ee5384b. The outline of section 14.1 is fixed
+with it: a core of 178.740 x 268.110 um in
 a die of 180.900 x 271.350 um, both 1.5 times taller than wide, at 52.1%
 starting utilization for the frozen netlist with scan flops. After the freeze
 an RTL change needs a reason from a report, a review or a failing test, named
@@ -919,6 +980,18 @@ skew of the divider register, which sampled ``clk_phase`` 130 ps ahead of the
 mean clock arrival at SS, so ``clk_phase`` gained a port register of its own
 on the register tree (section 13.1). The netlist gains one flop and the
 outline stays as frozen.
+
+The second came from run depth-rates-1, which measured about three line
+requests per history line where section 8.4 promised one, and from the read
+table, whose 32 entries served at most eight reads. A new stream now goes to
+the engine that holds or follows its line, an engine does not fetch a line
+that the other replays, and the read table keeps eight tags (sections 5.4,
+8.4 and 8.5, commits 81da16d and 717e962, reviewed as cases 16 to 25 of the
+Capoeira-IPF design review). The netlist has about 3,350 cells fewer, and
+fills 51.2% of the frozen core with its scan flops. The floorplan generator
+holds the frozen core, 993 rows of 3,310 sites, for every later netlist, so
+the outline stays as frozen and the starting utilization falls below the
+52% for which it was sized.
 
 15. Physical rules
 ==================
