@@ -15,7 +15,8 @@ BENCH_KIT_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # Runs, with the extra plusargs of each
 BENCH_RUNS := workload latency credit_stall index_stream link_reset \
-              reset_release reset_edges reset_random axi wrap
+              reset_release reset_edges reset_random axi wrap \
+              stream_owner
 BENCH_ARGS_reset_random := +verilator+rand+reset+2
 
 # -----------------------------------------------------------------------------
