@@ -317,6 +317,88 @@ block does with an unwritten entry is fixed by no specification, so no check
 can rest on it. The mutant was applied with t = 8 and t = 16, and every run
 passed.
 
+5.3 One engine per line of a stream
+-----------------------------------
+
+Three runs check the rules that keep each line of a stream in one engine
+(Capoeira-IPF specification, sections 8.4 and 8.5) and the read table of
+eight tags (Capoeira-IPF interface, section 3.1). They replay the lines of the
+latency case, ten lines of seven records per core, one core after the other
+unless stated. Every check is made at the ports: the prefetches of the core
+in order, the reads at the cache port by line address, and the counters
+LINE_CACHE_HITS, READS, DUPLICATES and INDEX_DROPS. The expected values are
+derived from the specification. The reference model, run through the same
+steps, gives the same prefetches, hits and reads for ``next_line`` and for
+the second part of ``stream_owner``. It cannot stop a step while a read is in
+flight, so the first part of ``stream_owner`` rests on the specification
+alone.
+
+The runs are listed below.
+
+================  ============================================  ==================================  =========
+Run               Stimulus                                      Checks                              Sections
+================  ============================================  ==================================  =========
+``stream_owner``  Streams Q from line 0 and P from line 5 at    Q as without the miss; P the rest   8.3, 8.5
+                  LOOKAHEAD 15, cache latency 100 cycles. The   of line 5, then line 6 as a new
+                  core misses on record 0 of line 6 while its   stream; lines 0, 1, 2, 5, 6, 7
+                  read, the next line of P, is in flight.       and 8 read once each
+``stream_owner``  The same lines from the line cache at         each step's prefetches in order,    8.2, 8.5
+                  LOOKAHEAD 3: new streams on lines 0 and 5,    two line cache hits per new
+                  a miss on record 0 of line 6, which the       stream, no read; the miss on the
+                  engine of P holds, then a miss on the head    head of Q gives its next three
+                  of Q.                                         records
+``next_line``     LOOKAHEAD 2: engine A loads line 3, engine    each step's prefetches in order,    8.2, 8.4,
+                  B loads line 2, a miss on record 5 of line 2  the reads (line 3, line 2, none,    8.5
+                  empties B's line register while A holds line  line 4), no line cache hit, no
+                  3, and a miss on record 2 of line 3 moves A   duplicate
+                  on.
+``read_table``    All cores start streams on lines 0 and 5      both streams of each core in        3.1 of
+                  together, cache latency 150 cycles, so that   order; lines 0, 1, 2, 5, 6 and 7    the
+                  eight reads are outstanding. The cache sends  read once each; no block before     interface
+                  returns with tags 8 to 31 in every fourth     the real return of its line; a
+                  cycle that has no real return.                miss on line 3 then reads it from
+                                                                the cache
+================  ============================================  ==================================  =========
+
+In every run, each read must carry a tag from 0 to 7 and find at most seven
+reads outstanding. Each outstanding read in turn is answered early with its
+tag plus 8 and its own line, plus 16 and line 3 of its core, and plus 24 and
+a line that fails the header check. With no read outstanding the tag is drawn
+from 8 to 31. A return taken for the read would load its engine early, or end
+its stream, and line 3 must not be filled by any of them.
+
+The runs were first made on the RTL of the old rules, that of commit
+7b98809, with the results below. The read table of that RTL already took
+tags 0 to 7 only and ignored returns whose tag was not outstanding, so
+``read_table`` passed there.
+
+================  ======  ==================================================================
+Run               Result  Failing checks on every core
+================  ======  ==================================================================
+``stream_owner``  fail    line 6 read twice; Q 55 of 60 prefetches, line 2 never read; the
+                          miss on the head of Q gives no prefetch, its window being lost
+``next_line``     fail    B fetches line 3 from the line cache (one hit, none expected); line
+                          4 read twice; 7 duplicates when both engines match record 2
+``read_table``    pass
+================  ======  ==================================================================
+
+Each remaining check was seen to fail on a copy of the testbench that breaks
+the port or the stimulus, as listed below.
+
+=================================================  ===============================================
+Broken copy                                        Result
+=================================================  ===============================================
+``cache_rsp_tag`` bits [4:3] cut to 0 at the       ``read_table`` fails: blocks before the return
+block's input, so that a return with tag t + 8     of their line, a ninth read outstanding, tags
+is taken for tag t                                 reused, streams cut short
+bit 3 of the tag set in every read at the          ``read_table`` and ``stream_owner`` fail: read
+block's output                                     tags 8 to 11 outside 0 to 7
+cache latency of 5 cycles in ``stream_owner``      the miss on line 6 came after its read returned
+no returns with tags 8 to 31                       a kind of return was never sent
+line 3 brought into the line cache before the      line 3 not read from the cache, on each core
+probe of ``read_table``
+=================================================  ===============================================
+
 6. What was not run
 ===================
 
