@@ -399,6 +399,21 @@ line 3 brought into the line cache before the      line 3 not read from the cach
 probe of ``read_table``
 =================================================  ===============================================
 
+With the RTL of the new rules, merged from commit 717e962, ``make bench``
+passed all thirteen runs. The three new runs took the times below, and the
+whole bench 4.7 s after a build of 485 s.
+
+================  =======  ==========  =====  ====================================
+Run               Time     Prefetches  Reads  Reads outstanding at most, top tag
+================  =======  ==========  =====  ====================================
+``stream_owner``  0.16 s   1,148       32     2, tag 1
+``next_line``     0.11 s   324         20     1, tag 0
+``read_table``    0.07 s   712         32     8, tag 7
+================  =======  ==========  =====  ====================================
+
+``read_table`` sent 50 early returns with the read's own line, 49 with line 3,
+52 that fail the header check and 67 with no read outstanding.
+
 6. What was not run
 ===================
 
@@ -415,6 +430,10 @@ The following were not covered by these runs.
 * The routed netlist was made from a netlist synthesized before the RTL's last
   two changes (commits 19c0442 and ee5384b, both in
   ``ipf_replay_engine.sv``). The synthesized run is of the current RTL.
+* Two cases of the Capoeira-IPF specification, section 8.4, are not driven by
+  the runs of section 5.3: both engines of a core due to request one line at
+  one edge, and an engine that waits while the other has a request of its
+  next line open.
 * The mutants of section 5 were applied by hand, and where the report leaves
   the bit or the pair of entry and core open, only the choices listed there
   were tried. The mutation check of signoff-4 drew its own mutants again.
