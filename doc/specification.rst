@@ -719,7 +719,12 @@ at the port, and a tag is free again one cycle after the return, so reads are
 at most 8/(R+1) per cycle, below 3/7 for R above 17. Eight engines give at
 most 56/R single-block prefetches per cycle (2.8 at R = 20, 0.76 at R = 74),
 less where new streams' reads and ignored returns hold tags. Streams that hit the line cache are not held
-back in this way. The workload run reports the rate that its traffic reaches.
+back in this way. The workload run reports the rate that its traffic reaches,
+and also the records that its cores walk through per cycle
+(``records_walked_per_cycle``), since a core moves on to its next record only
+once that record's trigger has been prefetched or its miss has waited. That
+figure has no limit and measures replay as the cores see it, where the
+prefetch rate also counts blocks sent twice.
 The workload run of the testbench reports the figures below, whose limits are
 the specification's.
 
