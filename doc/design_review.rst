@@ -208,3 +208,131 @@ for the plan, and each is fixed in the specification.
        queued or held in the write staging register (section 5.2).
      - ``+test=credit_stall`` and ``+test=wrap``, with one credit every
        other cycle so that lines queue while closed lines bypass.
+
+3. Review of one engine per line of a stream
+============================================
+
+Run depth-rates-1 measured about three line requests per history line at
+depths 4 and 8, where section 8.4 promised one. When a miss reached record 0
+of a line that one engine was still fetching as its next line, no window held
+that record, the lookup found the same line and the other engine started a
+new stream on it, after which both engines followed the stream. The change
+gives a new stream to the engine that holds or follows its line, keeps an
+engine from fetching a line that the other one replays, and sizes the read
+table to the eight reads that can be outstanding (sections 5.4, 8.1, 8.4,
+8.5 and 12.2). Before the RTL was written, a reader who had only the
+requirements and the changed specification worked the cases below through
+it. The specification was changed for each finding except the eighth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - A read table of eight entries was argued from one read per engine, but
+       an engine chosen for a new stream could still send its own next-line
+       read, and an engine whose stream was replaced could read again while
+       the ignored return still held a tag. A ninth read then finds no tag.
+     - high
+     - An engine sends no read while a read for it is outstanding, also one
+       whose return it will ignore, and no read of its own while a new
+       stream's request is open for it. The table size rests on that rule
+       (sections 5.4 and 8.4).
+     - ``+test=read_table``, eight reads outstanding on four cores, and
+       the check in every run that each read finds a tag from 0 to 7
+       free; the pipeline model's check of one read per engine
+   * - 17
+     - A new stream on P misses the line cache while the chosen engine still
+       holds records of P - 1 and has P as its next line. The new stream
+       reads P, and the engine then reads P again as its next line.
+     - medium
+     - Requests are defined as open from the ask to the load. While a new
+       stream's request is open for an engine it sends no read of its own,
+       and the load makes P + 1 its next line (section 8.4).
+     - ``+test=stream_owner``, in which line 6 must be read once
+   * - 18
+     - With the engine's own read of P in flight, the new stream on P sent no
+       read and freed its slot. P then loaded from record 0 as a next line,
+       with the trigger not marked fetched and the lookahead not restarted,
+       so nothing was prefetched at LOOKAHEAD 1.
+     - medium
+     - The engine's own read becomes the new stream's read: the slot stays
+       busy, and the return loads P as a new stream, matched against the
+       miss (section 8.5).
+     - ``+test=stream_owner``: line 6 loads as a new stream with its
+       trigger fetched and a fresh count
+   * - 19
+     - The same rule could rely on a read whose return the engine will
+       ignore, because its stream was replaced since. The new stream on that
+       line was then lost.
+     - medium
+     - Only a read whose return will be loaded is adopted. Otherwise the new
+       read waits for the outstanding one and is sent (section 8.5).
+     - no run drives it; the reference model follows the rule
+   * - 20
+     - "Has already requested N" was not defined, and ending the stream had
+       no way back. When the other engine's request of N ended without a
+       load (an alias, or a new stream that replaced it), no engine followed
+       N.
+     - medium
+     - An engine waits while the other's request of its next line is open
+       and ends its stream only when the other holds that line with its
+       stream going on. If the request ends without a load, the waiting
+       engine requests the line itself (section 8.4).
+     - ``+test=next_line`` for the end of a stream; no run drives the
+       wait
+   * - 21
+     - The choice is read at E3 to E4, but on a line cache miss the line loads
+       a round trip later, while the other engine can reach the same line by
+       its own stream and read it too.
+     - low
+     - The chosen engine's request is open from the choice on, so the other
+       engine waits and then ends its stream when the line loads (section
+       8.4).
+     - no run drives it
+   * - 22
+     - A new-stream load, an own return, a pending next-line request and the
+       next-line decision can fall on one edge, and the text did not order
+       them. With both engines at an empty line register and a new stream
+       loading one of them, the tie rule ended the other's stream and the
+       line was lost.
+     - medium
+     - A new-stream load takes precedence at its edge, the loaded engine
+       drops its next-line request and requests nothing at that edge, the
+       decision reads the other engine's state as registered at the edge
+       before, and on a tie engine 2c + 1 waits rather than ends (section
+       8.4).
+     - no run drives it
+   * - 23
+     - A core loops back to record 0 of a held line P whose line cache entry
+       was evicted, while the holding engine's own read of P + 1 is in
+       flight. The new stream's read waits for that return, about two round
+       trips against one before.
+     - low
+     - Not changed. One read per engine bounds the read table, and the case
+       needs both an eviction and a loop within one line's replay.
+     - none; the cost is stated here
+   * - 24
+     - With one read per engine a tag is held from the read to one cycle
+       after its return, so reads run at most 8/(R + 1) per cycle, below the
+       stated 3/7 for a round trip R above 17 cycles, and the line cache row
+       of the rates ignored new streams' lookups.
+     - low
+     - The rates table states reads as at most 8/(R + 1) per cycle and the
+       line cache as one next-line access per line and one lookup per new
+       stream (section 12.2).
+     - ``+test=workload``, which prints reads and line cache accesses
+   * - 25
+     - The interface fixed the lowest free tag but not the edge at which a
+       freed tag can be taken again, so a testbench could not predict the
+       tag.
+     - low
+     - The interface requires only a tag from 0 to 7 that no outstanding read
+       holds (interface, section 3.1).
+     - ``+test=read_table``, with returns of tags 8 to 31, and the tag
+       check in every run
