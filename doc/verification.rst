@@ -219,8 +219,8 @@ prefix term of core 2 stuck at 1      upper bits of the trigger is missed    dif
 ``ipf_line_check.sv:75``,             a new stream's line that holds no      ``latency``, alias steps: 39 prefetches
 ``stage_new_stream_d`` stuck at 0 in  record equal to the miss is loaded     after a miss that the model answers with
 the good decision                     into an engine and prefetched          none
-``ipf_cache_port.sv:236``, bit 4 of   none, section 5.2                      not caught
-the tag constant inverted
+``ipf_cache_port.sv:236``, bit 4 of   none, section 5.2                      not caught; the logic was removed with
+the tag constant inverted                                                    the unused tags (section 5.2)
 ====================================  =====================================  ==========================================
 
 The added stimulus and checks are these.
@@ -299,23 +299,20 @@ control logic, the one left being that of section 5.2.
 5.2 Read tag comparator
 -----------------------
 
-The mutant sets the busy bit of tag t when the tag taken is t XOR 16, instead
-of t. At most eight reads can be outstanding, one per
-engine, because an engine asks for its next line only with its line register
-empty and a new stream's read waits for the chosen engine's own read
-(Capoeira-IPF specification, sections 8.5 and 12.2). Every run reports at most
-8 reads outstanding and tag 7 as the highest tag taken, also the index run,
-whose cache answers after 300 cycles while every new stream replaces a stream
-with a read in flight. Tags are taken lowest first. A mutant at t from 0 to 7
-would give a tag twice, which the cache model fails, so the surviving one has
-t from 8 to 31. For t from 8 to 15 and from 24 to 31 neither t nor t XOR 16 is
-ever taken, and nothing changes. For t from 16 to 23, tag t is marked busy
-whenever tag t - 16 is taken, but tag t is never wanted. A return with tag t
-would then be looked up in an entry of the read table that was never written.
-The cache never sends one, since tag t is never outstanding, and what the
-block does with an unwritten entry is fixed by no specification, so no check
-can rest on it. The mutant was applied with t = 8 and t = 16, and every run
-passed.
+The mutant set the busy bit of tag t when the tag taken was t XOR 16, instead
+of t. At most eight reads can be outstanding, one per engine, and every run
+reported tag 7 as the highest tag taken, so the mutant changed nothing that a
+port could show. It survived the mutation check of every whole run up to
+signoff-4.
+
+The read table now keeps eight tags, the number of reads that can be
+outstanding (Capoeira-IPF specification, section 5.4), and the free-tag
+compare of tags 8 to 31 was removed with them. The logic that remains for the
+upper tags is the lookup of a return, which must ignore every tag from 8 to
+31. The ``read_table`` run of section 5.3 answers each outstanding read t
+early with tags t + 8, t + 16 and t + 24, so a lookup that drops or mistakes
+bit 3 or bit 4 of the tag fails it, as the broken copies of section 5.3
+show.
 
 5.3 One engine per line of a stream
 -----------------------------------
