@@ -16,7 +16,7 @@ BENCH_KIT_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # Runs, with the extra plusargs of each
 BENCH_RUNS := workload latency credit_stall index_stream link_reset \
               reset_release reset_edges reset_random axi wrap \
-              stream_owner next_line read_table
+              stream_owner next_line read_table line_wait
 BENCH_ARGS_reset_random := +verilator+rand+reset+2
 
 # -----------------------------------------------------------------------------
