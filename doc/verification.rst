@@ -317,7 +317,7 @@ show.
 5.3 One engine per line of a stream
 -----------------------------------
 
-Three runs check the rules that keep each line of a stream in one engine
+Four runs check the rules that keep each line of a stream in one engine
 (Capoeira-IPF specification, sections 8.4 and 8.5) and the read table of
 eight tags (Capoeira-IPF interface, section 3.1). They replay the lines of the
 latency case, ten lines of seven records per core, one core after the other
@@ -328,7 +328,10 @@ derived from the specification. The reference model, run through the same
 steps, gives the same prefetches, hits and reads for ``next_line`` and for
 the second part of ``stream_owner``. It cannot stop a step while a read is in
 flight, so the first part of ``stream_owner`` rests on the specification
-alone.
+alone. For the tie of ``line_wait`` it gives the same prefetches, hits,
+reads and duplicates once the new stream of engine X on line 3 is applied by
+hand, and the two waits rest on the specification alone for the same
+reason.
 
 The runs are listed below.
 
@@ -355,7 +358,30 @@ Run               Stimulus                                      Checks          
                   returns with tags 8 to 31 in every fourth     the real return of its line; a
                   cycle that has no real return.                miss on line 3 then reads it from
                                                                 the cache
+``line_wait``     LOOKAHEAD 1, cache latency 200 cycles.        each stretch's prefetches in        8.4, 8.5
+                  Engine Y streams from line 1 and reads line   order, reads, LINE_CACHE_HITS,
+                  2, and while that read is in flight a miss    READS and DUPLICATES; at the tie
+                  on record 0 of line 3 goes to engine X. On    line 4 read once, no line cache
+                  cores 0 and 3 line 3 then loads into Y as     hit and the footprint of record 3
+                  well, and a miss on record 3 empties both     once, its copy a duplicate; on
+                  line registers at one edge. On core 1 X       core 1 line 4 read once and one
+                  moves on and reads line 4, and Y loads line   hit; on core 2 line 4 read twice,
+                  3, moves on and waits for that read. Core 2   the second read after the miss
+                  runs as core 1, and then a new stream on      that replaces X, and two hits
+                  line 2 replaces X while its read is in
+                  flight.
 ================  ============================================  ==================================  =========
+
+In ``line_wait`` both engines of a core hold line 3 because a new stream on a
+line that both engines hold or follow goes to the less recently used one
+(specification, section 8.5). Every block that the second engine sends of a
+record that the first has sent is dropped by the duplicate filter, so each
+such record adds its footprint to DUPLICATES and nothing at the port. At the
+tie, the engine that reads line 4 and the one that waits cannot be told apart
+at the ports. The read of line 4 once and no line cache hit show that one of
+them waited and then ended its stream: a second request at the tie, or while
+the read was in flight, would read line 4 again, and one after the load would
+hit in the line cache.
 
 In every run, each read must carry a tag from 0 to 7 and find at most seven
 reads outstanding. Each outstanding read in turn is answered early with its
@@ -411,6 +437,39 @@ Run               Time     Prefetches  Reads  Reads outstanding at most, top tag
 ``read_table`` sent 50 early returns with the read's own line, 49 with line 3,
 52 that fail the header check and 67 with no read outstanding.
 
+``line_wait`` was added later, on the RTL of commit 7beda19, and passed there
+from its first run. Each of its checks was seen to fail on a broken copy of
+the testbench, built once, in which a plusarg selects each change below.
+
+=================================================  ===============================================
+Broken copy                                        Result
+=================================================  ===============================================
+no miss on record 0 of line 3 before the tie, so   on cores 0 and 3, no line cache hit where one
+that only engine X holds line 3                    was expected, and no duplicates where 3 were
+                                                   expected, both there and at the tie
+no new stream on line 2 on core 2                  3 prefetches of 7, line 4 read once, not twice,
+                                                   1 line cache hit of 2 and READS up by 1 of 2
+cache latency of 20 cycles                         on cores 1 and 2 the last miss came 32 and 63
+                                                   cycles after the read of line 4, not in flight,
+                                                   and core 2 read line 4 once
+the replacing miss on line 2 taken as 1,000        line 4 read again before X was replaced
+cycles later than it came
+a miss on record 0 of line 5, 10 cycles after the  INDEX_DROPS up by 1 on every core
+one on line 1
+a wait for line 9 in place of lines 2 and 4        lines 2 and 4 never read as next lines, and the
+                                                   miss on line 3 not in flight
+=================================================  ===============================================
+
+With ``line_wait`` added, ``make bench`` on commit b891b46 passed all fourteen
+runs in 11.4 s on three threads, after a build of 511 s. ``line_wait`` took
+the time below.
+
+================  =======  ==========  =====  ====================================
+Run               Time     Prefetches  Reads  Reads outstanding at most, top tag
+================  =======  ==========  =====  ====================================
+``line_wait``     0.32 s   328         25     2, tag 1
+================  =======  ==========  =====  ====================================
+
 6. What was not run
 ===================
 
@@ -427,10 +486,6 @@ The following were not covered by these runs.
 * The routed netlist was made from a netlist synthesized before the RTL's last
   two changes (commits 19c0442 and ee5384b, both in
   ``ipf_replay_engine.sv``). The synthesized run is of the current RTL.
-* Two cases of the Capoeira-IPF specification, section 8.4, are not driven by
-  the runs of section 5.3: both engines of a core due to request one line at
-  one edge, and an engine that waits while the other has a request of its
-  next line open.
 * The mutants of section 5 were applied by hand, and where the report leaves
   the bit or the pair of entry and core open, only the choices listed there
   were tried. The mutation check of signoff-4 drew its own mutants again.
