@@ -284,8 +284,10 @@ it. The specification was changed for each finding except the eighth.
        and ends its stream only when the other holds that line with its
        stream going on. If the request ends without a load, the waiting
        engine requests the line itself (section 8.4).
-     - ``+test=next_line`` for the end of a stream; no run drives the
-       wait
+     - ``+test=next_line`` for the end of a stream, and ``+test=line_wait``
+       for the wait: it ends when the line loads into the other engine, and
+       the waiting engine reads the line itself when a new stream replaces
+       the other; the alias is not driven
    * - 21
      - The choice is read at E3 to E4, but on a line cache miss the line loads
        a round trip later, while the other engine can reach the same line by
@@ -307,7 +309,9 @@ it. The specification was changed for each finding except the eighth.
        decision reads the other engine's state as registered at the edge
        before, and on a tie engine 2c + 1 waits rather than ends (section
        8.4).
-     - no run drives it
+     - ``+test=line_wait`` for the tie, with both line registers emptied at
+       one edge and line 4 read once; a new-stream load at that edge is not
+       driven
    * - 23
      - A core loops back to record 0 of a held line P whose line cache entry
        was evicted, while the holding engine's own read of P + 1 is in
