@@ -46,7 +46,8 @@ pipeline model checks one read per engine (226,524 states). The RTL is in
 commits 81da16d and 717e962. Three testbench runs, written from the
 specification by another author, check the rules at the ports
 (``stream_owner``, ``next_line``, ``read_table``); the first two fail on the
-RTL of the old rules.
+RTL of the old rules. A fourth, ``line_wait``, added after the measurements
+below, drives the tie and the wait of section 8.4.
 
 3. Before and after
 ===================
