@@ -993,7 +993,8 @@ the engine that holds or follows its line, an engine does not fetch a line
 that the other replays, and the read table keeps eight tags (sections 5.4,
 8.4 and 8.5, commits 81da16d and 717e962, reviewed as cases 16 to 25 of the
 Capoeira-IPF design review). The netlist has about 3,350 cells fewer, and
-fills 51.2% of the frozen core with its scan flops. The floorplan generator
+fills 51.0% of the frozen core with its scan flops (52.0% for the netlist of
+the freeze, as the floorplan check measures it). The floorplan generator
 holds the frozen core, 993 rows of 3,310 sites, for every later netlist, so
 the outline stays as frozen and the starting utilization falls below the
 52% for which it was sized.
@@ -1024,6 +1025,11 @@ Signals and clocks use M1 to M7, outside the reserved tracks. Power uses the
 M1 and M2 rails, M5 straps over the rows and the macros, and M8 and M9 straps.
 The stacked vias from M5 to M8 are placed off the reserved tracks. The block's
 supply pins are its M9 straps.
+
+The tree's trunks carry a double-spacing rule. Where M7 has no two free tracks
+for a trunk's jog between M6 tracks, the router can take M4 and M5 for it, so
+after detailed routing every trunk with wire below M6 beyond its pins' via
+stacks loses that rule and is routed again.
 
 Static IR drop is at most 2% per rail, which is 12.6 mV at 0.63 V. The block is
 flat, so the whole budget belongs to it. The analysis uses 3 mW for each

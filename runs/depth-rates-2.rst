@@ -112,6 +112,7 @@ time and also fetches lines that the walk never reaches, so both its rate
 and its requests per line are higher. The four stated rates of the
 specification are equal at depths 4, 6 and 8 (record depth-figures-1).
 
-The synthesized netlist fills 51.2% of the frozen core with its scan flops,
-against 52.1% for the netlist of the freeze, because the outline stays as
-frozen (Capoeira-IPF specification, section 14.6).
+The synthesized netlist fills 51.0% of the frozen core with its scan flops,
+against 52.0% for the netlist of the freeze, as the floorplan check measures
+them, because the outline stays as frozen (Capoeira-IPF specification,
+section 14.6).
