@@ -29,10 +29,11 @@ signoff-1          ee5384b   GDS          +34.6   0    +4.5    0         0    56
 signoff-2          ee5384b   GDS          +41.6   0    +5.2    0         0    56.9%          49,087.2           -
 signoff-3          5845373   GDS          +36.2   0    +1.4    0         0    56.9%          49,087.2           -
 signoff-4          5845373   GDS          +52.2   0    +4.1    0         0    56.9%          49,087.2    17,830.2
+signoff-5          d044fe4   GDS          +64.5   0    +1.9    0         0    55.9%          49,087.2    17,349.7
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
 WNS of a sign-off run is the sign-off command's setup slack, the figure of
-record. Signoff-1 gave no timing verdict, so its figure is the project's
+record, and from signoff-5 on so is the hold figure. Signoff-1 gave no timing verdict, so its figure is the project's
 clock check. The clock check's figures of signoff-2 to signoff-4 (+33.3,
 +31.1 and +20.6 ps) are lower because its worst endpoint is an output port,
 captured at the reference register's early arrival (record signoff-4,
