@@ -70,7 +70,11 @@
       "+test=reset_edges",
       "+test=reset_random +verilator+rand+reset+2",
       "+test=axi",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=stream_owner",
+      "+test=next_line",
+      "+test=read_table",
+      "+test=line_wait"
     ]
   },
   "spec": "doc/specification.rst",
