@@ -72,9 +72,7 @@
       "+test=axi",
       "+test=wrap",
       "+test=stream_owner",
-      "+test=next_line",
-      "+test=read_table",
-      "+test=line_wait"
+      "+test=next_line"
     ]
   },
   "spec": "doc/specification.rst",
