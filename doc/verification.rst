@@ -475,6 +475,12 @@ Run               Time     Prefetches  Reads  Reads outstanding at most, top tag
 
 The following were not covered by these runs.
 
+* The sign-off command takes at most twelve runs of the testbench, the list
+  in ``design.json``: the ten runs of section 5.1 with ``stream_owner`` and
+  ``next_line``. ``read_table`` and ``line_wait`` run in ``make bench`` only,
+  so the sign-off command's bench, coverage and mutation checks, and CI, do
+  not run them.
+
 * Timing. Every run is without delays (``-nospecify``, no SDF), so shift and
   reset are checked as logic only. Shift timing is left to sign-off.
 * Capture. No pattern is captured with ``scan_en`` low, and there is no ATPG.
