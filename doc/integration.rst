@@ -19,7 +19,7 @@ interface, and the position, layer and width of every pin in the Capoeira-IPF
 pin order, which is generated from the final layout.
 
 The figures below that come from a layout are those of the whole sign-off run
-signoff-4, and each names that run. They rest on the kit's typical-only SRAM
+release-1.0, and each names that run. They rest on the kit's typical-only SRAM
 views (section 10).
 
 2. Clocks
@@ -89,7 +89,7 @@ is driven by a ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF.
 -----------------
 
 The chip places its own registers against the clock arrival inside the
-block. The table below gives, for mode ``func`` in run signoff-4, the mean
+block. The table below gives, for mode ``func`` in run release-1.0, the mean
 arrival that the port budgets count from, as the sign-off command measured
 it, and the latest and earliest arrival at any register or macro clock pin
 from the project's clock check (``make checks``, derates off). Every time is
@@ -98,15 +98,15 @@ in ps from the clock edge at the ``clk`` pin.
 ======  ========  ==========  ============  ============  ==============  ================
 Corner  clk mean  clk latest  clk earliest  axi_clk mean  axi_clk latest  axi_clk earliest
 ======  ========  ==========  ============  ============  ==============  ================
-SS      276.9     300.8       267.8         297.1         303.8           301.2
-TT      208.2     225.5       198.6         221.5         225.2           222.8
-FF      169.8     183.9       159.8         179.0         181.1           178.7
+SS      282.6     305.5       274.8         284.7         286.8           280.3
+TT      212.3     228.3       203.8         210.9         211.9           206.5
+FF      173.1     186.6       161.9         169.5         169.9           164.9
 ======  ========  ==========  ============  ============  ==============  ================
 
-At SS, for example, a core input may arrive at its pin up to 276.9 + 400 =
-676.9 ps after the edge at the ``clk`` pin. A core output is valid at its pin
-400 ps before the mean arrival of the next edge, at 1,276.9 - 400 =
-876.9 ps. The latest ``clk`` arrival stays
+At SS, for example, a core input may arrive at its pin up to 282.6 + 400 =
+682.6 ps after the edge at the ``clk`` pin. A core output is valid at its pin
+400 ps before the mean arrival of the next edge, at 1,282.6 - 400 =
+882.6 ps. The latest ``clk`` arrival stays
 below the insertion target of 350 ps (Capoeira-IPF specification, section
 13.3).
 
@@ -224,7 +224,7 @@ edges have passed in mode ``func``.
 ``bus_in`` is on the north edge and ``bus_out`` on the south edge. Each bit of
 ``bus_out`` lies directly below the same bit of ``bus_in``, on the same layer
 and with the same width, so the neighbours to the north and south can place
-their pins at the same offsets. In run signoff-4 the bits lie between x =
+their pins at the same offsets. In run release-1.0 the bits lie between x =
 150.993 um (bit 287) and x = 164.673 um (bit 0), 165 of them on M3 and 123 on
 M5. Each pin is listed in the Capoeira-IPF pin order, sections 4 and 5.
 
@@ -234,7 +234,7 @@ M5. Each pin is listed in the Capoeira-IPF pin order, sections 4 and 5.
 The block has 16 scan chains, from ``scan_in[c]`` to ``scan_out[c]``. They are
 stitched by location after placement, so their order changes with every
 layout, and the scan chain list of the hand-off views (section 9) gives it.
-The test controls and the chains of run signoff-4 are as follows.
+The test controls and the chains of run release-1.0 are as follows.
 
 =========================  ====================================================
 Item                       Value
@@ -243,9 +243,9 @@ Item                       Value
 ``scan_en``                shift enable, also the test enable of the clock
                            gates
 shift clock                ``clk`` at 100 MHz
-chain lengths, signoff-4   chain 0 1,495 flops, chains 1 to 15 1,496 flops,
-                           23,935 in all
-polarity, signoff-4        chain 0 inverted at ``scan_out``, chains 1 to 15 as
+chain lengths, release-1.0 chain 0 1,465 flops, chains 1 to 15 1,466 flops,
+                           23,455 in all
+polarity, release-1.0      chain 0 inverted at ``scan_out``, chains 1 to 15 as
                            shifted in
 flops in no chain          6, those of the two reset synchronizers and of the
                            clock divider
@@ -268,7 +268,7 @@ of the longest chain (Capoeira-IPF verification, section 4.2).
 The block's supply pins are its M9 straps, which run north to south over
 almost the whole height. Below them, M8 straps run east to west over the core
 and connect to the M5 straps over the rows and macros. The straps of run
-signoff-4 are as follows. The position of every M9 strap is listed in the
+release-1.0 are as follows. The position of every M9 strap is listed in the
 Capoeira-IPF pin order, section 6.
 
 =======  ===========  ==========  =======================  ====================
@@ -292,7 +292,7 @@ section 15). On the 0.064 um pitch of both layers the reserved tracks are
 0.256 um apart, the first at 0.016 um from the origin. They are the
 horizontal M6 tracks at y = 0.016 + 0.256 k um (1,060 tracks) and the
 vertical M7 tracks at x = 0.016 + 0.256 k um (707 tracks). The stacked vias
-from M5 to M8 are placed off them. The rule report of run signoff-4 found no
+from M5 to M8 are placed off them. The rule report of run release-1.0 found no
 signal or supply shape on a reserved track.
 
 8.3 IR drop and power
@@ -301,17 +301,17 @@ signal or supply shape on a reserved track.
 Static IR drop is limited to 2% per rail, and the block is flat, so the whole
 budget belongs to it. The analysis feeds each net from its M9 pins as ideal
 supplies, so the drop of the chip's grid comes on top. It runs at 0.70 V
-with the typical power of the testbench's workload run, 95.4 mW in run
-signoff-4, of which the macros take 57.9 mW. The macro power is what the
+with the typical power of the testbench's workload run, 92.9 mW in run
+release-1.0, of which the macros take 57.9 mW. The macro power is what the
 kit's SRAM views give (about 2.8 mW per macro) plus an estimate of 3 mW for
 each 64x256 macro and 1.5 mW for each 256x34 macro (24 mW for the 12
-macros). The drop of run signoff-4 is given below.
+macros). The drop of run release-1.0 is given below.
 
 ======  ========  =========  ==================
 Rail    Drop (%)  Drop (mV)  Worst point (um)
 ======  ========  =========  ==================
-VDD     0.69      4.82       (155.574, 93.150)
-VSS     0.72      5.06       (155.034, 93.420)
+VDD     0.63      4.41       (155.547, 74.790)
+VSS     0.58      4.08       (74.883, 102.864)
 ======  ========  =========  ==================
 
 9. Hand-off views
@@ -369,7 +369,7 @@ setup, hold and clock-to-output figures) in the SS model and in flat timing
 of the routed block at SS, and passes when every figure agrees within 2.0 ps.
 The tolerance covers the model's interpolation between its load indices
 (5.76 and 11.52 fF around the 10 fF load) and its rounding to 0.01 ps. On
-the layout of run signoff-4 the largest difference was 0.55 ps.
+the layout of run release-1.0 the largest difference was 0.50 ps.
 
 10. Figures that rest on typical SRAM views
 ===========================================
