@@ -243,9 +243,9 @@ Item                       Value
 ``scan_en``                shift enable, also the test enable of the clock
                            gates
 shift clock                ``clk`` at 100 MHz
-chain lengths, release-1.0 chain 0 1,465 flops, chains 1 to 15 1,466 flops,
+chain lengths              chain 0 1,465 flops, chains 1 to 15 1,466 flops,
                            23,455 in all
-polarity, release-1.0      chain 0 inverted at ``scan_out``, chains 1 to 15 as
+polarity                   chain 0 inverted at ``scan_out``, chains 1 to 15 as
                            shifted in
 flops in no chain          6, those of the two reset synchronizers and of the
                            clock divider
