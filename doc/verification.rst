@@ -34,14 +34,15 @@ to the SI pin of the next scan flop, and on from its QN pin, until the
 more than one, stops the trace. The list gives each chain's length and
 polarity, and a second list gives its flops in order.
 
-The chains of the current layout (stage ``6_final``) are listed below.
+The chains of the layout of run release-1.0 (stage ``6_final``) are listed
+below.
 
 =========  ======  ===============================
 Chain      Flops   Polarity at ``scan_out``
 =========  ======  ===============================
-0          1,495   inverted
-1 to 15    1,496   as shifted in
-Total      23,935
+0          1,465   inverted
+1 to 15    1,466   as shifted in
+Total      23,455
 =========  ======  ===============================
 
 Each chain's polarity follows from its length alone, so no link between two
@@ -81,27 +82,28 @@ passed.
 3.2 Results
 -----------
 
-The runs below were made on the layout's routed netlist (119,660 cells).
+The runs below were made on the routed netlist of run release-1.0 (109,992
+cells), the first within ``make signoff``.
 
 =====================  ====  =====================================================  =======
 Run                    Seed  Result                                                 Time
 =====================  ====  =====================================================  =======
-``scan-sim``           1     pass, 47,873 bits compared, none unknown               4.2 s
-``scan-sim``           7     pass, 47,873 bits compared, none unknown               3.7 s
-``scan-sim-mutant``    1     fail, 2 of 16 chains (see below)                       4.2 s
+``scan-sim``           1     pass, 46,913 bits compared, none unknown               \-
+``scan-sim``           7     pass, 46,913 bits compared, none unknown               \-
+``scan-sim-mutant``    1     fail, 2 of 16 chains (see below)                       3.8 s
 =====================  ====  =====================================================  =======
 
 ``make scan-sim-mutant`` swaps the SI connections of flop 100 of chain 3
-(``u_registers.hist_base_q[1][28]``) and flop 700 of chain 9
-(``core_slot[0].u_compactor.trigger_next_high_q[23]``) in a copy of the
+(``u_write_buffer.entry_pointer_q[53][19]``) and flop 700 of chain 9
+(``u_replay.engine_slot[1].u_engine.line_q[3][62]``) in a copy of the
 netlist, and passes only where the shift test fails. The test failed on both
-chains, which were then 2,096 and 896 flops long.
+chains, whose lengths the swap changes.
 
 ==========  ==========  ==========  =======
 Chain       Compared    Mismatches  Unknown
 ==========  ==========  ==========  =======
-3           2,992       900         599
-9           2,992       1,201       0
+3           2,932       866         599
+9           2,932       1,167       0
 ==========  ==========  ==========  =======
 
 4. Reset simulation
@@ -161,17 +163,17 @@ Output                                            Must be known
 4.2 Results
 -----------
 
-The runs of ``make xcheck`` and ``make xcheck-mutant`` gave the results
-below. Each time includes the build of the simulation, and the synthesized
-netlist took another 11 s to make.
+The runs of ``make xcheck`` within ``make signoff`` of run release-1.0 and a
+later ``make xcheck-mutant`` on the same build gave the results below. Each
+time includes the build of the simulation.
 
 =================  =================================  =======  ======  ===================================  =====
 Run                Design                             Cells    Shift   Result                               Time
 =================  =================================  =======  ======  ===================================  =====
-``xcheck-rtl``     RTL                                \-       16      pass, 36 reads answered              1.6 s
-``xcheck-synth``   netlist synthesized from the RTL   88,632   16      pass, 36 reads answered              2.1 s
-``xcheck-routed``  routed netlist                     119,660  1,512   pass, 36 reads answered              3.3 s
-``xcheck-mutant``  RTL with one reset taken out       \-       16      fail, 197 unknown outputs            1.5 s
+``xcheck-rtl``     RTL                                \-       16      pass, 36 reads answered              1.7 s
+``xcheck-synth``   netlist synthesized from the RTL   85,544   16      pass, 36 reads answered              11.8 s
+``xcheck-routed``  routed netlist                     109,992  1,482   pass, 36 reads answered              3.0 s
+``xcheck-mutant``  RTL with one reset taken out       \-       16      fail, 197 unknown outputs            1.4 s
 =================  =================================  =======  ======  ===================================  =====
 
 ``make xcheck-mutant`` removes ``bvalid_q <= 1'b0`` from the reset branch of
@@ -294,7 +296,10 @@ With these runs the coverage check of the sign-off command passes, with 1,149
 of 1,149 lines and 491 of 495 branches of the RTL covered. In the whole
 sign-off run signoff-4, with every check of this section in place, the bench
 check passed and the mutation check caught 29 of 30 mutants and 20 of 20 in
-control logic, the one left being that of section 5.2.
+control logic, the one left being that of section 5.2. In run release-1.0,
+with the RTL and the twelve runs of the sign-off command's bench of section
+5.3, it caught 30 of 30 and 20 of 20, and the coverage check passed with all
+lines and 99.0% of branches.
 
 5.2 Read tag comparator
 -----------------------
@@ -489,9 +494,7 @@ The following were not covered by these runs.
   during traffic are covered by the testbench's reset runs, in two states.
 * Traffic. Apart from the STATUS reads, every input stays low, so most valids
   stay low and the data check applies to the read response only.
-* The routed netlist was made from a netlist synthesized before the RTL's last
-  two changes (commits 19c0442 and ee5384b, both in
-  ``ipf_replay_engine.sv``). The synthesized run is of the current RTL.
 * The mutants of section 5 were applied by hand, and where the report leaves
   the bit or the pair of entry and core open, only the choices listed there
-  were tried. The mutation check of signoff-4 drew its own mutants again.
+  were tried. The mutation checks of signoff-4 and release-1.0 drew their own
+  mutants again.
