@@ -787,9 +787,8 @@ registers have taken their new values, therefore sees what the silicon sees.
 An AXI access can wait one extra ``clk`` cycle for such an edge.
 
 Integrated clock gates (``ICGx1_ASAP7_75t_L``, behind wrapper
-``ipf_clock_gate``) gate the large load-enabled registers and nothing else:
-each engine's line register, each core's two line registers and the line
-staging register. Their test enable is ``scan_en``.
+``ipf_clock_gate``) clock every register group that loads on one enable,
+as section 13.4 gives.
 
 13.2 Modes
 ----------
@@ -824,6 +823,95 @@ insertion delay, ``axi_clk``        420 ps
 ==================================  =======================
 
 The port budgets are given with the ports in the Capoeira-IPF interface.
+
+13.4 Clock gating
+-----------------
+
+Every group of at least 8 register bits that loads on one enable takes its
+clock from an ``ipf_clock_gate`` instance driven by that enable, and holds its
+value with no load multiplexer. A gated group keeps the function of release
+1.0 at the ports in every cycle, resets included. The groups of release 1.0
+that already had a gate (the line assembly slots, the engine line registers,
+the write buffer's staging register and the line cache's stage register) stay
+as they are. The groups gated in release 1.1 are listed below, with the bits
+behind one gate and the number of gates.
+
+===============================  ==========================  ======  =====  ====================================
+Unit                             Group                       Bits    Gates  Enable
+===============================  ==========================  ======  =====  ====================================
+Replay engine (8)                window entry                66      32     line taken, or record inserted in
+                                                                            that entry
+Replay engine (8)                expansion address           58      8      prefetch emitted
+Replay engine (8)                read, fetch and current     20      24     each pointer's own load
+                                 pointers
+Replay engine (8)                head mask                   8       8      prefetch emitted
+Write buffer                     entry pointer               20      64     entry written
+Write buffer                     staging pointer             20      1      staging register loaded
+History line cache               tag                         16      64     tag written
+History line cache               lookup and stage pointers   20      2      stage loaded
+Duplicate filter                 entry block                 58      16     entry inserted
+Index table                      entry                       42      16     entry written
+Prefetch queue (4)               entry                       58      16     entry written
+Retire compactor (4)             trigger, next trigger,      16 to   20     record opened or extended; timer
+                                 record, footprint, timer    66             restart
+Core port (4)                    retire address              58      4      retire accepted
+Miss control (4)                 stream and lookup address,  20, 58  12     each register's own load
+                                 stream pointer
+Line assembly (4)                close, write, current and   20      16     each pointer's own load
+                                 candidate pointers
+Cache port                       read tag pointer, read      20      10     tag taken, read queued
+                                 queue pointer
+Read arbiter                     read pointer                20      1      read chosen
+Registers                        counters, history bases,    10 to   17     counter step, register write,
+                                 timeout, request, read      32             request capture, access
+                                 data
+===============================  ==========================  ======  =====  ====================================
+
+The rules below decide each group's form.
+
+- A group of fewer than 8 bits, a register that loads in every cycle (the
+  response bus stages, port registers without a hold, state and valid flags
+  that take a new value every cycle), and a group whose bits load on
+  different enables keep their present form. A register array whose entries
+  load apart is gated by entry.
+- The test enable of every gate is ``scan_en``. In mode ``shift`` every gate
+  is open and every chain shifts at 100 MHz. In mode ``func`` ``scan_en`` is
+  0.
+- A group with a reset value has its gate opened also while the
+  synchronized reset of its domain is asserted (enable OR reset), because in
+  release 1.0 the reset acts through the load multiplexer at every edge. Every
+  gated register therefore takes its reset value during a reset of its domain,
+  and an unknown enable cannot leave a gated clock unknown in reset, since 1
+  or X is 1.
+- A gate's enable must settle at the gate's latch before the gate's own clock
+  edge, which after the clock tree arrives ahead of its registers' edge by the
+  gate's delay and by the tree below it. Placed timing at SS gives the gates'
+  clock pins a latency of -90 ps against the registers, the lead of a gate
+  that drives a buffer level, so an enable path is timed as the tree will
+  time it. A group whose enable ends a long path (the engine's
+  match-and-advance, the duplicate filter's inserts) is split by entry, so
+  that each gate drives its 58 to 66 flops directly with no buffer level
+  below it. A group is gated only where its enable path meets timing with
+  that latency at placement. A group that cannot keeps its multiplexer and is
+  listed in the run record with its slack.
+- The engine's match-and-advance stays a one-cycle loop: a trigger compare
+  per record, a priority select and a pointer update, with the window's
+  enable taken from the same cycle.
+
+The clock tree treats a gate as one buffer level. A gate is placed at the
+centre of its registers. Every clock net except the last-level nets into
+flops and macros is a trunk on M6 and M7, the nets from a gate to buffers
+below it included (section 15). Insertion delay stays within 350 ps at SS and
+skew within 80 ps over every register, gated or free-running, at every
+corner.
+
+13.5 Power target
+-----------------
+
+Logic power, the workload's power at TT less that of the 12 macros, is at most
+28.0 mW in release 1.1, against 35.0 mW in release 1.0 (run release-1.0). It
+is measured by the sign-off power analysis with the workload activity, and
+checked against this target by the project's power report.
 
 14. Floorplan
 =============
@@ -1010,9 +1098,9 @@ Rule               Implementation
 =================  ===========================================================
 clock trunks       every clock net from the root down to the last buffer level
                    before the flops is routed on M6 and M7 only, apart from the
-                   via stacks to cell pins. A clock net is a leaf net when all
-                   its loads are flop or macro clock pins, and only leaf nets
-                   use lower layers.
+                   via stacks to cell pins. A clock gate counts as a buffer
+                   level. A clock net is a leaf net when its loads are flop or
+                   macro clock pins, and only leaf nets use lower layers.
 padding            one site (0.054 um) on each side of every scan flop and of
                    every cell with five or more signal pins. Supply pins do not
                    count.
@@ -1026,10 +1114,11 @@ M1 and M2 rails, M5 straps over the rows and the macros, and M8 and M9 straps.
 The stacked vias from M5 to M8 are placed off the reserved tracks. The block's
 supply pins are its M9 straps.
 
-The tree's trunks carry a double-spacing rule. Where M7 has no two free tracks
-for a trunk's jog between M6 tracks, the router can take M4 and M5 for it, so
-after detailed routing every trunk with wire below M6 beyond its pins' via
-stacks loses that rule and is routed again.
+The tree's trunks carry a double-spacing rule, which they keep through
+routing. Detailed routing takes the trunks first, so that they find two free
+tracks on M7 for each jog between M6 tracks before signal nets fill them. A
+trunk left without its rule, or with wire below M6 beyond its pins' via
+stacks, fails the routing step.
 
 Static IR drop is at most 2% per rail, which is 12.6 mV at 0.63 V. The block is
 flat, so the whole budget belongs to it. The analysis uses 3 mW for each
