@@ -48,3 +48,33 @@ $(EQUIV_DIR)/passed: $(RTL) $(EQUIV_NETLIST) build/synth/ipf.v tools/equivalence
 	touch $@
 
 equivalence: $(EQUIV_DIR)/passed
+
+# -----------------------------------------------------------------------------
+# New RTL against the previous release
+# -----------------------------------------------------------------------------
+
+# The previous release's RTL is taken from its commit. Its reference keeps
+# the scan outputs, which the synthesized netlist ties low as the RTL does.
+RELEASE_PREVIOUS ?= d2d3e21
+RELEASE_EQUIV_DIR := build/release_equivalence
+
+.PHONY: release-equivalence
+
+$(RELEASE_EQUIV_DIR)/passed: $(RTL) build/synth/ipf.v tools/release_equivalence.yaml
+	rm -rf $(RELEASE_EQUIV_DIR) && mkdir -p $(RELEASE_EQUIV_DIR)/in $(RELEASE_EQUIV_DIR)/previous
+	git archive $(RELEASE_PREVIOUS) rtl | tar -x -C $(RELEASE_EQUIV_DIR)/previous
+	TMPDIR=/tmp $(EQUIV_TASKSET) gatesyn ref --top ipf $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    --findings $(RELEASE_EQUIV_DIR)/in/findings.txt -o $(RELEASE_EQUIV_DIR)/in/previous.v \
+	    $(RELEASE_EQUIV_DIR)/previous/rtl/ipf_pkg.sv \
+	    $$(ls $(RELEASE_EQUIV_DIR)/previous/rtl/*.sv | grep -v '/ipf_pkg.sv$$') \
+	    > $(RELEASE_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(RELEASE_EQUIV_DIR)/ref.log; exit 1; }
+	cp build/synth/ipf.v $(RELEASE_EQUIV_DIR)/in/netlist.v
+	cp -r build/synth/stages $(RELEASE_EQUIV_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	    tools/release_equivalence.yaml > $(RELEASE_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(RELEASE_EQUIV_DIR)) && $(EQUIV_TASKSET) eqcheck --config job.yaml > run.log 2>&1 \
+	    || { status=$$?; grep -i 'verdict\|differ' run.log | tail -20 | cut -c 1-300; echo "release equivalence: exit $$status"; exit 1; }
+	grep -o 'Verdict: .*' $(RELEASE_EQUIV_DIR)/run.log | cut -c 1-100
+	touch $@
+
+release-equivalence: $(RELEASE_EQUIV_DIR)/passed
