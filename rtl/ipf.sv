@@ -228,6 +228,7 @@ module ipf
 
     ipf_core_port u_core_port (
       .clk              (clk),
+      .scan_en          (scan_en),
       .reset            (reset),
       .retire_valid     (retire_valid[c]),
       .retire_ready     (retire_ready[c]),
@@ -246,6 +247,7 @@ module ipf
 
     ipf_retire_compactor u_compactor (
       .clk           (clk),
+      .scan_en       (scan_en),
       .reset         (reset),
       .retire_valid  (retire_valid_q),
       .retire_addr   (retire_addr_q),
@@ -349,6 +351,7 @@ module ipf
 
   ipf_cache_port u_cache_port (
     .clk                (clk),
+    .scan_en            (scan_en),
     .reset              (reset),
     .cache_req_valid    (cache_req_valid),
     .cache_req          (cache_req),
@@ -476,6 +479,7 @@ module ipf
 
   ipf_registers u_registers (
     .clk                  (clk),
+    .scan_en              (scan_en),
     .clk_phase            (clk_phase),
     .reset                (reset),
     .axi_reset            (axi_reset),

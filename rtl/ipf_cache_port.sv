@@ -6,6 +6,7 @@ module ipf_cache_port
   import ipf_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
 
   // Cache link

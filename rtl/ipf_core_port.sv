@@ -6,6 +6,7 @@ module ipf_core_port
   import ipf_pkg::*;
 (
   input  logic  clk,
+  input  logic  scan_en,
   input  logic  reset,
 
   // Core side

@@ -6,6 +6,7 @@ module ipf_dup_filter
   import ipf_pkg::*;
 (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             reset,
 
   input  logic [CORES-1:0] candidate_valid,

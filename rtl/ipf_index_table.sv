@@ -6,6 +6,7 @@ module ipf_index_table
   import ipf_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  reset,
 
   // Index writes from line assembly

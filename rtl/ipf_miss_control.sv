@@ -6,6 +6,7 @@ module ipf_miss_control
   import ipf_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  reset,
 
   // Miss port register

@@ -6,6 +6,7 @@ module ipf_prefetch_queue
   import ipf_pkg::*;
 (
   input  logic  clk,
+  input  logic  scan_en,
   input  logic  reset,
 
   // From the duplicate filter

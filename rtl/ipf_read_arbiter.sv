@@ -6,6 +6,7 @@ module ipf_read_arbiter
   import ipf_pkg::*;
 (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               reset,
   input  logic               cache_link_active,
 

@@ -6,6 +6,7 @@ module ipf_registers
   import ipf_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        clk_phase,
   input  logic        reset,
   input  logic        axi_reset,

@@ -127,6 +127,7 @@ module ipf_replay
 
     ipf_miss_control u_miss_control (
       .clk                   (clk),
+      .scan_en               (scan_en),
       .reset                 (reset),
       .miss_valid            (miss_valid[c]),
       .miss_addr             (miss_addr[c]),
@@ -164,6 +165,7 @@ module ipf_replay
 
     ipf_prefetch_queue u_prefetch_queue (
       .clk             (clk),
+      .scan_en         (scan_en),
       .reset           (reset),
       .push            (select_unique[c]),
       .push_addr       (select_addr[c]),
@@ -270,6 +272,7 @@ module ipf_replay
 
   ipf_index_table u_index_table (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .reset               (reset),
     .write_valid         (index_write_valid),
     .write_trigger       (index_write_trigger),
@@ -343,6 +346,7 @@ module ipf_replay
 
   ipf_read_arbiter u_read_arbiter (
     .clk               (clk),
+    .scan_en           (scan_en),
     .reset             (reset),
     .cache_link_active (cache_link_active),
     .engine_request    (read_request),
@@ -357,6 +361,7 @@ module ipf_replay
 
   ipf_dup_filter u_dup_filter (
     .clk              (clk),
+    .scan_en          (scan_en),
     .reset            (reset),
     .candidate_valid  (select_valid),
     .candidate_addr   (select_addr),

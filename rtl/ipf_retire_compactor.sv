@@ -6,6 +6,7 @@ module ipf_retire_compactor
   import ipf_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
 
   // Retires from the port register
