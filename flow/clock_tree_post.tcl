@@ -230,6 +230,11 @@ utl::info FLW 918 "clock tree: [llength $divided_nets] nets from the divider to 
 # constraints find once the tree is marked as built.
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
+
+# The gates' lead of the placement constraints is measured from here on.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    unset_clock_latency [get_pins [get_full_name $gate]/CLK]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Scan shift times the AXI inputs against the mean arrival of clk, which
