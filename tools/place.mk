@@ -31,10 +31,10 @@ FLOW_SETTINGS := flow/config.mk flow/parasitics.tcl
 # Netlist into the database
 # -----------------------------------------------------------------------------
 
-$(LAYOUT_RESULT)/1_synth.odb: $(NETLIST) $(call stamp,place_synth,$(SDC_FUNC) $(FLOW_SETTINGS))
+$(LAYOUT_RESULT)/1_synth.odb: $(NETLIST) $(call stamp,place_synth,$(SDC_FUNC) flow/gate_lead.sdc $(FLOW_SETTINGS))
 	mkdir -p $(LAYOUT_RESULT)
 	cp $(NETLIST) $(LAYOUT_RESULT)/1_2_yosys.v
-	cp $(SDC_FUNC) $(LAYOUT_RESULT)/1_2_yosys.sdc
+	cat $(SDC_FUNC) flow/gate_lead.sdc > $(LAYOUT_RESULT)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # -----------------------------------------------------------------------------
