@@ -340,3 +340,137 @@ it. The specification was changed for each finding except the eighth.
        holds (interface, section 3.1).
      - ``+test=read_table``, with returns of tags 8 to 31, and the tag
        check in every run
+
+3. Review of release 1.1
+========================
+
+Release 1.1 gates the clocks of held registers and derives a smaller outline
+(specification, sections 13.4, 13.5 and 14). The change alters the clock
+structure, so it was reviewed twice before its RTL was written: the plan of
+the change by one reader with the requirements and the plan, and the changed
+specification by another with the requirements and the specification alone.
+The cases are listed below, the plan's as 26 to 30 and the specification's as
+31 to 37.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - In release 1.0 the reset acts through the load multiplexer at every
+       edge. Gated, a 32-bit event counter at 1,234 sees no edge while
+       ``rst_n`` is held alone, because its enable is 0, so an AXI read in the
+       first cycle after the reset returns 1,234. From power-up an engine's
+       window and pointer are X, so its gated clock stays X through the
+       reset.
+     - high
+     - The gate of every group with a reset value also opens while its
+       reset is asserted, so 1 or X is 1 (section 13.4).
+     - the locked reset runs (``+test=reset_release``, ``reset_edges``,
+       ``reset_random``, ``link_reset``); the four-state reset simulation of
+       RTL and netlists; the release equivalence proof
+   * - 27
+     - At placement the clocks are ideal. After the tree a gate feeding an
+       engine window leads its flops by 85 to 95 ps, so an enable path of
+       the match-and-advance loop with +40 ps placed slack ends near -50 ps,
+       after the RTL that chose the gate is frozen.
+     - high
+     - Placed timing gives the gates' clock pins their lead as a negative
+       latency, the window is split by entry so each gate drives its flops
+       directly, and a clock tree trial confirms the leads before the freeze
+       (section 13.4).
+     - the run record's worst enable-to-gate path of each large group at
+       placement and after the tree, at SS
+   * - 28
+     - A 512-bit engine line register presents 236 fF, so buffers sit under
+       its gate. A trunk rule written as "root to the gates" would let the
+       nets from the gate to those buffers route on M2 to M5.
+     - medium
+     - Every clock net except the last-level nets into flops and macros is
+       a trunk, a gate counting as a buffer level (sections 13.4 and 15).
+     - the rule report on the routed database: trunk wire 0 off M6 and M7
+   * - 29
+     - Cells and macros fall by about 1,100 um2. With release 1.0's die the
+       netlist fills 49.7% of the core and the 52% check fails; with a new
+       die the locked width and height fail.
+     - medium
+     - The locked limits bound the die by area and aspect until the
+       release's RTL freeze, and then take the new outline (section 14.1).
+     - the lock comparison and the outline goals; the floorplan check at 52%
+       on the new outline
+   * - 30
+     - About 10,800 load multiplexers leave and about 500 gates come in, so
+       the SLVT share rises by a factor of about 1.135, and enable paths
+       that lose 50 to 95 ps can push cells to SLVT.
+     - low
+     - The share is reported with every placed and routed run against the
+       new cell count.
+     - the cell check in every placed and routed run
+   * - 31
+     - The gate cell ``ICGx1`` allows 46 fF and gives a 354 ps transition
+       and 171 ps delay into a 66-flop window entry at SS, over the flops'
+       320 ps limit, and its real lead is its delay, not 90 ps, so an enable
+       path with +50 ps at placement ends near -31 ps after the tree.
+     - high
+     - The wrapper's cell is ``ICGx5`` (92 fF, about 73 ps and 114 ps at
+       45 fF). Placement uses a lead of 75 ps for a gate that drives its
+       flops alone and 90 ps for one with a buffer level. Every gated enable
+       path is timed again with propagated clocks after the tree (section
+       13.4).
+     - the clock tree trial's leads and enable paths in the run record; the
+       sign-off's slew check
+   * - 32
+     - The head mask's listed enable, "prefetch emitted", misses the loads
+       of a new head after a match, a removal or a new stream, so the engine
+       would expand a stale mask.
+     - medium
+     - The enable of every gate is the OR of every condition under which
+       release 1.0 gives the group a new value, and the table names the main
+       loads only. A new head expands its footprint directly, so the mask
+       register loads only on an emit (section 13.4).
+     - the release equivalence proof; ``+test=workload``,
+       ``+test=latency``
+   * - 33
+     - The compactor timer listed as loading on "timer restart" alone would
+       never count, and a line would not close on its timeout.
+     - medium
+     - The timer loads on a restart or a count step (section 13.4).
+     - the release equivalence proof; ``+test=traffic`` lines closed by
+       timeout in ``+test=workload``
+   * - 34
+     - "Enable OR reset" opens the read data's gate at every edge of a
+       ``clk`` reset, including the edges at which ``axi_clk`` rises, which
+       section 13.1 forbids for registers the ``axi_clk`` domain reads.
+     - medium
+     - A register that the ``axi_clk`` domain reads opens its gate only
+       under the phase-qualified condition of release 1.0 (section 13.4).
+     - the release equivalence proof; ``+test=axi``, ``+test=reset_random``
+   * - 35
+     - The registers row gave 17 gates where the rule yields about 30
+       (eighteen counters, eight base words, byte strobes), and fields that
+       load with a listed group, such as the read table's core and engine,
+       were left out.
+     - low
+     - The table gives about 30 gates for the registers, gating by byte
+       where strobes load bytes apart, and narrower fields on the same
+       enable join the group's gate (section 13.4).
+     - the gate count of the synthesized netlist in the run record
+   * - 36
+     - Section 13.4 bound insertion to 350 ps for every register, where the
+       divided clock's limit is 420 ps.
+     - low
+     - Insertion stays within the limit of section 13.3 for each clock.
+     - the project's clock check at every corner
+   * - 37
+     - The power target named neither corner, database nor activity window,
+       so no checker could decide which figure to compare.
+     - low
+     - The target is the sign-off power analysis of the routed design at TT
+       with the workload's activity, less the macros, given by the project's
+       power report (section 13.5).
+     - the power report of the release run

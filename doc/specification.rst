@@ -786,7 +786,7 @@ reset as well. A simulation, in which ``axi_clk`` rises after the ``clk``
 registers have taken their new values, therefore sees what the silicon sees.
 An AXI access can wait one extra ``clk`` cycle for such an edge.
 
-Integrated clock gates (``ICGx1_ASAP7_75t_L``, behind wrapper
+Integrated clock gates (``ICGx5_ASAP7_75t_L``, behind wrapper
 ``ipf_clock_gate``) clock every register group that loads on one enable,
 as section 13.4 gives.
 
@@ -834,37 +834,43 @@ value with no load multiplexer. A gated group keeps the function of release
 that already had a gate (the line assembly slots, the engine line registers,
 the write buffer's staging register and the line cache's stage register) stay
 as they are. The groups gated in release 1.1 are listed below, with the bits
-behind one gate and the number of gates.
+behind one gate and the number of gates. The last column names the main
+loads, and the enable of each gate is the OR of every condition under which
+release 1.0 gives the group a new value, its reset included.
 
 ===============================  ==========================  ======  =====  ====================================
-Unit                             Group                       Bits    Gates  Enable
+Unit                             Group                       Bits    Gates  Loads on
 ===============================  ==========================  ======  =====  ====================================
 Replay engine (8)                window entry                66      32     line taken, or record inserted in
                                                                             that entry
 Replay engine (8)                expansion address           58      8      prefetch emitted
 Replay engine (8)                read, fetch and current     20      24     each pointer's own load
                                  pointers
-Replay engine (8)                head mask                   8       8      prefetch emitted
+Replay engine (8)                head mask                   8       8      prefetch emitted (a new head
+                                                                            expands its footprint directly)
 Write buffer                     entry pointer               20      64     entry written
 Write buffer                     staging pointer             20      1      staging register loaded
 History line cache               tag                         16      64     tag written
 History line cache               lookup and stage pointers   20      2      stage loaded
-Duplicate filter                 entry block                 58      16     entry inserted
+Duplicate filter                 entry block and core        60      16     entry inserted
 Index table                      entry                       42      16     entry written
 Prefetch queue (4)               entry                       58      16     entry written
 Retire compactor (4)             trigger, next trigger,      16 to   20     record opened or extended; timer
-                                 record, footprint, timer    66             restart
+                                 record, footprint, timer    66             restart or count step
 Core port (4)                    retire address              58      4      retire accepted
 Miss control (4)                 stream and lookup address,  20, 58  12     each register's own load
                                  stream pointer
 Line assembly (4)                close, write, current and   20      16     each pointer's own load
                                  candidate pointers
-Cache port                       read tag pointer, read      20      10     tag taken, read queued
+Cache port                       read tag pointer with its   25      10     tag taken, read queued
+                                 core and engine, read
                                  queue pointer
 Read arbiter                     read pointer                20      1      read chosen
-Registers                        counters, history bases,    10 to   17     counter step, register write,
-                                 timeout, request, read      32             request capture, access
-                                 data
+Registers                        event counters, history     8 to    about  counter step, register or byte
+                                 bases, timeout, request,    32      30     write, request capture, access
+                                 read data
+AXI4-Lite slave                  write data, addresses,      10, 32  about  channel accepted, read answered
+                                 read data                           4
 ===============================  ==========================  ======  =====  ====================================
 
 The rules below decide each group's form.
@@ -873,27 +879,36 @@ The rules below decide each group's form.
   response bus stages, port registers without a hold, state and valid flags
   that take a new value every cycle), and a group whose bits load on
   different enables keep their present form. A register array whose entries
-  load apart is gated by entry.
+  load apart is gated by entry, and a register whose bytes load apart under
+  byte strobes is gated by byte where a byte is a group of its own. Narrower
+  fields that load on exactly the same enable as a gated group join its gate.
 - The test enable of every gate is ``scan_en``. In mode ``shift`` every gate
   is open and every chain shifts at 100 MHz. In mode ``func`` ``scan_en`` is
   0.
-- A group with a reset value has its gate opened also while the
-  synchronized reset of its domain is asserted (enable OR reset), because in
-  release 1.0 the reset acts through the load multiplexer at every edge. Every
-  gated register therefore takes its reset value during a reset of its domain,
-  and an unknown enable cannot leave a gated clock unknown in reset, since 1
-  or X is 1.
+- A group with a reset value has its gate opened also while the reset that
+  release 1.0 applies to it is asserted (enable OR reset), because in release
+  1.0 the reset acts through the load multiplexer at every edge. Every gated
+  register therefore takes its reset value during a reset of its domain, and
+  an unknown enable cannot leave a gated clock unknown in reset, since 1 or X
+  is 1. A register that the ``axi_clk`` domain reads changes only at ``clk``
+  edges at which ``axi_clk`` does not rise, in reset as well (section 13.1),
+  so its gate opens under that same qualified condition.
+- The wrapper's cell is ``ICGx5_ASAP7_75t_L``, which drives up to 92 fF: 66
+  scan flop clock pins (30.5 fF) and their wire, about 45 fF, at about 73 ps
+  and a 114 ps transition at SS. A gate with a larger group drives a buffer
+  level that the clock tree builds below it.
 - A gate's enable must settle at the gate's latch before the gate's own clock
   edge, which after the clock tree arrives ahead of its registers' edge by the
   gate's delay and by the tree below it. Placed timing at SS gives the gates'
-  clock pins a latency of -90 ps against the registers, the lead of a gate
-  that drives a buffer level, so an enable path is timed as the tree will
-  time it. A group whose enable ends a long path (the engine's
-  match-and-advance, the duplicate filter's inserts) is split by entry, so
-  that each gate drives its 58 to 66 flops directly with no buffer level
-  below it. A group is gated only where its enable path meets timing with
-  that latency at placement. A group that cannot keeps its multiplexer and is
-  listed in the run record with its slack.
+  clock pins that lead as a negative latency: 75 ps for a gate that drives at
+  most 72 pins, and 90 ps for a gate that drives a buffer level. A group whose
+  enable ends a long path (the engine's match-and-advance, the duplicate
+  filter's inserts) is split by entry, so that each gate drives its 58 to 66
+  flops directly. A clock tree trial on the placed design measures the leads
+  before the RTL freeze, and every gated enable path is timed again with
+  propagated clocks after the tree. A group whose enable path cannot meet
+  timing keeps its multiplexer and is listed in the run record with its
+  slack.
 - The engine's match-and-advance stays a one-cycle loop: a trigger compare
   per record, a priority select and a pointer update, with the window's
   enable taken from the same cycle.
@@ -901,17 +916,20 @@ The rules below decide each group's form.
 The clock tree treats a gate as one buffer level. A gate is placed at the
 centre of its registers. Every clock net except the last-level nets into
 flops and macros is a trunk on M6 and M7, the nets from a gate to buffers
-below it included (section 15). Insertion delay stays within 350 ps at SS and
-skew within 80 ps over every register, gated or free-running, at every
-corner.
+below it included (section 15). Insertion delay stays within the limits of
+section 13.3 for each clock, and skew within 80 ps over every register,
+gated or free-running, at every corner.
 
 13.5 Power target
 -----------------
 
-Logic power, the workload's power at TT less that of the 12 macros, is at most
-28.0 mW in release 1.1, against 35.0 mW in release 1.0 (run release-1.0). It
-is measured by the sign-off power analysis with the workload activity, and
-checked against this target by the project's power report.
+Logic power is the power of the block less that of the 12 macros, from the
+sign-off power analysis of the routed design at the TT corner with the
+activity of the testbench's workload run (the sustained traffic after reset
+and fill). It is at most 28.0 mW in release 1.1, against 35.0 mW in release
+1.0 (run release-1.0). The project's power report (``scripts/power_report.py``)
+reads the analysis's per-instance figures and gives the logic power with its
+split by unit and kind.
 
 14. Floorplan
 =============

@@ -6,13 +6,18 @@
 # gate's own delay and the tree below it. With ideal clocks at placement the
 # gates' clock pins get that lead as a negative latency, so that their enable
 # paths are timed and repaired as the tree will time them. The clock tree
-# step removes it once the clocks are propagated.
-set gate_lead_ps 90
+# step removes it once the clocks are propagated. A gate that drives more
+# pins than it can alone gets a buffer level below it, and a longer lead.
+set gate_lead_direct_ps   75
+set gate_lead_buffered_ps 90
+set gate_direct_pins      72
 
-set gate_clock_pins {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    lappend gate_clock_pins [get_pins [get_full_name $gate]/CLK]
-}
-if {[llength $gate_clock_pins] > 0} {
-    set_clock_latency -$gate_lead_ps $gate_clock_pins
+    set name  [get_full_name $gate]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction == input"]
+    if {[llength $loads] > $gate_direct_pins} {
+        set_clock_latency -$gate_lead_buffered_ps [get_pins $name/CLK]
+    } else {
+        set_clock_latency -$gate_lead_direct_ps [get_pins $name/CLK]
+    }
 }

@@ -9,7 +9,7 @@ module ipf_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_L u_cell (
+  ICGx5_ASAP7_75t_L u_cell (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -27,7 +27,7 @@ BENCH_ARGS_reset_random := +verilator+rand+reset+2
 # kit ships simulation models of its RVT cells only. Their function is that of
 # the LVT cells, so each model is copied under the LVT name into the build
 # folder.
-BENCH_KIT_CELLS := ICGx1:asap7sc7p5t_SEQ_RVT_TT_220101.v \
+BENCH_KIT_CELLS := ICGx5:asap7sc7p5t_SEQ_RVT_TT_220101.v \
                    INVx2:asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                    AO22x2:asap7sc7p5t_AO_RVT_TT_201020.v
 
