@@ -132,3 +132,23 @@ route-picture: $(LAYOUT_RESULT)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $(LAYOUT)/layout_full.png) DEF=$(abspath $(LAYOUT)/final.def) \
 	    openroad -no_splash -exit flow/picture.tcl > $(LAYOUT)/route_picture.log 2>&1
 	python3 flow/shrink_png.py $(LAYOUT)/layout_full.png doc/layout.png
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+
+# Lead and enable slack of every clock gate at SS: at placement with the
+# modelled lead, and after the tree with the lead measured.
+.PHONY: gate-report-place gate-report-cts
+
+gate-report-place: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb
+	mkdir -p $(CHECKS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/gate_report.tcl) RUN_LOG_NAME_STEM=gate_place \
+	    GATE_STAGE=3_6_place_repair_timing GATE_SDC_STAGE=3_place GATE_REPORT=$(abspath $(CHECKS)/gates_place.rpt) > /dev/null
+	grep FLW-0931 $(LAYOUT_LOG)/gate_place.log
+
+gate-report-cts: $(LAYOUT_RESULT)/4_cts.odb
+	mkdir -p $(CHECKS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/gate_report.tcl) RUN_LOG_NAME_STEM=gate_cts \
+	    GATE_STAGE=4_cts GATE_SDC_STAGE=4_cts GATE_REPORT=$(abspath $(CHECKS)/gates_cts.rpt) > /dev/null
+	grep FLW-0931 $(LAYOUT_LOG)/gate_cts.log
