@@ -589,13 +589,28 @@ def main():
         for net in design.instances[name][1].get("Y", []):
             leaves[name] += sum(1 for load, pin in design.loads[net] if load in gate_of and pin == "CLK")
     leaf_share = sum(power[name][1] for name in leaves if leaves[name]) / sum(leaves.values())
+    print("Clock gates present by module (uW)\n")
+    families = collections.defaultdict(list)
+    for row in measured:
+        families[re.sub(r"\[\d+\]", "[*]", owner(owner(row[0])))].append(row)
+    rows = []
+    for family, some in sorted(families.items(), key=lambda item: -len(item[1])):
+        bits = sum(row[2] for row in some)
+        rows.append([family, len(some), bits, f"{sum(row[1] for row in some) / len(some):.4f}",
+                     f"{sum(row[3] for row in some) / bits * 1e6:.3f}", f"{sum(row[4] for row in some) / len(some) * 1e6:.3f}",
+                     f"{sum(row[5] for row in some) / len(some) * 1e6:.3f}"])
+    print(table(["module", "gates", "registers", "mean rate", "a register", "a gate", "tree below a gate"], rows))
     rates = [row[1] for row in measured]
-    print(f"Measured on {len(measured)} clock gates with {sum(row[2] for row in measured)} registers, "
+    idle = [power[name][1] for name, gate in gate_of.items() if not gate and all(
+        activity.get(f"{name}.{pin}", (1.0, 0.0))[0] == 0 for pin in ("D", "QN"))]
+    print(f"\nMeasured on {len(measured)} clock gates with {sum(row[2] for row in measured)} registers, "
           f"enable rates {min(rates):.4f} to {max(rates):.4f}:")
     print(f"  gated register        {bit_fixed * 1e6:.4f} + {bit_slope * 1e6:.4f} x rate uW")
     print(f"  clock gate            {gate_fixed * 1e6:.4f} + {gate_slope * 1e6:.4f} x rate uW")
     print(f"  tree below a gate     {tree_slope * 1e6:.4f} x rate uW a register")
-    print(f"  free-running leaves   {leaf_share * 1e6:.4f} uW a register\n")
+    print(f"  free-running leaves   {leaf_share * 1e6:.4f} uW a register")
+    print(f"  free-running register {sum(idle) / len(idle) * 1e6:.4f} uW when its data never changes "
+          f"({len(idle)} registers)\n")
 
     # Enable groups of the free-running registers
     def net_rate(source, level):
@@ -646,22 +661,24 @@ def main():
     rows.append(["total", len(wide), len(chosen), sum(one["bits"] for one in wide), "",
                  milliwatts(sum(one["present"] for one in wide)), milliwatts(sum(one["saving"] for one in wide))])
     print(table(["unit", "groups", "with a saving", "bits", "mean rate", "present", "saving"], rows))
-
-    gain = sum(one["saving"] for one in chosen)
-    every = sum(one["saving"] for one in wide)
+    print()
+    for label, some in ((f"all {len(wide)} groups", wide), (f"the {len(chosen)} groups with a saving", chosen)):
+        present = sum(one["present"] for one in some)
+        gain = sum(one["saving"] for one in some)
+        print(f"{label}, {sum(one['bits'] for one in some)} bits: present {milliwatts(present)} mW, after "
+              f"{milliwatts(present - gain)} mW, saving {milliwatts(gain)} mW, logic power {milliwatts(logic)} mW "
+              f"now and {milliwatts(logic - gain)} mW after")
     cells = set().union(*(one["cells"] for one in wide))
     pairs = [one for one in wide if len(one["cover"]) > 1]
-    print(f"\nall {len(wide)} groups with {sum(one['bits'] for one in wide)} bits gated: saving "
-          f"{milliwatts(every)} mW, logic power {milliwatts(logic)} mW now and {milliwatts(logic - every)} mW after")
-    print(f"the {len(chosen)} groups with a saving, {sum(one['bits'] for one in chosen)} bits: saving "
-          f"{milliwatts(gain)} mW, logic power {milliwatts(logic - gain)} mW after")
     print(f"groups whose enable is the OR of two nets {len(pairs)} with {sum(one['bits'] for one in pairs)} bits")
     print(f"load multiplexer cells, reading their register back: {len(cells)}, "
           f"{sum(design.cell(name)['area'] for name in cells):.1f} um2, {milliwatts(sum(power[name][1] for name in cells))} mW")
     print(f"leaf clock buffers of the groups with a saving: {milliwatts(sum(one['tree'] for one in chosen))} mW less")
+    grouped = {name for one in results for name in one["members"]}
     print(f"groups under {args.min_width} bits {len(narrow)} with {sum(one['bits'] for one in narrow)} bits and "
           f"{milliwatts(sum(one['present'] for one in narrow))} mW; free-running registers in no group "
-          f"{len(free) - sum(one['bits'] for one in results)}")
+          f"{len(free) - len(grouped)} with {milliwatts(sum(power[name][1] for name in free if name not in grouped))} mW")
+
     # Toggles of a register output per cycle of the clock, against its group's load rate
     if args.clock not in activity:
         fail(f"no activity on the clock port {args.clock}")
