@@ -47,4 +47,6 @@ record. Route-1's hold miss was in scan shift at FF on the AXI inputs and was
 mended in route-2.
 
 The depth comparison of the workload, ``make depth-rates``, has its own
-record, depth-rates-1, outside this table, since it times no layout.
+record, depth-rates-1, outside this table, since it times no layout. So has
+the power analysis of release 1.0 by unit, kind and enable group, power-1,
+which reads the sign-off outputs of run release-1.0.
