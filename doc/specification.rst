@@ -926,10 +926,13 @@ gated or free-running, at every corner.
 Logic power is the power of the block less that of the 12 macros, from the
 sign-off power analysis of the routed design at the TT corner with the
 activity of the testbench's workload run (the sustained traffic after reset
-and fill). It is at most 28.0 mW in release 1.1, against 35.0 mW in release
-1.0 (run release-1.0). The project's power report (``scripts/power_report.py``)
-reads the analysis's per-instance figures and gives the logic power with its
-split by unit and kind.
+and fill). It is at most 26.0 mW in release 1.1, against 35.0 mW in release
+1.0 (run release-1.0). The analysis of release 1.0 by enable group (run
+power-1) expects 24.4 mW with every group of 8 bits or more gated, and the
+target leaves 1.6 mW for gates and gated registers dearer than that estimate,
+for the clock tree's changes and for cells on enable paths. The project's
+power report (``scripts/power_report.py``) reads the analysis's per-instance
+figures and gives the logic power with its split by unit and kind.
 
 14. Floorplan
 =============

@@ -17,6 +17,18 @@ def   = "build/layout/final.def"
 gds   = "build/layout/final.gds"
 
 # ------------------------------------------------------------------------------
+# Bench runs beyond the twelve of the design file
+# ------------------------------------------------------------------------------
+
+# The design file holds at most twelve bench runs. The read table and line
+# wait runs count for coverage and mutants here, though not at a release.
+[[extra_bench]]
+top       = "ipf_tb"
+files     = ["tb/ipf_tb.sv"]
+plusargs  = ["+test=read_table", "+test=line_wait"]
+timescale = "1ns/1ps"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
@@ -68,3 +80,14 @@ reason = "reset inputs, asserted and released through two flops on their own clo
 what   = "unread_input"
 names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "the registers are 32-bit words, so the byte offset of an AXI address is not decoded"
+
+# ------------------------------------------------------------------------------
+# Goals of release 1.1
+# ------------------------------------------------------------------------------
+
+# Logic power of the workload at TT, the total less the macros
+# (specification, section 13.5)
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 26.0
