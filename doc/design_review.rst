@@ -440,8 +440,8 @@ The cases are listed below, the plan's as 26 to 30 and the specification's as
        never count, and a line would not close on its timeout.
      - medium
      - The timer loads on a restart or a count step (section 13.4).
-     - the release equivalence proof; ``+test=workload``, whose lines
-       close by timeout at the end of traffic
+     - the release equivalence proof, which compares the timer's value
+       in every cycle
    * - 34
      - "Enable OR reset" opens the read data's gate at every edge of a
        ``clk`` reset, including the edges at which ``axi_clk`` rises, which
