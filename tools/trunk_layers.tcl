@@ -5,7 +5,8 @@
 # Global routing gives the trunks guides on M6 and M7 only, yet laypnr's
 # detailed router still took a few microns of M4 and M5 on them where it
 # met the grid's stacks. set_net_routing holds them to the two layers, and
-# leaves the ways into their pins free.
+# leaves the ways into their pins free. A net into a register or macro is a
+# leaf, the plain flops of the divider and reset synchronizers included.
 set block  [ord::get_db_block]
 set trunks {}
 foreach net [$block getNets] {
@@ -15,7 +16,7 @@ foreach net [$block getNets] {
     set leaf 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && ([$master isBlock] || [string match {[DS]DF*} [$master getName]])} {
+        if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]])} {
             set leaf 1
         }
     }
