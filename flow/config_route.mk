@@ -30,8 +30,9 @@ export SCAN_IN_HOLD_MARGIN    = 10
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 
-# Trunks that detailed routing left with wire below M6 are routed again.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_repair.tcl
+# Detailed routing stops with an error on a clock trunk that lost its
+# non-default rule or has wire off M6 and M7.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_check.tcl
 export TRUNK_OFFENDERS       = $(FLOW_DIR)/trunk_offenders.py
 
 # Ports whose buffer the repairs took out get one of these after the last
