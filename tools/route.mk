@@ -44,7 +44,7 @@ $(LAYOUT_RESULT)/5_1_grt.odb: $(LAYOUT_RESULT)/4_cts.odb $(call stamp,route_5_1,
 grt: $(LAYOUT_RESULT)/5_1_grt.odb
 
 $(LAYOUT_RESULT)/5_2_route.odb: $(LAYOUT_RESULT)/5_1_grt.odb \
-        $(call stamp,route_5_2,tools/trunk_layers.tcl flow/trunk_repair.tcl flow/trunk_offenders.py flow/rule_report.py $(ROUTE_SETTINGS))
+        $(call stamp,route_5_2,tools/trunk_layers.tcl flow/trunk_check.tcl flow/trunk_offenders.py flow/rule_report.py $(ROUTE_SETTINGS))
 	$(ORFS_ROUTE) do-5_2_route
 	$(call save_def,5_2_route)
 
