@@ -31,6 +31,7 @@ signoff-3          5845373   GDS          +36.2   0    +1.4    0         0    56
 signoff-4          5845373   GDS          +52.2   0    +4.1    0         0    56.9%          49,087.2    17,830.2
 signoff-5          d044fe4   GDS          +64.5   0    +1.9    0         0    55.9%          49,087.2    17,349.7
 release-1.0        d2d3e21   GDS          +64.5   0    +2.0    0         0    55.9%          49,087.2    17,349.7
+route-4            d2d3e21   routing      -       -    -       -         0    -                     -           -
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
 WNS of a sign-off run is the sign-off command's setup slack, the figure of
