@@ -138,6 +138,8 @@ The path arrives at 816.8 ps against the review's estimate of about 1,045 ps
 for a read that waits for the tag compares. The placement's worst setup slack
 at SS was +73.2 ps. For finding 8, the pin access step before global routing
 reported no cell pin without an access point (``stdCellPinNoAp = 0``), global
-routing ended with no overflow, and detailed routing with no violation. The
+routing ended with 4 gcell edges over their adjusted capacity by one track
+each, all with free tracks (first given here as no overflow), and detailed
+routing with no violation. The
 floorplan check of finding 8 runs in CI. For finding 10, the insertion delay
 of ``clk`` at SS was 300.8 ps against 350 ps (section 3).

@@ -10,8 +10,8 @@ The table below lists every run that decided something, with its record in
 this folder. Slack is in ps at the slow corner (SS) in mode ``func`` unless a
 column says otherwise. Placement runs time with ideal clocks, and routed runs
 with the clock tree and extracted parasitics. Hold is the worst over SS and FF
-and both modes. Overflow is global routing overflow in tracks, and DRC is the
-router's violation count. The figures rest on the kit's typical-only SRAM
+and both modes. Overflow is the global router's last report of tracks over
+the adjusted capacity of gcell edges, and DRC is the router's violation count. The figures rest on the kit's typical-only SRAM
 views and are estimates.
 
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
@@ -28,9 +28,9 @@ route-3            77528b1   GDS          +55.5   0    +4.7    0         0    57
 signoff-1          ee5384b   GDS          +34.6   0    +4.5    0         0    56.9%          49,087.2           -
 signoff-2          ee5384b   GDS          +41.6   0    +5.2    0         0    56.9%          49,087.2           -
 signoff-3          5845373   GDS          +36.2   0    +1.4    0         0    56.9%          49,087.2           -
-signoff-4          5845373   GDS          +52.2   0    +4.1    0         0    56.9%          49,087.2    17,830.2
-signoff-5          d044fe4   GDS          +64.5   0    +1.9    0         0    55.9%          49,087.2    17,349.7
-release-1.0        d2d3e21   GDS          +64.5   0    +2.0    0         0    55.9%          49,087.2    17,349.7
+signoff-4          5845373   GDS          +52.2   0    +4.1    4         0    56.9%          49,087.2    17,830.2
+signoff-5          d044fe4   GDS          +64.5   0    +1.9    6         0    55.9%          49,087.2    17,349.7
+release-1.0        d2d3e21   GDS          +64.5   0    +2.0    6         0    55.9%          49,087.2    17,349.7
 route-4            d2d3e21   routing      -       -    -       -         0    -                     -           -
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
@@ -46,6 +46,13 @@ place-2 (with scan flops), and the sign-off command's figure of the final
 layout from signoff-4 on. A dash marks a figure that the run did not
 record. Route-1's hold miss was in scan shift at FF on the AXI inputs and was
 mended in route-2.
+
+The adjusted capacity is what the router leaves on an edge after its layer
+adjustments, so an edge over it by one track still has free tracks. In
+signoff-4, signoff-5 and release-1.0 every such edge (4, 6 and 6 edges, one
+track each) had free tracks and none was short of tracks, and detailed routing
+ended with no violation. Those three records first gave 0 here. The earlier
+runs show the figure recorded then, whose router log was not kept.
 
 The depth comparison of the workload, ``make depth-rates``, has its own
 record, depth-rates-1, outside this table, since it times no layout. So has
