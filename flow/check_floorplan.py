@@ -368,6 +368,26 @@ def main():
     bad_layers = [pin["name"] for pin in signal_pins if pin["layer"] not in SIGNAL_LAYERS]
     report.check(not bad_layers, "pins on M1 to M7", " ".join(bad_layers[:3]))
 
+    # Pin access: every pin on a routing track of its layer, along its edge,
+    # and no two pins of one edge and layer on one track.
+    for side in "WENS":
+        axis = "Y" if side in "WE" else "X"
+        pins = [pin for pin in signal_pins if edge[pin["name"]] == side]
+        off_track, crowded, gaps = [], [], []
+        for layer in sorted({pin["layer"] for pin in pins}):
+            grids = [(start, count, step) for grid_axis, start, count, step, name in placed.tracks
+                     if name == layer and grid_axis == axis]
+            lines = {start + index * step for start, count, step in grids for index in range(count)}
+            pitch = min((step for _, _, step in grids), default=0)
+            along = sorted(pin["y"] if axis == "Y" else pin["x"] for pin in pins if pin["layer"] == layer)
+            off_track += [f"{layer} {value / 1000:.3f}" for value in along if value not in lines]
+            steps = [b - a for a, b in zip(along, along[1:])]
+            crowded += [f"{layer} {a / 1000:.3f} shared" for a, b in zip(along, along[1:]) if b - a < pitch]
+            if steps:
+                gaps.append(f"{layer} {min(steps) / 1000:.3f} um least, {sum(steps) / len(steps) / 1000:.3f} um mean")
+        report.check(pins and not off_track and not crowded, f"{side} pins on tracks, one pin a track",
+                     f"{len(pins)} pins, " + "; ".join(gaps + off_track[:2] + crowded[:2]))
+
     # Routing layers and the chip's mesh tracks
     layer_settings = [settings.get(name, "") for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER")]
     report.check(all(layer in SIGNAL_LAYERS for layer in layer_settings), "flow routes signals on M1 to M7 only",
