@@ -58,11 +58,19 @@ module ipf_read_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|engine_grant) begin
-      read_engine_q  <= chosen_engine;
-      read_pointer_q <= chosen_pointer;
-    end
+  // Read register
+  logic read_clk;
+
+  ipf_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (|engine_grant),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_engine_q  <= chosen_engine;
+    read_pointer_q <= chosen_pointer;
   end
 
   assign read_valid   = read_valid_q;
