@@ -100,7 +100,10 @@ module ipf_replay_engine
   // State
   // ---------------------------------------------------------------------------
 
+  // Each window entry loads from its own gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   record_t                  window_q [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [DEPTH-1:0]         valid_q;
   logic [DEPTH-1:0]         head_q;
   record_t                  line_q [LINE_RECORDS];
@@ -393,13 +396,38 @@ module ipf_replay_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < DEPTH; j++) begin
-      if (take_line) begin
-        if (j < LINE_RECORDS) begin
-          window_q[j] <= staged_record[(j < LINE_RECORDS) ? j : 0];
+  // ---------------------------------------------------------------------------
+  // Window entries, one clock gate each
+  // ---------------------------------------------------------------------------
+
+  // The entry enables end the match-and-advance path through insert_slot, so
+  // each entry has its own gate to keep the gate's load at 66 flops.
+  for (genvar j = 0; j < DEPTH; j++) begin : window_entry
+    logic entry_write;
+    logic entry_clk;
+
+    ipf_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (j < LINE_RECORDS) begin : line_entry
+      assign entry_write = take_line | (insert_slot[j] & line_holds);
+
+      always_ff @(posedge entry_clk) begin
+        if (take_line) begin
+          window_q[j] <= staged_record[j];
+        end else begin
+          window_q[j] <= line_record;
         end
-      end else if (insert_slot[j] & line_holds) begin
+      end
+    end else begin : insert_entry
+      // A new line has no record for this entry and leaves it as it is.
+      assign entry_write = ~take_line & insert_slot[j] & line_holds;
+
+      always_ff @(posedge entry_clk) begin
         window_q[j] <= line_record;
       end
     end
@@ -456,10 +484,19 @@ module ipf_replay_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit & head_fetched) begin
+  logic mask_clk;
+
+  ipf_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (head_fetched) begin
       head_mask_q <= mask_after;
-    end else if (emit) begin
+    end else begin
       head_mask_q <= head_mask;
     end
   end
@@ -476,10 +513,17 @@ module ipf_replay_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      out_addr_q <= emit_addr;
-    end
+  logic address_clk;
+
+  ipf_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    out_addr_q <= emit_addr;
   end
 
   assign prefetch_valid      = out_valid_q;
@@ -676,14 +720,44 @@ module ipf_replay_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_line | load_next) begin
-      current_pointer_q <= result_pointer;
-      fetch_pointer_q   <= result_next_pointer;
-    end
+  // Pointer registers
+  logic current_clk;
+  logic fetch_clk;
+  logic read_clk;
+
+  ipf_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (take_line | load_next),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_pointer_q <= result_pointer;
+  end
+
+  ipf_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (take_line | load_next),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_pointer_q <= result_next_pointer;
+  end
+
+  ipf_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (stream_granted | own_granted),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (stream_granted) begin
       read_pointer_q <= stream_pointer;
-    end else if (own_granted) begin
+    end else begin
       read_pointer_q <= fetch_pointer_q;
     end
   end
