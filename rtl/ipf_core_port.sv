@@ -72,10 +72,20 @@ module ipf_core_port
   // Address registers
   // ---------------------------------------------------------------------------
 
+  logic retire_address_clk;
+
+  ipf_clock_gate u_retire_address_gate (
+    .clk         (clk),
+    .enable      (~retire_hold),
+    .test_enable (scan_en),
+    .gated_clk   (retire_address_clk)
+  );
+
+  always_ff @(posedge retire_address_clk) begin
+    retire_addr_q <= retire_addr;
+  end
+
   always_ff @(posedge clk) begin
-    if (!retire_hold) begin
-      retire_addr_q <= retire_addr;
-    end
     miss_addr_q <= miss_addr;
   end
 
