@@ -90,7 +90,6 @@ module ipf_retire_compactor
   always_ff @(posedge clk) begin
     if (reset) begin
       open_q          <= 1'b0;
-      timer_q         <= 16'd0;
       flush_pending_q <= 1'b0;
     end else if (stall) begin
       flush_pending_q <= flush_pending_q | flush;
@@ -101,11 +100,26 @@ module ipf_retire_compactor
       end else if (flush_now || timeout_now) begin
         open_q <= 1'b0;
       end
-      if (retire) begin
-        timer_q <= 16'd1;
-      end else if (open_q && timer_q != 16'hffff) begin
-        timer_q <= timer_q + 16'd1;
-      end
+    end
+  end
+
+  // Timer
+  logic timer_clk;
+
+  ipf_clock_gate u_timer_gate (
+    .clk         (clk),
+    .enable      (reset | (~stall & (retire | (open_q & (timer_q != 16'hffff))))),
+    .test_enable (scan_en),
+    .gated_clk   (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk) begin
+    if (reset) begin
+      timer_q <= 16'd0;
+    end else if (retire) begin
+      timer_q <= 16'd1;
+    end else begin
+      timer_q <= timer_q + 16'd1;
     end
   end
 
@@ -127,20 +141,52 @@ module ipf_retire_compactor
 
   assign retire_next_high = retire_addr[57:4] ^ carry_in;
 
-  always_ff @(posedge clk) begin
-    if (!stall && open_new) begin
-      trigger_q           <= retire_addr;
-      trigger_next_high_q <= retire_next_high;
-    end
+  // Trigger and its upper bits plus one
+  // The two registers load together but take a gate each, so that every gate
+  // drives its flops without a buffer level.
+  logic trigger_load;
+  logic trigger_clk;
+  logic trigger_next_clk;
+
+  assign trigger_load = ~stall & open_new;
+
+  ipf_clock_gate u_trigger_gate (
+    .clk         (clk),
+    .enable      (trigger_load),
+    .test_enable (scan_en),
+    .gated_clk   (trigger_clk)
+  );
+
+  ipf_clock_gate u_trigger_next_gate (
+    .clk         (clk),
+    .enable      (trigger_load),
+    .test_enable (scan_en),
+    .gated_clk   (trigger_next_clk)
+  );
+
+  always_ff @(posedge trigger_clk) begin
+    trigger_q <= retire_addr;
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (open_new) begin
-        footprint_q <= 8'd0;
-      end else if (retire && fold) begin
-        footprint_q <= footprint_q | footprint_set;
-      end
+  always_ff @(posedge trigger_next_clk) begin
+    trigger_next_high_q <= retire_next_high;
+  end
+
+  // Footprint
+  logic footprint_clk;
+
+  ipf_clock_gate u_footprint_gate (
+    .clk         (clk),
+    .enable      (~stall & (open_new | (retire & fold))),
+    .test_enable (scan_en),
+    .gated_clk   (footprint_clk)
+  );
+
+  always_ff @(posedge footprint_clk) begin
+    if (open_new) begin
+      footprint_q <= 8'd0;
+    end else begin
+      footprint_q <= footprint_q | footprint_set;
     end
   end
 
@@ -158,12 +204,19 @@ module ipf_retire_compactor
 
   // The record register follows the open record whenever it is free, so that
   // only the valid bit waits for the fold decision.
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      record_q.trigger   <= trigger_q;
-      record_q.footprint <= footprint_q;
-      record_close_q     <= flush_now | timeout_now;
-    end
+  logic record_clk;
+
+  ipf_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (~stall),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_q.trigger   <= trigger_q;
+    record_q.footprint <= footprint_q;
+    record_close_q     <= flush_now | timeout_now;
   end
 
   assign record_valid = record_valid_q;
