@@ -131,14 +131,33 @@ module ipf_line_assembly
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (switch_register) begin
-      candidate_count_q   <= close_now ? current_count_q + 3'd1 : current_count_q;
-      candidate_pointer_q <= close_now ? write_pointer_q : current_pointer_q;
-    end
-    if (close_now) begin
-      current_pointer_q <= write_pointer_q;
-    end
+  // Candidate pointer and count
+  logic candidate_clk;
+
+  ipf_clock_gate u_candidate_pointer_gate (
+    .clk         (clk),
+    .enable      (switch_register),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    candidate_count_q   <= close_now ? current_count_q + 3'd1 : current_count_q;
+    candidate_pointer_q <= close_now ? write_pointer_q : current_pointer_q;
+  end
+
+  // Current pointer
+  logic current_clk;
+
+  ipf_clock_gate u_current_pointer_gate (
+    .clk         (clk),
+    .enable      (close_now),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_pointer_q <= write_pointer_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -147,21 +166,41 @@ module ipf_line_assembly
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer_q <= '0;
-      close_pulse_q   <= 1'b0;
+      close_pulse_q <= 1'b0;
     end else begin
       close_pulse_q <= close_now;
-      if (close_now) begin
-        write_pointer_q <= write_pointer_q + 20'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close_now) begin
-      close_register_q <= current_q;
-      close_pointer_q  <= write_pointer_q;
+  logic write_clk;
+
+  ipf_clock_gate u_write_pointer_gate (
+    .clk         (clk),
+    .enable      (reset | close_now),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (reset) begin
+      write_pointer_q <= '0;
+    end else begin
+      write_pointer_q <= write_pointer_q + 20'd1;
     end
+  end
+
+  logic close_clk;
+
+  ipf_clock_gate u_close_pointer_gate (
+    .clk         (clk),
+    .enable      (close_now),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk) begin
+    close_register_q <= current_q;
+    close_pointer_q  <= write_pointer_q;
   end
 
   assign close_valid         = close_now;
