@@ -106,21 +106,50 @@ module ipf_cache_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_grant ? read_queue_valid_q[1] : 1'b0) begin
+  // Queue head
+  logic head_shift;
+  logic head_push;
+  logic read_head_clk;
+
+  assign head_shift = read_grant & read_queue_valid_q[1];
+  assign head_push  = read_push & (read_grant | ~read_queue_valid_q[0]);
+
+  ipf_clock_gate u_read_head_gate (
+    .clk         (clk),
+    .enable      (head_shift | head_push),
+    .test_enable (scan_en),
+    .gated_clk   (read_head_clk)
+  );
+
+  always_ff @(posedge read_head_clk) begin
+    if (head_shift) begin
       read_queue_core_q[0]    <= read_queue_core_q[1];
       read_queue_pointer_q[0] <= read_queue_pointer_q[1];
       read_queue_engine_q[0]  <= read_queue_engine_q[1];
-    end else if (read_push && (read_grant || !read_queue_valid_q[0])) begin
+    end else begin
       read_queue_core_q[0]    <= read_core;
       read_queue_pointer_q[0] <= read_pointer;
       read_queue_engine_q[0]  <= read_engine;
     end
-    if (read_push && read_queue_valid_q[0] && !read_grant) begin
-      read_queue_core_q[1]    <= read_core;
-      read_queue_pointer_q[1] <= read_pointer;
-      read_queue_engine_q[1]  <= read_engine;
-    end
+  end
+
+  // Second entry
+  logic tail_push;
+  logic read_tail_clk;
+
+  assign tail_push = read_push & read_queue_valid_q[0] & ~read_grant;
+
+  ipf_clock_gate u_read_tail_gate (
+    .clk         (clk),
+    .enable      (tail_push),
+    .test_enable (scan_en),
+    .gated_clk   (read_tail_clk)
+  );
+
+  always_ff @(posedge read_tail_clk) begin
+    read_queue_core_q[1]    <= read_core;
+    read_queue_pointer_q[1] <= read_pointer;
+    read_queue_engine_q[1]  <= read_engine;
   end
 
   // ---------------------------------------------------------------------------
@@ -255,11 +284,21 @@ module ipf_cache_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_grant) begin
-      tag_engine_q[free_tag]  <= read_queue_engine_q[0];
-      tag_core_q[free_tag]    <= read_queue_core_q[0];
-      tag_pointer_q[free_tag] <= read_queue_pointer_q[0];
+  // Tag entries, one clock gate each
+  for (genvar t = 0; t < READ_TAGS; t++) begin : tag_entry
+    logic tag_clk;
+
+    ipf_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (read_grant & (free_tag == 3'(t))),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_engine_q[t]  <= read_queue_engine_q[0];
+      tag_core_q[t]    <= read_queue_core_q[0];
+      tag_pointer_q[t] <= read_queue_pointer_q[0];
     end
   end
 

@@ -311,14 +311,25 @@ module ipf_write_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      for (int i = 0; i < 16; i++) begin
-        if (queue_select[c] && tail_q[c] == 4'(i)) begin
-          entry_pointer_q[16*c + i] <= candidate_pointer[c];
-        end
+  // Entry pointers, one clock gate per row
+  for (genvar c = 0; c < 4; c++) begin : core_queue
+    for (genvar i = 0; i < 16; i++) begin : row
+      logic entry_clk;
+
+      ipf_clock_gate u_entry_pointer_gate (
+        .clk         (clk),
+        .enable      (queue_select[c] & (tail_q[c] == 4'(i))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_pointer_q[16*c + i] <= candidate_pointer[c];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (queue_write) begin
       order_core_q[order_tail_q] <= queue_core;
     end
@@ -383,11 +394,18 @@ module ipf_write_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_read) begin
-      staging_core_q    <= oldest_row_q[5:4];
-      staging_pointer_q <= entry_pointer_q[oldest_row_q];
-    end
+  logic staging_pointer_clk;
+
+  ipf_clock_gate u_staging_pointer_gate (
+    .clk         (clk),
+    .enable      (drain_read),
+    .test_enable (scan_en),
+    .gated_clk   (staging_pointer_clk)
+  );
+
+  always_ff @(posedge staging_pointer_clk) begin
+    staging_core_q    <= oldest_row_q[5:4];
+    staging_pointer_q <= entry_pointer_q[oldest_row_q];
   end
 
   // ---------------------------------------------------------------------------
