@@ -58,8 +58,11 @@ module ipf_line_cache
   // Tags
   // ---------------------------------------------------------------------------
 
+  // Each tag is written from its own gated clock.
   logic [SETS-1:0]        tag_valid_q;
+  /* verilator lint_off MULTIDRIVEN */
   logic [TAG_BITS_LC-1:0] tag_q [SETS];
+  /* verilator lint_on MULTIDRIVEN */
 
   // ---------------------------------------------------------------------------
   // Fill from a return that passes the header check
@@ -183,13 +186,20 @@ module ipf_line_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      new_stream_q2 <= new_stream_launch;
-      core_q2       <= launch_core;
-      engine_q2     <= launch_engine;
-      pointer_q2    <= launch_pointer;
-    end
+  logic lookup_clk;
+
+  ipf_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    new_stream_q2 <= new_stream_launch;
+    core_q2       <= launch_core;
+    engine_q2     <= launch_engine;
+    pointer_q2    <= launch_pointer;
   end
 
   // ---------------------------------------------------------------------------
@@ -268,9 +278,21 @@ module ipf_line_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill) begin
-      tag_q[fill_set] <= return_pointer[POINTER_BITS-1:4];
+  for (genvar s = 0; s < SETS; s++) begin : tag_slot
+    logic tag_write;
+    logic tag_clk;
+
+    assign tag_write = fill & (fill_set == 6'(s));
+
+    ipf_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_write),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_q[s] <= return_pointer[POINTER_BITS-1:4];
     end
   end
 
@@ -307,15 +329,22 @@ module ipf_line_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_load) begin
-      stage_from_return_q3 <= capture;
-      stage_new_stream_q3  <= stage_new_stream_d;
-      stage_line_hit_q3    <= ~capture & line_hit_q2;
-      stage_core_q3        <= stage_core_d;
-      stage_engine_q3      <= capture ? return_engine : engine_q2;
-      stage_pointer_q3     <= stage_pointer_d;
-    end
+  logic stage_pointer_clk;
+
+  ipf_clock_gate u_stage_pointer_gate (
+    .clk         (clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_pointer_clk)
+  );
+
+  always_ff @(posedge stage_pointer_clk) begin
+    stage_from_return_q3 <= capture;
+    stage_new_stream_q3  <= stage_new_stream_d;
+    stage_line_hit_q3    <= ~capture & line_hit_q2;
+    stage_core_q3        <= stage_core_d;
+    stage_engine_q3      <= capture ? return_engine : engine_q2;
+    stage_pointer_q3     <= stage_pointer_d;
   end
 
   // ---------------------------------------------------------------------------
