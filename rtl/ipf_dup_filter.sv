@@ -19,8 +19,11 @@ module ipf_dup_filter
   localparam int ENTRIES = 16;
 
   logic [ENTRIES-1:0] valid_q;
+  // Each entry is written from its own gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0]         core_q [ENTRIES];
   addr_t              block_q [ENTRIES];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]         next_entry_q;
 
   // ---------------------------------------------------------------------------
@@ -85,9 +88,27 @@ module ipf_dup_filter
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      for (int c = 0; c < CORES; c++) begin
+  // The entry's gate enable ends the duplicate compare and the ranking, a
+  // long path into the early clock of the gate.
+  for (genvar k = 0; k < ENTRIES; k++) begin : entry_slot
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = |write_select[k];
+
+    ipf_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    // Core 0 is the default, since the gate opens only when a core selects
+    // the entry.
+    always_ff @(posedge entry_clk) begin
+      core_q[k]  <= 2'd0;
+      block_q[k] <= candidate_addr[0];
+      for (int c = 1; c < CORES; c++) begin
         if (write_select[k][c]) begin
           core_q[k]  <= 2'(c);
           block_q[k] <= candidate_addr[c];

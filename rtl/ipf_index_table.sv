@@ -38,7 +38,10 @@ module ipf_index_table
     // Write queue
     // -------------------------------------------------------------------------
 
+    // Each entry is written from its own gated clock.
+    /* verilator lint_off MULTIDRIVEN */
     logic [ENTRY_BITS-1:0] entry_q [QUEUE_DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic [1:0]            head_q;
     logic [1:0]            tail_q;
     logic [2:0]            count_q;
@@ -72,9 +75,21 @@ module ipf_index_table
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push) begin
-        entry_q[tail_q] <= {index_of(write_trigger[c]), tag_of(write_trigger[c]), write_pointer[c]};
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : entry_slot
+      logic entry_write;
+      logic entry_clk;
+
+      assign entry_write = push & (tail_q == 2'(i));
+
+      ipf_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_write),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q[i] <= {index_of(write_trigger[c]), tag_of(write_trigger[c]), write_pointer[c]};
       end
     end
 

@@ -72,10 +72,17 @@ module ipf_miss_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (miss_active) begin
-      lookup_addr_q1 <= miss_addr;
-    end
+  logic lookup_clk;
+
+  ipf_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (miss_active),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_addr_q1 <= miss_addr;
   end
 
   // ---------------------------------------------------------------------------
@@ -110,11 +117,31 @@ module ipf_miss_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      stream_addr_q    <= lookup_addr_q1;
-      stream_pointer_q <= index_pointer;
-    end
+  // The slot's 78 bits are split over two gates, each within the fanout of
+  // one gate cell.
+  logic stream_address_clk;
+  logic stream_pointer_clk;
+
+  ipf_clock_gate u_stream_address_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (stream_address_clk)
+  );
+
+  ipf_clock_gate u_stream_pointer_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (stream_pointer_clk)
+  );
+
+  always_ff @(posedge stream_address_clk) begin
+    stream_addr_q <= lookup_addr_q1;
+  end
+
+  always_ff @(posedge stream_pointer_clk) begin
+    stream_pointer_q <= index_pointer;
   end
 
   // ---------------------------------------------------------------------------

@@ -30,7 +30,9 @@ module ipf_prefetch_queue
   logic       peer_up_q;
   logic       credit_q;
   logic [3:0] credits_q;
+  /* verilator lint_off MULTIDRIVEN */
   addr_t      entry_q [QUEUE_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0] head_q;
   logic [1:0] tail_q;
   logic [2:0] count_q;
@@ -89,9 +91,23 @@ module ipf_prefetch_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enqueue) begin
-      entry_q[tail_q] <= push_addr;
+  // Each entry is written from its own gated clock. The enable follows the
+  // duplicate filter's insert, a long path into the early clock of the gate.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : entry_slot
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = enqueue & (tail_q == 2'(i));
+
+    ipf_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[i] <= push_addr;
     end
   end
 
