@@ -58,11 +58,15 @@ module ipf_registers
   logic        enable_q;
   logic [3:0]  core_enable_q;
   logic        flush_q;
-  logic [15:0] timeout_q;
   logic [3:0]  lookahead_q;
   logic [4:0]  hist_size_q;
   pointer_t    hist_mask_q;
+
+  // Bytes written from their own gated clocks
+  /* verilator lint_off MULTIDRIVEN */
+  logic [15:0] timeout_q;
   addr_t       hist_base_q [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]  peer_up_q;
 
   // ---------------------------------------------------------------------------
@@ -107,13 +111,20 @@ module ipf_registers
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      write_q <= request_write;
-      word_q    <= request_word;
-      wdata_q <= request_wdata;
-      wstrb_q <= request_wstrb;
-    end
+  logic request_clk;
+
+  ipf_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    write_q <= request_write;
+    word_q  <= request_word;
+    wdata_q <= request_wdata;
+    wstrb_q <= request_wstrb;
   end
 
   // ---------------------------------------------------------------------------
@@ -204,31 +215,28 @@ module ipf_registers
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      ack_rdata <= write_q ? 32'd0 : read_data;
-    end
+  // The read data is seen by the AXI domain. Its gate opens only with an
+  // access, which falls at an edge at which axi_clk does not rise.
+  logic read_data_clk;
+
+  ipf_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    ack_rdata <= write_q ? 32'd0 : read_data;
   end
 
   // ---------------------------------------------------------------------------
   // Register writes
   // ---------------------------------------------------------------------------
 
-  function automatic logic [31:0] merge(logic [31:0] old_value, logic [31:0] new_value,
-                                        logic [3:0] strobe);
-    logic [31:0] result;
-    for (int b = 0; b < 4; b++) begin
-      result[8*b +: 8] = strobe[b] ? new_value[8*b +: 8] : old_value[8*b +: 8];
-    end
-    return result;
-  endfunction
+  localparam logic [15:0] TIMEOUT_RESET = 16'd1024;
 
-  logic [31:0] base_written;
-  logic [4:0]  hist_size_clamped;
-
-  assign base_written = merge(base_high ? {6'd0, hist_base_q[base_core][57:32]}
-                                        : hist_base_q[base_core][31:0],
-                              wdata_q, wstrb_q);
+  logic [4:0] hist_size_clamped;
 
   assign hist_size_clamped = (wdata_q[4:0] < 5'd4)  ? 5'd4
                            : (wdata_q[4:0] > 5'd20) ? 5'd20
@@ -239,11 +247,10 @@ module ipf_registers
       enable_q      <= 1'b1;
       core_enable_q <= 4'hf;
       flush_q       <= 1'b0;
-      timeout_q     <= 16'd1024;
       lookahead_q   <= 4'd8;
       hist_size_q   <= 5'd12;
       for (int c = 0; c < 4; c++) begin
-        hist_base_q[c] <= '0;
+        hist_base_q[c][57:56] <= '0;
       end
     end else begin
       flush_q <= write_enable & (word_q == WORD_CTRL) & wstrb_q[1] & wdata_q[8];
@@ -252,23 +259,67 @@ module ipf_registers
           enable_q      <= wdata_q[0];
           core_enable_q <= wdata_q[7:4];
         end
-        if (word_q == WORD_TIMEOUT && wstrb_q[0]) begin
-          timeout_q[7:0] <= wdata_q[7:0];
-        end
-        if (word_q == WORD_TIMEOUT && wstrb_q[1]) begin
-          timeout_q[15:8] <= wdata_q[15:8];
-        end
         if (word_q == WORD_LOOKAHEAD && wstrb_q[0]) begin
           lookahead_q <= wdata_q[3:0];
         end
         if (word_q == WORD_HIST_SIZE && wstrb_q[0]) begin
           hist_size_q <= hist_size_clamped;
         end
-        if (hit_base && base_high) begin
-          hist_base_q[base_core][57:32] <= base_written[25:0];
+        if (hit_base && base_high && wstrb_q[3]) begin
+          hist_base_q[base_core][57:56] <= wdata_q[25:24];
         end
-        if (hit_base && !base_high) begin
-          hist_base_q[base_core][31:0] <= base_written;
+      end
+    end
+  end
+
+  // Timeout bytes
+  for (genvar b = 0; b < 2; b++) begin : timeout_byte
+    logic byte_write;
+    logic byte_clk;
+
+    assign byte_write = reset | (write_enable & (word_q == WORD_TIMEOUT) & wstrb_q[b]);
+
+    ipf_clock_gate u_timeout_gate (
+      .clk         (clk),
+      .enable      (byte_write),
+      .test_enable (scan_en),
+      .gated_clk   (byte_clk)
+    );
+
+    always_ff @(posedge byte_clk) begin
+      if (reset) begin
+        timeout_q[8*b +: 8] <= TIMEOUT_RESET[8*b +: 8];
+      end else begin
+        timeout_q[8*b +: 8] <= wdata_q[8*b +: 8];
+      end
+    end
+  end
+
+  // History base bytes
+  // Bytes 0 to 6 of each base are gated by their strobes. The two top bits
+  // stay on the load multiplexer above.
+  for (genvar c = 0; c < 4; c++) begin : base_slot
+    for (genvar b = 0; b < 7; b++) begin : base_byte
+      localparam int LANE = b % 4;
+
+      logic byte_write;
+      logic byte_clk;
+
+      assign byte_write = reset | (write_enable & hit_base & (base_core == 2'(c))
+                                   & (base_high == 1'(b / 4)) & wstrb_q[LANE]);
+
+      ipf_clock_gate u_base_gate (
+        .clk         (clk),
+        .enable      (byte_write),
+        .test_enable (scan_en),
+        .gated_clk   (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        if (reset) begin
+          hist_base_q[c][8*b +: 8] <= '0;
+        end else begin
+          hist_base_q[c][8*b +: 8] <= wdata_q[8*LANE +: 8];
         end
       end
     end
@@ -354,20 +405,50 @@ module ipf_registers
   // Each counter is split in halves with the carry between them registered,
   // to shorten the adder. The upper half lags by the carry of the last cycle,
   // which is added back on the read, so a read gives the exact count.
+  // A counter's gate opens on a step or on a carry into its upper half. The
+  // carry itself loads every cycle.
+  /* verilator lint_off MULTIDRIVEN */
   logic [15:0]         count_low_q [COUNTERS];
   logic [15:0]         count_high_q [COUNTERS];
+  /* verilator lint_on MULTIDRIVEN */
   logic [COUNTERS-1:0] count_carry_q;
+  logic [16:0]         count_sum [COUNTERS];
+
+  always_comb begin
+    for (int n = 0; n < COUNTERS; n++) begin
+      count_sum[n] = {1'b0, count_low_q[n]} + 17'(counter_step[n]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int n = 0; n < COUNTERS; n++) begin
-        count_low_q[n]   <= 16'd0;
-        count_high_q[n]  <= 16'd0;
-        count_carry_q[n] <= 1'b0;
-      end
+      count_carry_q <= '0;
     end else begin
       for (int n = 0; n < COUNTERS; n++) begin
-        {count_carry_q[n], count_low_q[n]} <= {1'b0, count_low_q[n]} + 17'(counter_step[n]);
+        count_carry_q[n] <= count_sum[n][16];
+      end
+    end
+  end
+
+  for (genvar n = 0; n < COUNTERS; n++) begin : counter_slot
+    logic count_enable;
+    logic count_clk;
+
+    assign count_enable = reset | (counter_step[n] != '0) | count_carry_q[n];
+
+    ipf_clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (count_enable),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (reset) begin
+        count_low_q[n]  <= 16'd0;
+        count_high_q[n] <= 16'd0;
+      end else begin
+        count_low_q[n]  <= count_sum[n][15:0];
         count_high_q[n] <= count_high_q[n] + 16'(count_carry_q[n]);
       end
     end
