@@ -450,6 +450,7 @@ module ipf
   ipf_axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
     .axi_reset       (axi_reset),
+    .scan_en         (scan_en),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),
     .axi_awaddr      (axi_awaddr),

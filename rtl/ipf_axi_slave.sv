@@ -5,6 +5,7 @@
 module ipf_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_reset,
+  input  logic        scan_en,
 
   // AXI4-Lite
   input  logic        axi_awvalid,
@@ -159,24 +160,67 @@ module ipf_axi_slave (
   // Data registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge axi_clk) begin
-    if (aw_fire) begin
-      aw_word_q <= axi_awaddr[11:2];
-    end
-    if (w_fire) begin
-      w_data_q   <= axi_wdata;
-      w_strobe_q <= axi_wstrb;
-    end
-    if (ar_fire) begin
-      ar_word_q <= axi_araddr[11:2];
-    end
-    if (start_write || start_read) begin
-      write_q   <= start_write;
-      word_q    <= start_write ? aw_word_q : ar_word_q;
-    end
-    if (done) begin
-      rdata_q <= ack_error ? 32'd0 : ack_rdata;
-    end
+  logic aw_clk;
+  logic w_clk;
+  logic ar_clk;
+  logic request_clk;
+  logic rdata_clk;
+
+  ipf_clock_gate u_aw_gate (
+    .clk         (axi_clk),
+    .enable      (aw_fire),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  ipf_clock_gate u_w_gate (
+    .clk         (axi_clk),
+    .enable      (w_fire),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
+  ipf_clock_gate u_ar_gate (
+    .clk         (axi_clk),
+    .enable      (ar_fire),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  ipf_clock_gate u_request_gate (
+    .clk         (axi_clk),
+    .enable      (start_write | start_read),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  ipf_clock_gate u_rdata_gate (
+    .clk         (axi_clk),
+    .enable      (done),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_word_q <= axi_awaddr[11:2];
+  end
+
+  always_ff @(posedge w_clk) begin
+    w_data_q   <= axi_wdata;
+    w_strobe_q <= axi_wstrb;
+  end
+
+  always_ff @(posedge ar_clk) begin
+    ar_word_q <= axi_araddr[11:2];
+  end
+
+  always_ff @(posedge request_clk) begin
+    write_q <= start_write;
+    word_q  <= start_write ? aw_word_q : ar_word_q;
+  end
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_q <= ack_error ? 32'd0 : ack_rdata;
   end
 
   assign request_toggle  = toggle_q;
