@@ -71,7 +71,9 @@ module ipf_write_buffer
   logic [3:0]      tail_q [4];
   logic [4:0]      count_q [4];
   logic [ROWS-1:0] entry_valid_q;
+  /* verilator lint_off MULTIDRIVEN */
   pointer_t        entry_pointer_q [ROWS];
+  /* verilator lint_on MULTIDRIVEN */
 
   logic [1:0]      order_core_q [ROWS];
   logic [5:0]      order_head_q;
