@@ -475,16 +475,45 @@ Run               Time     Prefetches  Reads  Reads outstanding at most, top tag
 ``line_wait``     0.32 s   328         25     2, tag 1
 ================  =======  ==========  =====  ====================================
 
-6. What was not run
+6. Release 1.1 against release 1.0
+==================================
+
+Release 1.1 gates the clocks of held registers (specification, section
+13.4) and must equal release 1.0 at the ports in every cycle, resets
+included. ``make release-equivalence`` proves it. The equivalence checker
+takes no RTL as the design under test, so the RTL of release 1.1 enters as
+its synthesized netlist, and the RTL of release 1.0, taken from its commit
+(d2d3e21), is the reference. Every clock gate, in both designs, is read as
+the load enable of the registers behind it. The claim is the checker's mode
+``replace``: every power-up state of the new design behaves at the ports as
+some power-up state of release 1.0, in every cycle and for all inputs, with
+``scan_en`` and ``scan_mode`` held at 0. The netlist is in turn proved equal
+to the RTL of release 1.1 by the placed-netlist proof of CI and by the
+sign-off command's ``rtl`` and ``equiv`` checks, so the two RTLs are equal
+through it. Only an exit of 0 with the verdict EQUIVALENT passes.
+
+The proof was seen to fail on a bad input: with the enable of the AXI read
+data's gate narrowed to reads only (``done & ~write_q``), it ended
+NOT-EQUIVALENT and named the 32 read data registers. Pulses on gated clocks
+are not judged by this proof (the pulse rule is off with two clocks), and
+neither is mode ``shift``.
+
+The testbench of release 1.0 is unchanged and every run must pass on the
+RTL of release 1.1. The sign-off command's configuration takes at most
+twelve runs in ``design.json`` (the ten runs of section 5.1 with
+``stream_owner`` and ``next_line``), and ``read_table`` and ``line_wait``
+stand in an extra bench of the configuration. The command's coverage and
+mutation checks count the extra bench, while a run with ``--release`` judges
+the twelve runs of ``design.json`` alone.
+
+7. What was not run
 ===================
 
 The following were not covered by these runs.
 
-* The sign-off command takes at most twelve runs of the testbench, the list
-  in ``design.json``: the ten runs of section 5.1 with ``stream_owner`` and
-  ``next_line``. ``read_table`` and ``line_wait`` run in ``make bench`` only,
-  so the sign-off command's bench, coverage and mutation checks, and CI, do
-  not run them.
+* ``read_table`` and ``line_wait`` run in ``make bench`` and in the sign-off
+  command's coverage and mutation checks, but not in its bench check or in a
+  ``--release`` run (section 6).
 
 * Timing. Every run is without delays (``-nospecify``, no SDF), so shift and
   reset are checked as logic only. Shift timing is left to sign-off.
