@@ -87,10 +87,14 @@ set_dont_touch [get_nets u_clock_mux.clk_out]
 # -----------------------------------------------------------------------------
 
 # The inner stages guide the equivalence checker through the flat netlist.
+# The kit's flops have only an inverted output and the registers keep their
+# polarity, so a register read in its true form needs an inverter. High
+# effort absorbs more of them into the logic that reads the register: 11,035
+# inverters against 13,890 at medium effort on the gated RTL of release 1.1.
 if {$hierarchy eq "flat"} {
-    synthesize -stages $out_dir/stages
+    synthesize -effort high -stages $out_dir/stages
 } else {
-    synthesize
+    synthesize -effort high
 }
 
 # The mux that drives axi_clk is renamed by mapping, so the constraints are
