@@ -8,8 +8,11 @@
 # paths are timed and repaired as the tree will time them. The clock tree
 # step removes it once the clocks are propagated. A gate that drives more
 # pins than it can alone gets a buffer level below it, and a longer lead.
-set gate_lead_direct_ps   75
-set gate_lead_buffered_ps 90
+# The clock tree trial measured 66 ps on average and 92 to 100 ps at the
+# engine window gates, whose enables are the longest, for a gate that drives
+# its flops, and 134 to 145 ps with a buffer level.
+set gate_lead_direct_ps   100
+set gate_lead_buffered_ps 145
 set gate_direct_pins      72
 
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {

@@ -12,7 +12,7 @@ estimate_parasitics -placement
 
 proc rise_arrival {pin} {
     with_output_to_variable text {report_arrival -scene slow $pin}
-    if {![regexp {\(clk \^\) r [^:]+:(\S+)} $text -> late] || ![string is double -strict $late]} {
+    if {![regexp {\(\S+ \^\) r [^:]+:(\S+)} $text -> late] || ![string is double -strict $late]} {
         return ""
     }
     return $late
