@@ -844,34 +844,39 @@ Unit                             Group                       Bits    Gates  Load
 Replay engine (8)                window entry                66      32     line taken, or record inserted in
                                                                             that entry
 Replay engine (8)                expansion address           58      8      prefetch emitted
-Replay engine (8)                read, fetch and current     20      24     each pointer's own load
-                                 pointers
+Replay engine (8)                current and fetch pointers  20      16     line taken or next line loaded
+Replay engine (8)                read pointer                20      8      read granted
 Replay engine (8)                head mask                   8       8      prefetch emitted (a new head
                                                                             expands its footprint directly)
+Read arbiter                     read pointer and engine     23      1      read chosen
 Write buffer                     entry pointer               20      64     entry written
-Write buffer                     staging pointer             20      1      staging register loaded
+Write buffer                     staging pointer and core    22      1      drain read
 History line cache               tag                         16      64     tag written
-History line cache               lookup and stage pointers   20      2      stage loaded
+History line cache               lookup and stage 3          26, 28  2      lookup, stage loaded
+                                 pointers with their fields
 Duplicate filter                 entry block and core        60      16     entry inserted
-Index table                      entry                       42      16     entry written
+Index table                      queue entry                 42      16     entry written
 Prefetch queue (4)               entry                       58      16     entry written
-Retire compactor (4)             trigger, next trigger,      16 to   20     record opened or extended; timer
-                                 record, footprint, timer    66             restart or count step
+Miss control (4)                 lookup address, stream      58, 20  12     each register's own load
+                                 address, stream pointer
+Retire compactor (4)             trigger, next trigger,      8 to    20     record opened, extended or freed;
+                                 record, footprint, timer    67             timer restart or count step
 Core port (4)                    retire address              58      4      retire accepted
-Miss control (4)                 stream and lookup address,  20, 58  12     each register's own load
-                                 stream pointer
-Line assembly (4)                close, write, current and   20      16     each pointer's own load
-                                 candidate pointers
-Cache port                       read tag pointer with its   25      10     tag taken, read queued
-                                 core and engine, read
-                                 queue pointer
-Read arbiter                     read pointer                20      1      read chosen
-Registers                        event counters, history     8 to    about  counter step, register or byte
-                                 bases, timeout, request,    32      30     write, request capture, access
+Line assembly (4)                write, close, current and   20 to   16     each pointer's own load
+                                 candidate pointers          23
+Cache port                       read tags with core and     25      10     tag granted, read queued or
+                                 engine, read queue entries                 shifted
+Registers                        event counters              32      18     count step, carry or reset
+Registers                        history base and timeout    8       30     byte write or reset
+                                 bytes
+Registers                        request capture, read data  47, 32  2      request capture, access
+AXI4-Lite slave                  write address, write data,  10 to   5      channel accepted, request started,
+                                 read address, request,      36             request done
                                  read data
-AXI4-Lite slave                  write data, addresses,      10, 32  about  channel accepted, read answered
-                                 read data                           4
+Total                                                                369
 ===============================  ==========================  ======  =====  ====================================
+
+Release 1.0's 66 gates stay, so the synthesized netlist has 435 gates.
 
 The rules below decide each group's form.
 
@@ -900,8 +905,11 @@ The rules below decide each group's form.
 - A gate's enable must settle at the gate's latch before the gate's own clock
   edge, which after the clock tree arrives ahead of its registers' edge by the
   gate's delay and by the tree below it. Placed timing at SS gives the gates'
-  clock pins that lead as a negative latency: 75 ps for a gate that drives at
-  most 72 pins, and 90 ps for a gate that drives a buffer level. A group whose
+  clock pins that lead as a negative latency: 100 ps for a gate that drives
+  at most 72 pins, and 145 ps for a gate that drives a buffer level. These
+  are the leads that the clock tree trial measured (run gate-trial-1): 66 ps
+  on average and 92 to 106 ps at the engine window gates for a gate that
+  drives its flops, and 134 to 145 ps with a buffer level. A group whose
   enable ends a long path (the engine's match-and-advance, the duplicate
   filter's inserts) is split by entry, so that each gate drives its 58 to 66
   flops directly. A clock tree trial on the placed design measures the leads

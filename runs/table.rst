@@ -32,9 +32,12 @@ signoff-4          5845373   GDS          +52.2   0    +4.1    4         0    56
 signoff-5          d044fe4   GDS          +64.5   0    +1.9    6         0    55.9%          49,087.2    17,349.7
 release-1.0        d2d3e21   GDS          +64.5   0    +2.0    6         0    55.9%          49,087.2    17,349.7
 route-4            d2d3e21   routing      -       -    -       -         0    -                     -           -
+gate-trial-1       e21bcc3   clock tree   +67.3   0    +10.0   -         -    52.2%          49,087.2           -
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
-WNS of a sign-off run is the sign-off command's setup slack, the figure of
+Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
+core, and its figures are those of the clock tree step with placement
+parasitics. WNS of a sign-off run is the sign-off command's setup slack, the figure of
 record, and from signoff-5 on so is the hold figure. Signoff-1 gave no timing verdict, so its figure is the project's
 clock check. The clock check's figures of signoff-2 to signoff-4 (+33.3,
 +31.1 and +20.6 ps) are lower because its worst endpoint is an output port,
