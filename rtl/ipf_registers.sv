@@ -249,9 +249,6 @@ module ipf_registers
       flush_q       <= 1'b0;
       lookahead_q   <= 4'd8;
       hist_size_q   <= 5'd12;
-      for (int c = 0; c < 4; c++) begin
-        hist_base_q[c][57:56] <= '0;
-      end
     end else begin
       flush_q <= write_enable & (word_q == WORD_CTRL) & wstrb_q[1] & wdata_q[8];
       if (write_enable) begin
@@ -264,9 +261,6 @@ module ipf_registers
         end
         if (word_q == WORD_HIST_SIZE && wstrb_q[0]) begin
           hist_size_q <= hist_size_clamped;
-        end
-        if (hit_base && base_high && wstrb_q[3]) begin
-          hist_base_q[base_core][57:56] <= wdata_q[25:24];
         end
       end
     end
@@ -295,31 +289,39 @@ module ipf_registers
     end
   end
 
-  // History base bytes
-  // Bytes 0 to 6 of each base are gated by their strobes. The two top bits
-  // stay on the load multiplexer above.
+  // History bases
+  // Each base takes one gate on a write of either of its words and keeps a
+  // multiplexer for its byte strobes. Byte slices of one array word clocked
+  // from several gates were not read alike by every simulator.
   for (genvar c = 0; c < 4; c++) begin : base_slot
-    for (genvar b = 0; b < 7; b++) begin : base_byte
-      localparam int LANE = b % 4;
+    logic base_write;
+    logic base_clk;
 
-      logic byte_write;
-      logic byte_clk;
+    assign base_write = reset | (write_enable & hit_base & (base_core == 2'(c)));
 
-      assign byte_write = reset | (write_enable & hit_base & (base_core == 2'(c))
-                                   & (base_high == 1'(b / 4)) & wstrb_q[LANE]);
+    ipf_clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (base_write),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
 
-      ipf_clock_gate u_base_gate (
-        .clk         (clk),
-        .enable      (byte_write),
-        .test_enable (scan_en),
-        .gated_clk   (byte_clk)
-      );
-
-      always_ff @(posedge byte_clk) begin
-        if (reset) begin
-          hist_base_q[c][8*b +: 8] <= '0;
-        end else begin
-          hist_base_q[c][8*b +: 8] <= wdata_q[8*LANE +: 8];
+    always_ff @(posedge base_clk) begin
+      if (reset) begin
+        hist_base_q[c] <= '0;
+      end else begin
+        for (int b = 0; b < 4; b++) begin
+          if (!base_high && wstrb_q[b]) begin
+            hist_base_q[c][8*b +: 8] <= wdata_q[8*b +: 8];
+          end
+        end
+        for (int b = 0; b < 3; b++) begin
+          if (base_high && wstrb_q[b]) begin
+            hist_base_q[c][32 + 8*b +: 8] <= wdata_q[8*b +: 8];
+          end
+        end
+        if (base_high && wstrb_q[3]) begin
+          hist_base_q[c][57:56] <= wdata_q[25:24];
         end
       end
     end
