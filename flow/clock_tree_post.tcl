@@ -231,9 +231,11 @@ utl::info FLW 918 "clock tree: [llength $divided_nets] nets from the divider to 
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 
-# The gates' lead of the placement constraints is measured from here on.
+# The gates' lead of the placement constraints, and the latency of 0 at
+# their outputs, give way to the tree's own delays from here on.
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     unset_clock_latency [get_pins [get_full_name $gate]/CLK]
+    unset_clock_latency [get_pins [get_full_name $gate]/GCLK]
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
