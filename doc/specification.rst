@@ -867,16 +867,16 @@ Line assembly (4)                write, close, current and   20 to   16     each
 Cache port                       read tags with core and     25      10     tag granted, read queued or
                                  engine, read queue entries                 shifted
 Registers                        event counters              32      18     count step, carry or reset
-Registers                        history base and timeout    8       30     byte write or reset
-                                 bytes
+Registers                        history base                58      4      write of either word, or reset
+Registers                        timeout bytes               8       2      byte write or reset
 Registers                        request capture, read data  47, 32  2      request capture, access
 AXI4-Lite slave                  write address, write data,  10 to   5      channel accepted, request started,
                                  read address, request,      36             request done
                                  read data
-Total                                                                369
+Total                                                                345
 ===============================  ==========================  ======  =====  ====================================
 
-Release 1.0's 66 gates stay, so the synthesized netlist has 435 gates.
+Release 1.0's 66 gates stay, so the synthesized netlist has 411 gates.
 
 The rules below decide each group's form.
 
@@ -885,7 +885,11 @@ The rules below decide each group's form.
   that take a new value every cycle), and a group whose bits load on
   different enables keep their present form. A register array whose entries
   load apart is gated by entry, and a register whose bytes load apart under
-  byte strobes is gated by byte where a byte is a group of its own. Narrower
+  byte strobes is gated by byte where a byte is a group of its own. The
+  history bases are the exception: each takes one gate on a write of either
+  of its words and keeps a multiplexer for its strobes, because byte slices
+  of one array word clocked from several gates were not read alike by every
+  simulator. Narrower
   fields that load on exactly the same enable as a gated group join its gate.
 - The test enable of every gate is ``scan_en``. In mode ``shift`` every gate
   is open and every chain shifts at 100 MHz. In mode ``func`` ``scan_en`` is
@@ -951,31 +955,37 @@ figures and gives the logic power with its split by unit and kind.
 The outline is a rectangle 1.5 times taller than wide, sized for 52%
 utilization (standard cells, taps and macros over the core area) at the first
 placement with scan flops. It is derived from the synthesized netlist by the
-floorplan generator and is fixed at RTL freeze (section 14.6). The figures
-below are those of the frozen netlist at a replay depth of four records.
+floorplan generator and is fixed at RTL freeze (section 14.6). Release 1.1
+derived it again from its own netlist, in the same way and no larger than
+release 1.0's. The figures of both freezes are given below, at a replay depth
+of four records.
 
-==================================  ===============================================
-Quantity                            Value
-==================================  ===============================================
-instances at synthesis              88,632, of which 23,935 flops become scan flops
-standard cells with scan flops      15,473.9 um2
-macros                              4 x 1,556.1 + 8 x 375.1 = 9,224.9 um2
-taps (estimate)                     8,937 cells
-core                                178.740 x 268.110 um (993 rows of 3,310 sites),
-                                    52.1% utilization
-margins                             1.08 um (20 sites) west and east, 1.62 um
-                                    (6 rows) south and north
-die                                 180.900 x 271.350 um
-==================================  ===============================================
+==================================  ==============================  ==============================
+Quantity                            Release 1.1                     Release 1.0
+==================================  ==============================  ==============================
+instances at synthesis              71,532                          88,632
+flops that become scan flops        23,455                          23,935
+standard cells with scan flops      13,782.7 um2                    15,473.9 um2
+macros                              9,224.9 um2                     9,224.9 um2
+taps (estimate)                     7,680 cells                     8,937 cells
+core                                172.800 x 259.200 um (960       178.740 x 268.110 um (993
+                                    rows of 3,200 sites)            rows of 3,310 sites)
+utilization                         51.9%                           52.1%
+die                                 174.960 x 262.440 um            180.900 x 271.350 um
+die area                            45,916.5 um2                    49,087.2 um2
+==================================  ==============================  ==============================
 
-The core width W solves W x 1.5 W = (cells + taps + macros) / 0.52, rounded to
-whole rows and sites. A core of 3n rows has 10n sites per row, which makes it
-exactly 1.5 times taller than wide on the 0.054 um site and 0.27 um row. The
-margins are in the same ratio, so the die keeps that shape. The plan's
-estimate of 50,000 instances (9,900 um2 of cells) gave a core of 156.6 x
-234.9 um; the netlist holds 1.8 times those instances, mostly registers and
-their load muxes, so the core is 14% wider and taller. Coordinates below are
-core coordinates from the south-west corner of the core.
+The macros are 4 x 1,556.1 + 8 x 375.1 um2. The core width W solves W x 1.5 W
+= (cells + taps + macros) / 0.52, rounded to whole rows and sites. A core of
+3n rows has 10n sites per row, which makes it exactly 1.5 times taller than
+wide on the 0.054 um site and 0.27 um row. The margins are 1.08 um (20 sites)
+west and east and 1.62 um (6 rows) south and north, in the same ratio, so the
+die keeps that shape. The plan's estimate of 50,000 instances (9,900 um2 of
+cells) gave a core of 156.6 x 234.9 um. The netlist of release 1.1 holds 1.4
+times those instances, mostly registers, so its core is 10% wider and taller.
+Coordinates below are core coordinates from the south-west corner of the
+core, and the columns, macros, pins and power grid follow from the core by
+the generator's rules.
 
 14.2 Columns
 ------------
@@ -990,21 +1000,21 @@ half of its M3 and M5 tracks. The widths are as follows.
 ===================  ================  ======  ================================================
 Column               x (um)            Width   Contents
 ===================  ================  ======  ================================================
-Core bands           0 to 67.32        67.32   four bands of 67.0 um, core 0 at the north.
+Core bands           0 to 64.09        64.09   four bands of 64.8 um, core 0 at the north.
                                                Each holds its core's port, compactor, miss
                                                path, two engines and prefetch queue. The
                                                duplicate filter is at the middle.
-Index banks          67.34 to 89.20    21.86   two banks per band, back to back
-Line channel         89.20 to 101.44   12.24   line cache control and the line staging register
-SRAM column          101.47 to 134.72  33.25   line cache pair in the middle, write buffer
+Index banks          64.10 to 85.96    21.86   two banks per band, back to back
+Line channel         85.96 to 97.61    11.65   line cache control and the line staging register
+SRAM column          97.63 to 130.88   33.25   line cache pair in the middle, write buffer
                                                macros at the north and south ends
-Write channel        134.72 to 149.40  14.69   line assembly, queues and write-out
-Bus column           149.40 to 164.09  14.69   the two response bus stages
-Cache strip          164.09 to 178.74  14.65   cache port registers, credits and read table
+Write channel        130.88 to 144.86  13.98   line assembly, queues and write-out
+Bus column           144.86 to 158.85  13.98   the two response bus stages
+Cache strip          158.85 to 172.80  13.95   cache port registers, credits and read table
 ===================  ================  ======  ================================================
 
-The bus column holds 576 scan flops of 1.35 um plus 0.108 um of padding, ten
-to a row of 14.69 um, which is 29 rows (7.8 um) per stage. Stage 1 is at the
+The bus column holds 576 scan flops of 1.35 um plus 0.108 um of padding, nine
+to a row of 13.98 um, which is 32 rows (8.6 um) per stage. Stage 1 is at the
 north edge and stage 2 at the south edge, so the bus crosses the block in two
 cycles against the three allowed.
 
@@ -1037,17 +1047,17 @@ shortest path (cycle E2 of section 12.1). The margins are derived as follows.
 
 * Index column. Two banks of 8.93 um back to back with a 2 um halo on each
   outer side take 2 + 8.93 + 8.93 + 2 = 21.86 um. The pair is 42.0 um tall in
-  a band of 58.7 um, which leaves 8.4 um above and below it and a 16.7 um
+  a band of 64.8 um, which leaves 11.4 um above and below it and a 22.8 um
   channel between pairs.
-* SRAM column. Four macros of 46.8 um take 187.2 um of the 234.9 um height.
-  The write buffer macros sit at the ends, and the remaining 47.7 um gives
-  three equal channels of 15.9 um between macros. The 2 um halos on the east
+* SRAM column. Four macros of 46.8 um take 187.2 um of the 259.2 um height.
+  The write buffer macros sit at the ends, and the remaining 72.0 um gives
+  three equal channels of 24.0 um between macros. The 2 um halos on the east
   and west sides lie in the line channel and the write channel.
 * Cache returns. The 512 return bits run west from the east edge, across the
   bus column and over the line cache macros on M6, to the line cache pins and
   the engines. A macro 46.8 um tall has 46.8 / 0.064 = 731 M6 tracks, of which
   548 remain after the reserved tracks. About 256 returns pass over each line
-  cache macro (47%). A 15.9 um channel adds 186 free M6 tracks. The rest of M6
+  cache macro (47%). A 24.0 um channel adds 281 free M6 tracks. The rest of M6
   carries clock trunks and the records that run east over the write buffer
   macros.
 
@@ -1090,7 +1100,7 @@ divider and the mux, an estimate well inside 420 ps.
 14.6 RTL freeze
 ---------------
 
-The RTL was frozen at commit ee5384b. The outline of section 14.1 is fixed
+The RTL of release 1.0 was frozen at commit ee5384b. Its outline was fixed
 with it: a core of 178.740 x 268.110 um in
 a die of 180.900 x 271.350 um, both 1.5 times taller than wide, at 52.1%
 starting utilization for the frozen netlist with scan flops. After the freeze
@@ -1112,9 +1122,21 @@ that the other replays, and the read table keeps eight tags (sections 5.4,
 Capoeira-IPF design review). The netlist has about 3,350 cells fewer, and
 fills 51.0% of the frozen core with its scan flops (52.0% for the netlist of
 the freeze, as the floorplan check measures it). The floorplan generator
-holds the frozen core, 993 rows of 3,310 sites, for every later netlist, so
-the outline stays as frozen and the starting utilization falls below the
-52% for which it was sized.
+held the frozen core, 993 rows of 3,310 sites, for every later netlist of
+release 1.0, so its outline stayed as frozen and its starting utilization
+fell below the 52% for which it was sized.
+
+Release 1.1 was frozen at commit 097201d, after the clock tree trial of
+section 13.4 (run gate-trial-1) had met every enable path. Its outline was
+derived from its own netlist in the same way, no larger than release 1.0's: a
+core of 172.800 x 259.200 um (960 rows of 3,200 sites) in a die of 174.960 x
+262.440 um, 6.5% less area (section 14.1). The generator's estimate gave
+51.9% utilization, and the floorplan check measures 51.7% for the frozen
+netlist with its scan flops and placed taps. The columns, macro places and
+orientations, halos, pins and power grid follow from the new core by the
+generator's rules. At the new height the east edge holds its 1,098 cache
+port pins on M4 at 0.23 um on average, every pin on a track of its own,
+which the floorplan check tests before placement.
 
 15. Physical rules
 ==================

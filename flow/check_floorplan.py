@@ -30,7 +30,7 @@ import floorplan  # noqa: E402
 
 UTILIZATION   = 52.0    # percent of the core, cells, taps and macros
 TOLERANCE     = 0.5     # percentage points, netlist with scan flops
-FROZEN_SHARE  = 52.0    # percent, the frozen netlist in the frozen core
+FROZEN_SHARE  = 51.7    # percent, the frozen netlist in the frozen core
 PLACEMENT_ADD = 2.5     # percentage points that placement buffers may add
 ASPECT        = 1.5     # core and outline, height over width
 HALO          = 2000    # nm, no cell this close to a macro

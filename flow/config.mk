@@ -53,10 +53,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export FOOTPRINT_TCL   = $(LAYOUT_DIR)/floorplan.tcl
 export IPF_UTILIZATION = 0.52
 
-# The outline was fixed at RTL freeze, for 52% starting utilization of the
-# frozen netlist: 993 rows of 3,310 sites, a core of 178.740 x 268.110 um.
-# Later netlists are placed in that core.
-export IPF_CORE_ROWS = 993
+# The outline was derived again at the RTL freeze of release 1.1, for 52%
+# starting utilization of its netlist: 960 rows of 3,200 sites, a core of
+# 172.800 x 259.200 um. Later netlists are placed in that core.
+export IPF_CORE_ROWS = 960
 
 # Signals route on M2 to M7, the pins sit on M3 to M5, and M8 and M9 carry
 # power only. The clock trunks, every clock net that reaches no register or

@@ -91,3 +91,14 @@ reason = "the registers are 32-bit words, so the byte offset of an AXI address i
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 26.0
+
+# Outline of the RTL freeze of release 1.1 (specification, section 14.6)
+[[goal]]
+figure = "die_width_um"
+min    = 174.95
+max    = 174.97
+
+[[goal]]
+figure = "die_height_um"
+min    = 262.43
+max    = 262.45
