@@ -86,9 +86,9 @@ module ipf_cache_port
 
   logic [1:0]  read_queue_valid_q;
   /* verilator lint_off MULTIDRIVEN */
-  logic [1:0]  read_queue_core_q [2];
-  pointer_t    read_queue_pointer_q [2];
-  logic [2:0]  read_queue_engine_q [2];
+  logic [1:0][1:0] read_queue_core_q;
+  pointer_t [1:0] read_queue_pointer_q;
+  logic [1:0][2:0] read_queue_engine_q;
   /* verilator lint_on MULTIDRIVEN */
   logic        read_push;
   logic        read_grant;
@@ -161,9 +161,9 @@ module ipf_cache_port
   logic [READ_TAGS-1:0] tag_busy_q;
   logic [READ_TAGS-1:0] tag_stale_q;
   /* verilator lint_off MULTIDRIVEN */
-  logic [2:0]           tag_engine_q [READ_TAGS];
-  logic [1:0]           tag_core_q [READ_TAGS];
-  pointer_t             tag_pointer_q [READ_TAGS];
+  logic [READ_TAGS-1:0][2:0] tag_engine_q;
+  logic [READ_TAGS-1:0][1:0] tag_core_q;
+  pointer_t [READ_TAGS-1:0] tag_pointer_q;
   /* verilator lint_on MULTIDRIVEN */
 
   logic [2:0]           free_tag;

@@ -21,8 +21,8 @@ module ipf_dup_filter
   logic [ENTRIES-1:0] valid_q;
   // Each entry is written from its own gated clock.
   /* verilator lint_off MULTIDRIVEN */
-  logic [1:0]         core_q [ENTRIES];
-  addr_t              block_q [ENTRIES];
+  logic [ENTRIES-1:0][1:0] core_q;
+  addr_t [ENTRIES-1:0] block_q;
   /* verilator lint_on MULTIDRIVEN */
   logic [3:0]         next_entry_q;
 

@@ -40,7 +40,7 @@ module ipf_index_table
 
     // Each entry is written from its own gated clock.
     /* verilator lint_off MULTIDRIVEN */
-    logic [ENTRY_BITS-1:0] entry_q [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] entry_q;
     /* verilator lint_on MULTIDRIVEN */
     logic [1:0]            head_q;
     logic [1:0]            tail_q;

@@ -61,7 +61,7 @@ module ipf_line_cache
   // Each tag is written from its own gated clock.
   logic [SETS-1:0]        tag_valid_q;
   /* verilator lint_off MULTIDRIVEN */
-  logic [TAG_BITS_LC-1:0] tag_q [SETS];
+  logic [SETS-1:0][TAG_BITS_LC-1:0] tag_q;
   /* verilator lint_on MULTIDRIVEN */
 
   // ---------------------------------------------------------------------------

@@ -31,7 +31,7 @@ module ipf_prefetch_queue
   logic       credit_q;
   logic [3:0] credits_q;
   /* verilator lint_off MULTIDRIVEN */
-  addr_t      entry_q [QUEUE_DEPTH];
+  addr_t [QUEUE_DEPTH-1:0] entry_q;
   /* verilator lint_on MULTIDRIVEN */
   logic [1:0] head_q;
   logic [1:0] tail_q;

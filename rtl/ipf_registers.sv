@@ -410,8 +410,8 @@ module ipf_registers
   // A counter's gate opens on a step or on a carry into its upper half. The
   // carry itself loads every cycle.
   /* verilator lint_off MULTIDRIVEN */
-  logic [15:0]         count_low_q [COUNTERS];
-  logic [15:0]         count_high_q [COUNTERS];
+  logic [COUNTERS-1:0][15:0] count_low_q;
+  logic [COUNTERS-1:0][15:0] count_high_q;
   /* verilator lint_on MULTIDRIVEN */
   logic [COUNTERS-1:0] count_carry_q;
   logic [16:0]         count_sum [COUNTERS];

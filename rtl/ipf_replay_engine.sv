@@ -102,7 +102,7 @@ module ipf_replay_engine
 
   // Each window entry loads from its own gated clock.
   /* verilator lint_off MULTIDRIVEN */
-  record_t                  window_q [DEPTH];
+  record_t [DEPTH-1:0]      window_q;
   /* verilator lint_on MULTIDRIVEN */
   logic [DEPTH-1:0]         valid_q;
   logic [DEPTH-1:0]         head_q;

@@ -72,7 +72,7 @@ module ipf_write_buffer
   logic [4:0]      count_q [4];
   logic [ROWS-1:0] entry_valid_q;
   /* verilator lint_off MULTIDRIVEN */
-  pointer_t        entry_pointer_q [ROWS];
+  pointer_t [ROWS-1:0] entry_pointer_q;
   /* verilator lint_on MULTIDRIVEN */
 
   logic [1:0]      order_core_q [ROWS];
