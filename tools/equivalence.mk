@@ -55,12 +55,14 @@ equivalence: $(EQUIV_DIR)/passed
 
 # The previous release's RTL is taken from its commit. Its reference keeps
 # the scan outputs, which the synthesized netlist ties low as the RTL does.
+# Register arrays that the new RTL packs are words in the reference, so
+# their flops are renamed as bits of those words for the checker to pair.
 RELEASE_PREVIOUS ?= d2d3e21
 RELEASE_EQUIV_DIR := build/release_equivalence
 
 .PHONY: release-equivalence
 
-$(RELEASE_EQUIV_DIR)/passed: $(RTL) build/synth/ipf.v tools/release_equivalence.yaml
+$(RELEASE_EQUIV_DIR)/passed: $(RTL) build/synth/ipf.v tools/release_equivalence.yaml tools/release_names.py
 	rm -rf $(RELEASE_EQUIV_DIR) && mkdir -p $(RELEASE_EQUIV_DIR)/in $(RELEASE_EQUIV_DIR)/previous
 	git archive $(RELEASE_PREVIOUS) rtl | tar -x -C $(RELEASE_EQUIV_DIR)/previous
 	TMPDIR=/tmp $(EQUIV_TASKSET) gatesyn ref --top ipf $(addprefix --lib ,$(EQUIV_LIBS)) \
@@ -68,7 +70,7 @@ $(RELEASE_EQUIV_DIR)/passed: $(RTL) build/synth/ipf.v tools/release_equivalence.
 	    $(RELEASE_EQUIV_DIR)/previous/rtl/ipf_pkg.sv \
 	    $$(ls $(RELEASE_EQUIV_DIR)/previous/rtl/*.sv | grep -v '/ipf_pkg.sv$$') \
 	    > $(RELEASE_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(RELEASE_EQUIV_DIR)/ref.log; exit 1; }
-	cp build/synth/ipf.v $(RELEASE_EQUIV_DIR)/in/netlist.v
+	python3 tools/release_names.py $(RELEASE_EQUIV_DIR)/in/previous.v build/synth/ipf.v $(RELEASE_EQUIV_DIR)/in/netlist.v
 	cp -r build/synth/stages $(RELEASE_EQUIV_DIR)/in/stages
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
 	    tools/release_equivalence.yaml > $(RELEASE_EQUIV_DIR)/job.yaml
