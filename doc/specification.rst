@@ -1138,6 +1138,12 @@ generator's rules. At the new height the east edge holds its 1,098 cache
 port pins on M4 at 0.23 um on average, every pin on a track of its own,
 which the floorplan check tests before placement.
 
+One change followed the freeze of release 1.1. The sign-off command's RTL
+comparison of run signoff-6 read each register array whose entries load from
+gates of their own as a memory with a write port on every gate's clock, which
+its reader cannot map, so those arrays were declared packed (commit d06c046).
+The netlist is the same 71,532 cells, and the outline stays as frozen.
+
 15. Physical rules
 ==================
 
