@@ -418,10 +418,10 @@ The cases are listed below, the plan's as 26 to 30 and the specification's as
        path with +50 ps at placement ends near -31 ps after the tree.
      - high
      - The wrapper's cell is ``ICGx5`` (92 fF, about 73 ps and 114 ps at
-       45 fF). Placement uses a lead of 75 ps for a gate that drives its
-       flops alone and 90 ps for one with a buffer level. Every gated enable
-       path is timed again with propagated clocks after the tree (section
-       13.4).
+       45 fF). Placement uses the leads that the clock tree trial measured,
+       100 ps for a gate that drives its flops alone and 145 ps for one with
+       a buffer level. Every gated enable path is timed again with
+       propagated clocks after the tree (section 13.4).
      - the clock tree trial's leads and enable paths in the run record; the
        sign-off's slew check
    * - 32
@@ -456,9 +456,9 @@ The cases are listed below, the plan's as 26 to 30 and the specification's as
        load with a listed group, such as the read table's core and engine,
        were left out.
      - low
-     - The table gives about 30 gates for the registers, gating by byte
-       where strobes load bytes apart, and narrower fields on the same
-       enable join the group's gate (section 13.4).
+     - The table gives the registers' 26 gates as built: a gate per
+       counter, per history base word and per timeout byte, and narrower
+       fields on the same enable join the group's gate (section 13.4).
      - the gate count of the synthesized netlist in the run record
    * - 36
      - Section 13.4 bound insertion to 350 ps for every register, where the
