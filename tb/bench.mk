@@ -60,7 +60,7 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_SOURCES) $(BENCH_CELLS)
 .PHONY: bench bench-build
 bench-build: $(BENCH_BINARY)
 
-bench: $(BENCH_BINARY)
+bench: $(BENCH_BINARY) bench-extra
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  case $$run in reset_random) extra='$(BENCH_ARGS_reset_random)' ;; *) extra='' ;; esac; \
@@ -71,6 +71,42 @@ bench: $(BENCH_BINARY)
 	  verdict=$$(grep '^BENCH ' $$log | tail -1 || true); \
 	  printf '%-14s %-11s %6.2f s\n' $$run "$${verdict:-NO VERDICT}" $$seconds; \
 	  grep '^FIGURE' $$log | sed 's/^/    /' || true; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    grep -m 5 '^ERROR\|%Error' $$log | sed 's/^/    /' || true; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Benches of the same top beyond the main one
+# -----------------------------------------------------------------------------
+
+# Each extra bench has its own binary and one run, named after the bench, and
+# make bench runs them before the main bench's runs.
+BENCH_EXTRA := queue_full
+
+define bench_extra_rules
+$(BENCH_DIR)/$(1)/V$(1)_tb: $(BENCH_RTL) $(BENCH_MACROS) tb/$(1)_tb.sv tb/ipf_ports.svh $(BENCH_CELLS)
+	mkdir -p $(BENCH_DIR)/$(1)
+	taskset -c $(BENCH_CPUS) verilator --binary --timing --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module $(1)_tb -j $(BENCH_THREADS) -Itb \
+	  --Mdir $(BENCH_DIR)/$(1)/obj -o ../V$(1)_tb \
+	  $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) tb/$(1)_tb.sv > $(BENCH_DIR)/$(1)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/$(1)/build.log; exit 1; }
+endef
+$(foreach bench,$(BENCH_EXTRA),$(eval $(call bench_extra_rules,$(bench))))
+
+.PHONY: bench-extra
+bench-extra: $(foreach bench,$(BENCH_EXTRA),$(BENCH_DIR)/$(bench)/V$(bench)_tb)
+	@failed=0; \
+	for run in $(BENCH_EXTRA); do \
+	  log=$(BENCH_DIR)/$$run/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  taskset -c $(BENCH_CPUS) $(BENCH_DIR)/$$run/V$${run}_tb +test=$$run $(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  seconds=$$(awk "BEGIN{print $$(date +%s.%N) - $$start}"); \
+	  verdict=$$(grep '^BENCH ' $$log | tail -1 || true); \
+	  printf '%-14s %-11s %6.2f s\n' $$run "$${verdict:-NO VERDICT}" $$seconds; \
 	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error' $$log; then \
 	    grep -m 5 '^ERROR\|%Error' $$log | sed 's/^/    /' || true; \
 	    failed=1; \
