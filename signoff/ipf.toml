@@ -28,6 +28,15 @@ files     = ["tb/ipf_tb.sv"]
 plusargs  = ["+test=read_table", "+test=line_wait"]
 timescale = "1ns/1ps"
 
+# Write queues filled to their last row while the cache holds back its
+# credits, then every history line checked at its address
+[[extra_bench]]
+top       = "queue_full_tb"
+files     = ["tb/queue_full_tb.sv"]
+inc       = ["tb"]
+plusargs  = ["+test=queue_full"]
+timescale = "1ns/1ps"
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
