@@ -506,6 +506,45 @@ stand in an extra bench of the configuration. The command's coverage and
 mutation checks count the extra bench, while a run with ``--release`` judges
 the twelve runs of ``design.json`` alone.
 
+The sign-off command's mutation check on the RTL of release 1.1 left three
+mutants that the testbench of release 1.0 did not catch. The first, the
+enable of a write buffer entry pointer's gate for core 3 held on without its
+queue write, loads another core's history pointer into core 3's tail row.
+That row holds a line only when core 3's queue is full, so the mutant shows
+only then, and the equivalence checker found it NOT-EQUIVALENT at
+``cache_req``. A new bench, ``tb/queue_full_tb.sv`` (run ``queue_full``,
+about 2 s), holds back the cache's credits until a core's 16-line queue is
+full with its oldest line at the tail row, first for core 3 behind a staged
+line of core 0 while cores 0 to 2 queue lines, then 16 times for each core
+so that every row of every queue is the tail of a full queue. It checks all
+2,410 history lines against a model of the compactor and line assembly for
+their address and contents. It fails on that mutant and on the same fault
+at two other rows, and passes on the RTL. It runs in ``make bench`` and as
+an extra bench of the sign-off command, which then caught 30 of 30 mutants.
+
+Two mutants survive, both in control logic, and no test can catch them.
+
+================================  ==================================================
+Mutant                            Why no port shows it
+================================  ==================================================
+line cache SRAM enable held at 1  the SRAMs are written only on a fill, which
+                                  enables them anyway, and their read data is used
+                                  only in the cycle after a launched read, which
+                                  enables them too, so only unused reads are added
+index bank choice of core 1       ``read_odd_q1`` chooses the bank whose data the
+loading in every cycle            miss control takes only in the cycle after a
+                                  lookup, when the register has just been loaded
+                                  in the design as well
+================================  ==================================================
+
+For both, a side-by-side simulation of the design and the mutant from a start
+of zeros compared every output in every cycle of the fourteen runs of the
+testbench (250,056 cycles each) and found no difference, where it did find
+one for the first mutant. No formal proof was completed. The equivalence
+checker ended undecided on the second (exit 2), and the sign-off command's
+own analysis of such mutants did not run on this design, which it reads with
+memory cells that it cannot model.
+
 7. What was not run
 ===================
 
