@@ -34,6 +34,7 @@ release-1.0        d2d3e21   GDS          +64.5   0    +2.0    6         0    55
 route-4            d2d3e21   routing      -       -    -       -         0    -                     -           -
 gate-trial-1       e21bcc3   clock tree   +67.3   0    +10.0   -         -    52.2%          49,087.2           -
 signoff-6          9dc1995   GDS          +40.1   0    +6.9    1         0    57.7%          45,916.5    16,405.3
+release-1.1        ac23de4   GDS          +64.5   0    +6.5    1         0    57.7%          45,916.5    16,418.0
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
