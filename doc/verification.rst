@@ -522,7 +522,8 @@ their address and contents. It fails on that mutant and on the same fault
 at two other rows, and passes on the RTL. It runs in ``make bench`` and as
 an extra bench of the sign-off command, which then caught 30 of 30 mutants.
 
-Two mutants survive, both in control logic, and no test can catch them.
+Two mutants, both in control logic, could not be caught, and no test can
+catch them.
 
 ================================  ==================================================
 Mutant                            Why no port shows it
@@ -540,10 +541,12 @@ loading in every cycle            miss control takes only in the cycle after a
 For both, a side-by-side simulation of the design and the mutant from a start
 of zeros compared every output in every cycle of the fourteen runs of the
 testbench (250,056 cycles each) and found no difference, where it did find
-one for the first mutant. No formal proof was completed. The equivalence
-checker ended undecided on the second (exit 2), and the sign-off command's
-own analysis of such mutants did not run on this design, which it reads with
-memory cells that it cannot model.
+one for the first mutant. No formal proof was completed, and the equivalence
+checker ended undecided on the second (exit 2). Once the register arrays
+were packed, the sign-off command's own analysis could read the design, and
+in run release-1.1 it set both aside by its rule for unused reads, without
+proof, and drew two others. It then caught 30 of 30 mutants and 20 of 20 in
+control logic.
 
 7. What was not run
 ===================
