@@ -34,7 +34,7 @@ to the SI pin of the next scan flop, and on from its QN pin, until the
 more than one, stops the trace. The list gives each chain's length and
 polarity, and a second list gives its flops in order.
 
-The chains of the layout of run release-1.0 (stage ``6_final``) are listed
+The chains of the layout of run release-1.1 (stage ``6_final``) are listed
 below.
 
 =========  ======  ===============================
