@@ -19,8 +19,9 @@ interface, and the position, layer and width of every pin in the Capoeira-IPF
 pin order, which is generated from the final layout.
 
 The figures below that come from a layout are those of the whole sign-off run
-release-1.0, and each names that run. They rest on the kit's typical-only SRAM
-views (section 10).
+release-1.1, and each names that run. They rest on the kit's typical-only SRAM
+views (section 11). Section 10 lists what changed for the neighbours since
+release 1.0.
 
 2. Clocks
 =========
@@ -89,7 +90,7 @@ is driven by a ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF.
 -----------------
 
 The chip places its own registers against the clock arrival inside the
-block. The table below gives, for mode ``func`` in run release-1.0, the mean
+block. The table below gives, for mode ``func`` in run release-1.1, the mean
 arrival that the port budgets count from, as the sign-off command measured
 it, and the latest and earliest arrival at any register or macro clock pin
 from the project's clock check (``make checks``, derates off). Every time is
@@ -98,15 +99,15 @@ in ps from the clock edge at the ``clk`` pin.
 ======  ========  ==========  ============  ============  ==============  ================
 Corner  clk mean  clk latest  clk earliest  axi_clk mean  axi_clk latest  axi_clk earliest
 ======  ========  ==========  ============  ============  ==============  ================
-SS      282.6     305.5       274.8         284.7         286.8           280.3
-TT      212.3     228.3       203.8         210.9         211.9           206.5
-FF      173.1     186.6       161.9         169.5         169.9           164.9
+SS      301.4     348.3       291.0         306.9         315.3           306.4
+TT      226.4     257.1       217.2         227.7         233.6           225.8
+FF      184.6     206.1       175.0         183.1         187.6           180.0
 ======  ========  ==========  ============  ============  ==============  ================
 
-At SS, for example, a core input may arrive at its pin up to 282.6 + 400 =
-682.6 ps after the edge at the ``clk`` pin. A core output is valid at its pin
-400 ps before the mean arrival of the next edge, at 1,282.6 - 400 =
-882.6 ps. The latest ``clk`` arrival stays
+At SS, for example, a core input may arrive at its pin up to 301.4 + 400 =
+701.4 ps after the edge at the ``clk`` pin. A core output is valid at its pin
+400 ps before the mean arrival of the next edge, at 1,301.4 - 400 =
+901.4 ps. The latest ``clk`` arrival stays
 below the insertion target of 350 ps (Capoeira-IPF specification, section
 13.3).
 
@@ -224,8 +225,8 @@ edges have passed in mode ``func``.
 ``bus_in`` is on the north edge and ``bus_out`` on the south edge. Each bit of
 ``bus_out`` lies directly below the same bit of ``bus_in``, on the same layer
 and with the same width, so the neighbours to the north and south can place
-their pins at the same offsets. In run release-1.0 the bits lie between x =
-150.993 um (bit 287) and x = 164.673 um (bit 0), 165 of them on M3 and 123 on
+their pins at the same offsets. In run release-1.1 the bits lie between x =
+146.457 um (bit 287) and x = 159.420 um (bit 0), 167 of them on M3 and 121 on
 M5. Each pin is listed in the Capoeira-IPF pin order, sections 4 and 5.
 
 7. Scan and test mode
@@ -234,7 +235,7 @@ M5. Each pin is listed in the Capoeira-IPF pin order, sections 4 and 5.
 The block has 16 scan chains, from ``scan_in[c]`` to ``scan_out[c]``. They are
 stitched by location after placement, so their order changes with every
 layout, and the scan chain list of the hand-off views (section 9) gives it.
-The test controls and the chains of run release-1.0 are as follows.
+The test controls and the chains of run release-1.1 are as follows.
 
 =========================  ====================================================
 Item                       Value
@@ -268,7 +269,7 @@ of the longest chain (Capoeira-IPF verification, section 4.2).
 The block's supply pins are its M9 straps, which run north to south over
 almost the whole height. Below them, M8 straps run east to west over the core
 and connect to the M5 straps over the rows and macros. The straps of run
-release-1.0 are as follows. The position of every M9 strap is listed in the
+release-1.1 are as follows. The position of every M9 strap is listed in the
 Capoeira-IPF pin order, section 6.
 
 =======  ===========  ==========  =======================  ====================
@@ -276,7 +277,7 @@ Layer    Direction    Width       Pitch per net            Straps (VDD / VSS)
 =======  ===========  ==========  =======================  ====================
 M9       vertical     1.600 um    20.48 um, VSS 2.816 um   9 / 9, the pins
                                   west of VDD
-M8       horizontal   1.500 um    5.12 um, VDD and VSS     52 / 53
+M8       horizontal   1.500 um    5.12 um, VDD and VSS     51 / 51
                                   alternate every 2.56 um
 =======  ===========  ==========  =======================  ====================
 
@@ -290,9 +291,9 @@ Every fourth M6 and M7 track, counted from the block origin, holds no shape
 of the block and is left to the chip's mesh (Capoeira-IPF specification,
 section 15). On the 0.064 um pitch of both layers the reserved tracks are
 0.256 um apart, the first at 0.016 um from the origin. They are the
-horizontal M6 tracks at y = 0.016 + 0.256 k um (1,060 tracks) and the
-vertical M7 tracks at x = 0.016 + 0.256 k um (707 tracks). The stacked vias
-from M5 to M8 are placed off them. The rule report of run release-1.0 found no
+horizontal M6 tracks at y = 0.016 + 0.256 k um (1,026 tracks) and the
+vertical M7 tracks at x = 0.016 + 0.256 k um (684 tracks). The stacked vias
+from M5 to M8 are placed off them. The rule report of run release-1.1 found no
 signal or supply shape on a reserved track.
 
 8.3 IR drop and power
@@ -301,17 +302,17 @@ signal or supply shape on a reserved track.
 Static IR drop is limited to 2% per rail, and the block is flat, so the whole
 budget belongs to it. The analysis feeds each net from its M9 pins as ideal
 supplies, so the drop of the chip's grid comes on top. It runs at 0.70 V
-with the typical power of the testbench's workload run, 92.9 mW in run
-release-1.0, of which the macros take 57.9 mW. The macro power is what the
+with the typical power of the testbench's workload run, 79.3 mW in run
+release-1.1, of which the macros take 57.9 mW. The macro power is what the
 kit's SRAM views give (about 2.8 mW per macro) plus an estimate of 3 mW for
 each 64x256 macro and 1.5 mW for each 256x34 macro (24 mW for the 12
-macros). The drop of run release-1.0 is given below.
+macros). The drop of run release-1.1 is given below.
 
 ======  ========  =========  ==================
 Rail    Drop (%)  Drop (mV)  Worst point (um)
 ======  ========  =========  ==================
-VDD     0.63      4.41       (155.547, 74.790)
-VSS     0.58      4.08       (74.883, 102.864)
+VDD     0.79      5.55       (71.643, 98.928)
+VSS     0.88      6.13       (71.643, 163.344)
 ======  ========  =========  ==================
 
 9. Hand-off views
@@ -369,9 +370,9 @@ setup, hold and clock-to-output figures) in the SS model and in flat timing
 of the routed block at SS, and passes when every figure agrees within 2.0 ps.
 The tolerance covers the model's interpolation between its load indices
 (5.76 and 11.52 fF around the 10 fF load) and its rounding to 0.01 ps. On
-the layout of run release-1.0 the largest difference was 0.50 ps.
+the layout of run release-1.1 the largest difference was 0.62 ps.
 
-10. Figures that rest on typical SRAM views
+11. Figures that rest on typical SRAM views
 ===========================================
 
 The kit gives the SRAM macros a typical view only, so every figure that
