@@ -372,6 +372,88 @@ The tolerance covers the model's interpolation between its load indices
 (5.76 and 11.52 fF around the 10 fF load) and its rounding to 0.01 ps. On
 the layout of run release-1.1 the largest difference was 0.62 ps.
 
+10. Changes since release 1.0
+=============================
+
+Release 1.1 adds clock gates on the held registers and has a smaller outline.
+Its function, ports and protocols are those of release 1.0, and its RTL is
+proven equal to that of release 1.0 at the ports in every cycle
+(Capoeira-IPF verification, section 6). The chip must still take the new
+outline, pins, timing models and power below.
+
+10.1 Outline and pins
+---------------------
+
+The pin order was regenerated for the new outline, so every pin of every
+edge has moved. The Capoeira-IPF pin order of release 1.1 is the reference
+for every offset. The outline and the main pin spans compare as follows,
+with offsets in um along the edge.
+
+============================  ==========================  ==========================
+Item                          Run release-1.0             Run release-1.1
+============================  ==========================  ==========================
+die                           180.900 x 271.350 um        174.960 x 262.440 um
+die area                      49,087.2 um2                45,916.5 um2
+core                          178.740 x 268.110 um        172.800 x 259.200 um
+west, ``core0_*``             203.724 to 268.716          197.052 to 259.788
+west, ``core1_*``             137.196 to 201.660          132.732 to 194.988
+west, clock and reset         135.276 to 136.044          130.860 to 131.580
+west, ``core2_*``             69.660 to 134.172           67.452 to 129.708
+west, ``core3_*``             2.652 to 67.644             2.652 to 65.388
+east, ``cache_*``             2.652 to 268.716            2.652 to 259.788
+east, pin spacing             0.240 um, 58 steps of       0.240 um, 128 steps of
+                              0.288 um                    0.192 um
+north and south, bus columns  150.993 to 164.673          146.457 to 159.420
+bus pins on M3 / M5           165 / 123                   167 / 121
+south, AXI, scan and reset    2.124 to 101.532            2.124 to 97.692
+M8 straps, VDD / VSS          52 / 53                     51 / 51
+============================  ==========================  ==========================
+
+The M9 straps keep their x offsets, and only their length follows the new
+height.
+
+10.2 Timing models
+------------------
+
+The Liberty views, parasitics and stand-alone constraints of the hand-off are
+new, and the chip must re-time against them. The clock gates lie in the
+clock tree, so the arrival at the registers is later, and the port budgets
+count from the new mean arrival. The SS figures compare as follows.
+
+=====================================  ===============  ===============
+Figure at SS                           Run release-1.0  Run release-1.1
+=====================================  ===============  ===============
+``clk`` mean arrival                   282.6 ps         301.4 ps
+``axi_clk`` mean arrival               284.7 ps         306.9 ps
+``clk`` latest arrival                 305.5 ps         348.3 ps
+``clk`` insertion in the SS model      295.1 ps         337.8 ps
+``axi_clk`` insertion in the SS model  276.4 ps         304.8 ps
+=====================================  ===============  ===============
+
+The reference registers of the stand-alone constraints changed with the
+layout. The budgets of section 3.1 are unchanged.
+
+10.3 Power and IR drop
+----------------------
+
+The clock gates stop the clocks of the held registers, which lowers the
+logic power of the workload run at TT. The macro power is unchanged. The
+figures compare as follows.
+
+===================  ===============  ===============
+Figure               Run release-1.0  Run release-1.1
+===================  ===============  ===============
+total power          92.9 mW          79.3 mW
+macro power          57.9 mW          57.9 mW
+logic power          35.0 mW          21.4 mW
+VDD drop             0.63% (4.41 mV)  0.79% (5.55 mV)
+VSS drop             0.58% (4.08 mV)  0.88% (6.13 mV)
+===================  ===============  ===============
+
+The drop rose although the power fell, and its worst points of run
+release-1.1 are on the supply pins of the index SRAMs. Both rails stay
+below the 2% limit of section 8.3.
+
 11. Figures that rest on typical SRAM views
 ===========================================
 
