@@ -360,16 +360,18 @@ technology file gives vias no resistance, so the SPEF carries none, where
 the sign-off command's own extraction adds 6.3 to 17.2 ohm per cut.
 
 In the stand-alone constraints each input and output delay names the clock
-and a reference register's clock pin whose arrival is the mean arrival of
-section 3.2, within 0.2 ps at every corner. No file is sourced.
+and a reference register's clock pin whose arrival is near the mean arrival
+of section 3.2, for ``clk`` in run release-1.1 within 0.2 ps at SS, 1.3 ps
+at TT and 1.9 ps at FF, by the headers of the timing models. No file is
+sourced.
 
 Two checks run with the views, and ``make handoff`` fails where either
 fails. The first compares every pin of the abstract with the final DEF in
 name, layer and place. The second times 27 ports of every interface (54
 setup, hold and clock-to-output figures) in the SS model and in flat timing
 of the routed block at SS, and passes when every figure agrees within 2.0 ps.
-The tolerance covers the model's interpolation between its load indices
-(5.76 and 11.52 fF around the 10 fF load) and its rounding to 0.01 ps. On
+The tolerance covers the model's interpolation between its load indices,
+which differ from arc to arc, and its rounding to 0.01 ps. On
 the layout of run release-1.1 the largest difference was 0.62 ps.
 
 10. Changes since release 1.0
