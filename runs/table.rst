@@ -60,6 +60,8 @@ ended with no violation. Those three records first gave 0 here. The earlier
 runs show the figure recorded then, whose router log was not kept.
 
 The depth comparison of the workload, ``make depth-rates``, has its own
-record, depth-rates-1, outside this table, since it times no layout. So has
+records, depth-rates-1 and depth-rates-2, outside this table, since it times
+no layout, and so have the stated rates by depth, depth-figures-1 and
+depth-figures-2. So has
 the power analysis of release 1.0 by unit, kind and enable group, power-1,
 which reads the sign-off outputs of run release-1.0.
