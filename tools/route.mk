@@ -104,6 +104,35 @@ check-clocks: $(CLOCK_CHECKS)
 
 checks: check-rules check-cells check-clocks
 
+# The clock tree by stage, path and region, one session for each corner of
+# the functional mode. Each session also lists the clock cells with their
+# level, which the clock power split reads, and fails on a clock pin that it
+# cannot trace to the root.
+CLOCK_STAGES     := $(foreach corner,$(CLOCK_CORNERS),clock-stages-$(corner))
+STAGES_DEF       ?= $(LAYOUT)/final.def
+STAGES_FLOORPLAN ?= $(LAYOUT)/floorplan.txt
+
+.PHONY: clock-stages $(CLOCK_STAGES)
+
+$(CLOCK_STAGES): clock-stages-%: $(LAYOUT_RESULT)/6_final.odb
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/clock_stages_$*.rpt $(CHECKS)/clock_cells_$*.tsv
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_stages.tcl) RUN_LOG_NAME_STEM=clock_stages_$* \
+	    CLOCK_CORNER=$* CLOCK_SDC=$(abspath $(SDC_FUNC)) FINAL_DEF=$(abspath $(STAGES_DEF)) \
+	    FLOORPLAN_REPORT=$(abspath $(STAGES_FLOORPLAN)) STAGE_REPORT=$(abspath $(CHECKS)/clock_stages_$*.rpt) \
+	    STAGE_CELLS=$(abspath $(CHECKS)/clock_cells_$*.tsv) > /dev/null
+
+clock-stages: $(CLOCK_STAGES)
+
+# Clock power by level at TT, from the sign-off power analysis of the same
+# layout and the clock cells of the TT session.
+.PHONY: clock-power
+
+clock-power: clock-stages-TC
+	python3 scripts/clock_power.py --cells $(CHECKS)/clock_cells_TC.tsv > $(CHECKS)/clock_power.rpt.part
+	mv $(CHECKS)/clock_power.rpt.part $(CHECKS)/clock_power.rpt
+	cat $(CHECKS)/clock_power.rpt
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
