@@ -127,6 +127,8 @@ help:
 	@echo "make counts    count the cells by unit (DEPTHS=\"4 5 6 7 8\" for depth-counts)"
 	@echo "make gds       clock tree, routing and GDS, build/layout/final.gds"
 	@echo "make checks    own checks of the final layout (rules, cells, clocks)"
+	@echo "make clock-stages  clock tree by stage, path and region at SS, TT and FF"
+	@echo "make clock-power   clock power by tree level at TT"
 	@echo "make handoff   views for chip integration in build/handoff, with their checks"
 	@echo "make scan-sim  shift patterns through every scan chain of the routed netlist"
 	@echo "make xcheck    four-state reset run: no unknown control output after reset"
