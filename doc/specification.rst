@@ -759,7 +759,7 @@ Clock          Source                       ``func``   ``shift``  Notes
 The divider, ``u_clock_divider``, is two flops clocked by ``clk``, neither
 with a reset nor in a scan chain. A port register on the register tree takes
 ``clk_phase``, and the divider register loads that register's output. The
-divider register is clocked from the trunk near the root (section 14.5), far
+divider register is clocked from the top distribution (section 14.5), far
 ahead of the other registers, so it does not sample the port itself.
 ``clk_phase`` is the level of the chip's AXI clock as produced by the chip's
 divider register, so it is 1 in the ``clk`` cycle after the chip's AXI clock
@@ -904,8 +904,9 @@ The rules below decide each group's form.
   so its gate opens under that same qualified condition.
 - The wrapper's cell is ``ICGx5_ASAP7_75t_L``, which drives up to 92 fF: 66
   scan flop clock pins (30.5 fF) and their wire, about 45 fF, at about 73 ps
-  and a 114 ps transition at SS. A gate with a larger group drives a buffer
-  level that the clock tree builds below it.
+  and a 114 ps transition at SS. A gate with a larger group, or with its
+  flops spread wider, is copied in layout so that each copy drives its
+  flops directly (section 14.5).
 - A gate's enable must settle at the gate's latch before the gate's own clock
   edge, which after the clock tree arrives ahead of its registers' edge by the
   gate's delay and by the tree below it. Placed timing at SS gives the gates'
@@ -928,7 +929,7 @@ The rules below decide each group's form.
 The clock tree treats a gate as one buffer level. A gate is placed at the
 centre of its registers. Every clock net except the last-level nets into
 flops and macros is a trunk on M6 and M7, the nets from a gate to buffers
-below it included (section 15). Insertion delay stays within the limits of
+below it included (section 15). Section 14.5 gives the distribution. Insertion delay stays within the limits of
 section 13.3 for each clock, and skew within 80 ps over every register,
 gated or free-running, at every corner.
 
@@ -1083,19 +1084,133 @@ south       ``bus_out`` within the bus column, bit i below bit i of ``bus_in``.
             column, below the core bands, the index banks and the line channel.
 ==========  ============================================================================
 
-14.5 Clock root
----------------
+14.5 Clock distribution
+-----------------------
 
-The clock root is at ``clk``, at the middle of the west edge. The farthest flop
-is about 178.7 + 134.1 = 313 um away. At the 1.1 ps per um of an LVT tree (347 ps
-over 314 um) that is about 345 ps of insertion delay against 350 ps. This
-leaves little margin, so the tree is built with its trunks on M6 and M7 and its
-wires estimated on M5, and its measured insertion is given in the run records.
-The divider register is clocked from the trunk near the root, and its port
-register for ``clk_phase`` from the register tree. ``axi_clk`` is built from the
-mux near the root to the AXI front end in the south-west, about 150 um away,
-so its insertion delay is about 165 ps of tree after the ``clk`` stub, the
-divider and the mux, an estimate well inside 420 ps.
+The clock root is at ``clk``, at the middle of the west edge, and the pin
+order does not change. The registers fill every column of section 14.2 and
+both ends of the core (run clock-1 counts 10,509 clock pins in the core
+bands, 1,206 in the index column, 1,601 in the line channel, 1,654 in the
+SRAM column, 2,607 in the write channel, 3,226 in the bus column and 2,542 in
+the cache strip), so the clock must reach the far corners as early as the
+near ones. The farthest register is 172.8 + 129.6 = 302.4 um from the pin.
+Release 1.1 left the whole tree to the tree builder. Its first four levels
+crossed the block at 1.3 to 2.7 um per ps and reached 146 to 158 ps, and the
+levels below spent another 145 to 165 ps on fanout, with ten gates driving a
+buffer level of their own and twelve SRAMs on weak buffers, so that its
+insertion at SS was 348.3 ps (run clock-1).
+
+Release 1.2 distributes the clock in two parts. A top distribution, built
+by script before the tree builder runs, carries the clock from the pin to 16
+taps, one over each region of registers. Below each tap the tree builder
+builds a local tree over that region's registers and gates only. The top
+distribution is an H-tree from the centre of the core, which gives every tap
+the same path: 86.4 um from the pin to the centre, then 64.8, 43.2, 32.4 and
+21.6 um, 248.4 um in all. That is also the distance from the pin to the
+farthest tap, so no tree reaches that tap sooner, and the near taps cost
+nothing in balance. The levels of the H-tree are as follows, in core
+coordinates of the 172.800 x 259.200 um core.
+
+=====  ==========================  ===============  =========  ========================
+Level  Points                      Branch length    Cell       Drives
+=====  ==========================  ===============  =========  ========================
+root   beside the pin (0, 129.6)   86.4 um          BUFx16f    the trunk to the centre
+0      centre (86.4, 129.6)        64.8 um N and S  BUFx16f    levels 1 and 2, one net
+1      (86.4, 64.8), (86.4, 194.4) 43.2 um E and W  junction
+2      (43.2 or 129.6, 64.8 or     32.4 um N and S  BUFx16f    levels 3 and 4, one net
+       194.4)
+3      eight points                21.6 um E and W  junction
+4      16 taps                                      BUFx16f    one local tree each
+=====  ==========================  ===============  =========  ========================
+
+The core is halved along its longer side at each level, north and south
+first. A buffer at every branch point would give six cells from the pin to
+the taps at about 28 ps each, 170 ps at the taps in a trial on release 1.1's
+placement. With buffers at the root, the centre and level 2 only, each
+buffer drives about 300 um of wire and four buffer inputs (about 55 fF), and
+the taps are reached through four cells in about 145 ps by the estimate.
+Each tap stands at the mean position of the clock pins of its region (43.2
+x 64.8 um), since the registers of a region are not spread evenly. Every
+point is found from the core and the macros by query, and a point that
+falls inside a macro or its 2 um halo moves to the nearest row outside it.
+Only the taps of the SRAM column move, by up to 13 um, and the arrivals that
+follow are measured, not assumed. No coordinate is typed in.
+
+The nets from the root buffer to the taps are trunks: they carry a
+double-spacing rule, are routed on M6 and M7 before every other net, off the
+reserved tracks, and are checked by the trunk check (section 15). Double
+width is not needed, since the longest net, 305 um at the centre, has 21 ps
+of wire delay against 34 ps in its buffer (run layout record clock-2).
+
+A gate drives its registers directly. A gate with more than 66 flops, or
+whose flops span more than 40 um (width plus height of their box), is copied
+in layout, each copy taking one cluster of its flops. Clusters are formed by
+k-means on the flops' places. The ten gates that drove a buffer level in
+release 1.1 (462 to 512 flops) become 8 to 17 copies each, and 411 gates
+become 943. Every gate, copied or not, moves to the centre of its flops, where
+placement may have left it nearer its enable logic. A copy takes the gate's
+clock, enable and test enable, so it changes no function. The copies are
+clock cells only, the netlist stays equal to the RTL, and the proofs treat
+every gate as the enable of its flops (section 13.4).
+
+The local trees are built by the tree builder on the 16 tap nets alone,
+with BUFx12f, BUFx16f and BUFx24 cells, leaves aimed at a 60 ps slew at SS
+and a skew bound of 50 ps. Their nets are short and carry no spacing rule,
+but every net above the last level into the registers is still a trunk on
+M6 and M7. The local trees end at different depths, so each tap whose
+registers arrive early is delayed after the tree: by a BUFx4 ahead of the
+tap, and then by a weaker tap cell (BUFx12f to BUFx6f), until its latest
+register comes near the latest register of the whole tree. The placement
+estimate sets these delays, and routing lengthened a buffer's delay by
+about a quarter in the trials, so the estimate is read with that excess.
+
+The SRAM clock pins are kept out of the tree builder's sinks, which it would
+clock well ahead of the registers. Each is hung after the tree on a buffer of
+its own, fed from the net that feeds the leaf buffer nearest to it, so it is
+clocked at the depth of the registers around it. The clock check lists the
+12 SRAM arrivals against the register range at every corner.
+
+The test clock mux's ``clk`` input serves scan shift. It is fed through a
+buffer of its own from the net of the level-2 buffer nearest to it, so that
+the divided clock's tree, which starts at the mux in the south-west beside
+the AXI registers, ends near the registers' arrival in mode ``shift``. The
+divider register gets a buffer of its own that stands beside the driver of
+the distribution net it hangs on. Of the nets from the mux's feed up to the
+root buffer, it takes the one at which the divided clock reaches the mux
+nearest the time at which ``clk`` does, so that ``axi_clk`` is balanced with
+``clk`` in both modes. The ``clk_phase`` port register stays on the
+register tree.
+
+The gates' leads at placement stay as section 13.4 gives them. After the
+tree every gate drives its flops directly, so its lead is its own delay
+and the difference between its local tree branch and its registers'. The
+gate report lists each gate's lead and enable slack after the tree.
+
+The stage budget at SS, with the estimate from the trials on release 1.1's
+placement and the figures of record clock-1, is given below. Tap arrival is
+the arrival at the output of the tap cell, where the local tree begins.
+
+==========================================  ==========  =================
+Stage at SS                                 Budget      Estimate
+==========================================  ==========  =================
+pin to tap, through four cells              190 ps      175 ps
+tap to the latest register, gate included   130 ps      125 ps
+insertion delay                             320 ps      300 ps
+skew over every register and SRAM           50 ps       40 ps
+==========================================  ==========  =================
+
+At TT and FF the estimate takes the ratios that release 1.1 showed between
+corners (run clock-1: insertion 257.1 and 206.1 ps against 348.3 ps at SS,
+0.738 and 0.592 of it). It gives about 220 ps of insertion and 30 ps of skew
+at TT, and about 180 ps and 25 ps at FF. The project's targets for release
+1.2 are an insertion of at most 320 ps and a skew of at most 50 ps at SS,
+and the limits of section 13.3 at TT and FF. The project's clock check holds
+them.
+
+``axi_clk`` comes from the mux in the south-west, beside the AXI front end
+and about 125 um from the pin. Its tree (about 90 ps in release 1.1) starts
+after the divider and the mux, and its insertion is about 300 ps at SS,
+inside its 420 ps limit.
 
 14.6 RTL freeze
 ---------------
@@ -1171,8 +1286,10 @@ M1 and M2 rails, M5 straps over the rows and the macros, and M8 and M9 straps.
 The stacked vias from M5 to M8 are placed off the reserved tracks. The block's
 supply pins are its M9 straps.
 
-The tree's trunks carry a double-spacing rule, which they keep through
-routing. Detailed routing takes the trunks first, so that they find two free
+The nets of the top distribution, from the root buffer to the taps
+(section 14.5), carry a double-spacing rule, which they keep through
+routing. The local trees' nets are short and carry none. Detailed routing
+takes every trunk first, so that a trunk with the rule finds two free
 tracks on M7 for each jog between M6 tracks before signal nets fill them. A
 trunk left without its rule, or with wire below M6 beyond its pins' via
 stacks, fails the routing step.
