@@ -474,3 +474,161 @@ The cases are listed below, the plan's as 26 to 30 and the specification's as
        with the workload's activity, less the macros, given by the project's
        power report (section 13.5).
      - the power report of the release run
+
+4. Review of release 1.2
+========================
+
+Release 1.2 designs the clock distribution from the floorplan and builds it
+by script (specification, section 14.5). The plan of the change was reviewed
+by one reader with the requirements and the plan, and the changed
+specification by another with the requirements and the specification alone,
+before the scripts were committed. The plan's findings are listed as cases
+38 to 40 and the specification's as 41 to 49.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - The farthest register of release 1.1 is 302.4 um from the pin, 10.4
+       um nearer than in release 1.0, yet insertion rose from 305.5 to 348.3
+       ps. An H-tree keeps the worst path's length, and at the present tree's
+       1.1 ps per um its taps would arrive at about 273 ps and the flops of
+       the ten gates with a buffer level at about 403 ps.
+     - high
+     - The estimate is made by stage: tap arrival at most 190 ps at SS, at
+       most 130 ps below a tap, and the ten large gates copied in layout so
+       that each copy drives its flops directly (section 14.5).
+     - run clock-2, the top distribution alone with its tap arrivals; the
+       clock check's insertion at SS against 320 ps
+   * - 39
+     - Handed to the tree builder, the SRAM clock pins are clocked a level or
+       two below the tap, 30 to 40 ps ahead of the earliest register, and the
+       skew over registers and SRAMs fails.
+     - medium
+     - The SRAM pins stay out of the builder's sinks and hang each on its own
+       buffer at the depth of the registers around it (section 14.5).
+     - the clock check at SS, TT and FF, which lists the 12 SRAM arrivals
+       against the register range
+   * - 40
+     - A clock power target of 6.1 mW against 6.09 mW measured leaves 0.01
+       mW, where two runs of one netlist differed by 0.3 mW, and no record
+       gives release 1.1's hold buffer count.
+     - medium
+     - Clock power at most 7.0 mW at TT, and release 1.1's hold buffers
+       counted from its build.
+     - run clock-1 (6.09 mW by level, 18,783 hold buffers); the release
+       record
+   * - 41
+     - "The clock tree treats a gate as one buffer level." A gate that drives
+       its flops takes 66 to 106 ps against about 28 ps for a buffer level,
+       so a window gate and a leaf buffer clocked together leave the gated
+       flops 78 ps behind the free-running ones, 46 ps at FF on every path
+       between them.
+     - high
+     - The tree builder balances each gate by the delay behind it, not by
+       level, and clocks the gate's pin ahead by about that delay. The text
+       says so, and the leads are measured after the tree (sections 13.4 and
+       14.5).
+     - the clock check's skew over every register at SS, TT and FF; the gate
+       report's leads after the tree; the stage report's arrivals by path
+       class, gated and free-running apart
+   * - 42
+     - The local trees are built to a 50 ps bound, which is the whole skew
+       budget, and the taps' alignment and the SRAMs come on top, so a local
+       tree at 45 ps with a 10 ps residual gives 55 ps. "Near" has no value,
+       and a tap with a buffer ahead of it reads 203 ps against the 190 ps
+       budget.
+     - medium
+     - The budget is shared: the local trees' own spread (20 to 30 ps in
+       every trial), about 10 ps of alignment, defined as a quarter of a
+       buffer over and three quarters under, then 3 ps by the tap cell's
+       size, and the SRAMs inside the registers' range. The 190 ps budget
+       holds at taps without a delay, and the delays are listed apart.
+     - the clock check's skew at SS against 50 ps; the alignment's log in
+       the run record
+   * - 43
+     - The routed netlist holds more gates than the RTL, made after
+       placement, so the CI proof of the placed netlist never sees them, and
+       a comparison that matches latches by name finds copies without a
+       counterpart.
+     - medium
+     - The sign-off command's equivalence check proves the final netlist,
+       copies included, against the RTL. A structural check holds each
+       gate's copies to its test enable and to exactly its flops of the
+       placed design (section 14.5).
+     - the sign-off equivalence check; ``flow/gate_copy_check.py`` in ``make
+       checks``, seen to fail on a layout with one flop moved to another
+       gate's copy
+   * - 44
+     - Copying for span alone splits small groups, and k-means can leave a
+       copy of 6 flops, below the 8-bit floor of section 13.4, while each
+       copy is one more latch clocked every cycle against the power margin.
+     - medium
+     - A gate is copied for load (more than 66 flops) or for a span of more
+       than 60 um, and a split for span stops before a copy would clock
+       fewer than 8 flops. A group left spread whose registers arrive early
+       is delayed by a buffer ahead of its gate (section 14.5). The 8-bit
+       floor of section 13.4 chooses which RTL groups are gated and is
+       unchanged. The clock power is measured against its target.
+     - the gate copy check's counts; the clock power at TT in the release
+       record
+   * - 45
+     - Placement keeps a lead of 100 ps where the window gates measured up to
+       106 ps, and the tree then moves and copies the gates away from their
+       enable logic, so a window enable with +8 ps at placement could end
+       at -3 ps.
+     - medium
+     - The gates are moved and copied in the clock tree step, before the
+       timing repair that follows the tree, and every enable path is timed
+       after the tree. Moved to their flops and copied, the gates lead their
+       flops by less than the modelled 100 ps.
+     - the gate report after the tree: every gate's lead and its enable
+       slack at SS
+   * - 46
+     - A leaf net that holds a gate's clock pin is a trunk under section 15
+       and would fail the trunk check, the port net from the M4 pin is not a
+       via stack to a cell pin, and the nets from the divider and the mux's
+       feed load logic cells.
+     - medium
+     - A net that drives any flop or macro clock pin is the last level before
+       them and a leaf net. The port's own pin access counts as a pin's via
+       stack. The nets from the divider to the mux are marked as clock nets,
+       and the mux's feed carries the trunk rule (sections 14.5 and 15).
+     - the trunk check of the routing step and the rule report: trunk wire
+       0.0 um off M6 and M7
+   * - 47
+     - The divider register is clocked from a distribution net, 150 to 250
+       ps ahead of the registers, so a skew set over every register fails,
+       and nothing bounds the gap between the modes at the mux.
+     - low
+     - The divider is left out of ``clk``'s skew set, since it drives a
+       clock, and ``axi_clk``'s set is its own registers. The divider stands
+       beside the mux, its buffer beside the driver of its net, and the flow
+       stops if the modes' arrivals at the mux lie more than 50 ps apart.
+     - the clock check's two skew sets; the clock tree step's log of the gap
+       at the mux
+   * - 48
+     - The taps were defined both at the H-tree points and at the mean of
+       their regions' clock pins, so the equal-path claim does not hold to
+       the taps, and the moves off macros, the buffers' loads and the
+       estimate at the taps were misstated.
+     - low
+     - The H-tree is equal to the level-3 junctions, and the last branch runs
+       to the mean of the region's clock pins. The moves are logged, each
+       level's load is given, and the estimate is given at the taps' inputs
+       and at the tap cells' outputs (section 14.5).
+     - run clock-2, with the taps' inputs at SS
+   * - 49
+     - The section left undefined what the clock check counts (sinks,
+       derates, parasitics, modes), where ``axi_clk``'s insertion starts,
+       when the taps are aligned and at which corner, and which cells drive
+       the SRAMs, the mux and the divider.
+     - low
+     - Section 14.5 gives each of these.
+     - the clock check's report

@@ -926,8 +926,8 @@ The rules below decide each group's form.
   per record, a priority select and a pointer update, with the window's
   enable taken from the same cycle.
 
-The clock tree treats a gate as one buffer level. A gate is placed at the
-centre of its registers. Every clock net except the last-level nets into
+The clock tree balances a gate by the delay behind it, and a gate is placed
+at the centre of its registers. Every clock net except the last-level nets into
 flops and macros is a trunk on M6 and M7, the nets from a gate to buffers
 below it included (section 15). Section 14.5 gives the distribution. Insertion delay stays within the limits of
 section 13.3 for each clock, and skew within 80 ps over every register,
@@ -1103,101 +1103,151 @@ insertion at SS was 348.3 ps (run clock-1).
 Release 1.2 distributes the clock in two parts. A top distribution, built
 by script before the tree builder runs, carries the clock from the pin to 16
 taps, one over each region of registers. Below each tap the tree builder
-builds a local tree over that region's registers and gates only. The top
-distribution is an H-tree from the centre of the core, which gives every tap
-the same path: 86.4 um from the pin to the centre, then 64.8, 43.2, 32.4 and
-21.6 um, 248.4 um in all. That is also the distance from the pin to the
-farthest tap, so no tree reaches that tap sooner, and the near taps cost
-nothing in balance. The levels of the H-tree are as follows, in core
-coordinates of the 172.800 x 259.200 um core.
+builds a local tree over that region's registers and gates only.
 
-=====  ==========================  ===============  =========  ========================
-Level  Points                      Branch length    Cell       Drives
-=====  ==========================  ===============  =========  ========================
-root   beside the pin (0, 129.6)   86.4 um          BUFx16f    the trunk to the centre
-0      centre (86.4, 129.6)        64.8 um N and S  BUFx16f    levels 1 and 2, one net
-1      (86.4, 64.8), (86.4, 194.4) 43.2 um E and W  junction
-2      (43.2 or 129.6, 64.8 or     32.4 um N and S  BUFx16f    levels 3 and 4, one net
+The top distribution is an H-tree from the centre of the core. The core is
+halved along its longer side at each level, north and south first, and the
+branch points are the centres of the halves. Every level-3 junction is then
+86.4 + 64.8 + 43.2 + 32.4 = 226.8 um of trunk from the pin, equal for all,
+which is also the distance from the pin to the farthest of them, so no tree
+reaches the far regions sooner. The last branch of 21.6 um runs from each
+level-3 junction to its tap. The levels are as follows, in core coordinates
+of the 172.800 x 259.200 um core.
+
+=====  ===========================  ================  =========  ============================
+Level  Points                       Branches          Cell       Load
+=====  ===========================  ================  =========  ============================
+root   beside the pin (0, 129.6)    86.4 um east      BUFx16f    86.4 um, one input
+0      centre (86.4, 129.6)         64.8 um N and S   BUFx16f    302.4 um, four inputs
+1      (86.4, 64.8), (86.4, 194.4)  43.2 um E and W   junction
+2      (43.2 or 129.6, 64.8 or      32.4 um N and S   BUFx16f    151.2 um, four inputs
        194.4)
-3      eight points                21.6 um E and W  junction
-4      16 taps                                      BUFx16f    one local tree each
-=====  ==========================  ===============  =========  ========================
+3      eight points                 21.6 um E and W   junction
+4      16 taps                                        BUFx16f    one local tree each
+=====  ===========================  ================  =========  ============================
 
-The core is halved along its longer side at each level, north and south
-first. A buffer at every branch point would give six cells from the pin to
-the taps at about 28 ps each, 170 ps at the taps in a trial on release 1.1's
-placement. With buffers at the root, the centre and level 2 only, each
-buffer drives about 300 um of wire and four buffer inputs (about 55 fF), and
-the taps are reached through four cells in about 145 ps by the estimate.
-Each tap stands at the mean position of the clock pins of its region (43.2
-x 64.8 um), since the registers of a region are not spread evenly. Every
-point is found from the core and the macros by query, and a point that
-falls inside a macro or its 2 um halo moves to the nearest row outside it.
-Only the taps of the SRAM column move, by up to 13 um, and the arrivals that
-follow are measured, not assumed. No coordinate is typed in.
+A buffer at every branch point would give six cells from the pin to the taps
+at about 28 ps each, 170 ps at the taps' inputs in a trial on release 1.1's
+placement. With buffers at the root, the centre and level 2 only, the taps'
+inputs are reached through three cells in about 145 ps, and the tap cell
+adds about 30 ps (run clock-2). Each tap cell stands at the mean position of
+the clock pins of its region (43.2 x 64.8 um), since the registers of a
+region are not spread evenly, so its last branch differs from 21.6 um by the
+distance from the region's centre to that mean, and the taps' inputs spread
+by 8.3 ps (run clock-2). Every point is found from the core and the macros
+by query. A point that falls inside a macro or its 2 um halo moves to the
+nearest row outside it, in whichever direction is shortest, and the flow
+logs each move. No coordinate is typed in.
 
-The nets from the root buffer to the taps are trunks: they carry a
-double-spacing rule, are routed on M6 and M7 before every other net, off the
-reserved tracks, and are checked by the trunk check (section 15). Double
-width is not needed, since the longest net, 305 um at the centre, has 21 ps
-of wire delay against 34 ps in its buffer (run layout record clock-2).
+The nets from the root buffer to the taps, and the feed of the test clock
+mux below, are trunks: they carry a double-spacing rule, are routed on M6
+and M7 before every other net, off the reserved tracks, and are checked by
+the trunk check (section 15). Double width is not needed: the longest net,
+305 um from the centre buffer, has 21 ps of wire delay against 34 ps in its
+buffer (run clock-3).
 
-A gate drives its registers directly. A gate with more than 66 flops, or
-whose flops span more than 40 um (width plus height of their box), is copied
-in layout, each copy taking one cluster of its flops. Clusters are formed by
-k-means on the flops' places. The ten gates that drove a buffer level in
-release 1.1 (462 to 512 flops) become 8 to 17 copies each, and 411 gates
-become 943. Every gate, copied or not, moves to the centre of its flops, where
-placement may have left it nearer its enable logic. A copy takes the gate's
-clock, enable and test enable, so it changes no function. The copies are
-clock cells only, the netlist stays equal to the RTL, and the proofs treat
-every gate as the enable of its flops (section 13.4).
+Every gate drives its registers directly. A gate with more than 66 flops, or
+whose flops span more than 60 um (width plus height of their box), is copied
+in layout at the clock tree step, each copy taking one cluster of its flops.
+Clusters are formed by k-means on the flops' places, and a split for spread
+stops before a copy would clock fewer than 8 flops, since each copy is a
+latch that toggles with the clock. The ten gates that drove a buffer level in
+release 1.1 (462 to 512 flops) become 8 to 20 copies each.
+Every gate, copied or not, moves to the centre of its flops, where placement
+may have left it nearer its enable logic (the retire address gate of core 1
+stood 60 um from its flops in release 1.1's placement). A copy takes the
+gate's clock, enable and test enable, so it changes no function. The
+copies are clock cells only, the netlist stays equal to the RTL, and the
+sign-off command's equivalence check proves the final netlist, copies
+included, against the RTL. A structural check (``flow/gate_copy_check.py``)
+also holds each gate's copies to its test enable and to exactly its flops of
+the placed design. The timing repair after the tree is the last step to
+change the enable logic, and every enable path is timed after the tree.
+
+The tree builder takes the delay behind each gate into account when it
+balances, not a count of levels, so a gate's clock pin is clocked ahead of
+the free-running registers of its local tree by about the gate's own delay.
+The placement constraints keep the leads of section 13.4 (100 ps for a gate
+of at most 72 pins and 145 ps for a larger one), which lie above every lead
+measured after the tree, and the gate report lists each gate's lead and
+enable slack after the tree.
 
 The local trees are built by the tree builder on the 16 tap nets alone,
-with BUFx12f, BUFx16f and BUFx24 cells, leaves aimed at a 60 ps slew at SS
-and a skew bound of 50 ps. Their nets are short and carry no spacing rule,
-but every net above the last level into the registers is still a trunk on
-M6 and M7. The local trees end at different depths, so each tap whose
-registers arrive early is delayed after the tree: by a BUFx4 ahead of the
-tap, and then by a weaker tap cell (BUFx12f to BUFx6f), until its latest
-register comes near the latest register of the whole tree. The placement
-estimate sets these delays, and routing lengthened a buffer's delay by
-about a quarter in the trials, so the estimate is read with that excess.
+from BUFx4f to BUFx12f cells, with leaves aimed at a 60 ps slew at SS and a
+skew bound of 50 ps for each tree. Trees of BUFx12f to BUFx24 were as fast by
+the estimate and drew 1.3 mW more (run clock-3). The local trees' nets are short and
+carry no spacing rule. A clock net that drives any register or SRAM clock
+pin is the last level before those registers and is a leaf net, even where
+a gate's clock pin hangs on it too. Every other clock net is a trunk on M6
+and M7.
+
+The local trees end at different depths, so after the tree each tap whose
+registers arrive early is delayed, with the placement estimate at SS. First
+a BUFx4 goes ahead of every tap whose latest register is early by more than
+three quarters of such a buffer's delay, and then the tap cell is weakened
+one size at a time (BUFx12f, BUFx10, BUFx8, BUFx6f) while the tap stays
+early by more than 3 ps. Routing lengthened the added delay by about a
+quarter in the trials, so each tap's arrival is read as its estimate plus a
+quarter of the delay added to it. Last, a gate or leaf buffer whose
+registers all arrive more than 25 ps before the latest register gets a BUFx4
+ahead of its clock input. These are the far-spread groups that the tree
+builder hangs high in a local tree, such as the line assembly's pointer
+gates, whose 21 flops span up to 150 um and arrived 50 ps early in a trial
+(run clock-3). The delays are set before the timing repair that follows the
+tree, so hold is repaired on the aligned tree.
 
 The SRAM clock pins are kept out of the tree builder's sinks, which it would
 clock well ahead of the registers. Each is hung after the tree on a buffer of
-its own, fed from the net that feeds the leaf buffer nearest to it, so it is
-clocked at the depth of the registers around it. The clock check lists the
-12 SRAM arrivals against the register range at every corner.
+its own, of the same cell as the leaf buffer nearest to it and fed from the
+net that feeds that leaf, so it is clocked at the depth of the registers
+around it. Its cell is a BUFx12f, whatever the leaf's cell, since a copy of
+a small leaf cell drove the SRAM pin 20 to 35 ps late (runs clock-1 and
+clock-3). The clock check lists the 12 SRAM arrivals against the register
+range at every corner.
 
 The test clock mux's ``clk`` input serves scan shift. It is fed through a
-buffer of its own from the net of the level-2 buffer nearest to it, so that
-the divided clock's tree, which starts at the mux in the south-west beside
-the AXI registers, ends near the registers' arrival in mode ``shift``. The
-divider register gets a buffer of its own that stands beside the driver of
-the distribution net it hangs on. Of the nets from the mux's feed up to the
-root buffer, it takes the one at which the divided clock reaches the mux
-nearest the time at which ``clk`` does, so that ``axi_clk`` is balanced with
-``clk`` in both modes. The ``clk_phase`` port register stays on the
-register tree.
+BUFx16f of its own, beside the level-2 buffer nearest to the mux and
+hanging on its net, so that the divided clock's tree, which starts at the
+mux in the south-west beside the AXI registers, ends near the registers'
+arrival in mode ``shift``. The divider register stands beside the mux, where
+placement puts it, and gets a BUFx16f of its own beside the driver of the
+distribution net it hangs on, which drives the long wire to it. Of the
+nets from the mux's feed up to the root buffer, the divider takes the one at
+which the divided clock reaches the mux nearest the time at which ``clk``
+does, so that ``axi_clk`` is balanced with ``clk`` in both modes. The flow
+stops if that gap exceeds 50 ps. The nets from the divider to the mux are
+marked as clock nets and routed as trunks. The ``clk_phase`` port register
+stays on the register tree. The tree builder builds ``axi_clk``'s tree on the
+mux's output net with the same settings, and its five gates follow the same
+copy and placement rules.
 
-The gates' leads at placement stay as section 13.4 gives them. After the
-tree every gate drives its flops directly, so its lead is its own delay
-and the difference between its local tree branch and its registers'. The
-gate report lists each gate's lead and enable slack after the tree.
-
-The stage budget at SS, with the estimate from the trials on release 1.1's
-placement and the figures of record clock-1, is given below. Tap arrival is
-the arrival at the output of the tap cell, where the local tree begins.
+The stage budget at SS is given below, with the estimate from the trials on
+release 1.1's placement. Tap arrival is the arrival at the output of a tap
+cell that has no delay ahead of it. The delays ahead of early taps are
+listed apart in the run record.
 
 ==========================================  ==========  =================
 Stage at SS                                 Budget      Estimate
 ==========================================  ==========  =================
+pin to the taps' inputs, three cells                    145 ps
 pin to tap, through four cells              190 ps      175 ps
 tap to the latest register, gate included   130 ps      125 ps
 insertion delay                             320 ps      300 ps
 skew over every register and SRAM           50 ps       40 ps
 ==========================================  ==========  =================
+
+The skew of 50 ps is shared as follows: the local trees' own spread, which
+the builder kept at 20 to 30 ps in every trial against its bound of 50 ps,
+about 10 ps for the alignment of the taps (a quarter of a buffer's delay
+over, three quarters under), and the SRAMs, which arrive inside the
+registers' range. Skew and insertion are measured by the project's clock
+check on the routed layout with extracted parasitics and without derates,
+one corner in each session, in mode ``func``. Its sinks are every register
+and SRAM clock pin of each clock, with the clock gates and the divider left
+out, since they drive clocks. Insertion of ``axi_clk`` is counted from port
+``clk``, through the divider and the mux. In mode ``shift`` ``axi_clk``
+equals ``clk`` through the mux (section 13.1), and the sign-off command
+times that mode.
 
 At TT and FF the estimate takes the ratios that release 1.1 showed between
 corners (run clock-1: insertion 257.1 and 206.1 ps against 348.3 ps at SS,
@@ -1205,12 +1255,10 @@ corners (run clock-1: insertion 257.1 and 206.1 ps against 348.3 ps at SS,
 at TT, and about 180 ps and 25 ps at FF. The project's targets for release
 1.2 are an insertion of at most 320 ps and a skew of at most 50 ps at SS,
 and the limits of section 13.3 at TT and FF. The project's clock check holds
-them.
-
-``axi_clk`` comes from the mux in the south-west, beside the AXI front end
-and about 125 um from the pin. Its tree (about 90 ps in release 1.1) starts
-after the divider and the mux, and its insertion is about 300 ps at SS,
-inside its 420 ps limit.
+them. ``axi_clk`` comes from the mux in the south-west, beside the AXI front
+end and about 125 um from the pin. Its tree (about 90 ps in release 1.1)
+starts after the divider and the mux, and its insertion is about 300 ps at
+SS, inside its 420 ps limit.
 
 14.6 RTL freeze
 ---------------
@@ -1270,9 +1318,10 @@ Rule               Implementation
 =================  ===========================================================
 clock trunks       every clock net from the root down to the last buffer level
                    before the flops is routed on M6 and M7 only, apart from the
-                   via stacks to cell pins. A clock gate counts as a buffer
-                   level. A clock net is a leaf net when its loads are flop or
-                   macro clock pins, and only leaf nets use lower layers.
+                   via stacks to cell and port pins. A clock gate counts as
+                   a buffer level. A clock net that drives any flop or macro
+                   clock pin is the last level before them and a leaf net,
+                   and only leaf nets use lower layers.
 padding            one site (0.054 um) on each side of every scan flop and of
                    every cell with five or more signal pins. Supply pins do not
                    count.
