@@ -14,8 +14,17 @@ set mode   $::env(CLOCK_MODE)
 # Limits (Capoeira-IPF specification, clocking targets)
 # -----------------------------------------------------------------------------
 
-set skew_limit      80.0
+set skew_limit      [dict create clk 80.0 axi_clk 80.0]
 set insertion_limit [dict create clk 350.0 axi_clk 420.0]
+set bound           [dict create clk limit axi_clk limit]
+
+# The clock distribution's own targets at SS (section 14.5) are tighter than
+# the limits, and the check holds them in their place.
+if {$label eq "SS"} {
+    dict set skew_limit      clk 50.0
+    dict set insertion_limit clk 320.0
+    dict set bound           clk target
+}
 
 # -----------------------------------------------------------------------------
 # Design
@@ -126,11 +135,10 @@ set_timing_derate -late  1.0
 set_timing_derate -early -cell_delay 1.0 [get_lib_cells */fakeram7_*]
 set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */fakeram7_*]
 
+# The register list already holds the SRAMs' clock pins.
 set latencies [dict create]
 set sinks [all_registers -clock_pins]
-foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
-    lappend sinks [get_pins [get_full_name $macro]/clk]
-}
+set srams {}
 foreach pin $sinks {
     set cell [get_cells -of_objects $pin]
     if {[string match $::env(CLOCK_DIVIDER) [get_full_name $cell]]
@@ -141,8 +149,15 @@ foreach pin $sinks {
     foreach {-> clock late} [regexp -all -inline {\((\S+) \^\) r [^:]+:(\S+)} $text] {
         if {[string is double -strict $late]} {
             dict lappend latencies $clock $late
+            if {[string match fakeram* [get_property $cell ref_name]]} {
+                lappend srams [list [get_full_name $cell] $late]
+            }
         }
     }
+}
+if {[llength $srams] != [llength [get_cells -filter "ref_name =~ fakeram*" *]]} {
+    incr misses
+    line "MISS  [llength $srams] SRAM clock arrivals read for [llength [get_cells -filter "ref_name =~ fakeram*" *]] SRAMs"
 }
 
 if {$mode eq "func"} {
@@ -155,13 +170,36 @@ if {$mode eq "func"} {
         set values [dict get $latencies $clock]
         set low    [tcl::mathfunc::min {*}$values]
         set high   [tcl::mathfunc::max {*}$values]
-        set skew_ok      [expr {$high - $low <= $skew_limit}]
+        set skew_ok      [expr {$high - $low <= [dict get $skew_limit $clock]}]
         set insertion_ok [expr {$high <= [dict get $insertion_limit $clock]}]
         incr misses [expr {!$skew_ok + !$insertion_ok}]
-        line [format "%s  %-8s skew      %6.1f ps  (limit %.0f, %d clock pins)" \
-            [expr {$skew_ok ? "pass" : "MISS"}] $clock [expr {$high - $low}] $skew_limit [llength $values]]
-        line [format "%s  %-8s insertion %6.1f ps  (limit %.0f, least %.1f ps)" \
-            [expr {$insertion_ok ? "pass" : "MISS"}] $clock $high [dict get $insertion_limit $clock] $low]
+        line [format "%s  %-8s skew      %6.1f ps  (%s %.0f, %d clock pins)" \
+            [expr {$skew_ok ? "pass" : "MISS"}] $clock [expr {$high - $low}] [dict get $bound $clock] [dict get $skew_limit $clock] [llength $values]]
+        line [format "%s  %-8s insertion %6.1f ps  (%s %.0f, least %.1f ps)" \
+            [expr {$insertion_ok ? "pass" : "MISS"}] $clock $high [dict get $bound $clock] [dict get $insertion_limit $clock] $low]
+    }
+}
+
+# SRAM arrivals against the registers of clk
+if {$mode eq "func" && [dict exists $latencies clk]} {
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match fakeram* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]
+            || [string match $::env(CLOCK_DIVIDER) [get_full_name $cell]]} {
+            continue
+        }
+        with_output_to_variable text {report_arrival $pin}
+        if {[regexp {\(clk \^\) r [^:]+:(\S+)} $text -> late] && [string is double -strict $late]} {
+            lappend registers $late
+        }
+    }
+    set low  [tcl::mathfunc::min {*}$registers]
+    set high [tcl::mathfunc::max {*}$registers]
+    line [format "info  clk      registers %6.1f to %6.1f ps" $low $high]
+    foreach entry [lsort -index 0 $srams] {
+        lassign $entry name late
+        line [format "info  SRAM     %6.1f ps  %+6.1f ps from the latest register  %s" $late [expr {$late - $high}] $name]
     }
 }
 

@@ -6,6 +6,18 @@ set block [ord::get_db_block]
 set root  [[$block findBTerm clk] getNet]
 
 # -----------------------------------------------------------------------------
+# Local trees aligned
+# -----------------------------------------------------------------------------
+
+# The gates' lead of the placement constraints, and the latency of 0 at
+# their outputs, give way to the tree's own delays from here on.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    unset_clock_latency [get_pins [get_full_name $gate]/CLK]
+    unset_clock_latency [get_pins [get_full_name $gate]/GCLK]
+}
+source $::env(CLOCK_BALANCE_TCL)
+
+# -----------------------------------------------------------------------------
 # Leaf nets of the register tree
 # -----------------------------------------------------------------------------
 
@@ -68,9 +80,12 @@ if {[dict size $leaves] == 0} {
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net
 # that feeds the leaf buffer nearest the pin, so it is clocked at the depth
 # of the registers around it. Hung on the leaf net itself, two SRAMs and
-# 30 um of wire slowed one leaf's clock edge to 110 ps at TT.
-set unit  [$block getDbUnitsPerMicron]
-set index 0
+# 30 um of wire slowed one leaf's clock edge to 110 ps at TT. The buffer is
+# a strong one whatever the leaf's cell: a copy of a small leaf cell drove
+# the SRAM's pin and wire 20 to 35 ps late (runs clock-1 and clock-3).
+set unit        [$block getDbUnitsPerMicron]
+set index       0
+set sram_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_CELL)]
 foreach pin $::detached_clock_pins {
     set inst [$pin getInst]
     set box  [$pin getBBox]
@@ -88,7 +103,7 @@ foreach pin $::detached_clock_pins {
     }
     set leaf_buffer [[driver_of $best] getInst]
     set feed        [[$leaf_buffer findITerm A] getNet]
-    set buffer      [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_[incr index]"]
+    set buffer      [odb::dbInst_create $block $sram_master "sram_clock_buffer_[incr index]"]
     set net         [odb::dbNet_create $block "sram_clock_net_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
@@ -164,26 +179,28 @@ if {$clock_input eq "NULL" || $divided_input eq "NULL"} {
     utl::error FLW 914 "clock tree: no clk and divided clock inputs found on [$mux getName]"
 }
 
-# trunk nets from the mux's clk input up to the root
+# Trunk nets from the mux's clk input up to the root buffer
 set trunk [list [$clock_input getNet]]
-while {[lindex $trunk end] ne $root} {
-    lappend trunk [[[[driver_of [lindex $trunk end]] getInst] findITerm A] getNet]
+while {1} {
+    set upper [[[[driver_of [lindex $trunk end]] getInst] findITerm A] getNet]
+    if {$upper eq $root} {
+        break
+    }
+    lappend trunk $upper
 }
 
-# The divider is clocked through a buffer of its own beside it, which keeps
-# its clock edge sharp: hung on the trunk net directly, it saw 105 ps at TT
-# at the end of a long branch.
-set clock_pin   [$divider findITerm CLK]
-set leaf_master [[[driver_of [$clock_pin getNet]] getInst] getMaster]
-set buffer      [odb::dbInst_create $block $leaf_master divider_clock_buffer]
-set net         [odb::dbNet_create $block divider_clock_net]
+# The divider lies beside the mux, far from the distribution. Its buffer
+# stands beside the driver of the net it hangs on and drives the long wire
+# to the divider itself, so that the distribution sees one short stub: with
+# the buffer beside the divider, its branch gave the root trunk 27.6 ps of
+# wire delay in a trial, and every register as much.
+set clock_pin [$divider findITerm CLK]
+set buffer    [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BRANCH_CELL)] divider_clock_buffer]
+set net       [odb::dbNet_create $block divider_clock_net]
 $net setSigType CLOCK
 $clock_pin disconnect
 $clock_pin connect $net
 [$buffer findITerm Y] connect $net
-lassign [$divider getLocation] x y
-$buffer setLocation [expr {$x + [[$divider getMaster] getWidth]}] $y
-$buffer setPlacementStatus PLACED
 global_connect
 
 set buffer_input [$buffer findITerm A]
@@ -191,6 +208,10 @@ set best         NULL
 foreach net $trunk {
     $buffer_input disconnect
     $buffer_input connect $net
+    set driver [[driver_of $net] getInst]
+    lassign [$driver getLocation] x y
+    $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     set gap [expr {abs([rise_arrival $divided_input] - [rise_arrival $clock_input])}]
     if {$best eq "NULL" || $gap < $best_gap} {
@@ -200,6 +221,15 @@ foreach net $trunk {
 }
 $buffer_input disconnect
 $buffer_input connect $best
+set driver [[driver_of $best] getInst]
+lassign [$driver getLocation] x y
+$buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+# The modes' arrivals at the mux lie a buffer level or so apart at each
+# net, and a gap of more than one level means the search went wrong.
+if {$best_gap > $::env(CLOCK_MUX_GAP)} {
+    utl::error FLW 955 [format "clock tree: divided clock %.1f ps from clk at %s, more than %s ps" \
+        $best_gap [$mux getName] $::env(CLOCK_MUX_GAP)]
+}
 utl::info FLW 917 [format "clock tree: %s on %s, %d levels below the root, divided clock %.1f ps from clk at %s" \
     [$divider getName] [$best getName] [expr {[llength $trunk] - 1 - [lsearch $trunk $best]}] $best_gap [$mux getName]]
 
@@ -231,12 +261,6 @@ utl::info FLW 918 "clock tree: [llength $divided_nets] nets from the divider to 
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 
-# The gates' lead of the placement constraints, and the latency of 0 at
-# their outputs, give way to the tree's own delays from here on.
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    unset_clock_latency [get_pins [get_full_name $gate]/CLK]
-    unset_clock_latency [get_pins [get_full_name $gate]/GCLK]
-}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Scan shift times the AXI inputs against the mean arrival of clk, which

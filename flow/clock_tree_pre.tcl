@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_tree_pre.tcl : SRAM clock pins off before the tree
+# clock_tree_pre.tcl : SRAM pins off, top distribution built
 # =============================================================================
 
 source $::env(PADDING_TCL)
@@ -28,3 +28,14 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 912 "clock tree: [llength $::detached_clock_pins] SRAM clock pins taken off [$root getName]"
+
+# -----------------------------------------------------------------------------
+# Top distribution
+# -----------------------------------------------------------------------------
+
+# The H-tree is built by script, and the tree builder then builds only the
+# local trees below the taps and the divided clock's tree after the test
+# clock mux. Every other net stays as it stands.
+source $::env(CLOCK_DISTRIBUTION_TCL)
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::clock_tap_nets $::env(CLOCK_MUX_NET)}"
+utl::info FLW 948 "clock tree: local trees on [llength $::clock_tap_nets] taps and $::env(CLOCK_MUX_NET)"

@@ -11,8 +11,46 @@
 # the trunk net that balances axi_clk, at the mux output, with clk.
 export CLOCK_DIVIDER = u_clock_divider.divided_clk*
 export CLOCK_MUX_NET = u_clock_mux.clk_out
+export CLOCK_MUX_GAP = 50
+export CLOCK_SRAM_CELL = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL   = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL  = $(FLOW_DIR)/clock_tree_post.tcl
+
+# Top distribution (specification, section 14.5): an H-tree of four levels
+# to 16 taps, with buffers at the centre and at the second level, the other
+# levels being wire junctions. Gates are copied where their flops exceed
+# what one gate drives or spread wider than 40 um, down to 3 flops a copy.
+export CLOCK_DISTRIBUTION_TCL = $(FLOW_DIR)/clock_distribution.tcl
+export CLOCK_TREE_LEVELS      = 4
+export CLOCK_BUFFER_LEVELS    = 0 2
+export CLOCK_BRANCH_CELL      = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_CELL         = BUFx16f_ASAP7_75t_L
+export CLOCK_MACRO_HALO       = 2
+export CLOCK_GATE_FLOPS       = 66
+export CLOCK_GATE_SPAN        = 40
+export CLOCK_GATE_LEAST       = 3
+
+# Local trees below the taps (section 14.5): leaves aim at a 60 ps slew at
+# SS, from the three strongest buffers. Trees of x4 to x12 buffers drew about
+# 1.5 mW less, but came 10 to 20 ps later and spread wider once routed. The
+# local nets are short and take no spacing rule: with the builder's rule on a
+# tap net, the trunk router jogged 0.16 um on M4 and M5 in the bus column,
+# where M7 had no two free tracks beside the grid's stacks.
+export CTS_BUF_LIST  = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_MAX_SLEW  = 60
+export CTS_MAX_SKEW  = 50
+export CTS_APPLY_NDR = none
+
+# Taps whose registers arrive early are delayed by buffers ahead of them,
+# then by weaker tap cells, and early groups by a buffer ahead of their gate.
+export CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
+export CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_STEP   = 20
+export CLOCK_DELAY_EXCESS = 0.25
+export CLOCK_TAP_SIZES    = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CLOCK_TRIM         = 3
+export CLOCK_EARLY        = 40
+export CLOCK_EARLY_STEP   = 20
 
 # Port budgets follow the tree, so timing is repaired only after the
 # constraints are read again with the tree in place. The flow unsets
