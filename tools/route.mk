@@ -10,11 +10,12 @@
 ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/parasitics.tcl flow/padding.tcl
 
 # laypnr's tree builder spends skew on timing unless a limit bounds it. The
-# limit leaves room below the specification's 80 ps for the SRAMs, which join
-# the tree after it is built, and for routing.
-CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 50
+# limit and the leaves' slew are set with the layout settings; the pre-tree
+# hook adds the nets that the builder may build on (-clk_nets).
+# The values are the flow's own variables, expanded in the flow's make.
+CTS_ARGS = -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW) -buf_list {$$(CTS_BUF_LIST)} -apply_ndr $$(CTS_APPLY_NDR)
 
-ORFS_ROUTE := $(ORFS) CTS_ARGS="$(CTS_ARGS)" PRE_DETAIL_ROUTE_TCL=$(abspath tools/trunk_layers.tcl)
+ORFS_ROUTE := $(ORFS) CTS_ARGS='$(CTS_ARGS)' PRE_DETAIL_ROUTE_TCL=$(abspath tools/trunk_layers.tcl)
 
 .PHONY: cts grt route final gds route-picture
 
@@ -25,7 +26,7 @@ ORFS_ROUTE := $(ORFS) CTS_ARGS="$(CTS_ARGS)" PRE_DETAIL_ROUTE_TCL=$(abspath tool
 # The stock tree step reads 3_place.odb, the placement before its timing
 # repair, so the repaired placement is copied over it first.
 $(LAYOUT_RESULT)/4_cts.odb: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb \
-        $(call stamp,route_4,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl $(SDC_FUNC) $(ROUTE_SETTINGS))
+        $(call stamp,route_4,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_distribution.tcl flow/clock_balance.tcl $(SDC_FUNC) $(ROUTE_SETTINGS))
 	cp $(LAYOUT_RESULT)/3_6_place_repair_timing.odb $(LAYOUT_RESULT)/3_place.odb
 	$(ORFS_ROUTE) do-4_1_cts do-4_cts
 	$(call save_def,4_cts)
@@ -82,11 +83,17 @@ CLOCK_CORNERS := WC TC BC
 CLOCK_MODES   := func $(if $(shell grep -l 'set_max_transition.*-clock_path' $(SDC_SHIFT)),shift)
 CLOCK_CHECKS  := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),check-clock-$(mode)-$(corner)))
 
-.PHONY: checks check-rules check-cells check-clocks $(CLOCK_CHECKS) signoff
+.PHONY: checks check-rules check-cells check-gate-copies check-clocks $(CLOCK_CHECKS) signoff
 
 check-rules: $(LAYOUT_RESULT)/6_final.odb
 	mkdir -p $(CHECKS)
 	python3 flow/rule_report.py $(LAYOUT)/final.def $(CHECKS)/rules.rpt
+
+# The clock tree step copies clock gates; the copies of each gate must clock
+# exactly its flops of the placed design, with its test enable.
+check-gate-copies: $(LAYOUT_RESULT)/6_final.odb
+	mkdir -p $(CHECKS)
+	python3 flow/gate_copy_check.py $(LAYOUT_RESULT)/3_6_place_repair_timing.def $(LAYOUT)/final.def $(CHECKS)/gate_copies.rpt
 
 check-cells: $(LAYOUT_RESULT)/6_final.odb
 	mkdir -p $(CHECKS)
@@ -102,7 +109,7 @@ $(CLOCK_CHECKS): check-clock-%: $(LAYOUT_RESULT)/6_final.odb
 check-clocks: $(CLOCK_CHECKS)
 	cat $(foreach check,$(CLOCK_CHECKS),$(CHECKS)/clock_$(check:check-clock-%=%).rpt)
 
-checks: check-rules check-cells check-clocks
+checks: check-rules check-cells check-gate-copies check-clocks
 
 # The clock tree by stage, path and region, one session for each corner of
 # the functional mode. Each session also lists the clock cells with their
@@ -165,6 +172,23 @@ route-picture: $(LAYOUT_RESULT)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $(LAYOUT)/layout_full.png) DEF=$(abspath $(LAYOUT)/final.def) \
 	    openroad -no_splash -exit flow/picture.tcl > $(LAYOUT)/route_picture.log 2>&1
 	python3 flow/shrink_png.py $(LAYOUT)/layout_full.png doc/layout.png
+
+# -----------------------------------------------------------------------------
+# Top distribution trial
+# -----------------------------------------------------------------------------
+
+# The top distribution alone on the placed design, before any local tree:
+# the tap inputs at SS against the budget of 190 ps at the taps, less about
+# 30 ps in the tap cell itself (specification, section 14.5).
+CLOCK_TRIAL_BUDGET ?= 160
+
+.PHONY: clock-trial
+clock-trial: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb
+	mkdir -p $(CHECKS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_trial.tcl) RUN_LOG_NAME_STEM=clock_trial \
+	    TRIAL_STAGE=3_6_place_repair_timing TRIAL_SDC_STAGE=3_place TRIAL_TAP_BUDGET=$(CLOCK_TRIAL_BUDGET) \
+	    TRIAL_REPORT=$(abspath $(CHECKS)/clock_trial.rpt) > /dev/null
+	cat $(CHECKS)/clock_trial.rpt
 
 # -----------------------------------------------------------------------------
 # Clock gates
