@@ -17,7 +17,7 @@ CTS_ARGS = -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW) -buf_list {$$(C
 
 ORFS_ROUTE := $(ORFS) CTS_ARGS='$(CTS_ARGS)' PRE_DETAIL_ROUTE_TCL=$(abspath tools/trunk_layers.tcl)
 
-.PHONY: cts grt route final gds route-picture
+.PHONY: cts grt route final gds route-picture clock-picture
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -172,6 +172,15 @@ route-picture: $(LAYOUT_RESULT)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $(LAYOUT)/layout_full.png) DEF=$(abspath $(LAYOUT)/final.def) \
 	    openroad -no_splash -exit flow/picture.tcl > $(LAYOUT)/route_picture.log 2>&1
 	python3 flow/shrink_png.py $(LAYOUT)/layout_full.png doc/layout.png
+
+# The clock picture names the run that made the layout, so LAYOUT_RUN must
+# name that run.
+PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+                  asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_256x34.lef)
+
+clock-picture: $(LAYOUT_RESULT)/6_final.odb
+	@test -n "$(LAYOUT_RUN)" || { echo "clock-picture: name the layout run, make clock-picture LAYOUT_RUN=NAME"; exit 1; }
+	python3 flow/clock_picture.py $(LAYOUT)/final.def $(LAYOUT_RUN) doc/clock_tree.png $(PICTURE_LEFS)
 
 # -----------------------------------------------------------------------------
 # Top distribution trial
