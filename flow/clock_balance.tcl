@@ -180,69 +180,6 @@ for {set round 0} {$round < [llength $sizes] && [llength $trimming] > 0} {incr r
 }
 set ::clock_latest [latest]
 
-# -----------------------------------------------------------------------------
-# Early groups
-# -----------------------------------------------------------------------------
-
-# A gate or leaf buffer whose earliest register arrives more than
-# CLOCK_EARLY ps before the target, and whose latest would stay below the
-# target behind one more buffer of CLOCK_EARLY_STEP ps, gets that buffer ahead
-# of its clock input. Such groups are the far-spread ones that the tree
-# builder hangs high in its tree, such as the line assembly's pointer gates,
-# whose registers arrived 40 to 55 ps early in the trials (run clock-3).
-proc group_window {driver} {
-    set net    [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
-    set values {}
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && [string match {[DS]DF*} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-            set late [rise_arrival [get_pins "[[$iterm getInst] getName]/CLK"]]
-            if {$late ne ""} {
-                lappend values $late
-            }
-        }
-    }
-    if {[llength $values] == 0} {
-        return ""
-    }
-    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-
-estimate_parasitics -placement
-set early {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match ICG* $master] && ![string match BUF* $master]} {
-        continue
-    }
-    set window [group_window $inst]
-    if {$window eq ""} {
-        continue
-    }
-    lassign $window first last
-    if {$target - $first > $::env(CLOCK_EARLY) && $last + $::env(CLOCK_EARLY_STEP) < $target} {
-        lappend early $inst
-    }
-}
-foreach driver $early {
-    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-    set feed  [$input getNet]
-    set index [incr inserted]
-    set delay [odb::dbInst_create $block $delay_master "clock_delay_$index"]
-    set net   [odb::dbNet_create $block "clock_delay_${index}_net"]
-    $net setSigType CLOCK
-    [$delay findITerm A] connect $feed
-    $input disconnect
-    $input connect $net
-    [$delay findITerm Y] connect $net
-    lassign [$driver getLocation] x y
-    $delay setLocation [expr {$x - [$delay_master getWidth]}] $y
-    $delay setPlacementStatus PLACED
-}
-global_connect
-utl::info FLW 956 [format "clock balance: %d early gates and leaf buffers delayed by a buffer each" [llength $early]]
-set ::clock_latest [latest]
-
 estimate_parasitics -placement
 foreach tap $taps {
     set window [tap_window $tap]

@@ -276,6 +276,13 @@ set_input_delay {*}[at_mean_arrival axi_clk] -min -$::env(AXI_SHIFT_HOLD_MARGIN)
 # wires were extracted, so the scan inputs get a margin as well.
 set_input_delay {*}[at_mean_arrival clk] -min -$::env(SCAN_IN_HOLD_MARGIN) [get_ports scan_in*]
 
+# The data inputs of clk count their hold from the mean arrival, and a port
+# register clocked later than the mean has less of it: a core input that
+# met hold with the repair's margin missed it by 3.1 ps at FF once routed
+# (run clock-3). The repair keeps a margin on them as on the scan inputs.
+set_input_delay {*}[at_mean_arrival clk] -min -$::env(PORT_IN_HOLD_MARGIN) \
+    [get_ports -filter "direction == input" {core* cache_* bus_in* clk_phase}]
+
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------

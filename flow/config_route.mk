@@ -19,7 +19,7 @@ export POST_CTS_TCL  = $(FLOW_DIR)/clock_tree_post.tcl
 # Top distribution (specification, section 14.5): an H-tree of four levels
 # to 16 taps, with buffers at the centre and at the second level, the other
 # levels being wire junctions. Gates are copied where their flops exceed
-# what one gate drives or spread wider than 40 um, down to 3 flops a copy.
+# what one gate drives or spread wider than 40 um.
 export CLOCK_DISTRIBUTION_TCL = $(FLOW_DIR)/clock_distribution.tcl
 export CLOCK_TREE_LEVELS      = 4
 export CLOCK_BUFFER_LEVELS    = 0 2
@@ -28,7 +28,7 @@ export CLOCK_TAP_CELL         = BUFx16f_ASAP7_75t_L
 export CLOCK_MACRO_HALO       = 2
 export CLOCK_GATE_FLOPS       = 66
 export CLOCK_GATE_SPAN        = 40
-export CLOCK_GATE_LEAST       = 3
+export CLOCK_GATE_LEAST       = 1
 
 # Local trees below the taps (section 14.5): leaves aim at a 60 ps slew at
 # SS, from the three strongest buffers. Trees of x4 to x12 buffers drew about
@@ -42,15 +42,13 @@ export CTS_MAX_SKEW  = 50
 export CTS_APPLY_NDR = none
 
 # Taps whose registers arrive early are delayed by buffers ahead of them,
-# then by weaker tap cells, and early groups by a buffer ahead of their gate.
+# then by weaker tap cells.
 export CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
 export CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_STEP   = 20
 export CLOCK_DELAY_EXCESS = 0.25
 export CLOCK_TAP_SIZES    = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export CLOCK_TRIM         = 3
-export CLOCK_EARLY        = 40
-export CLOCK_EARLY_STEP   = 20
 
 # Port budgets follow the tree, so timing is repaired only after the
 # constraints are read again with the tree in place. The flow unsets
@@ -60,6 +58,7 @@ export CONSTRAINTS_SDC        = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 export AXI_SHIFT_HOLD_MARGIN  = 30
 export SCAN_IN_HOLD_MARGIN    = 10
+export PORT_IN_HOLD_MARGIN    = 10
 
 # =============================================================================
 # Routing
