@@ -129,6 +129,8 @@ help:
 	@echo "make checks    own checks of the final layout (rules, cells, clocks)"
 	@echo "make clock-stages  clock tree by stage, path and region at SS, TT and FF"
 	@echo "make clock-power   clock power by tree level at TT"
+	@echo "make clock-trial  top clock distribution alone on the placed design, taps at SS"
+	@echo "make clock-picture  picture of the clock distribution (LAYOUT_RUN names its run)"
 	@echo "make handoff   views for chip integration in build/handoff, with their checks"
 	@echo "make scan-sim  shift patterns through every scan chain of the routed netlist"
 	@echo "make xcheck    four-state reset run: no unknown control output after reset"

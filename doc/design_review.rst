@@ -571,11 +571,11 @@ before the scripts were committed. The plan's findings are listed as cases
        copy is one more latch clocked every cycle against the power margin.
      - medium
      - A gate is copied for load (more than 66 flops) or for a span of more
-       than 60 um, and a split for span stops before a copy would clock
-       fewer than 8 flops. A group left spread whose registers arrive early
-       is delayed by a buffer ahead of its gate (section 14.5). The 8-bit
-       floor of section 13.4 chooses which RTL groups are gated and is
-       unchanged. The clock power is measured against its target.
+       than 40 um. Spans of 60 and 80 um and floors of 5 and 8 flops a copy
+       saved up to 3 mW of clock power, but left spread groups 40 to 55 ps
+       early once routed, so the split has no floor. The 8-bit floor of
+       section 13.4 chooses which RTL groups are gated and is unchanged. The
+       clock power is measured against its target.
      - the gate copy check's counts; the clock power at TT in the release
        record
    * - 45

@@ -1147,12 +1147,13 @@ the trunk check (section 15). Double width is not needed: the longest net,
 buffer (run clock-3).
 
 Every gate drives its registers directly. A gate with more than 66 flops, or
-whose flops span more than 60 um (width plus height of their box), is copied
+whose flops span more than 40 um (width plus height of their box), is copied
 in layout at the clock tree step, each copy taking one cluster of its flops.
-Clusters are formed by k-means on the flops' places, and a split for spread
-stops before a copy would clock fewer than 8 flops, since each copy is a
-latch that toggles with the clock. The ten gates that drove a buffer level in
-release 1.1 (462 to 512 flops) become 8 to 20 copies each.
+Clusters are formed by k-means on the flops' places. Each copy is a latch
+that toggles with the clock, and wider spans or a floor of 8 flops a copy
+cut the clock power by up to 3 mW, but left spread groups 40 to 55 ps early
+once routed (run clock-3). The ten gates that drove a buffer level in release
+1.1 (462 to 512 flops) become 8 to 20 copies each.
 Every gate, copied or not, moves to the centre of its flops, where placement
 may have left it nearer its enable logic (the retire address gate of core 1
 stood 60 um from its flops in release 1.1's placement). A copy takes the
@@ -1173,9 +1174,10 @@ measured after the tree, and the gate report lists each gate's lead and
 enable slack after the tree.
 
 The local trees are built by the tree builder on the 16 tap nets alone,
-from BUFx4f to BUFx12f cells, with leaves aimed at a 60 ps slew at SS and a
-skew bound of 50 ps for each tree. Trees of BUFx12f to BUFx24 were as fast by
-the estimate and drew 1.3 mW more (run clock-3). The local trees' nets are short and
+from BUFx12f, BUFx16f and BUFx24 cells, with leaves aimed at a 60 ps slew at
+SS and a skew bound of 50 ps for each tree. Trees of BUFx4f to BUFx12f cells
+drew about 1.5 mW less at TT, but came 10 to 20 ps later and spread wider
+once routed (run clock-3). The local trees' nets are short and
 carry no spacing rule. A clock net that drives any register or SRAM clock
 pin is the last level before those registers and is a leaf net, even where
 a gate's clock pin hangs on it too. Every other clock net is a trunk on M6
@@ -1188,13 +1190,10 @@ three quarters of such a buffer's delay, and then the tap cell is weakened
 one size at a time (BUFx12f, BUFx10, BUFx8, BUFx6f) while the tap stays
 early by more than 3 ps. Routing lengthened the added delay by about a
 quarter in the trials, so each tap's arrival is read as its estimate plus a
-quarter of the delay added to it. Last, a gate or leaf buffer whose
-registers all arrive more than 25 ps before the latest register gets a BUFx4
-ahead of its clock input. These are the far-spread groups that the tree
-builder hangs high in a local tree, such as the line assembly's pointer
-gates, whose 21 flops span up to 150 um and arrived 50 ps early in a trial
-(run clock-3). The delays are set before the timing repair that follows the
-tree, so hold is repaired on the aligned tree.
+quarter of the delay added to it. The delays are set before the timing
+repair that follows the tree, so hold is repaired on the aligned tree. A
+buffer ahead of single early gates was tried as well, and it moved the
+latest registers more than the earliest (run clock-3).
 
 The SRAM clock pins are kept out of the tree builder's sinks, which it would
 clock well ahead of the registers. Each is hung after the tree on a buffer of
