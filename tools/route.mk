@@ -147,7 +147,8 @@ clock-power: clock-stages-TC
 # From a clean checkout this builds every stage from synthesis to GDS, then
 # runs the sign-off command, the own layout checks, the scan shift simulation,
 # the four-state reset simulation, the proof against the previous release's
-# RTL, the clock gate reports and the power report. Each runs whatever the
+# RTL, the clock gate reports, the power report, and the clock stages and
+# clock power by level. Each runs whatever the
 # others give, and any failing fails the target. The run's figures are
 # written to runs/signoff.csv, against which later runs are compared.
 SIGNOFF_JOBS ?= 4
@@ -162,6 +163,7 @@ signoff: $(LAYOUT)/final.gds
 	$(MAKE) --no-print-directory release-equivalence || status=1; \
 	$(MAKE) --no-print-directory -k gate-report-place gate-report-cts || status=1; \
 	mkdir -p $(CHECKS) && python3 scripts/power_report.py > $(CHECKS)/power.rpt || status=1; \
+	$(MAKE) --no-print-directory clock-stages clock-power || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
