@@ -195,12 +195,25 @@ while {1} {
 # the buffer beside the divider, its branch gave the root trunk 27.6 ps of
 # wire delay in a trial, and every register as much.
 set clock_pin [$divider findITerm CLK]
-set buffer    [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BRANCH_CELL)] divider_clock_buffer]
+set master    [[ord::get_db] findMaster $::env(CLOCK_BRANCH_CELL)]
+set buffer    [odb::dbInst_create $block $master divider_clock_buffer]
 set net       [odb::dbNet_create $block divider_clock_net]
 $net setSigType CLOCK
-$clock_pin disconnect
-$clock_pin connect $net
 [$buffer findITerm Y] connect $net
+
+# A second buffer beside the divider keeps its clock edge sharp: at the end
+# of the long wire alone, the divider's clock pin saw 61 ps at TT, over the
+# sign-off's 60 ps for clock pins.
+set leaf      [odb::dbInst_create $block $master divider_leaf_buffer]
+set leaf_net  [odb::dbNet_create $block divider_leaf_net]
+$leaf_net setSigType CLOCK
+[$leaf findITerm A] connect $net
+[$leaf findITerm Y] connect $leaf_net
+$clock_pin disconnect
+$clock_pin connect $leaf_net
+lassign [$divider getLocation] x y
+$leaf setLocation [expr {$x + [[$divider getMaster] getWidth]}] $y
+$leaf setPlacementStatus PLACED
 global_connect
 
 set buffer_input [$buffer findITerm A]
@@ -287,7 +300,12 @@ set_input_delay {*}[at_mean_arrival clk] -min -$::env(PORT_IN_HOLD_MARGIN) \
 # Timing repair
 # -----------------------------------------------------------------------------
 
+# The gate copies load the enable and scan enable nets after placement's
+# own repair, and twelve scan enable pins ended at 336 ps against the
+# library's 320 ps at SS in run release-1.2's first sign-off, so slew and
+# capacitance are repaired again before timing.
 estimate_parasitics -placement
+repair_design
 repair_timing_helper
 
 source $::env(PADDING_TCL)

@@ -19,15 +19,16 @@ export POST_CTS_TCL  = $(FLOW_DIR)/clock_tree_post.tcl
 # Top distribution (specification, section 14.5): an H-tree of four levels
 # to 16 taps, with buffers at the centre and at the second level, the other
 # levels being wire junctions. Gates are copied where their flops exceed
-# what one gate drives or spread wider than 40 um.
+# what one gate drives within the clock pin slew of 60 ps at TT, 36 flops,
+# or spread wider than 32 um.
 export CLOCK_DISTRIBUTION_TCL = $(FLOW_DIR)/clock_distribution.tcl
 export CLOCK_TREE_LEVELS      = 4
 export CLOCK_BUFFER_LEVELS    = 0 2
 export CLOCK_BRANCH_CELL      = BUFx16f_ASAP7_75t_L
 export CLOCK_TAP_CELL         = BUFx16f_ASAP7_75t_L
 export CLOCK_MACRO_HALO       = 2
-export CLOCK_GATE_FLOPS       = 66
-export CLOCK_GATE_SPAN        = 40
+export CLOCK_GATE_FLOPS       = 36
+export CLOCK_GATE_SPAN        = 32
 export CLOCK_GATE_LEAST       = 1
 
 # Local trees below the taps (section 14.5): leaves aim at a 60 ps slew at
