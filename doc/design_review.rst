@@ -570,10 +570,11 @@ before the scripts were committed. The plan's findings are listed as cases
        copy of 6 flops, below the 8-bit floor of section 13.4, while each
        copy is one more latch clocked every cycle against the power margin.
      - medium
-     - A gate is copied for load (more than 66 flops) or for a span of more
-       than 40 um. Spans of 60 and 80 um and floors of 5 and 8 flops a copy
-       saved up to 3 mW of clock power, but left spread groups 40 to 55 ps
-       early once routed, so the split has no floor. The 8-bit floor of
+     - A gate is copied for load (more than 36 flops, for the sign-off's
+       clock pin slew of 60 ps at TT) or for a span of more than 32 um.
+       Spans of 60 and 80 um and floors of 5 and 8 flops a copy saved up to
+       3 mW of clock power, but left spread groups 40 to 55 ps early once
+       routed, so the split has no floor. The 8-bit floor of
        section 13.4 chooses which RTL groups are gated and is unchanged. The
        clock power is measured against its target.
      - the gate copy check's counts; the clock power at TT in the release

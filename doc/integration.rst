@@ -344,8 +344,10 @@ View                        Content
 ==========================  ==================================================
 
 The timing models carry the block's clock tree, so the chip must propagate
-``clk`` into them. With an ideal clock the arcs are off by the insertion
-delay (133 ps in setup and 293 ps in hold at SS in a trial). Their setup and
+``clk`` into them. With an ideal clock the arcs are off by the clock
+arrival that each model's header gives, in the SS model of run release-1.1
+a mean arrival of 289.1 ps at the registers of ``clk`` and an insertion of
+337.8 ps. Their setup and
 hold arcs carry the block's derates, and their clock-to-output arcs carry
 none, so the chip applies the same cell delay derates (0.95 early and 1.05
 late) to them and no derate on checks. The models were written from the

@@ -1146,13 +1146,16 @@ the trunk check (section 15). Double width is not needed: the longest net,
 305 um from the centre buffer, has 21 ps of wire delay against 34 ps in its
 buffer (run clock-3).
 
-Every gate drives its registers directly. A gate with more than 66 flops, or
-whose flops span more than 40 um (width plus height of their box), is copied
+Every gate drives its registers directly. A gate with more than 36 flops, or
+whose flops span more than 32 um (width plus height of their box), is copied
 in layout at the clock tree step, each copy taking one cluster of its flops.
-Clusters are formed by k-means on the flops' places. Each copy is a latch
-that toggles with the clock, and wider spans or a floor of 8 flops a copy
-cut the clock power by up to 3 mW, but left spread groups 40 to 55 ps early
-once routed (run clock-3). The ten gates that drove a buffer level in release
+Clusters are formed by k-means on the flops' places. The sign-off command
+holds every clock pin to a slew of 60 ps at TT, and a gate that drove 66
+flops within 40 um gave up to 83 ps there (run signoff-7), so a copy drives
+at most 36 flops within 32 um. Each copy is a latch that toggles with the
+clock, and wider spans or a floor of 8 flops a copy cut the clock power by
+up to 3 mW, but left spread groups 40 to 55 ps early once routed (run
+clock-3). The ten gates that drove a buffer level in release
 1.1 (462 to 512 flops) become 8 to 20 copies each.
 Every gate, copied or not, moves to the centre of its flops, where placement
 may have left it nearer its enable logic (the retire address gate of core 1
@@ -1190,18 +1193,19 @@ three quarters of such a buffer's delay, and then the tap cell is weakened
 one size at a time (BUFx12f, BUFx10, BUFx8, BUFx6f) while the tap stays
 early by more than 3 ps. Routing lengthened the added delay by about a
 quarter in the trials, so each tap's arrival is read as its estimate plus a
-quarter of the delay added to it. The delays are set before the timing
-repair that follows the tree, so hold is repaired on the aligned tree. A
+quarter of the delay added to it. The delays are set before the repairs
+that follow the tree, so hold is repaired on the aligned tree. The gate
+copies load the enable and scan enable nets after placement's repair, so
+slew and capacitance are repaired again before timing. A
 buffer ahead of single early gates was tried as well, and it moved the
 latest registers more than the earliest (run clock-3).
 
 The SRAM clock pins are kept out of the tree builder's sinks, which it would
-clock well ahead of the registers. Each is hung after the tree on a buffer of
-its own, of the same cell as the leaf buffer nearest to it and fed from the
-net that feeds that leaf, so it is clocked at the depth of the registers
-around it. Its cell is a BUFx12f, whatever the leaf's cell, since a copy of
-a small leaf cell drove the SRAM pin 20 to 35 ps late (runs clock-1 and
-clock-3). The clock check lists the 12 SRAM arrivals against the register
+clock well ahead of the registers. Each is hung after the tree on a BUFx12f
+of its own, fed from the net that feeds the leaf buffer nearest to it, so it
+is clocked at the depth of the registers around it. A copy of the leaf's own
+cell, as in release 1.1, drove the SRAM pin 20 to 35 ps late where that cell
+was small (runs clock-1 and clock-3). The clock check lists the 12 SRAM arrivals against the register
 range at every corner.
 
 The test clock mux's ``clk`` input serves scan shift. It is fed through a
@@ -1210,7 +1214,8 @@ hanging on its net, so that the divided clock's tree, which starts at the
 mux in the south-west beside the AXI registers, ends near the registers'
 arrival in mode ``shift``. The divider register stands beside the mux, where
 placement puts it, and gets a BUFx16f of its own beside the driver of the
-distribution net it hangs on, which drives the long wire to it. Of the
+distribution net it hangs on, which drives the long wire to a second
+BUFx16f beside the divider, so that its clock pin keeps a sharp edge. Of the
 nets from the mux's feed up to the root buffer, the divider takes the one at
 which the divided clock reaches the mux nearest the time at which ``clk``
 does, so that ``axi_clk`` is balanced with ``clk`` in both modes. The flow

@@ -12,7 +12,7 @@ clock-3 : trials of the designed clock distribution
 The clock distribution of section 14.5 of the specification was built by
 script on the placed database of release 1.1 (commit ac23de4, placement
 unchanged) and taken from the clock tree step through routing to GDS in
-seventeen runs, each changing what the last one showed to be wrong. Each ran the
+eighteen runs, each changing what the last one showed to be wrong. Each ran the
 layout steps on CPUs 0 to 7 with eight threads, and the project's clock
 check, stage report and gate report on the result. Run 6 was stopped after
 the clock tree step. Six runs also ran the sign-off command's power check (``signoff run --only power``) at TT with the
@@ -151,20 +151,30 @@ from which the input's hold counts. The repair after the tree now keeps a
 5. Outcome
 ==========
 
-The release takes the settings of runs 16 and 17. Every routed run met the
+The release takes the settings of run 18, with the divider's second buffer.
+Every routed run met the
 insertion limit of 350 ps and the skew limit of 80 ps at every corner, and
-those with the local trees of run 7 met the project's targets of 320 and 50
-ps at SS in three runs of four. No run met the clock power target of 7.0 mW
+those with the local trees of run 7 and copies of up to 66 flops met the
+project's targets of 320 and 50 ps at SS in three runs of four, but broke
+the sign-off's clock pin slew at TT (run signoff-7). Copies of up to 36
+flops meet that slew and cost about 7 ps of insertion (run 18). No run met the clock power target of 7.0 mW
 together with the timing targets: the trees that met them drew 9.9 to 10.2
 mW at TT, where release 1.1's drew 6.09 mW, and the trees that drew 7.3 to
 7.8 mW missed skew by 2 to 19 ps. The copies of the gates, which each toggle
 with the clock and drive their flops' pins directly, and the large buffers of
 the local trees, all of which toggle, make up the difference (section 3).
 
+Run signoff-7, the sign-off of run 17's settings, failed the sign-off
+command's clock pin slew of 60 ps at TT on 2,928 pins behind gate copies of
+up to 66 flops. Run 18 cut the copies to 36 flops within 32 um (1,261
+gates): the worst clock pin slew at TT fell to 61.4 ps, at the divider alone,
+by the project's own reading, and the SS figures were 319.2 ps and 37.1 ps.
+The divider then got a second buffer beside it (run release-1.2).
+
 6. Not checked
 ==============
 
 The trials at the clock tree step were judged by the estimate alone and were
 not routed. The sign-off equivalence check ran on run 7 only (6 of 6 items
-passed, with 943 gates). Runs 1 to 17 were not signed off, and their setup
+passed, with 943 gates). Runs 1 to 18 were not signed off, run 17's settings only in run signoff-7, and their setup
 and hold figures are those of the clock check.
