@@ -2,9 +2,9 @@
 .. clock-2.rst : top distribution alone on release 1.1's placement
 .. =============================================================================
 
-=====================================================
+====================================================
 clock-2 : top distribution alone, tap arrivals at SS
-=====================================================
+====================================================
 
 1. Run
 ======

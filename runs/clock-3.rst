@@ -2,9 +2,9 @@
 .. clock-3.rst : trials of the designed clock distribution
 .. =============================================================================
 
-=================================================
+===================================================
 clock-3 : trials of the designed clock distribution
-=================================================
+===================================================
 
 1. Runs
 =======
@@ -104,7 +104,7 @@ Run    Change                                       SS ins./skew   TT ins./skew 
 2      mux fed from its level-2 net                 333.2 / 44.8   252.9 / 35.2   209.2 / 31.9   303.4    -
 3      BUFx24 branch and tap cells, BUFx4 delays    334.4 / 39.4   258.9 / 30.2   217.8 / 27.6   297.2    -
 4      divider off the root trunk                   324.6 / 50.6   248.1 / 40.8   206.3 / 36.7   355.3    -
-5      divider and mux buffers beside their drivers 312.6 / 48.1   236.2 / 34.7   194.1 / 27.3   291.8    -
+5      divider and mux buffers by their drivers     312.6 / 48.1   236.2 / 34.7   194.1 / 27.3   291.8    -
 7      delay excess, tap cell trimming (as A)       312.6 / 41.1   236.2 / 30.9   194.1 / 25.8   289.4    10.20
 8      as G, at least 8 flops a copy                335.6 / 69.4   248.8 / 50.8   200.7 / 39.4   282.0    7.26
 9      SRAM buffers BUFx12f, at least 5 flops       326.4 / 59.8   243.5 / 45.7   197.8 / 36.9   281.9    7.76

@@ -2,9 +2,9 @@
 .. signoff-7.rst : first sign-off of the designed clock distribution
 .. =============================================================================
 
-===================================================
+=================================================
 signoff-7 : first sign-off of release 1.2's clock
-===================================================
+=================================================
 
 1. Run
 ======

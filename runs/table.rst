@@ -35,6 +35,10 @@ route-4            d2d3e21   routing      -       -    -       -         0    - 
 gate-trial-1       e21bcc3   clock tree   +67.3   0    +10.0   -         -    52.2%          49,087.2           -
 signoff-6          9dc1995   GDS          +40.1   0    +6.9    1         0    57.7%          45,916.5    16,405.3
 release-1.1        ac23de4   GDS          +64.5   0    +6.5    1         0    57.7%          45,916.5    16,418.0
+clock-2            06633a8   clock trial  -       -    -       -         -    -              45,916.5           -
+clock-3            ac23de4   GDS          +62.8   0    +6.9    -         0    -              45,916.5           -
+signoff-7          1bddfb7   GDS          +99.7   0    +6.7    0         0    57.3%          45,916.5    16,265.0
+signoff-8          f260de9   GDS          +53.0   0    +5.2    1         0    57.3%          45,916.5    16,249.0
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
@@ -58,6 +62,12 @@ signoff-4, signoff-5 and release-1.0 every such edge (4, 6 and 6 edges, one
 track each) had free tracks and none was short of tracks, and detailed routing
 ended with no violation. Those three records first gave 0 here. The earlier
 runs show the figure recorded then, whose router log was not kept.
+
+Clock-2 built the top clock distribution alone on the placement of release
+1.1 and times no path. Clock-3 lists the figures of its run 17, the clock
+check's at SS, whose placement is that of release 1.1 (netlist ac23de4).
+Clock-1 breaks the clock of release 1.1 down and has no row, since it reads
+the layout of run release-1.1.
 
 The depth comparison of the workload, ``make depth-rates``, has its own
 records, depth-rates-1 and depth-rates-2, outside this table, since it times
