@@ -13,7 +13,8 @@ ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/parasitics.tcl flow/p
 # limit and the leaves' slew are set with the layout settings; the pre-tree
 # hook adds the nets that the builder may build on (-clk_nets).
 # The values are the flow's own variables, expanded in the flow's make.
-CTS_ARGS = -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW) -buf_list {$$(CTS_BUF_LIST)} -apply_ndr $$(CTS_APPLY_NDR)
+CTS_ARGS = -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW) -buf_list {$$(CTS_BUF_LIST)} -apply_ndr $$(CTS_APPLY_NDR) \
+           -sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER)
 
 ORFS_ROUTE := $(ORFS) CTS_ARGS='$(CTS_ARGS)' PRE_DETAIL_ROUTE_TCL=$(abspath tools/trunk_layers.tcl)
 
