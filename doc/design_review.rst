@@ -483,7 +483,8 @@ by script (specification, section 14.5). The plan of the change was reviewed
 by one reader with the requirements and the plan, and the changed
 specification by another with the requirements and the specification alone,
 before the scripts were committed. The plan's findings are listed as cases
-38 to 40 and the specification's as 41 to 49.
+38 to 40 and the specification's as 41 to 49. Case 50 was found later, by
+the sign-off run signoff-8.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +572,7 @@ before the scripts were committed. The plan's findings are listed as cases
        copy is one more latch clocked every cycle against the power margin.
      - medium
      - A gate is copied for load (more than 36 flops, for the sign-off's
-       clock pin slew of 60 ps at TT) or for a span of more than 32 um.
+       clock pin slew of 60 ps at TT) or for a span of more than 38 um.
        Spans of 60 and 80 um and floors of 5 and 8 flops a copy saved up to
        3 mW of clock power, but left spread groups 40 to 55 ps early once
        routed, so the split has no floor. The 8-bit floor of
@@ -633,3 +634,14 @@ before the scripts were committed. The plan's findings are listed as cases
      - low
      - Section 14.5 gives each of these.
      - the clock check's report
+   * - 50
+     - The tree builder, given no sink clusters, drove the 1,261 gates'
+       clock pins from 319 BUFx12f to BUFx24 cells of about four loads each,
+       which drew 4.1 mW at TT, so the logic power was 26.69 mW against the
+       goal of 26.0 mW.
+     - high
+     - The local trees group their sinks in clusters of at most 50 pins
+       within 50 um, and a copy's span may reach 38 um, which the clock pin
+       slew allows (section 14.5).
+     - the sign-off command's power goal and ``make clock-power`` in the
+       release record

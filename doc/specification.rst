@@ -1147,16 +1147,19 @@ the trunk check (section 15). Double width is not needed: the longest net,
 buffer (run clock-3).
 
 Every gate drives its registers directly. A gate with more than 36 flops, or
-whose flops span more than 32 um (width plus height of their box), is copied
+whose flops span more than 38 um (width plus height of their box), is copied
 in layout at the clock tree step, each copy taking one cluster of its flops.
 Clusters are formed by k-means on the flops' places. The sign-off command
 holds every clock pin to a slew of 60 ps at TT, and a gate that drove 66
 flops within 40 um gave up to 83 ps there (run signoff-7), so a copy drives
-at most 36 flops within 32 um. Each copy is a latch that toggles with the
-clock, and wider spans or a floor of 8 flops a copy cut the clock power by
-up to 3 mW, but left spread groups 40 to 55 ps early once routed (run
-clock-3). The ten gates that drove a buffer level in release
-1.1 (462 to 512 flops) become 8 to 20 copies each.
+at most 36 flops within 38 um. At the clock tree step, copies of 48 flops or
+spans of 44 um gave up to 86 to 91 ps at SS, about 61 to 64 ps at TT by the
+ratio between the corners in run signoff-8, where 36 flops within 38 um gave
+72 ps at SS (run clock-4). Each copy is a latch that
+toggles with the clock, and wider spans or a floor of 8 flops a copy cut the
+clock power by up to 3 mW, but left spread groups 40 to 55 ps early once
+routed (run clock-3). The ten gates that drove a buffer level in release
+1.1 (462 to 512 flops) become 20 to 27 copies each (run clock-4).
 Every gate, copied or not, moves to the centre of its flops, where placement
 may have left it nearer its enable logic (the retire address gate of core 1
 stood 60 um from its flops in release 1.1's placement). A copy takes the
@@ -1178,7 +1181,15 @@ enable slack after the tree.
 
 The local trees are built by the tree builder on the 16 tap nets alone,
 from BUFx12f, BUFx16f and BUFx24 cells, with leaves aimed at a 60 ps slew at
-SS and a skew bound of 50 ps for each tree. Trees of BUFx4f to BUFx12f cells
+SS and a skew bound of 50 ps for each tree. Its sinks are grouped in
+clusters of at most 50 pins within 50 um, each driven by one cell. A cluster
+of 36 flops and a few gates loads a BUFx16f with about 25 fF of pins and 50
+um of wire, inside its reach at that slew, and the slew aim splits a cluster
+where it must. Without clusters the builder drove the gates' clock pins from
+319 large buffers of about four loads each, which drew 4.1 mW at TT (run
+signoff-8). With them, the timer's estimate of the clock network's power at
+the clock tree step fell from 10.0 to 8.6 mW and the latest register came 11
+ps earlier (run clock-4). Trees of BUFx4f to BUFx12f cells
 drew about 1.5 mW less at TT, but came 10 to 20 ps later and spread wider
 once routed (run clock-3). The local trees' nets are short and
 carry no spacing rule. A clock net that drives any register or SRAM clock

@@ -20,7 +20,7 @@ export POST_CTS_TCL  = $(FLOW_DIR)/clock_tree_post.tcl
 # to 16 taps, with buffers at the centre and at the second level, the other
 # levels being wire junctions. Gates are copied where their flops exceed
 # what one gate drives within the clock pin slew of 60 ps at TT, 36 flops,
-# or spread wider than 32 um.
+# or spread wider than 38 um (44 um gave 91 ps at SS, about 64 ps at TT).
 export CLOCK_DISTRIBUTION_TCL = $(FLOW_DIR)/clock_distribution.tcl
 export CLOCK_TREE_LEVELS      = 4
 export CLOCK_BUFFER_LEVELS    = 0 2
@@ -28,7 +28,7 @@ export CLOCK_BRANCH_CELL      = BUFx16f_ASAP7_75t_L
 export CLOCK_TAP_CELL         = BUFx16f_ASAP7_75t_L
 export CLOCK_MACRO_HALO       = 2
 export CLOCK_GATE_FLOPS       = 36
-export CLOCK_GATE_SPAN        = 32
+export CLOCK_GATE_SPAN        = 38
 export CLOCK_GATE_LEAST       = 1
 
 # Local trees below the taps (section 14.5): leaves aim at a 60 ps slew at
@@ -41,6 +41,12 @@ export CTS_BUF_LIST  = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_
 export CTS_MAX_SLEW  = 60
 export CTS_MAX_SKEW  = 50
 export CTS_APPLY_NDR = none
+
+# Sink clusters of up to 50 pins within 50 um. Without them the builder
+# drove the gates' clock pins from 319 large buffers of four loads each,
+# which drew 4.1 mW at TT (run signoff-8).
+export CTS_CLUSTER_SIZE     = 50
+export CTS_CLUSTER_DIAMETER = 50
 
 # Taps whose registers arrive early are delayed by buffers ahead of them,
 # then by weaker tap cells.
