@@ -39,6 +39,7 @@ clock-2            06633a8   clock trial  -       -    -       -         -    - 
 clock-3            ac23de4   GDS          +62.8   0    +6.9    -         0    -              45,916.5           -
 signoff-7          1bddfb7   GDS          +99.7   0    +6.7    0         0    57.3%          45,916.5    16,265.0
 signoff-8          f260de9   GDS          +53.0   0    +5.2    1         0    57.3%          45,916.5    16,249.0
+clock-4            f260de9   GDS          +64.7   0    +3.4    2         0    56.6%          45,916.5           -
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
@@ -66,8 +67,10 @@ runs show the figure recorded then, whose router log was not kept.
 Clock-2 built the top clock distribution alone on the placement of release
 1.1 and times no path. Clock-3 lists the figures of its run 17, the clock
 check's at SS, whose placement is that of release 1.1 (netlist ac23de4).
-Clock-1 breaks the clock of release 1.1 down and has no row, since it reads
-the layout of run release-1.1.
+Clock-4 lists its routed run, on the placement of run signoff-8, with the
+clock check's setup at SS and hold at FF. Clock-1 breaks the clock of
+release 1.1 down and has no row, since it reads the layout of run
+release-1.1.
 
 The depth comparison of the workload, ``make depth-rates``, has its own
 records, depth-rates-1 and depth-rates-2, outside this table, since it times
