@@ -6,18 +6,18 @@ ipf,bench_prefetches_per_cycle,0.479
 ipf,bench_records_walked_per_cycle,0.64
 ipf,bench_requests_per_cycle,0.608
 ipf,bench_retires_per_cycle,4
-ipf,cell_area_um2,16418
+ipf,cell_area_um2,15955
 ipf,core_area_um2,44789.8
 ipf,die_area_um2,45916.5
 ipf,die_aspect,1.5
 ipf,excepted_endpoints,8
 ipf,exceptions,8
-ipf,hold_slack_ns,0.00645
-ipf,logic_power_mw,21.4241
+ipf,hold_slack_ns,0.001738
+ipf,logic_power_mw,24.517
 ipf,max_delays_ns,1
 ipf,period_ns,1
-ipf,power_mw,79.3498
-ipf,setup_slack_ns,0.06446
+ipf,power_mw,82.4424
+ipf,setup_slack_ns,0.07158
 ipf,synth_cells,71520
-ipf,timed_endpoints,99760
-ipf,wire_length_um,1.07628e+06
+ipf,timed_endpoints,101248
+ipf,wire_length_um,1.06515e+06

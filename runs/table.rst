@@ -40,6 +40,7 @@ clock-3            ac23de4   GDS          +62.8   0    +6.9    -         0    - 
 signoff-7          1bddfb7   GDS          +99.7   0    +6.7    0         0    57.3%          45,916.5    16,265.0
 signoff-8          f260de9   GDS          +53.0   0    +5.2    1         0    57.3%          45,916.5    16,249.0
 clock-4            f260de9   GDS          +64.7   0    +3.4    2         0    56.6%          45,916.5           -
+release-1.2        d6b21c7   GDS          +71.6   0    +1.7    2         0    56.6%          45,916.5    15,955.0
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
