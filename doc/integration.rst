@@ -19,9 +19,9 @@ interface, and the position, layer and width of every pin in the Capoeira-IPF
 pin order, which is generated from the final layout.
 
 The figures below that come from a layout are those of the whole sign-off run
-release-1.1, and each names that run. They rest on the kit's typical-only SRAM
-views (section 11). Section 10 lists what changed for the neighbours since
-release 1.0.
+release-1.2, and each names that run. They rest on the kit's typical-only SRAM
+views (section 12). Section 10 lists what changed for the neighbours since
+release 1.1, and section 11 what release 1.1 changed since release 1.0.
 
 2. Clocks
 =========
@@ -90,7 +90,7 @@ is driven by a ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF.
 -----------------
 
 The chip places its own registers against the clock arrival inside the
-block. The table below gives, for mode ``func`` in run release-1.1, the mean
+block. The table below gives, for mode ``func`` in run release-1.2, the mean
 arrival that the port budgets count from, as the sign-off command measured
 it, and the latest and earliest arrival at any register or macro clock pin
 from the project's clock check (``make checks``, derates off). Every time is
@@ -99,15 +99,15 @@ in ps from the clock edge at the ``clk`` pin.
 ======  ========  ==========  ============  ============  ==============  ================
 Corner  clk mean  clk latest  clk earliest  axi_clk mean  axi_clk latest  axi_clk earliest
 ======  ========  ==========  ============  ============  ==============  ================
-SS      301.4     348.3       291.0         306.9         315.3           306.4
-TT      226.4     257.1       217.2         227.7         233.6           225.8
-FF      184.6     206.1       175.0         183.1         187.6           180.0
+SS      286.7     312.5       267.6         296.1         304.7           292.8
+TT      218.2     237.5       201.2         220.0         224.4           217.2
+FF      180.3     196.2       164.2         177.0         179.4           174.1
 ======  ========  ==========  ============  ============  ==============  ================
 
-At SS, for example, a core input may arrive at its pin up to 301.4 + 400 =
-701.4 ps after the edge at the ``clk`` pin. A core output is valid at its pin
-400 ps before the mean arrival of the next edge, at 1,301.4 - 400 =
-901.4 ps. The latest ``clk`` arrival stays
+At SS, for example, a core input may arrive at its pin up to 286.7 + 400 =
+686.7 ps after the edge at the ``clk`` pin. A core output is valid at its pin
+400 ps before the mean arrival of the next edge, at 1,286.7 - 400 =
+886.7 ps. The latest ``clk`` arrival stays
 below the insertion target of 350 ps (Capoeira-IPF specification, section
 13.3).
 
@@ -225,7 +225,7 @@ edges have passed in mode ``func``.
 ``bus_in`` is on the north edge and ``bus_out`` on the south edge. Each bit of
 ``bus_out`` lies directly below the same bit of ``bus_in``, on the same layer
 and with the same width, so the neighbours to the north and south can place
-their pins at the same offsets. In run release-1.1 the bits lie between x =
+their pins at the same offsets. In run release-1.2 the bits lie between x =
 146.457 um (bit 287) and x = 159.420 um (bit 0), 167 of them on M3 and 121 on
 M5. Each pin is listed in the Capoeira-IPF pin order, sections 4 and 5.
 
@@ -235,7 +235,7 @@ M5. Each pin is listed in the Capoeira-IPF pin order, sections 4 and 5.
 The block has 16 scan chains, from ``scan_in[c]`` to ``scan_out[c]``. They are
 stitched by location after placement, so their order changes with every
 layout, and the scan chain list of the hand-off views (section 9) gives it.
-The test controls and the chains of run release-1.1 are as follows.
+The test controls and the chains of run release-1.2 are as follows.
 
 =========================  ====================================================
 Item                       Value
@@ -269,7 +269,7 @@ of the longest chain (Capoeira-IPF verification, section 4.2).
 The block's supply pins are its M9 straps, which run north to south over
 almost the whole height. Below them, M8 straps run east to west over the core
 and connect to the M5 straps over the rows and macros. The straps of run
-release-1.1 are as follows. The position of every M9 strap is listed in the
+release-1.2 are as follows. The position of every M9 strap is listed in the
 Capoeira-IPF pin order, section 6.
 
 =======  ===========  ==========  =======================  ====================
@@ -293,7 +293,7 @@ section 15). On the 0.064 um pitch of both layers the reserved tracks are
 0.256 um apart, the first at 0.016 um from the origin. They are the
 horizontal M6 tracks at y = 0.016 + 0.256 k um (1,026 tracks) and the
 vertical M7 tracks at x = 0.016 + 0.256 k um (684 tracks). The stacked vias
-from M5 to M8 are placed off them. The rule report of run release-1.1 found no
+from M5 to M8 are placed off them. The rule report of run release-1.2 found no
 signal or supply shape on a reserved track.
 
 8.3 IR drop and power
@@ -302,16 +302,16 @@ signal or supply shape on a reserved track.
 Static IR drop is limited to 2% per rail, and the block is flat, so the whole
 budget belongs to it. The analysis feeds each net from its M9 pins as ideal
 supplies, so the drop of the chip's grid comes on top. It runs at 0.70 V
-with the typical power of the testbench's workload run, 79.3 mW in run
-release-1.1, of which the macros take 57.9 mW. The macro power is what the
+with the typical power of the testbench's workload run, 82.4 mW in run
+release-1.2, of which the macros take 57.9 mW. The macro power is what the
 kit's SRAM views give (about 2.8 mW per macro) plus an estimate of 3 mW for
 each 64x256 macro and 1.5 mW for each 256x34 macro (24 mW for the 12
-macros). The drop of run release-1.1 is given below.
+macros). The drop of run release-1.2 is given below.
 
 ======  ========  =========  ==================
 Rail    Drop (%)  Drop (mV)  Worst point (um)
 ======  ========  =========  ==================
-VDD     0.79      5.55       (71.643, 98.928)
+VDD     0.79      5.56       (71.643, 98.928)
 VSS     0.88      6.13       (71.643, 163.344)
 ======  ========  =========  ==================
 
@@ -345,9 +345,9 @@ View                        Content
 
 The timing models carry the block's clock tree, so the chip must propagate
 ``clk`` into them. With an ideal clock the arcs are off by the clock
-arrival that each model's header gives, in the SS model of run release-1.1
-a mean arrival of 289.1 ps at the registers of ``clk`` and an insertion of
-337.8 ps. Their setup and
+arrival that each model's header gives, in the SS model of run release-1.2
+a mean arrival of 272.3 ps at the registers of ``clk`` and an insertion of
+302.0 ps. Their setup and
 hold arcs carry the block's derates, and their clock-to-output arcs carry
 none, so the chip applies the same cell delay derates (0.95 early and 1.05
 late) to them and no derate on checks. The models were written from the
@@ -363,8 +363,8 @@ the sign-off command's own extraction adds 6.3 to 17.2 ohm per cut.
 
 In the stand-alone constraints each input and output delay names the clock
 and a reference register's clock pin whose arrival is near the mean arrival
-of section 3.2, for ``clk`` in run release-1.1 within 0.2 ps at SS, 1.3 ps
-at TT and 1.9 ps at FF, by the headers of the timing models. No file is
+of section 3.2, for ``clk`` in run release-1.2 within 0.1 ps at SS, 1.2 ps
+at TT and 1.7 ps at FF, by the headers of the timing models. No file is
 sourced.
 
 Two checks run with the views, and ``make handoff`` fails where either
@@ -374,18 +374,74 @@ setup, hold and clock-to-output figures) in the SS model and in flat timing
 of the routed block at SS, and passes when every figure agrees within 2.0 ps.
 The tolerance covers the model's interpolation between its load indices,
 which differ from arc to arc, and its rounding to 0.01 ps. On
-the layout of run release-1.1 the largest difference was 0.62 ps.
+the layout of run release-1.2 the largest difference was 0.65 ps.
 
-10. Changes since release 1.0
+10. Changes since release 1.1
 =============================
+
+Release 1.2 changes the block's clock distribution alone: an H-tree built by
+script from the ``clk`` pin to 16 taps, local trees below them, and clock
+gates copied in layout so that each copy drives its flops directly
+(Capoeira-IPF specification, section 14.5). Its function, ports, protocols,
+RTL and outline are those of release 1.1.
+
+10.1 Pins
+---------
+
+The pins did not move. The pin order was generated again from the final
+layout of run release-1.2 and equals that of release 1.1 in every pin's
+layer, offset and width, and in every strap.
+
+10.2 Clock arrival and timing models
+------------------------------------
+
+The clock now reaches the registers earlier and over a narrower range, so
+the port budgets count from an earlier mean arrival, and the chip must
+re-time against the new Liberty views, parasitics and stand-alone
+constraints. The budgets of section 3.1 are unchanged. The SS figures
+compare as follows.
+
+=====================================  ===============  ===============
+Figure at SS                           Run release-1.1  Run release-1.2
+=====================================  ===============  ===============
+``clk`` mean arrival                   301.4 ps         286.7 ps
+``axi_clk`` mean arrival               306.9 ps         296.1 ps
+``clk`` latest arrival                 348.3 ps         312.5 ps
+``clk`` earliest arrival               291.0 ps         267.6 ps
+``clk`` insertion in the SS model      337.8 ps         302.0 ps
+``axi_clk`` insertion in the SS model  304.8 ps         294.2 ps
+=====================================  ===============  ===============
+
+The reference registers of the stand-alone constraints changed with the
+layout.
+
+10.3 Power and IR drop
+----------------------
+
+The gate copies and the local trees' buffers toggle with the clock, so the
+clock power and the logic power of the workload run at TT rose. The macro
+power is unchanged, and the drop changed by 0.01 mV.
+
+===================  ===============  ===============
+Figure               Run release-1.1  Run release-1.2
+===================  ===============  ===============
+total power          79.3 mW          82.4 mW
+logic power          21.4 mW          24.5 mW
+clock power          6.1 mW           9.2 mW
+VDD drop             0.79% (5.55 mV)  0.79% (5.56 mV)
+VSS drop             0.88% (6.13 mV)  0.88% (6.13 mV)
+===================  ===============  ===============
+
+11. Changes of release 1.1
+==========================
 
 Release 1.1 adds clock gates on the held registers and has a smaller outline.
 Its function, ports and protocols are those of release 1.0, and its RTL is
 proven equal to that of release 1.0 at the ports in every cycle
-(Capoeira-IPF verification, section 6). The chip must still take the new
-outline, pins, timing models and power below.
+(Capoeira-IPF verification, section 6). A chip that holds release 1.0 must
+take the new outline, pins, timing models and power below.
 
-10.1 Outline and pins
+11.1 Outline and pins
 ---------------------
 
 The pin order was regenerated for the new outline, so every pin of every
@@ -416,7 +472,7 @@ M8 straps, VDD / VSS          52 / 53                     51 / 51
 The M9 straps keep their x offsets, and only their length follows the new
 height.
 
-10.2 Timing models
+11.2 Timing models
 ------------------
 
 The Liberty views, parasitics and stand-alone constraints of the hand-off are
@@ -437,7 +493,7 @@ Figure at SS                           Run release-1.0  Run release-1.1
 The reference registers of the stand-alone constraints changed with the
 layout. The budgets of section 3.1 are unchanged.
 
-10.3 Power and IR drop
+11.3 Power and IR drop
 ----------------------
 
 The clock gates stop the clocks of the held registers, which lowers the
@@ -458,7 +514,7 @@ The drop rose although the power fell, and its worst points of run
 release-1.1 are on the supply pins of the index SRAMs. Both rails stay
 below the 2% limit of section 8.3.
 
-11. Figures that rest on typical SRAM views
+12. Figures that rest on typical SRAM views
 ===========================================
 
 The kit gives the SRAM macros a typical view only, so every figure that
