@@ -947,6 +947,11 @@ for the clock tree's changes and for cells on enable paths. The project's
 power report (``scripts/power_report.py``) reads the analysis's per-instance
 figures and gives the logic power with its split by unit and kind.
 
+Release 1.2 keeps the goal of 26.0 mW and adds a target of at most 7.0 mW
+for the clock buffers and gates at TT: release 1.1's 6.1 mW plus three times
+the 0.3 mW by which two runs of one netlist differed. ``make clock-power``
+gives that figure by tree level from the same analysis.
+
 14. Floorplan
 =============
 
