@@ -224,12 +224,18 @@ set_timing_derate -late  1.0
 set_timing_derate -early -cell_delay 1.0 [get_lib_cells */fakeram7_*]
 set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */fakeram7_*]
 
-set sinks [all_registers -clock_pins]
+# all_registers already returns the SRAMs' clock pins, so each pin is
+# counted once by name.
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+}
 foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
-    lappend sinks [get_pins [get_full_name $macro]/clk]
+    set pin [get_pins [get_full_name $macro]/clk]
+    dict set sinks [get_full_name $pin] $pin
 }
 set insertion {}
-foreach pin $sinks {
+foreach pin [dict values $sinks] {
     set cell [get_cells -of_objects $pin]
     if {[string match $::env(CLOCK_DIVIDER) [get_full_name $cell]] || [string match ICG* [get_property $cell ref_name]]} {
         continue
