@@ -236,6 +236,9 @@ The clock power of 9.24 mW misses the project's target of 7.0 mW, and stays
 in ``signoff/pending`` after three attempts (records clock-3, signoff-8 and
 clock-4). Nothing was skipped. ``read_table``, ``line_wait`` and
 ``queue_full`` ran in the coverage and mutation checks as extra benches,
-which a run with ``--release`` leaves out. The model headers count the 12
-SRAM clock pins twice in their pin count (23,369 for 23,357), which leaves
-their insertion and least arrival unchanged.
+which a run with ``--release`` leaves out. The model headers of this run
+count the 12 SRAM clock pins twice in their pin count (23,369 for 23,357),
+which leaves their insertion and least arrival unchanged. The header script
+was mended after the run, and a hand-off on the database of run clock-4,
+byte for byte equal to this run's, gave 23,357 pins with the model bodies
+unchanged; ``make handoff`` was not run again on this run's build.
