@@ -162,6 +162,14 @@ at SS, TT and FF, and a mean arrival at its registers of 272.3 ps at SS.
 ``make pin-order`` wrote the pin order of this run, which differs from that
 of release 1.1 in the run's name alone.
 
+The first hand-off's model headers counted the 12 SRAM clock pins twice
+(23,369 pins for 23,357), which left their insertion, least arrival and arcs
+unchanged. The header script was mended at commit 91782d7, and ``make
+handoff`` ran again on the same build at commit 56f82ad, in 1.5 minutes: the
+headers give 23,357 pins, the model bodies equal those of the first
+hand-off, and both checks passed with the figures above. The views of that
+second hand-off are the release's.
+
 =====================================  ==========================================
 View                                   Files
 =====================================  ==========================================
@@ -236,9 +244,4 @@ The clock power of 9.24 mW misses the project's target of 7.0 mW, and stays
 in ``signoff/pending`` after three attempts (records clock-3, signoff-8 and
 clock-4). Nothing was skipped. ``read_table``, ``line_wait`` and
 ``queue_full`` ran in the coverage and mutation checks as extra benches,
-which a run with ``--release`` leaves out. The model headers of this run
-count the 12 SRAM clock pins twice in their pin count (23,369 for 23,357),
-which leaves their insertion and least arrival unchanged. The header script
-was mended after the run, and a hand-off on the database of run clock-4,
-byte for byte equal to this run's, gave 23,357 pins with the model bodies
-unchanged; ``make handoff`` was not run again on this run's build.
+which a run with ``--release`` leaves out.
