@@ -802,6 +802,9 @@ Mode        Case analysis                         Purpose
 ``shift``   ``scan_mode`` = 1, ``scan_en`` = 1    scan shift at 100 MHz
 ==========  ====================================  =========================
 
+The speed grade of 1,100 MHz adds mode ``func_1100``, which is ``func`` at a
+period of 909 ps (section 17).
+
 The scan chains are stitched after placement, 16 chains from ``scan_in`` to
 ``scan_out``. Every reset enters its flops through the data input, so a reset
 has no effect on shifting.
@@ -1375,3 +1378,154 @@ flavours are not restricted.
 ==================
 
 .. include:: model_checking.rst
+
+17. Speed grade of 1,100 MHz
+============================
+
+The chip's upper speed grade runs ``clk`` at 1,100 MHz. Release 1.3 closes
+that grade on the routed layout of release 1.2 (run release-1.2, commit
+d6b21c7) by an ECO that changes only cell flavours. The RTL, the constraints
+of modes ``func`` and ``shift``, the floorplan, the placement, the clock tree
+and every wire stay those of release 1.2, and the same layout is signed off at
+1.0 GHz and at the grade. In the kit the LVT and SLVT views of a cell share
+their footprint and pin shapes, so a flavour swap needs no new routing and
+changes only the GDS's cell references.
+
+17.1 Mode ``func_1100``
+-----------------------
+
+Mode ``func_1100`` is mode ``func`` with the shorter period. Its case
+analysis, derates (5%, and 10% on the SRAMs), drivers and loads are those of
+``func``, and its constraints compute every budget from its clock's period,
+unrounded. The clocks are given below.
+
+=============  =========  ==============================  ======================
+Clock          Period     Uncertainty (setup / hold)      Source
+=============  =========  ==============================  ======================
+``clk``        909 ps     30 ps / 8 ps                    port ``clk``
+``axi_clk``    1,818 ps   30 ps / 8 ps                    ``clk`` divided by 2
+=============  =========  ==============================  ======================
+
+The neighbours run at the grade's clock too, so each port keeps its share of
+the period. The budgets below are the external delays, measured from the mean
+clock arrival at the clock's registers as in ``func``.
+
+=====================================  ==============  ===========  ================
+Ports                                  Share           Budget       Lost against
+                                                                    ``func``
+=====================================  ==============  ===========  ================
+core ports, ``clk_phase``, scan ports  40% of ``clk``  363.6 ps     54.6 ps
+cache port                             50% of ``clk``  454.5 ps     45.5 ps
+response bus                           55% of ``clk``  499.95 ps    40.95 ps
+AXI4-Lite                              45% of          818.1 ps     100.1 ps
+                                       ``axi_clk``
+reset inputs (delay bound)             one ``clk``     909 ps       91 ps
+                                       period
+=====================================  ==============  ===========  ================
+
+A register path loses 91 ps of the period. Paths with less than 91 ps of
+setup slack at SS in ``func`` therefore fail the grade, among them the
+replay engine's match-and-advance, whose one-cycle loop stays (section 8.2),
+and the SRAM paths, whose clock-to-output and setup are fixed. An internal
+port path loses the share of the period that its budget does not take (60%,
+50% or 45% of 91 ps), and an AXI4-Lite port path loses 100 ps of its
+1,100 ps. A hold check between registers of ``clk`` compares two edges at
+the same instant, so it does not depend on the period.
+
+17.2 ECO
+--------
+
+The base layout is rebuilt from the frozen scripts by ``make``. The ECO is a
+script on its final database with the flow's extracted parasitics, read for
+the SS and FF corners, and the constraints of ``func_1100`` with the clocks
+propagated. It runs as follows.
+
+1. The FF hold slack of every endpoint is recorded before any swap. An
+   endpoint's hold floor is the lower of that slack and +5 ps.
+2. The endpoints whose setup slack at SS is below the ECO's setup margin are
+   taken worst first. On the worst path of each, the LVT cells that may be
+   swapped are swapped to their SLVT twins one at a time, largest delay
+   first, until the path meets the margin.
+3. After each swap the hold paths through the swapped cell are timed at FF.
+   Where one ends below its endpoint's floor, the swap is undone and the
+   cell is not tried again.
+4. Timing is updated after each round over the failing endpoints, and
+   rounds repeat until no endpoint is below the margin or a round swaps no
+   cell.
+
+A cell may be swapped where it is a combinational LVT cell with an SLVT twin
+of the same footprint. The cells below are never swapped.
+
+=====================================  ==========================================
+Cells                                  Reason
+=====================================  ==========================================
+clock buffers, inverters, clock gates  the tree is frozen, and its insertion and
+and the clock mux                      skew are signed off
+hold buffers                           they exist for their delay
+flip-flops and latches                 a faster flop shortens its scan link,
+                                       which only mode ``shift`` times (first
+                                       attempt)
+SLVT, RVT and macro cells              no faster twin, or not LVT
+=====================================  ==========================================
+
+No cell is moved, resized, added or removed, and no wire, via or fill shape
+changes. The ECO writes its database, DEF, netlist and GDS in a build folder
+of its own, and the base's final database stays as the start of the frozen
+check. Its report lists every swap with the path that asked for it, and every
+refused swap with its reason.
+
+The setup margin of the ECO covers the difference between the flow's
+extraction, which the ECO reads, and the sign-off command's. On the worst
+path of release 1.2 in ``func`` at SS the flow's parasitics gave 65.9 ps and
+the sign-off's 71.5 ps, so the flow's view is the more pessimistic there. The
+margin is 5 ps.
+
+Where flavour swaps of combinational cells cannot meet the grade, a second
+attempt may swap flip-flops, each judged in mode ``shift`` at FF with the
+clock gates open as the sign-off times them, and a third may resize cells in
+place with incremental placement and routing of the touched nets only. The
+frozen check then names what it lets change, with its reason.
+
+17.3 Frozen design
+------------------
+
+The sign-off of the grade compares the ECO's final layout with the base's
+final database. The items below must be unchanged.
+
+=================  ==============================================================
+Item               Meaning
+=================  ==============================================================
+ports, pins        the port list and every pin shape
+pin order          the edge and order of every pin
+outline            die and core
+placement          no cell of the base moved or removed
+clock tree         its cells, places and sinks
+logic              only flavour swaps, no other change of function or structure
+metal and via      every wire, via and fill shape on M1 to M9 and V0 to V9
+layers
+=================  ==============================================================
+
+17.4 Targets
+------------
+
+The targets of the grade are given below. The limits of the specification
+hold in every mode on the ECO's layout as on the base's.
+
+=========================================  =====================================
+Target                                     Value
+=========================================  =====================================
+setup and hold, ``func_1100``              met at SS and FF
+setup and hold, ``func`` and ``shift``     met at SS and FF
+hold WNS at FF, ``func`` and ``shift``     no lower than release 1.2's +1.7 ps
+SLVT share                                 at most 32% of cells
+logic power, workload at 909 ps, TT        at most 28.6 mW
+clock insertion and skew, ``clk``, SS      320 ps and 50 ps, as in release 1.2
+static IR drop                             at most 2% per rail, at the grade's
+                                           power
+=========================================  =====================================
+
+The power goal is the 26.0 mW of section 13.5 at the same energy per cycle,
+26.0 x 1,000 / 909 = 28.6 mW. The activity of the workload at 909 ps gives
+about 24.5 x 1,000 / 909 = 27.0 mW before any swap. SLVT leaks about ten
+times as much as LVT, so the leakage at TT is reported before and after the
+ECO.
