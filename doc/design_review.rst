@@ -341,7 +341,7 @@ it. The specification was changed for each finding except the eighth.
      - ``+test=read_table``, with returns of tags 8 to 31, and the tag
        check in every run
 
-3. Review of release 1.1
+4. Review of release 1.1
 ========================
 
 Release 1.1 gates the clocks of held registers and derives a smaller outline
@@ -475,7 +475,7 @@ The cases are listed below, the plan's as 26 to 30 and the specification's as
        power report (section 13.5).
      - the power report of the release run
 
-4. Review of release 1.2
+5. Review of release 1.2
 ========================
 
 Release 1.2 designs the clock distribution from the floorplan and builds it
@@ -645,3 +645,155 @@ the sign-off run signoff-8.
        slew allows (section 14.5).
      - the sign-off command's power goal and ``make clock-power`` in the
        release record
+
+6. Review of release 1.3
+========================
+
+Release 1.3 closes a 1,100 MHz grade by an ECO that swaps cell flavours on
+the routed layout of release 1.2 (specification, section 17). The plan of
+the grade was reviewed by one reader with the requirements and the plan,
+and the grade's section of the specification by another with the
+requirements and the specification, before the scripts were committed. The
+plan's findings are listed as cases 51 to 55 and the specification's as 56
+to 63.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51
+     - The power check measures in the first mode, ``func``, so the workload
+       runs at 1,000 ps and the drop uses that power. The same activity at 909
+       ps gives 24.52 x 1,000 / 909 = 27.0 mW before any swap, and SLVT leaks
+       about ten times as much as LVT, so the goal of 26.0 mW says nothing
+       about the grade and would be missed.
+     - high
+     - The grade's locked limits measure power in ``func_1100``, the workload
+       runs at 0.909 ns by the testbench's period argument, and the grade's
+       logic power goal is 28.6 mW, 26.0 mW at the same energy per cycle
+       (section 17.4).
+     - the power and drop checks and the logic power goal of the grade's sign-
+       off
+   * - 52
+     - The sign-off command's lock check wants each configuration to include
+       the locked limits of its own name. A grade configuration that includes
+       the limits of ``ipf`` fails it, and the grade's period and budgets would
+       stand in a file that the project edits.
+     - high
+     - The locked limits of the grade include those of ``ipf`` and add the
+       clocks, port budgets and power mode of ``func_1100``.
+     - the lock check of the grade in CI
+   * - 53
+     - With ``scan_en`` at 0 a timer run in a functional mode does not see
+       every scan link, and at FF an SDFHx1's clock to QN falls from 36.5 ps
+       (LVT) to 31.2 ps (SLVT), so a swapped flop takes 5.2 ps from its link.
+       Mode ``shift`` at FF once showed misses that ``func`` did not.
+     - medium
+     - Combinational cells are swapped first, and flops only for what they
+       leave, each judged in ``shift`` at FF with the gates open as the sign-
+       off times them (section 17.2).
+     - hold in ``shift`` at FF in the grade's sign-off
+   * - 54
+     - A guard that refuses a swap lowering any FF hold endpoint below its
+       release 1.2 slack or below +5 ps refuses every useful swap. The last
+       NAND2xp5 before ``out_addr_q`` gains 2.7 ps at SS and costs 0.9 ps at
+       FF, and is refused where the endpoint keeps +20 ps.
+     - medium
+     - A swap is refused only where an endpoint would fall below the lower of
+       its slack before the ECO and +5 ps (section 17.2).
+     - the ECO's report of refused swaps by reason, and hold at FF in every
+       mode
+   * - 55
+     - 45% of 1,818 ps is 818.1 ps. Constraints that hold 818 ps fail the
+       command's budget check by 0.1 ps, and AXI4-Lite port paths lose 100 ps,
+       more than a register path's 91 ps.
+     - low
+     - The locked budgets are shares of the period, and the constraints compute
+       each budget from its clock's period, unrounded (section 17.1).
+     - the constraints check of the grade; the AXI4-Lite port paths in run
+       grade-1
+   * - 56
+     - The enables of the duplicate filter's gate copies of entry 10 need 20.8
+       ps at the grade. Of 18 data cells, 16 are already SLVT, and the two LVT
+       cells gain 11.7 to 18.7 ps, so swaps of combinational cells leave them
+       below the margin. Only the launching flop, SDFHx1 at 11.1 fF, gains
+       enough (24.9 ps).
+     - high
+     - The ECO runs a second phase that swaps flops for the endpoints that the
+       first leaves, and any endpoint left below zero stands in the pending
+       list with its figure (section 17.2).
+     - the ECO's record of what each phase leaves, and setup in
+       ``func_1100`` at SS in the grade's sign-off
+   * - 57
+     - Four of the ten worst FF hold paths in ``func`` end at scan inputs (a
+       link of +5.0 ps among them), so the reason given for keeping flops out
+       was wrong. A flop swap also raises the flop's own hold requirement
+       (``prefetch_valid_q/SI`` from 5.7 to 7.4 ps), which timing paths through
+       the flop does not see, and a link from ``axi_clk`` to ``clk`` exists
+       only in ``func``.
+     - medium
+     - Every swap is judged at FF in ``func_1100``, ``func`` and ``shift``,
+       with a floor for each mode, and a flop swap also at the hold checks of
+       its own inputs (section 17.2).
+     - hold at FF in ``func`` and ``shift`` in the grade's sign-off, +1.7 ps or
+       better
+   * - 58
+     - The margin of 5 ps rested on one path, where the flow's extraction was
+       pessimistic, and hold had no margin. The flow's extraction is optimistic
+       on hold, +3.42 ps against the sign-off's +1.74 ps on the tightest
+       endpoint, so a floor of +5 ps in its view could end under +1.7 ps in the
+       sign-off's.
+     - medium
+     - The ECO reads the sign-off's extraction of the base, which holds for the
+       ECO's layout because no wire changes. On it the timers agree within 0.7
+       ps on register and gate paths (section 17.2).
+     - run grade-1, section 6; the ECO's figures against the grade's sign-off
+       in the release record
+   * - 59
+     - The rebuilt base may differ from release 1.2's layout, whose figures the
+       plan quotes, and the frozen check would then start from a database that
+       was never signed off.
+     - medium
+     - ``make signoff`` signs off the rebuilt base before the ECO, and the
+       grade's base figures come from that run (section 17.2).
+     - the base's sign-off in the release run; the release record compares the
+       rebuilt base's DEF with release 1.2's
+   * - 60
+     - The ECO wrote no hand-off views, yet its layout replaces release 1.2's
+       at both clocks, and swaps on port paths change the block's port timing.
+     - medium
+     - ``make handoff`` builds every view from the ECO's layout, with the
+       constraints of ``func_1100`` beside those of ``func`` and ``shift``
+       (section 17.2).
+     - the hand-off of the release run, with its abstract and model checks
+   * - 61
+     - A path within ``axi_clk`` loses 182 ps, not 91 ps, and section 11.5 gave
+       integration a reset bound of 1.0 ns, which the grade's constraints
+       tighten to 909 ps.
+     - low
+     - Section 17.1 gives the loss for each clock pair, and section 11.5 bounds
+       the reset inputs at one ``clk`` period in each grade.
+     - the constraints check of the grade
+   * - 62
+     - The power plan counted leakage alone, though SLVT cells draw 20% to 60%
+       more internal energy per transition, and the clock network's 9.24 mW,
+       already over the project's 7.0 mW, becomes about 10.2 mW at 909 ps.
+     - low
+     - Leakage, internal and switching power at TT are reported before and
+       after the ECO, and the clock power target stays open at both clocks
+       (section 17.4).
+     - the power figures of both levels in the release record; the clock power
+       row of the pending list
+   * - 63
+     - The SRAMs have a typical view only, and the block's tightest hold
+       endpoint, an SRAM data pin at +1.7 ps, sets the floor that the ECO
+       keeps.
+     - low
+     - Every setup and hold figure at an SRAM pin is marked as an estimate
+       (section 17.4).
+     - the release record

@@ -654,8 +654,9 @@ Reset          Minimum length               Covers
 Every pipeline with control state is cleared at a single edge by its
 synchronous reset, so neither length depends on pipeline depth. The reset
 inputs are asynchronous to the clocks and are bounded by a maximum delay of
-1.0 ns from the port to the synchronizer. In silicon the first stage can
-resolve one edge later than in simulation.
+one ``clk`` period from the port to the synchronizer, 1.0 ns in ``func`` and
+909 ps in the grade of section 17. In silicon the first stage can resolve
+one edge later than in simulation.
 
 12. Latency and throughput
 ==========================
@@ -1423,38 +1424,53 @@ reset inputs (delay bound)             one ``clk``     909 ps       91 ps
                                        period
 =====================================  ==============  ===========  ================
 
-A register path loses 91 ps of the period. Paths with less than 91 ps of
-setup slack at SS in ``func`` therefore fail the grade, among them the
-replay engine's match-and-advance, whose one-cycle loop stays (section 8.2),
-and the SRAM paths, whose clock-to-output and setup are fixed. An internal
-port path loses the share of the period that its budget does not take (60%,
-50% or 45% of 91 ps), and an AXI4-Lite port path loses 100 ps of its
-1,100 ps. A hold check between registers of ``clk`` compares two edges at
-the same instant, so it does not depend on the period.
+A path that ``clk`` captures, from ``clk`` or from ``axi_clk``, is timed
+at one ``clk`` period and loses 91 ps. A path within ``axi_clk`` loses
+182 ps, and the worst of them keeps about 314 ps at SS. Paths with less than
+91 ps of setup slack at SS in ``func`` therefore fail the grade, among them
+the replay engine's match-and-advance, whose one-cycle loop stays (section
+8.2), the clock gate enables of the duplicate filter, and the SRAM paths,
+whose clock-to-output and setup are fixed. An internal port path loses the
+share of the period that its budget does not take (60%, 50% or 45% of
+91 ps), and an AXI4-Lite port path loses 100 ps of its 1,100 ps. A hold
+check between registers compares two edges at the same instant, so it does
+not depend on the period.
 
 17.2 ECO
 --------
 
-The base layout is rebuilt from the frozen scripts by ``make``. The ECO is a
-script on its final database with the flow's extracted parasitics, read for
-the SS and FF corners, and the constraints of ``func_1100`` with the clocks
-propagated. It runs as follows.
+``make signoff`` rebuilds the base from the frozen scripts and signs it off
+before the ECO runs, so that every base figure of the grade comes from the
+same run. The ECO is a script on the base's final database. It reads the
+sign-off's extraction of the base, which holds for the ECO's layout as well
+because no wire changes, for the SS and FF corners. It times mode
+``func_1100`` for setup at SS, and modes ``func_1100``, ``func`` and
+``shift`` for hold at FF, each with its clocks propagated. It runs as
+follows.
 
-1. The FF hold slack of every endpoint is recorded before any swap. An
-   endpoint's hold floor is the lower of that slack and +5 ps.
+1. The FF hold slack of every endpoint in each of the three modes is
+   recorded before any swap. An endpoint's hold floor in a mode is the
+   lower of that slack and +5 ps.
 2. The endpoints whose setup slack at SS is below the ECO's setup margin are
    taken worst first. On the worst path of each, the LVT cells that may be
-   swapped are swapped to their SLVT twins one at a time, largest delay
-   first, until the path meets the margin.
-3. After each swap the hold paths through the swapped cell are timed at FF.
-   Where one ends below its endpoint's floor, the swap is undone and the
-   cell is not tried again.
+   swapped are swapped to their SLVT twins one at a time, largest delay on
+   the path first, until the path meets the margin.
+3. After each swap the hold paths through the swapped cell are timed at FF
+   in the three modes, and for a flop also the hold checks at its own
+   inputs, since an SLVT flop needs more hold. Where one ends below its
+   endpoint's floor in that mode, the swap is undone and the cell is not
+   tried again.
 4. Timing is updated after each round over the failing endpoints, and
    rounds repeat until no endpoint is below the margin or a round swaps no
    cell.
 
-A cell may be swapped where it is a combinational LVT cell with an SLVT twin
-of the same footprint. The cells below are never swapped.
+The rounds run twice. The first phase swaps combinational cells only. The
+second phase also swaps flip-flops, for the endpoints that the first leaves
+below the margin. A flop swap acts on both sides of the flop: its output
+reaches the next scan input sooner, which every mode that times the link
+sees, and its own hold requirement grows. The launching flop is the only
+large lever on the enables of the duplicate filter's gates, whose paths are
+otherwise SLVT already. The cells below are never swapped.
 
 =====================================  ==========================================
 Cells                                  Reason
@@ -1462,29 +1478,33 @@ Cells                                  Reason
 clock buffers, inverters, clock gates  the tree is frozen, and its insertion and
 and the clock mux                      skew are signed off
 hold buffers                           they exist for their delay
-flip-flops and latches                 a faster flop shortens its scan link,
-                                       which only mode ``shift`` times (first
-                                       attempt)
 SLVT, RVT and macro cells              no faster twin, or not LVT
 =====================================  ==========================================
 
 No cell is moved, resized, added or removed, and no wire, via or fill shape
 changes. The ECO writes its database, DEF, netlist and GDS in a build folder
-of its own, and the base's final database stays as the start of the frozen
-check. Its report lists every swap with the path that asked for it, and every
-refused swap with its reason.
+of its own, and the base's final DEF is the start of the frozen check. Its
+report lists every swap with the path that asked for it, every refused swap
+with its reason, and any endpoint left below zero. Where endpoints are left,
+the database is still written and signed off, and each miss stands in the
+pending list with its figure.
 
-The setup margin of the ECO covers the difference between the flow's
-extraction, which the ECO reads, and the sign-off command's. On the worst
-path of release 1.2 in ``func`` at SS the flow's parasitics gave 65.9 ps and
-the sign-off's 71.5 ps, so the flow's view is the more pessimistic there. The
-margin is 5 ps.
+The setup margin of the ECO is 5 ps. With the sign-off's extraction of
+release 1.2 the ECO's timer agrees with the sign-off's within 0.7 ps on the
+register and clock gate paths, and is up to 4 ps lower on the replay
+engine's. The margin covers those differences and the sign-off's register
+libraries, whose clock gate arc has no condition. The hold floor needs no
+margin of its own, since both timers gave +1.77 and +1.74 ps on the
+tightest endpoint.
 
-Where flavour swaps of combinational cells cannot meet the grade, a second
-attempt may swap flip-flops, each judged in mode ``shift`` at FF with the
-clock gates open as the sign-off times them, and a third may resize cells in
-place with incremental placement and routing of the touched nets only. The
-frozen check then names what it lets change, with its reason.
+Where flavour swaps cannot meet the grade, a third attempt may resize cells
+in place with incremental placement and routing of the touched nets only.
+The frozen check then names what it lets change, with its reason.
+
+The hand-off views are built from the ECO's layout, which is signed off at
+both clocks. A timing model's arcs do not depend on the period, so one model
+for each corner serves both grades, and the constraints of ``func_1100``
+are handed over beside those of ``func`` and ``shift``.
 
 17.3 Frozen design
 ------------------
@@ -1527,5 +1547,12 @@ static IR drop                             at most 2% per rail, at the grade's
 The power goal is the 26.0 mW of section 13.5 at the same energy per cycle,
 26.0 x 1,000 / 909 = 28.6 mW. The activity of the workload at 909 ps gives
 about 24.5 x 1,000 / 909 = 27.0 mW before any swap. SLVT leaks about ten
-times as much as LVT, so the leakage at TT is reported before and after the
-ECO.
+times as much as LVT, and its cells draw 20% to 60% more internal energy
+per transition, so leakage, internal and switching power at TT are reported
+before and after the ECO. The clock power target of 7.0 mW (section 13.5)
+is not met at 1.0 GHz, and at 909 ps the same tree draws about 10.2 mW. It
+stays open at both clocks.
+
+The SRAMs have a typical view only (section 2.2), so every setup and hold
+figure at an SRAM pin, the tightest hold endpoint of the block among them,
+is an estimate.
