@@ -41,6 +41,7 @@ signoff-7          1bddfb7   GDS          +99.7   0    +6.7    0         0    57
 signoff-8          f260de9   GDS          +53.0   0    +5.2    1         0    57.3%          45,916.5    16,249.0
 clock-4            f260de9   GDS          +64.7   0    +3.4    2         0    56.6%          45,916.5           -
 release-1.2        d6b21c7   GDS          +71.6   0    +1.7    2         0    56.6%          45,916.5    15,955.0
+grade-1            d6b21c7   GDS          -19.5   -214 +1.8    -         -    -              45,916.5           -
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
@@ -69,7 +70,9 @@ Clock-2 built the top clock distribution alone on the placement of release
 1.1 and times no path. Clock-3 lists the figures of its run 17, the clock
 check's at SS, whose placement is that of release 1.1 (netlist ac23de4).
 Clock-4 lists its routed run, on the placement of run signoff-8, with the
-clock check's setup at SS and hold at FF. Clock-1 breaks the clock of
+clock check's setup at SS and hold at FF. Grade-1 times the layout of run
+release-1.2 in mode ``func_1100`` at 909 ps, with the sign-off's extraction,
+and changes nothing. Clock-1 breaks the clock of
 release 1.1 down and has no row, since it reads the layout of run
 release-1.1.
 
