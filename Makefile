@@ -46,14 +46,15 @@ stamp = $(shell scripts/stamp.sh build/stamps/$(1).stamp '$(3)' $(2))
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# CI runs the sign-off checks of the RTL and bench, then the flow to the first
-# placement with its gate, the comparison of that netlist with the RTL, the
-# early sign-off check and the floorplan check, in this order. Each step is
+# CI runs the sign-off checks of the RTL and bench and the lock check of the
+# 1,100 MHz grade, then the flow to the first placement with its gate, the
+# comparison of that netlist with the RTL, the early sign-off check and the
+# floorplan check, in this order. Each step is
 # timed into build/ci/steps.txt, and the first failure ends the run.
 CI_CHECKS  ?= lock,design,bench,coverage,mutants
 CI_CPUS    ?= 4-7
 CI_THREADS ?= 4
-CI_STEPS   := signoff synthesis placement gate equivalence early floorplan
+CI_STEPS   := signoff grade synthesis placement gate equivalence early floorplan
 CI_PINNING := SYNTH_CPUS=$(CI_CPUS) SYNTH_THREADS=$(CI_THREADS) PLACE_CPUS=$(CI_CPUS) PLACE_THREADS=$(CI_THREADS) \
               EQUIV_CPUS=$(CI_CPUS) EQUIV_THREADS=$(CI_THREADS)
 SIGNOFF    := taskset -c $(CI_CPUS) signoff run signoff/ipf.toml -j $(CI_THREADS)
@@ -76,6 +77,12 @@ ci-steps:
 ci-signoff:
 	$(SIGNOFF) --only $(CI_CHECKS) --out build/signoff-ci | tee build/ci/signoff.log
 	tail -n 1 build/ci/signoff.log | grep -q '^SIGNOFF PARTIAL'
+
+ci-grade:
+	taskset -c $(CI_CPUS) signoff run signoff/ipf_1100.toml -j $(CI_THREADS) --only lock --out build/signoff-ci-grade \
+	    | tee build/ci/grade.log
+	tail -n 1 build/ci/grade.log | grep -q '^SIGNOFF PARTIAL'
+	grep -q '^PASS  lock' build/ci/grade.log
 
 ci-synthesis: build/synth/ipf.v
 
