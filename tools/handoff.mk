@@ -4,9 +4,12 @@
 
 # make handoff writes what chip integration takes from the final database into
 # build/handoff, and checks the abstract's pins and the SS timing model. The
-# views depend on the final database by the layout rules, so a missing or
-# stale database is built first. Every laypnr session runs on HANDOFF_CPUS
-# with HANDOFF_THREADS threads.
+# released layout is the 1,100 MHz grade's ECO, which is signed off at both
+# clocks, so the views come from its database (HANDOFF_LAYOUT=build/layout
+# gives the base's), with the constraints of all three modes. The views
+# depend on the final database by the layout rules, so a missing or stale
+# database is built first. Every laypnr session runs on HANDOFF_CPUS with
+# HANDOFF_THREADS threads.
 
 HANDOFF_CPUS    ?= 0-3
 HANDOFF_THREADS ?= 4
@@ -14,14 +17,17 @@ HANDOFF         := build/handoff
 HANDOFF_WORK    := build/handoff-work
 HANDOFF_SAMPLE  := flow/liberty_sample.txt
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES   := func shift
+HANDOFF_MODES   := func shift func_1100
+HANDOFF_LAYOUT  ?= build/eco
 
 # The platform names the corners' libraries WC, TC and BC.
 handoff_corner = $(word 2,$(subst :, ,$(filter $(1):%,SS:WC TT:TC FF:BC)))
 
 # The layout rules are read after this file, so the final database is named
-# in the prerequisites by a second expansion.
-HANDOFF_DATABASE = $(LAYOUT_RESULT)/6_final.odb
+# in the prerequisites by a second expansion. The rule report is the one of
+# the same layout's own checks.
+HANDOFF_DATABASE = $(HANDOFF_LAYOUT)/results/asap7/ipf/base/6_final.odb
+HANDOFF_RULES    = $(if $(filter build/eco,$(HANDOFF_LAYOUT)),eco-check-rules,check-rules)
 
 HANDOFF_ORFS = taskset -c $(HANDOFF_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT)) LAYOUT_DIR=$(abspath $(LAYOUT)) \
@@ -51,16 +57,16 @@ $(HANDOFF)/ipf.odb: $$(HANDOFF_DATABASE)
 
 $(HANDOFF)/ipf.def: $$(HANDOFF_DATABASE)
 	mkdir -p $(HANDOFF)
-	cp $(LAYOUT)/final.def $@
+	cp $(HANDOFF_LAYOUT)/final.def $@
 
-$(HANDOFF)/ipf.gds: $$(LAYOUT)/final.gds
+$(HANDOFF)/ipf.gds: $$(HANDOFF_DATABASE)
 	mkdir -p $(HANDOFF)
-	cp $< $@
+	cp $(HANDOFF_LAYOUT)/final.gds $@
 
 $(HANDOFF)/rules.rpt: $$(HANDOFF_DATABASE) flow/rule_report.py
-	$(MAKE) --no-print-directory check-rules
+	$(MAKE) --no-print-directory $(HANDOFF_RULES)
 	mkdir -p $(HANDOFF)
-	cp $(CHECKS)/rules.rpt $@
+	cp $(HANDOFF_LAYOUT)/checks/rules.rpt $@
 
 # -----------------------------------------------------------------------------
 # Abstract and netlists

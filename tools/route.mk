@@ -149,15 +149,19 @@ clock-power: clock-stages-TC
 # runs the sign-off command, the own layout checks, the scan shift simulation,
 # the four-state reset simulation, the proof against the previous release's
 # RTL, the clock gate reports, the power report, and the clock stages and
-# clock power by level. Each runs whatever the
-# others give, and any failing fails the target. The run's figures are
-# written to runs/signoff.csv, against which later runs are compared.
+# clock power by level. Once the base is signed off, the grade's ECO runs on
+# it and the grade is signed off with its own checks (speed_grade.mk), beside
+# the base's scripts. Each runs whatever the others give, and any failing
+# fails the target. The runs' figures are written to runs/signoff.csv,
+# against which later runs are compared.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
 
 signoff: $(LAYOUT)/final.gds
 	status=0; \
 	signoff run signoff/ipf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	{ $(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory signoff-grade; } > build/signoff-grade.log 2>&1 & \
+	grade=$$!; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
@@ -165,6 +169,9 @@ signoff: $(LAYOUT)/final.gds
 	$(MAKE) --no-print-directory -k gate-report-place gate-report-cts || status=1; \
 	mkdir -p $(CHECKS) && python3 scripts/power_report.py > $(CHECKS)/power.rpt || status=1; \
 	$(MAKE) --no-print-directory clock-stages clock-power || status=1; \
+	wait $$grade || status=1; \
+	cat build/signoff-grade.log; \
+	$(MAKE) --no-print-directory eco-power || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
