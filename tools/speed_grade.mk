@@ -159,3 +159,21 @@ $(GRADE_RUNS): grade-report-%:
 
 grade-report: $(GRADE_RUNS)
 	head -n 40 $(GRADE_REPORTS)/func_1100-SS.rpt
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+# The ECO's layout, and its swapped cells over the floorplan, which the
+# script finds by comparing the two DEFs and fails on any other change.
+# LAYOUT_RUN names the run that made the layout.
+.PHONY: eco-picture swap-picture
+
+eco-picture: $(ECO_RESULT)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $(ECO_LAYOUT)/layout_full.png) DEF=$(abspath $(ECO_LAYOUT)/final.def) \
+	    openroad -no_splash -exit flow/picture.tcl > $(ECO_LAYOUT)/route_picture.log 2>&1
+	python3 flow/shrink_png.py $(ECO_LAYOUT)/layout_full.png doc/layout.png
+
+swap-picture: $(ECO_RESULT)/6_final.odb
+	@test -n "$(LAYOUT_RUN)" || { echo "swap-picture: name the layout run, make swap-picture LAYOUT_RUN=NAME"; exit 1; }
+	python3 flow/swap_picture.py $(LAYOUT)/final.def $(ECO_LAYOUT)/final.def $(LAYOUT_RUN) doc/swaps.png $(PICTURE_LEFS)
