@@ -95,10 +95,11 @@ def main():
     parser.add_argument("folder", nargs="?", default=ROOT / "build/signoff", type=Path)
     parser.add_argument("--top", default="ipf")
     parser.add_argument("--run", default="", help="run named in the title")
+    parser.add_argument("--modes", nargs="+", default=MODES, help="modes of the configuration")
     args = parser.parse_args()
 
     rows = []
-    for mode in MODES:
+    for mode in args.modes:
         for corner in CORNERS:
             for check, path_type in CHECKS:
                 report = args.folder / args.top / "timing" / mode / corner / f"{check}.rpt"
