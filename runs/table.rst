@@ -42,6 +42,7 @@ signoff-8          f260de9   GDS          +53.0   0    +5.2    1         0    57
 clock-4            f260de9   GDS          +64.7   0    +3.4    2         0    56.6%          45,916.5           -
 release-1.2        d6b21c7   GDS          +71.6   0    +1.7    2         0    56.6%          45,916.5    15,955.0
 grade-1            d6b21c7   GDS          -19.5   -214 +1.8    -         -    -              45,916.5           -
+eco-1              d6b21c7   ECO          +5.1    0    +1.7    -         0    56.6%          45,916.5    15,955.0
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
@@ -72,7 +73,9 @@ check's at SS, whose placement is that of release 1.1 (netlist ac23de4).
 Clock-4 lists its routed run, on the placement of run signoff-8, with the
 clock check's setup at SS and hold at FF. Grade-1 times the layout of run
 release-1.2 in mode ``func_1100`` at 909 ps, with the sign-off's extraction,
-and changes nothing. Clock-1 breaks the clock of
+and changes nothing. Eco-1 lists its run E, the grade's ECO on that layout,
+with the sign-off's setup at SS in ``func_1100`` and hold at FF in every
+mode. Clock-1 breaks the clock of
 release 1.1 down and has no row, since it reads the layout of run
 release-1.1.
 
