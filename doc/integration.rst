@@ -18,10 +18,13 @@ inside the block. The ports and registers are given in the Capoeira-IPF
 interface, and the position, layer and width of every pin in the Capoeira-IPF
 pin order, which is generated from the final layout.
 
-The figures below that come from a layout are those of the whole sign-off run
-release-1.2, and each names that run. They rest on the kit's typical-only SRAM
-views (section 12). Section 10 lists what changed for the neighbours since
-release 1.1, and section 11 what release 1.1 changed since release 1.0.
+The block is signed off at 1.0 GHz and at the chip's upper speed grade of
+1,100 MHz, with one layout for both. The figures below that come from a
+layout are those of the whole sign-off run release-1.3, and each names that
+run. They rest on the kit's typical-only SRAM views (section 14). Section 10
+gives what the grade means for the neighbours, section 11 what changed since
+release 1.2, and sections 12 and 13 what releases 1.2 and 1.1 changed before
+it.
 
 2. Clocks
 =========
@@ -85,12 +88,13 @@ Ports                              Clock        Budget in ``func``
 
 In mode ``shift`` every port has 4.0 ns. The budgets assume that every input
 is driven by a ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF.
+The budgets of the 1,100 MHz grade are given in section 10.
 
 3.2 Clock arrival
 -----------------
 
 The chip places its own registers against the clock arrival inside the
-block. The table below gives, for mode ``func`` in run release-1.2, the mean
+block. The table below gives, for mode ``func`` in run release-1.3, the mean
 arrival that the port budgets count from, as the sign-off command measured
 it, and the latest and earliest arrival at any register or macro clock pin
 from the project's clock check (``make checks``, derates off). Every time is
@@ -225,7 +229,7 @@ edges have passed in mode ``func``.
 ``bus_in`` is on the north edge and ``bus_out`` on the south edge. Each bit of
 ``bus_out`` lies directly below the same bit of ``bus_in``, on the same layer
 and with the same width, so the neighbours to the north and south can place
-their pins at the same offsets. In run release-1.2 the bits lie between x =
+their pins at the same offsets. In run release-1.3 the bits lie between x =
 146.457 um (bit 287) and x = 159.420 um (bit 0), 167 of them on M3 and 121 on
 M5. Each pin is listed in the Capoeira-IPF pin order, sections 4 and 5.
 
@@ -235,7 +239,7 @@ M5. Each pin is listed in the Capoeira-IPF pin order, sections 4 and 5.
 The block has 16 scan chains, from ``scan_in[c]`` to ``scan_out[c]``. They are
 stitched by location after placement, so their order changes with every
 layout, and the scan chain list of the hand-off views (section 9) gives it.
-The test controls and the chains of run release-1.2 are as follows.
+The test controls and the chains of run release-1.3 are as follows.
 
 =========================  ====================================================
 Item                       Value
@@ -269,7 +273,7 @@ of the longest chain (Capoeira-IPF verification, section 4.2).
 The block's supply pins are its M9 straps, which run north to south over
 almost the whole height. Below them, M8 straps run east to west over the core
 and connect to the M5 straps over the rows and macros. The straps of run
-release-1.2 are as follows. The position of every M9 strap is listed in the
+release-1.3 are as follows. The position of every M9 strap is listed in the
 Capoeira-IPF pin order, section 6.
 
 =======  ===========  ==========  =======================  ====================
@@ -293,7 +297,7 @@ section 15). On the 0.064 um pitch of both layers the reserved tracks are
 0.256 um apart, the first at 0.016 um from the origin. They are the
 horizontal M6 tracks at y = 0.016 + 0.256 k um (1,026 tracks) and the
 vertical M7 tracks at x = 0.016 + 0.256 k um (684 tracks). The stacked vias
-from M5 to M8 are placed off them. The rule report of run release-1.2 found no
+from M5 to M8 are placed off them. The rule report of run release-1.3 found no
 signal or supply shape on a reserved track.
 
 8.3 IR drop and power
@@ -302,25 +306,27 @@ signal or supply shape on a reserved track.
 Static IR drop is limited to 2% per rail, and the block is flat, so the whole
 budget belongs to it. The analysis feeds each net from its M9 pins as ideal
 supplies, so the drop of the chip's grid comes on top. It runs at 0.70 V
-with the typical power of the testbench's workload run, 82.4 mW in run
-release-1.2, of which the macros take 57.9 mW. The macro power is what the
-kit's SRAM views give (about 2.8 mW per macro) plus an estimate of 3 mW for
-each 64x256 macro and 1.5 mW for each 256x34 macro (24 mW for the 12
-macros). The drop of run release-1.2 is given below.
+with the typical power of the testbench's workload run, 82.4 mW at 1.0 GHz
+and 88.1 mW at 1,100 MHz in run release-1.3, of which the macros take 57.9
+and 61.1 mW. The macro power is what the kit's SRAM views give (about 2.8 mW
+per macro at 1.0 GHz) plus an estimate of 3 mW for each 64x256 macro and
+1.5 mW for each 256x34 macro (24 mW for the 12 macros). The drop of run
+release-1.3 is given below, at each clock.
 
-======  ========  =========  ==================
-Rail    Drop (%)  Drop (mV)  Worst point (um)
-======  ========  =========  ==================
-VDD     0.79      5.56       (71.643, 98.928)
-VSS     0.88      6.13       (71.643, 163.344)
-======  ========  =========  ==================
+======  ==============  ===============  ==================
+Rail    1.0 GHz         1,100 MHz        Worst point at
+                                         1.0 GHz (um)
+======  ==============  ===============  ==================
+VDD     0.79%, 5.56 mV  0.85%, 5.93 mV   (71.643, 98.928)
+VSS     0.88%, 6.13 mV  0.93%, 6.51 mV   (71.643, 163.344)
+======  ==============  ===============  ==================
 
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of the final layout into
-``build/handoff/``. It builds the final layout first where that is missing or
-out of date. The views are as follows.
+``make handoff`` writes the views of the final layout, the grade's ECO,
+into ``build/handoff/``. It builds the final layout first where that is
+missing or out of date. The views are as follows.
 
 ==========================  ==================================================
 View                        Content
@@ -337,15 +343,16 @@ View                        Content
 ``ipf_scan_chains.txt``     each chain's ports, length, polarity and flops in
                             order
 ``ipf_SS.spef`` and others  the routed parasitics, one file per corner
-``ipf_func.sdc``,           stand-alone constraints of both modes, with every
-``ipf_shift.sdc``           budget resolved to a number
+``ipf_func.sdc``,           stand-alone constraints of the three modes, with
+``ipf_func_1100.sdc``,      every budget resolved to a number
+``ipf_shift.sdc``
 ``rules.rpt``               the rule report: clock trunks by layer, padding
                             and reserved tracks
 ==========================  ==================================================
 
 The timing models carry the block's clock tree, so the chip must propagate
 ``clk`` into them. With an ideal clock the arcs are off by the clock
-arrival that each model's header gives, in the SS model of run release-1.2
+arrival that each model's header gives, in the SS model of run release-1.3
 a mean arrival of 272.3 ps at the registers of ``clk`` and an insertion of
 302.0 ps. Their setup and
 hold arcs carry the block's derates, and their clock-to-output arcs carry
@@ -363,7 +370,7 @@ the sign-off command's own extraction adds 6.3 to 17.2 ohm per cut.
 
 In the stand-alone constraints each input and output delay names the clock
 and a reference register's clock pin whose arrival is near the mean arrival
-of section 3.2, for ``clk`` in run release-1.2 within 0.1 ps at SS, 1.2 ps
+of section 3.2, for ``clk`` in run release-1.3 within 0.1 ps at SS, 1.2 ps
 at TT and 1.7 ps at FF, by the headers of the timing models. No file is
 sourced.
 
@@ -374,10 +381,94 @@ setup, hold and clock-to-output figures) in the SS model and in flat timing
 of the routed block at SS, and passes when every figure agrees within 2.0 ps.
 The tolerance covers the model's interpolation between its load indices,
 which differ from arc to arc, and its rounding to 0.01 ps. On
-the layout of run release-1.2 the largest difference was 0.65 ps.
+the layout of run release-1.3 the largest difference was 0.65 ps.
 
-10. Changes since release 1.1
+10. Speed grade of 1,100 MHz
+============================
+
+The upper grade runs ``clk`` at 909 ps and ``axi_clk`` at 1,818 ps
+(Capoeira-IPF specification, section 17). Each port keeps its share of the
+period, so its budget in ps is as follows, counted from the same mean clock
+arrival as in ``func``.
+
+=================================  ===========  ==========  ==================
+Ports                              Clock        Share       Budget at 909 ps
+=================================  ===========  ==========  ==================
+``coreC_*``                        ``clk``      40%         363.6 ps
+``cache_*``                        ``clk``      50%         454.5 ps
+``bus_in``, ``bus_out``            ``clk``      55%         499.95 ps
+``axi_*``                          ``axi_clk``  45%         818.1 ps
+``clk_phase``, ``scan_*``          ``clk``      40%         363.6 ps
+``rst_n``, ``rst_axi_n``           none         \-          909 ps at most, port
+                                                            to synchronizer
+=================================  ===========  ==========  ==================
+
+At SS in run release-1.3, for example, a core input may arrive at its pin up
+to 286.7 + 363.6 = 650.3 ps after the edge at the ``clk`` pin, and a core
+output is valid 363.6 ps before the mean arrival of the next edge, at
+909 + 286.7 - 363.6 = 832.1 ps. The constraints of mode ``func_1100``
+(``ipf_func_1100.sdc``) hold these budgets resolved to numbers.
+
+The same layout serves both clocks, and the same timing models too. A
+model's arcs (clock to output, setup and hold at the ports) do not depend on
+the period, so the chip times the block at either clock with the model of
+its corner and the constraints of its grade. The clock arrival of section
+3.2 holds at both clocks, since the tree is the same.
+
+Note that the models and the SPEF come from the layout tool's own
+extraction, which is slower than the sign-off command's. In it the block's
+internal paths need 917.7 ps at SS, the minimum period that the SS model
+gives, where the sign-off's extraction meets 909 ps with 5.1 ps to spare
+(run release-1.3). A chip timing at SS with these views should waive the
+model's minimum period check at the grade until the views are written again
+from a layout that meets 909 ps in both extractions.
+
+11. Changes since release 1.2
 =============================
+
+Release 1.3 changes the flavour of 125 cells from LVT to SLVT on the routed
+layout of release 1.2, 111 logic cells and 14 flops, so that the block meets
+the 1,100 MHz grade (Capoeira-IPF specification, section 17.2). No cell
+moved, no wire changed, and the function, ports, RTL, outline and clock tree
+are those of release 1.2.
+
+11.1 Pins and clock arrival
+---------------------------
+
+The pins did not move, and the pin order generated from the final layout of
+run release-1.3 equals that of release 1.2. The clock tree is unchanged, so
+the clock arrivals of section 3.2 and the insertion of each model's header
+are those of release 1.2.
+
+11.2 Timing models
+------------------
+
+Nearly all the swapped cells lie on internal paths. Against models written
+the same way from the base layout, the arcs of one port changed:
+``bus_out[26]``, whose path holds a swapped inverter, leaves 2 to 43 ps
+sooner at SS, the more the larger its load. The SS model's minimum period
+fell from 934.2 to 917.7 ps.
+The chip should re-time against the new views.
+
+11.3 Power and IR drop
+----------------------
+
+The sign-off measures power at the grade with the workload at 909 ps. The
+table gives both, at TT with the workload's activity.
+
+===================  ======================  ==============================
+Figure               release-1.3, 1.0 GHz    release-1.3, 1,100 MHz grade
+                     (base layout)           (final layout)
+===================  ======================  ==============================
+total power          82.4 mW                 88.1 mW
+logic power          24.5 mW                 26.9 mW
+clock power          9.2 mW                  10.2 mW
+leakage power        1.72 mW                 1.73 mW
+worst drop           0.88% (6.13 mV)         0.93% (6.51 mV)
+===================  ======================  ==============================
+
+12. Changes of release 1.2
+============================
 
 Release 1.2 changes the block's clock distribution alone: an H-tree built by
 script from the ``clk`` pin to 16 taps, local trees below them, and clock
@@ -385,14 +476,14 @@ gates copied in layout so that each copy drives its flops directly
 (Capoeira-IPF specification, section 14.5). Its function, ports, protocols,
 RTL and outline are those of release 1.1.
 
-10.1 Pins
+12.1 Pins
 ---------
 
 The pins did not move. The pin order was generated again from the final
 layout of run release-1.2 and equals that of release 1.1 in every pin's
 layer, offset and width, and in every strap.
 
-10.2 Clock arrival and timing models
+12.2 Clock arrival and timing models
 ------------------------------------
 
 The clock now reaches the registers earlier and over a narrower range, so
@@ -415,7 +506,7 @@ Figure at SS                           Run release-1.1  Run release-1.2
 The reference registers of the stand-alone constraints changed with the
 layout.
 
-10.3 Power and IR drop
+12.3 Power and IR drop
 ----------------------
 
 The gate copies and the local trees' buffers toggle with the clock, so the
@@ -432,7 +523,7 @@ VDD drop             0.79% (5.55 mV)  0.79% (5.56 mV)
 VSS drop             0.88% (6.13 mV)  0.88% (6.13 mV)
 ===================  ===============  ===============
 
-11. Changes of release 1.1
+13. Changes of release 1.1
 ==========================
 
 Release 1.1 adds clock gates on the held registers and has a smaller outline.
@@ -441,7 +532,7 @@ proven equal to that of release 1.0 at the ports in every cycle
 (Capoeira-IPF verification, section 6). A chip that holds release 1.0 must
 take the new outline, pins, timing models and power below.
 
-11.1 Outline and pins
+13.1 Outline and pins
 ---------------------
 
 The pin order was regenerated for the new outline, so every pin of every
@@ -472,7 +563,7 @@ M8 straps, VDD / VSS          52 / 53                     51 / 51
 The M9 straps keep their x offsets, and only their length follows the new
 height.
 
-11.2 Timing models
+13.2 Timing models
 ------------------
 
 The Liberty views, parasitics and stand-alone constraints of the hand-off are
@@ -493,7 +584,7 @@ Figure at SS                           Run release-1.0  Run release-1.1
 The reference registers of the stand-alone constraints changed with the
 layout. The budgets of section 3.1 are unchanged.
 
-11.3 Power and IR drop
+13.3 Power and IR drop
 ----------------------
 
 The clock gates stop the clocks of the held registers, which lowers the
@@ -514,7 +605,7 @@ The drop rose although the power fell, and its worst points of run
 release-1.1 are on the supply pins of the index SRAMs. Both rails stay
 below the 2% limit of section 8.3.
 
-12. Figures that rest on typical SRAM views
+14. Figures that rest on typical SRAM views
 ===========================================
 
 The kit gives the SRAM macros a typical view only, so every figure that

@@ -52,7 +52,7 @@ drive 11 fF at a slew of about 146 ps at SS, and run through 18 data cells,
 
 The second phase swaps the launching registers. Each gate enable is fed by
 the output address bits of several engines, so each flop swap exposes the
-next register's path, and the phase took twelve rounds in run E, with one
+next register's path, and the phase took sixteen rounds in run E, with one
 endpoint left below the margin from its fourth round on::
 
     round  flops  1  failing  4  setup_wns  -0.97
