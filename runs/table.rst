@@ -43,6 +43,7 @@ clock-4            f260de9   GDS          +64.7   0    +3.4    2         0    56
 release-1.2        d6b21c7   GDS          +71.6   0    +1.7    2         0    56.6%          45,916.5    15,955.0
 grade-1            d6b21c7   GDS          -19.5   -214 +1.8    -         -    -              45,916.5           -
 eco-1              d6b21c7   ECO          +5.1    0    +1.7    -         0    56.6%          45,916.5    15,955.0
+release-1.3        68c52e4   ECO, GDS     +96.1   0    +1.7    2         0    56.6%          45,916.5    15,955.0
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
@@ -75,7 +76,8 @@ clock check's setup at SS and hold at FF. Grade-1 times the layout of run
 release-1.2 in mode ``func_1100`` at 909 ps, with the sign-off's extraction,
 and changes nothing. Eco-1 lists its run E, the grade's ECO on that layout,
 with the sign-off's setup at SS in ``func_1100`` and hold at FF in every
-mode. Clock-1 breaks the clock of
+mode. Release-1.3 lists the final layout, that of the ECO, at 1.0 GHz;
+at 909 ps its setup slack at SS is +5.1 ps. Clock-1 breaks the clock of
 release 1.1 down and has no row, since it reads the layout of run
 release-1.1.
 
