@@ -1442,8 +1442,8 @@ not depend on the period.
 ``make signoff`` rebuilds the base from the frozen scripts and signs it off
 before the ECO runs, so that every base figure of the grade comes from the
 same run. The ECO is a script on the base's final database. It reads the
-sign-off's extraction of the base, which holds for the ECO's layout as well
-because no wire changes, for the SS and FF corners. It times mode
+base's extraction of section 17.5, which equals the sign-off's and holds for
+the ECO's layout as well because no wire changes, for the SS and FF corners. It times mode
 ``func_1100`` for setup at SS, and modes ``func_1100``, ``func`` and
 ``shift`` for hold at FF, each with its clocks propagated. It runs as
 follows.
@@ -1556,3 +1556,41 @@ stays open at both clocks.
 The SRAMs have a typical view only (section 2.2), so every setup and hold
 figure at an SRAM pin, the tightest hold endpoint of the block among them,
 is an estimate.
+
+17.5 Parasitics of the final layout
+-----------------------------------
+
+Release 1.3.1 gives the hand-off, the ECO and the clock check one
+extraction of each final layout, made as the sign-off makes its own. The
+final DEF is read into a fresh database, so that no estimate setting of the
+flow reaches it. Each cut layer's resistance is set there in ohms to the
+kit's value, because the technology LEF and the extraction rules hold none
+and the platform's RC script gives them in kilo-ohms for the estimates. The
+extraction then runs with the platform's rules. The kit has one rule set,
+so one SPEF serves SS, TT and FF, and the hand-off gives it under each
+corner's name. The cut resistances are given below.
+
+==============  ==================  ==========================================
+Cut layers      Resistance per cut  Use
+==============  ==================  ==========================================
+V1, V2, V3      17.2 ohm            signal and clock
+V4, V5          11.8 ohm            signal and clock
+V6, V7          8.2 ohm             signal, clock trunks and the grid
+V8              6.3 ohm             grid only
+V9              none given          grid only
+==============  ==================  ==========================================
+
+The router's own extraction of the same layout with the same rules gives
+the nets 8.0% more capacitance and 1.6% less resistance, and its via
+resistance does not change with the unit that the database holds (run
+release-1.3.1). In it the grade's layout needs 917.7 ps at SS. The step
+therefore runs on the open extractor that the sign-off uses (Tools,
+section 11).
+
+The timing models are written from that SPEF, one corner a session, from
+constraints without a driving cell. The hand-off checks each SS model's
+minimum period against the ``clk`` period of its mode, 1,000 ps in
+``func`` and 909 ps in ``func_1100``, and compares the SS model with flat
+timing on the same SPEF within 2 ps. The project's clock check reads the
+same SPEF. The slack lines that it prints are information, and it fails
+only on its clock targets.

@@ -4,7 +4,8 @@
 
 # One corner is loaded in each session (CLOCK_CORNER is WC, TC or BC), so
 # that a generated clock takes the latency of that corner alone. The routed
-# DEF is read and its parasitics are extracted afresh.
+# DEF is read with the extraction of the same layout that the hand-off
+# gives.
 
 set corner $::env(CLOCK_CORNER)
 set label  [dict get {WC SS TC TT BC FF} $corner]
@@ -41,14 +42,9 @@ foreach library [concat $::env(${corner}_NLDM_LIB_FILES) [string map [list _SS_ 
 }
 read_def $::env(FINAL_DEF)
 
-# The timer takes the extracted parasitics through a SPEF file. The
-# constraints are read after it, since their port budgets take the mean
-# clock arrival that the parasitics give.
-source $::env(LAYER_PARASITICS_FILE)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(CLOCK_REPORT).spef
-read_spef $::env(CLOCK_REPORT).spef
-file delete $::env(CLOCK_REPORT).spef
+# The constraints are read after the parasitics, since their port budgets
+# take the mean clock arrival that the parasitics give.
+read_spef $::env(FINAL_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 
@@ -65,10 +61,17 @@ proc line {text} {
 # Slack
 # -----------------------------------------------------------------------------
 
+# Slack lines are information for the reader. The sign-off judges timing,
+# and this check fails only on the clock targets below.
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $::env(CLOCK_REPORT).hold
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $::env(CLOCK_REPORT).setup
-line [format "%-4s %-6s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps  tns %10.1f ps" \
+line [format "info  %-4s %-6s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps  tns %10.1f ps" \
     $label $mode [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+foreach {check delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+    line [format "info  %-4s %-6s %-5s worst   %8.1f ps  from %s to %s" $label $mode $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 
 # The output budgets count from a reference register. This timer captures
 # them at that register's early clock arrival, with the shared tree credited,
@@ -83,7 +86,7 @@ foreach {kind ends} [list registers [concat [all_registers -data_pins] $macro_in
         continue
     }
     set end [get_property $path endpoint]
-    line [format "%-4s %-6s setup wns %8.1f ps  %-12s at %s" $label $mode [get_property $path slack] $kind [get_full_name $end]]
+    line [format "info  %-4s %-6s setup wns %8.1f ps  %-12s at %s" $label $mode [get_property $path slack] $kind [get_full_name $end]]
     report_checks -path_delay max -to $end -format full_clock_expanded -digits 1 >> $::env(CLOCK_REPORT).setup
 }
 
