@@ -3,7 +3,9 @@
 # =============================================================================
 
 # make handoff writes what chip integration takes from the final database into
-# build/handoff, and checks the abstract's pins and the SS timing model. The
+# build/handoff, and checks the abstract's pins, the SS timing model and its
+# minimum period. The SPEF and the models come from the layout's extraction
+# with the kit's cut resistances, the one that the sign-off makes. The
 # released layout is the 1,100 MHz grade's ECO, which is signed off at both
 # clocks, so the views come from its database (HANDOFF_LAYOUT=build/layout
 # gives the base's), with the constraints of all three modes. The views
@@ -27,6 +29,7 @@ handoff_corner = $(word 2,$(subst :, ,$(filter $(1):%,SS:WC TT:TC FF:BC)))
 # in the prerequisites by a second expansion. The rule report is the one of
 # the same layout's own checks.
 HANDOFF_DATABASE = $(HANDOFF_LAYOUT)/results/asap7/ipf/base/6_final.odb
+HANDOFF_SPEF     = $(HANDOFF_LAYOUT)/final.spef
 HANDOFF_RULES    = $(if $(filter build/eco,$(HANDOFF_LAYOUT)),eco-check-rules,check-rules)
 
 HANDOFF_ORFS = taskset -c $(HANDOFF_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -43,7 +46,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,ipf.odb ipf.def ipf.gds ipf.lef ipf.v i
                    $(foreach corner,$(HANDOFF_CORNERS),ipf_$(corner).lib ipf_$(corner).spef) \
                    $(foreach mode,$(HANDOFF_MODES),ipf_$(mode).sdc))
 
-.PHONY: handoff handoff-views handoff-check-abstract handoff-check-model
+.PHONY: handoff handoff-views handoff-check-abstract handoff-check-model handoff-check-period
 
 .SECONDEXPANSION:
 
@@ -96,14 +99,13 @@ $(HANDOFF)/ipf_scan_chains.txt: $$(HANDOFF_DATABASE) flow/scan_chains.tcl flow/h
 # That file is read back and must give the timer the same constraints.
 # Each also gives the constraints for a timing model, without drivers and
 # port delays.
-$(HANDOFF)/ipf_%.sdc $(HANDOFF_WORK)/references_%.txt $(HANDOFF_WORK)/model_%.sdc: $$(HANDOFF_DATABASE) constraints/ipf_%.sdc \
-        flow/handoff_views.tcl flow/handoff_sdc.py
+$(HANDOFF)/ipf_%.sdc $(HANDOFF_WORK)/references_%.txt $(HANDOFF_WORK)/model_%.sdc: $$(HANDOFF_DATABASE) $$(HANDOFF_SPEF) \
+        constraints/ipf_%.sdc flow/handoff_views.tcl flow/handoff_sdc.py
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	HANDOFF_STEP=sdc HANDOFF_CORNER=WC HANDOFF_PROJECT_SDC=$(abspath constraints/ipf_$*.sdc) \
-	    HANDOFF_SPEF=$(abspath $(HANDOFF_WORK)/sdc_$*.spef) HANDOFF_RAW_SDC=$(abspath $(HANDOFF_WORK)/raw_$*.sdc) \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) HANDOFF_RAW_SDC=$(abspath $(HANDOFF_WORK)/raw_$*.sdc) \
 	    HANDOFF_REFERENCES=$(abspath $(HANDOFF_WORK)/references_$*.txt) HANDOFF_PORTS=$(abspath $(HANDOFF_WORK)/ports_$*.txt) \
 	    $(call handoff_session,flow/handoff_views.tcl,handoff_sdc_$*)
-	rm -f $(HANDOFF_WORK)/sdc_$*.spef
 	python3 flow/handoff_sdc.py $(HANDOFF_WORK)/raw_$*.sdc $(HANDOFF_WORK)/references_$*.txt $(HANDOFF_WORK)/ports_$*.txt \
 	    $* constraints/ipf_$*.sdc $(HANDOFF_WORK)/ipf_$*.sdc --model $(HANDOFF_WORK)/model_$*.sdc
 	HANDOFF_STEP=reread HANDOFF_CORNER=WC HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/ipf_$*.sdc) \
@@ -116,13 +118,33 @@ $(HANDOFF)/ipf_%.sdc $(HANDOFF_WORK)/references_%.txt $(HANDOFF_WORK)/model_%.sd
 # Parasitics and timing model of each corner
 # -----------------------------------------------------------------------------
 
-$(HANDOFF)/ipf_%.lib $(HANDOFF)/ipf_%.spef $(HANDOFF_WORK)/flat_%.txt: $$(HANDOFF_DATABASE) $(HANDOFF_WORK)/model_func.sdc \
+# The kit has one rule set, so the one extraction of the final layout is
+# handed off under each corner's name.
+$(HANDOFF)/ipf_%.spef: $$(HANDOFF_SPEF)
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/ipf_%.lib $(HANDOFF_WORK)/flat_%.txt: $$(HANDOFF_DATABASE) $$(HANDOFF_SPEF) $(HANDOFF_WORK)/model_func.sdc \
         $(HANDOFF_WORK)/references_func.txt flow/handoff_views.tcl $(HANDOFF_SAMPLE)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	HANDOFF_STEP=corner HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_SPEF=$(abspath $(HANDOFF)/ipf_$*.spef) \
+	HANDOFF_STEP=corner HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) HANDOFF_MODE=func \
 	    HANDOFF_MODEL_SDC=$(abspath $(HANDOFF_WORK)/model_func.sdc) HANDOFF_REFERENCES=$(abspath $(HANDOFF_WORK)/references_func.txt) \
 	    HANDOFF_SAMPLE=$(abspath $(HANDOFF_SAMPLE)) HANDOFF_LIB=$(abspath $(HANDOFF)/ipf_$*.lib) \
+	    HANDOFF_FLAT=$(abspath $(HANDOFF_WORK)/flat_$*.txt) \
 	    $(call handoff_session,flow/handoff_views.tcl,handoff_corner_$*)
+
+# The grade's model at SS gives the minimum period with the grade's
+# constraints. It is checked, not handed off, since its arcs equal those
+# of the func model.
+$(HANDOFF_WORK)/ipf_func_1100_SS.lib: $$(HANDOFF_DATABASE) $$(HANDOFF_SPEF) $(HANDOFF_WORK)/model_func_1100.sdc \
+        $(HANDOFF_WORK)/references_func_1100.txt flow/handoff_views.tcl $(HANDOFF_SAMPLE)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_STEP=corner HANDOFF_CORNER=WC HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) HANDOFF_MODE=func_1100 \
+	    HANDOFF_MODEL_SDC=$(abspath $(HANDOFF_WORK)/model_func_1100.sdc) \
+	    HANDOFF_REFERENCES=$(abspath $(HANDOFF_WORK)/references_func_1100.txt) \
+	    HANDOFF_SAMPLE=$(abspath $(HANDOFF_SAMPLE)) HANDOFF_LIB=$(abspath $@) \
+	    HANDOFF_FLAT=$(abspath $(HANDOFF_WORK)/flat_func_1100_SS.txt) \
+	    $(call handoff_session,flow/handoff_views.tcl,handoff_corner_func_1100_SS)
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -152,12 +174,23 @@ handoff-check-model: $(HANDOFF)/ipf_SS.lib $(HANDOFF_WORK)/flat_SS.txt $(HANDOFF
 # Hand-off
 # -----------------------------------------------------------------------------
 
+# The SS models' minimum period must fit the clock of each mode that runs
+# the layout. MODEL_PERIOD_LIBS names the models, so that the check can be
+# run on other views.
+MODEL_PERIOD_LIBS ?= $(HANDOFF)/ipf_SS.lib $(HANDOFF_WORK)/ipf_func_1100_SS.lib
+
+handoff-check-period: $(MODEL_PERIOD_LIBS) $(HANDOFF)/ipf_func.sdc $(HANDOFF)/ipf_func_1100.sdc flow/check_period.py
+	python3 flow/check_period.py $(word 1,$(MODEL_PERIOD_LIBS)):$(HANDOFF)/ipf_func.sdc \
+	    $(word 2,$(MODEL_PERIOD_LIBS)):$(HANDOFF)/ipf_func_1100.sdc --report $(HANDOFF_WORK)/period_check.rpt
+
 handoff-views: $(HANDOFF_VIEWS)
 
 handoff: handoff-views
 	status=0; \
 	$(MAKE) --no-print-directory handoff-check-abstract || status=1; \
 	$(MAKE) --no-print-directory handoff-check-model || status=1; \
-	cp $(HANDOFF_WORK)/abstract_check.rpt $(HANDOFF_WORK)/model_check.rpt $(HANDOFF)/ 2>/dev/null || status=1; \
+	$(MAKE) --no-print-directory handoff-check-period || status=1; \
+	cp $(HANDOFF_WORK)/abstract_check.rpt $(HANDOFF_WORK)/model_check.rpt $(HANDOFF_WORK)/period_check.rpt $(HANDOFF)/ \
+	    2>/dev/null || status=1; \
 	ls -l $(HANDOFF); \
 	exit $$status

@@ -18,7 +18,7 @@ CTS_ARGS = -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW) -buf_list {$$(C
 
 ORFS_ROUTE := $(ORFS) CTS_ARGS='$(CTS_ARGS)' PRE_DETAIL_ROUTE_TCL=$(abspath tools/trunk_layers.tcl)
 
-.PHONY: cts grt route final gds route-picture clock-picture
+.PHONY: cts grt route final gds extract extract-compare route-picture clock-picture
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -73,15 +73,55 @@ $(LAYOUT)/final.gds: $(LAYOUT_RESULT)/6_final.odb
 gds: $(LAYOUT)/final.gds
 
 # -----------------------------------------------------------------------------
+# Extraction of the final layout
+# -----------------------------------------------------------------------------
+
+# The final DEF is extracted in a fresh database with the kit's cut
+# resistances, as the sign-off extracts it. laypnr's own extraction of the
+# same layout and rules gives the nets 8.0% more capacitance and 1.6% less
+# resistance than OpenROAD's extractor, whichever cut resistance its database
+# holds (tools/README.rst), so this step runs on openroad. One SPEF serves
+# every corner, since the kit has one rule set.
+EXTRACT_ORFS = taskset -c $(PLACE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT)) LAYOUT_DIR=$(abspath $(LAYOUT)) \
+               OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=1
+
+# $(call extract_final,DEF,SPEF,LOG) extracts a final layout.
+extract_final = $(EXTRACT_ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=$(3) \
+                EXTRACT_DEF=$(abspath $(1)) EXTRACT_SPEF=$(abspath $(2)).part > /dev/null \
+                && mv $(2).part $(2)
+
+$(LAYOUT)/final.spef: $(LAYOUT_RESULT)/6_final.odb $(call stamp,extract_base,flow/extract.tcl)
+	$(call extract_final,$(LAYOUT)/final.def,$@,extract)
+
+extract: $(LAYOUT)/final.spef
+
+# laypnr's own extraction of the same DEF in the same fresh database, and
+# the comparison of two extractions net by net (by default the one above
+# against laypnr's; SPEF_REFERENCE=build/signoff/ipf/parasitics/SS.spef
+# compares it with the sign-off's).
+$(LAYOUT)/final_router.spef: $(LAYOUT_RESULT)/6_final.odb flow/extract.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=extract_router \
+	    EXTRACT_DEF=$(abspath $(LAYOUT)/final.def) EXTRACT_SPEF=$(abspath $@) > /dev/null
+
+SPEF_REFERENCE ?= $(LAYOUT)/final.spef
+SPEF_CANDIDATE ?= $(LAYOUT)/final_router.spef
+SPEF_REPORT    ?= $(CHECKS)/extraction.rpt
+
+extract-compare: $(SPEF_REFERENCE) $(SPEF_CANDIDATE) flow/spef_compare.py
+	mkdir -p $(dir $(SPEF_REPORT))
+	python3 flow/spef_compare.py $(SPEF_REFERENCE) $(SPEF_CANDIDATE) --def $(LAYOUT)/final.def --report $(SPEF_REPORT)
+
+# -----------------------------------------------------------------------------
 # Own checks of the final layout
 # -----------------------------------------------------------------------------
 
 # Each check writes its report under build/layout/checks and fails where its
-# target is missed. The clock check runs one session for each corner, and
-# for scan shift too where its constraints limit the clock-path slew.
+# target is missed. The clock check runs one session for each corner and
+# mode, and times the layout's extraction; its slack lines are information.
 CHECKS        := $(LAYOUT)/checks
 CLOCK_CORNERS := WC TC BC
-CLOCK_MODES   := func $(if $(shell grep -l 'set_max_transition.*-clock_path' $(SDC_SHIFT)),shift)
+CLOCK_MODES   := func shift
 CLOCK_CHECKS  := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),check-clock-$(mode)-$(corner)))
 
 .PHONY: checks check-rules check-cells check-gate-copies check-clocks $(CLOCK_CHECKS) signoff
@@ -100,12 +140,13 @@ check-cells: $(LAYOUT_RESULT)/6_final.odb
 	mkdir -p $(CHECKS)
 	python3 flow/cell_report.py $(LAYOUT_RESULT)/2_floorplan.def $(LAYOUT)/final.def $(CHECKS)/cells.rpt
 
-$(CLOCK_CHECKS): check-clock-%: $(LAYOUT_RESULT)/6_final.odb
+$(CLOCK_CHECKS): check-clock-%: $(LAYOUT_RESULT)/6_final.odb $(LAYOUT)/final.spef
 	mkdir -p $(CHECKS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_$* \
 	    CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)) \
 	    CLOCK_SDC=$(abspath constraints/ipf_$(word 1,$(subst -, ,$*)).sdc) \
-	    FINAL_DEF=$(abspath $(LAYOUT)/final.def) CLOCK_REPORT=$(abspath $(CHECKS)/clock_$*.rpt) > /dev/null
+	    FINAL_DEF=$(abspath $(LAYOUT)/final.def) FINAL_SPEF=$(abspath $(LAYOUT)/final.spef) \
+	    CLOCK_REPORT=$(abspath $(CHECKS)/clock_$*.rpt) > /dev/null
 
 check-clocks: $(CLOCK_CHECKS)
 	cat $(foreach check,$(CLOCK_CHECKS),$(CHECKS)/clock_$(check:check-clock-%=%).rpt)

@@ -24,13 +24,9 @@ SDC_GRADE  := constraints/ipf_func_1100.sdc
 # which sees none of these rules.
 ifneq ($(LAYOUT),$(ECO_LAYOUT))
 
-# The ECO reads the extraction that the base's sign-off made of the same
-# wires, so the base must be signed off first (make signoff does).
-ECO_SPEF := build/signoff/ipf/parasitics/SS.spef
-
-$(ECO_SPEF):
-	@echo "eco: no sign-off extraction of the base, $@: sign off level ipf first"
-	@exit 1
+# The ECO reads the base's extraction with the kit's cut resistances, which
+# equals the sign-off's.
+ECO_SPEF := $(LAYOUT)/final.spef
 
 $(ECO_RESULT)/6_1_fill.odb: $(LAYOUT_RESULT)/6_final.odb $(ECO_SPEF) \
         $(call stamp,eco_swap,flow/eco_swap.tcl flow/config_eco.mk $(SDC_GRADE) $(SDC_FUNC) $(SDC_SHIFT))
@@ -50,6 +46,9 @@ $(ECO_RESULT)/6_final.odb: $(ECO_RESULT)/6_1_fill.odb
 	$(MAKE) --no-print-directory LAYOUT=$(ECO_LAYOUT) eco-finish
 	cp $(ECO_RESULT)/6_final.def $(ECO_LAYOUT)/final.def
 	cp $(ECO_RESULT)/6_final.gds $(ECO_LAYOUT)/final.gds
+
+$(ECO_LAYOUT)/final.spef: $(ECO_RESULT)/6_final.odb $(call stamp,extract_eco,flow/extract.tcl)
+	$(call extract_final,$(ECO_LAYOUT)/final.def,$@,eco_extract)
 
 endif
 
@@ -82,12 +81,13 @@ eco-check-cells: $(ECO_RESULT)/6_final.odb
 	mkdir -p $(ECO_CHECKS)
 	python3 flow/cell_report.py $(LAYOUT_RESULT)/2_floorplan.def $(ECO_LAYOUT)/final.def $(ECO_CHECKS)/cells.rpt
 
-$(ECO_CLOCK_CHECKS): eco-check-clock-%: $(ECO_RESULT)/6_final.odb
+$(ECO_CLOCK_CHECKS): eco-check-clock-%: $(ECO_RESULT)/6_final.odb $(ECO_LAYOUT)/final.spef
 	mkdir -p $(ECO_CHECKS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=eco_clock_$* \
 	    CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)) \
 	    CLOCK_SDC=$(abspath constraints/ipf_$(word 1,$(subst -, ,$*)).sdc) \
-	    FINAL_DEF=$(abspath $(ECO_LAYOUT)/final.def) CLOCK_REPORT=$(abspath $(ECO_CHECKS)/clock_$*.rpt) > /dev/null
+	    FINAL_DEF=$(abspath $(ECO_LAYOUT)/final.def) FINAL_SPEF=$(abspath $(ECO_LAYOUT)/final.spef) \
+	    CLOCK_REPORT=$(abspath $(ECO_CHECKS)/clock_$*.rpt) > /dev/null
 
 eco-check-clocks: $(ECO_CLOCK_CHECKS)
 	cat $(foreach check,$(ECO_CLOCK_CHECKS),$(ECO_CHECKS)/clock_$(check:eco-check-clock-%=%).rpt)
