@@ -20,11 +20,13 @@ pin order, which is generated from the final layout.
 
 The block is signed off at 1.0 GHz and at the chip's upper speed grade of
 1,100 MHz, with one layout for both. The figures below that come from a
-layout are those of the whole sign-off run release-1.3, and each names that
-run. They rest on the kit's typical-only SRAM views (section 14). Section 10
-gives what the grade means for the neighbours, section 11 what changed since
-release 1.2, and sections 12 and 13 what releases 1.2 and 1.1 changed before
-it.
+layout are those of the whole sign-off run release-1.3, or of run
+release-1.3.1, which rebuilt the same layout byte for byte and wrote the
+hand-off views from the sign-off's extraction, and each names its run. They
+rest on the kit's typical-only SRAM views (section 15). Section 10 gives
+what the grade means for the neighbours, section 11 what release 1.3.1
+changed, and sections 12 to 14 what releases 1.3, 1.2 and 1.1 changed
+before it.
 
 2. Clocks
 =========
@@ -94,18 +96,19 @@ The budgets of the 1,100 MHz grade are given in section 10.
 -----------------
 
 The chip places its own registers against the clock arrival inside the
-block. The table below gives, for mode ``func`` in run release-1.3, the mean
-arrival that the port budgets count from, as the sign-off command measured
-it, and the latest and earliest arrival at any register or macro clock pin
-from the project's clock check (``make checks``, derates off). Every time is
-in ps from the clock edge at the ``clk`` pin.
+block. The table below gives, for mode ``func``, the mean arrival that the
+port budgets count from, as the sign-off command measured it in run
+release-1.3, and the latest and earliest arrival at any register or macro
+clock pin from the project's clock check on the sign-off's extraction in run
+release-1.3.1 (``make checks``, derates off). Every time is in ps from the
+clock edge at the ``clk`` pin.
 
 ======  ========  ==========  ============  ============  ==============  ================
 Corner  clk mean  clk latest  clk earliest  axi_clk mean  axi_clk latest  axi_clk earliest
 ======  ========  ==========  ============  ============  ==============  ================
-SS      286.7     312.5       267.6         296.1         304.7           292.8
-TT      218.2     237.5       201.2         220.0         224.4           217.2
-FF      180.3     196.2       164.2         177.0         179.4           174.1
+SS      286.7     317.0       271.8         296.1         309.2           298.0
+TT      218.2     241.8       205.5         220.0         228.9           222.1
+FF      180.3     200.3       168.1         177.0         183.7           178.5
 ======  ========  ==========  ============  ============  ==============  ================
 
 At SS, for example, a core input may arrive at its pin up to 286.7 + 400 =
@@ -342,7 +345,8 @@ View                        Content
 ``ipf.v``                   the routed netlist with its scan chains
 ``ipf_scan_chains.txt``     each chain's ports, length, polarity and flops in
                             order
-``ipf_SS.spef`` and others  the routed parasitics, one file per corner
+``ipf_SS.spef`` and others  the routed parasitics, one extraction under the
+                            three corners' names
 ``ipf_func.sdc``,           stand-alone constraints of the three modes, with
 ``ipf_func_1100.sdc``,      every budget resolved to a number
 ``ipf_shift.sdc``
@@ -352,9 +356,9 @@ View                        Content
 
 The timing models carry the block's clock tree, so the chip must propagate
 ``clk`` into them. With an ideal clock the arcs are off by the clock
-arrival that each model's header gives, in the SS model of run release-1.3
-a mean arrival of 272.3 ps at the registers of ``clk`` and an insertion of
-302.0 ps. Their setup and
+arrival that each model's header gives, in the SS model of run
+release-1.3.1 a mean arrival of 277.0 ps at the registers of ``clk`` and an
+insertion of 306.6 ps. Their setup and
 hold arcs carry the block's derates, and their clock-to-output arcs carry
 none, so the chip applies the same cell delay derates (0.95 early and 1.05
 late) to them and no derate on checks. The models were written from the
@@ -362,26 +366,31 @@ constraints without a driving cell on ``clk``, so each arc starts at the
 ``clk`` pin. Each header gives the insertion delay and the mean arrival at
 its corner.
 
-The parasitics come from the layout tool's extraction with the kit's rule
-file, which holds one model for all corners, so the three SPEF files differ
-only by rounding and the corners differ in their cell libraries. The kit's
-technology file gives vias no resistance, so the SPEF carries none, where
-the sign-off command's own extraction adds 6.3 to 17.2 ohm per cut.
+The parasitics are the final layout's extraction with the kit's cut
+resistances (6.3 to 17.2 ohm per cut) and rule file, made as the sign-off
+command makes its own, and equal to it (Capoeira-IPF specification, section
+17.5). The rule file holds one model for all corners, so one SPEF is handed
+off under the three corners' names, and the corners differ in their cell
+libraries. The models and the stand-alone constraints are written from the
+same SPEF.
 
 In the stand-alone constraints each input and output delay names the clock
 and a reference register's clock pin whose arrival is near the mean arrival
-of section 3.2, for ``clk`` in run release-1.3 within 0.1 ps at SS, 1.2 ps
-at TT and 1.7 ps at FF, by the headers of the timing models. No file is
+of section 3.2, for ``clk`` in run release-1.3.1 within 0.1 ps at SS and
+TT and 0.4 ps at FF, by the headers of the timing models. No file is
 sourced.
 
-Two checks run with the views, and ``make handoff`` fails where either
+Three checks run with the views, and ``make handoff`` fails where one
 fails. The first compares every pin of the abstract with the final DEF in
 name, layer and place. The second times 27 ports of every interface (54
 setup, hold and clock-to-output figures) in the SS model and in flat timing
 of the routed block at SS, and passes when every figure agrees within 2.0 ps.
 The tolerance covers the model's interpolation between its load indices,
-which differ from arc to arc, and its rounding to 0.01 ps. On
-the layout of run release-1.3 the largest difference was 0.65 ps.
+which differ from arc to arc, and its rounding to 0.01 ps. In run
+release-1.3.1 the largest difference was 0.69 ps. The third holds the
+minimum period of the SS model, written with the constraints of each mode,
+to that mode's ``clk`` period. In run release-1.3.1 it is 904.1 ps in both
+modes, against 1,000 ps and 909 ps.
 
 10. Speed grade of 1,100 MHz
 ============================
@@ -415,16 +424,37 @@ the period, so the chip times the block at either clock with the model of
 its corner and the constraints of its grade. The clock arrival of section
 3.2 holds at both clocks, since the tree is the same.
 
-Note that the models and the SPEF come from the layout tool's own
-extraction, which is slower than the sign-off command's. In it the block's
-internal paths need 917.7 ps at SS, the minimum period that the SS model
-gives, where the sign-off's extraction meets 909 ps with 5.1 ps to spare
-(run release-1.3). A chip timing at SS with these views should waive the
-model's minimum period check at the grade until the views are written again
-from a layout that meets 909 ps in both extractions.
+The SS model's minimum period is 904.1 ps (run release-1.3.1), so the
+chip can keep the model's minimum period check at the grade. The views of
+release 1.3 gave 917.7 ps, because they came from the layout tool's own
+extraction, whose capacitance is 8.0% above the sign-off's.
 
-11. Changes since release 1.2
-=============================
+11. Changes of release 1.3.1
+============================
+
+Release 1.3.1 keeps the layout of release 1.3, rebuilt byte for byte, and
+writes its views again from the final layout's extraction with the kit's
+cut resistances, made as the sign-off makes its own (run release-1.3.1).
+Release 1.3's views came from the layout tool's own extraction, whose
+capacitance is 8.0% higher. The pins, pin order, netlist, abstract and
+scan chains are unchanged. The chip should re-time against the new models,
+SPEF and constraints, which differ as follows.
+
+===================================  ===============  ===============
+Figure                               release 1.3.1    release 1.3
+===================================  ===============  ===============
+SS model, minimum period             904.1 ps         917.7 ps
+mean ``clk`` arrival, SS header      277.0 ps         272.3 ps
+``clk`` insertion, SS header         306.6 ps         302.0 ps
+total wire capacitance in the SPEF   185.6 pF         200.5 pF
+===================================  ===============  ===============
+
+The clock arrives about 4.5 ps later at every corner in the new extraction,
+so the arrivals of section 3.2 and the models' headers moved by as much,
+and the reference registers of the stand-alone constraints changed.
+
+12. Changes of release 1.3
+==========================
 
 Release 1.3 changes the flavour of 125 cells from LVT to SLVT on the routed
 layout of release 1.2, 111 logic cells and 14 flops, so that the block meets
@@ -432,7 +462,7 @@ the 1,100 MHz grade (Capoeira-IPF specification, section 17.2). No cell
 moved, no wire changed, and the function, ports, RTL, outline and clock tree
 are those of release 1.2.
 
-11.1 Pins and clock arrival
+12.1 Pins and clock arrival
 ---------------------------
 
 The pins did not move, and the pin order generated from the final layout of
@@ -440,7 +470,7 @@ run release-1.3 equals that of release 1.2. The clock tree is unchanged, so
 the clock arrivals of section 3.2 and the insertion of each model's header
 are those of release 1.2.
 
-11.2 Timing models
+12.2 Timing models
 ------------------
 
 Nearly all the swapped cells lie on internal paths. Against models written
@@ -450,7 +480,7 @@ sooner at SS, the more the larger its load. The SS model's minimum period
 fell from 934.2 to 917.7 ps.
 The chip should re-time against the new views.
 
-11.3 Power and IR drop
+12.3 Power and IR drop
 ----------------------
 
 The sign-off measures power at the grade with the workload at 909 ps. The
@@ -467,8 +497,8 @@ leakage power        1.72 mW                 1.73 mW
 worst drop           0.88% (6.13 mV)         0.93% (6.51 mV)
 ===================  ======================  ==============================
 
-12. Changes of release 1.2
-============================
+13. Changes of release 1.2
+==========================
 
 Release 1.2 changes the block's clock distribution alone: an H-tree built by
 script from the ``clk`` pin to 16 taps, local trees below them, and clock
@@ -476,14 +506,14 @@ gates copied in layout so that each copy drives its flops directly
 (Capoeira-IPF specification, section 14.5). Its function, ports, protocols,
 RTL and outline are those of release 1.1.
 
-12.1 Pins
+13.1 Pins
 ---------
 
 The pins did not move. The pin order was generated again from the final
 layout of run release-1.2 and equals that of release 1.1 in every pin's
 layer, offset and width, and in every strap.
 
-12.2 Clock arrival and timing models
+13.2 Clock arrival and timing models
 ------------------------------------
 
 The clock now reaches the registers earlier and over a narrower range, so
@@ -506,7 +536,7 @@ Figure at SS                           Run release-1.1  Run release-1.2
 The reference registers of the stand-alone constraints changed with the
 layout.
 
-12.3 Power and IR drop
+13.3 Power and IR drop
 ----------------------
 
 The gate copies and the local trees' buffers toggle with the clock, so the
@@ -523,7 +553,7 @@ VDD drop             0.79% (5.55 mV)  0.79% (5.56 mV)
 VSS drop             0.88% (6.13 mV)  0.88% (6.13 mV)
 ===================  ===============  ===============
 
-13. Changes of release 1.1
+14. Changes of release 1.1
 ==========================
 
 Release 1.1 adds clock gates on the held registers and has a smaller outline.
@@ -532,7 +562,7 @@ proven equal to that of release 1.0 at the ports in every cycle
 (Capoeira-IPF verification, section 6). A chip that holds release 1.0 must
 take the new outline, pins, timing models and power below.
 
-13.1 Outline and pins
+14.1 Outline and pins
 ---------------------
 
 The pin order was regenerated for the new outline, so every pin of every
@@ -563,7 +593,7 @@ M8 straps, VDD / VSS          52 / 53                     51 / 51
 The M9 straps keep their x offsets, and only their length follows the new
 height.
 
-13.2 Timing models
+14.2 Timing models
 ------------------
 
 The Liberty views, parasitics and stand-alone constraints of the hand-off are
@@ -584,7 +614,7 @@ Figure at SS                           Run release-1.0  Run release-1.1
 The reference registers of the stand-alone constraints changed with the
 layout. The budgets of section 3.1 are unchanged.
 
-13.3 Power and IR drop
+14.3 Power and IR drop
 ----------------------
 
 The clock gates stop the clocks of the held registers, which lowers the
@@ -605,7 +635,7 @@ The drop rose although the power fell, and its worst points of run
 release-1.1 are on the supply pins of the index SRAMs. Both rails stay
 below the 2% limit of section 8.3.
 
-14. Figures that rest on typical SRAM views
+15. Figures that rest on typical SRAM views
 ===========================================
 
 The kit gives the SRAM macros a typical view only, so every figure that

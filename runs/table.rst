@@ -44,6 +44,7 @@ release-1.2        d6b21c7   GDS          +71.6   0    +1.7    2         0    56
 grade-1            d6b21c7   GDS          -19.5   -214 +1.8    -         -    -              45,916.5           -
 eco-1              d6b21c7   ECO          +5.1    0    +1.7    -         0    56.6%          45,916.5    15,955.0
 release-1.3        68c52e4   ECO, GDS     +96.1   0    +1.7    2         0    56.6%          45,916.5    15,955.0
+release-1.3.1      5b8902e   hand-off     +96.1   0    +1.7    2         0    56.6%          45,916.5    15,955.0
 =================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
@@ -77,7 +78,9 @@ release-1.2 in mode ``func_1100`` at 909 ps, with the sign-off's extraction,
 and changes nothing. Eco-1 lists its run E, the grade's ECO on that layout,
 with the sign-off's setup at SS in ``func_1100`` and hold at FF in every
 mode. Release-1.3 lists the final layout, that of the ECO, at 1.0 GHz;
-at 909 ps its setup slack at SS is +5.1 ps. Clock-1 breaks the clock of
+at 909 ps its setup slack at SS is +5.1 ps. Release-1.3.1 rebuilt both
+layouts of release-1.3 byte for byte and wrote the hand-off views from the
+sign-off's extraction; it ran no sign-off, so its figures are release-1.3's. Clock-1 breaks the clock of
 release 1.1 down and has no row, since it reads the layout of run
 release-1.1.
 
@@ -86,4 +89,6 @@ records, depth-rates-1 and depth-rates-2, outside this table, since it times
 no layout, and so have the stated rates by depth, depth-figures-1 and
 depth-figures-2. So has
 the power analysis of release 1.0 by unit, kind and enable group, power-1,
-which reads the sign-off outputs of run release-1.0.
+which reads the sign-off outputs of run release-1.0. So has hold-2, which
+times the base layout of run release-1.3 under the flow's parasitic views
+and traces its hold buffers, and changes no layout.
