@@ -797,3 +797,187 @@ to 63.
      - Every setup and hold figure at an SRAM pin is marked as an estimate
        (section 17.4).
      - the release record
+
+7. Review of releases 1.3.1 and 1.4
+===================================
+
+Release 1.3.1 hands off views written from the sign-off's extraction of the
+layout of release 1.3, and release 1.4 lays the base out again to recover
+hold cells (specification, sections 17.5 and 18). The plan of both was
+reviewed by one reader with the requirements, the plan, and the run records,
+flow scripts, sign-off configurations and Liberty figures of release 1.3.
+Its findings are listed as cases 64 to 68. Sections 17.5 and 18 of the
+specification were then reviewed by another reader with the requirements
+and the specification alone, before the scripts were committed. Its nine
+findings are cases 69 to 77, and the first layout of the release 1.4 flow
+(run hold-3) gave the figures that some of the fixes cite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 64
+     - The hand-off runs the router's extraction with the platform's rules,
+       where the technology LEF and the rules hold no cut resistance and the
+       platform's RC script gives kilo-ohm figures (17.2 ohm stored as
+       0.0172 ohm). The sign-off extracts the final DEF with the kit's cut
+       resistances written into its database first, and the SS model needs
+       917.7 ps against the grade's 909 ps. The kit has one rule set, so a
+       slow and a fast extraction do not apply.
+     - high
+     - The final DEF is read into a fresh database, each cut layer's
+       resistance is set there in ohms, and one extraction is written under
+       the three corner names (section 17.5). The router's extraction was
+       then found to carry the same via resistance whichever unit its
+       database held, and to give 8.0% more capacitance, which is the cause
+       of the 917.7 ps, so the step runs on the open extractor that the
+       sign-off uses.
+     - run release-1.3.1: the SPEF against the sign-off's, flat timing on it,
+       and the SS models' minimum period (904.1 ps) in the hand-off's period
+       check
+   * - 65
+     - The router's hold repair takes the cell of best delay per area. At FF
+       HB4xp67 gives 316 ps per um2 against 151 for a BUFx2, so with the HB
+       cells freed every fix becomes an HB4xp67 (0.102 um2, 59 to 75 ps at
+       SS against 21 to 23 ps). An endpoint with 130 ps of setup in
+       ``func`` keeps 55 ps after one, and is then 36 ps short at 909 ps.
+     - high
+     - The hold cell is named and derived, setup and design repairs run with
+       the delay cells barred, and hold runs in a pass of its own with a setup
+       margin of 96 ps in ``func`` (section 18).
+     - the release-1.4 record's hold cells by master and class, and setup at
+       SS in ``func_1100`` before the ECO against release 1.3's -19.5 ps
+   * - 66
+     - The ports are buffered again after the repair at global routing,
+       because that repair removes their buffers. Put before a combined repair
+       they can be removed again, and the sign-off's electrical check fails on
+       a switching port without its buffer. The full reroute that follows is
+       what took the weakest hold path from 10.0 to 5.3 ps.
+     - medium
+     - Setup repair, the port buffers put back with dont-touch, full routing,
+       the hold-only pass and its incremental routing, then a check that
+       fails on overflow or on a port without its buffer (section 18).
+     - the global routing step's check, seen to fail once on a copy with one
+       port buffer removed, and hold at FF at sign-off
+   * - 67
+     - Clock power at most 9.24 mW fails on release 1.3's own layout by the
+       sign-off's figure (9.25 mW), and logic power at most 24.52 mW has no
+       room for the 0.3 mW seen between two layouts of one netlist.
+     - medium
+     - Each power guard names its meter and is release 1.3's figure plus
+       three times that spread: logic power 25.42 mW (sign-off, TT,
+       1.0 GHz), clock power 10.14 mW (``make clock-power``).
+     - the release-1.4 record's power table against release 1.3
+   * - 68
+     - The grade's ECO lets an endpoint fall to 5.0 ps in its own timer,
+       which read 1.77 ps where the sign-off read 1.74 ps on the same SPEF,
+       so an endpoint taken to 5.00 ps there can read 4.97 ps at the grade's
+       sign-off and fail a hold target of +5.0 ps.
+     - low
+     - The ECO's hold floor is 5.5 ps for release 1.4.
+     - hold at FF in every mode of the grade's sign-off
+   * - 69
+     - One HB4xp67 gives 35.5 ps at FF. A data or SRAM endpoint of release 1.3
+       needed 34 to 40 ps against a margin of 10 ps, so at a margin of 17 ps
+       it needs 41 to 47 ps and takes two cells. 2,028 to 3,042 endpoints at
+       two cells each are 414 to 621 um2, against 498.0 um2 for every hold
+       cell.
+     - high
+     - No trim cell was added before the figures were measured. In run hold-3
+       a data endpoint took 1.34 HB4xp67 and an SRAM endpoint 1.03, and the
+       layout held 4,552 hold cells (464.8 um2). The release record gives the
+       count and area of the signed-off layout, and a second cell is the next
+       attempt where they miss.
+     - run hold-3; hold cells by master and class in the release record
+   * - 70
+     - An HB4xp67 costs 68.9 ps at SS, so with the setup margin of 96 ps a
+       path takes one only with 164.9 ps of setup slack in ``func``. An SRAM
+       input on a path under that gets no hold cell, and the write buffer
+       SRAM's pin of release 1.3 (+1.7 ps) would stay short.
+     - high
+     - The SRAM inputs are written from registers a short way off, with more
+       setup slack than that. In run hold-3 all 1,057 SRAM inputs that needed
+       a cell took one, and the routed check at FF read +5.4 ps in ``func``
+       and +5.5 ps in ``shift``, none of them at an SRAM pin.
+     - run hold-3; hold at FF at both levels' sign-off
+   * - 71
+     - Section 14.5 has the clock check measure without derates, in ``func``
+       alone, and section 17.5 has it fail only on the clock targets. Without
+       the derate the SRAM pin of release 1.3 reads about 15.6 ps, so the
+       floor of +5.0 ps could not fail, and ``shift`` and ``func_1100`` were
+       not timed.
+     - high
+     - The check times hold with the constraints' derates and reconvergence
+       credit and turns them off only for insertion and skew; it runs in
+       ``func`` and ``shift`` on the base and in ``func_1100`` as well on the
+       grade's layout (sections 17.5 and 18.7). On release 1.3.1's layout it
+       read its hold within 0.1 ps of the sign-off's.
+     - the clock check at FF, which fails on the layout of release 1.3.1
+       (+1.8 ps) and passes on run hold-3's
+   * - 72
+     - A margin at the 99th percentile of the error leaves about 1% of the
+       endpoints under 20 ps beyond it, and no hold pass runs on the final
+       extraction, so a layout can end under +5.0 ps.
+     - medium
+     - The routed check fails such a layout, and a hold pass on the routed
+       database with the final extraction is the next attempt where it does.
+       Run hold-3 ended at +5.4 ps.
+     - the routed check at FF; the release record
+   * - 73
+     - The ECO's hold floor of 5.5 ps rests on one endpoint where its timer
+       read 0.03 ps more than the sign-off. The ECO's timer loads several
+       modes and both corners in one session, and a difference larger than
+       0.5 ps at another endpoint would let it leave an endpoint under +5.0
+       ps at the grade's sign-off.
+     - medium
+     - The floor is 5.5 ps as planned. In run hold-3 the ECO's timer read
+       the core inputs' hold 6.7 ps lower than the single-corner check, since
+       the constraints choose the port budgets' reference register from the
+       corners loaded, so the ECO can only keep such endpoints higher than
+       the sign-off sees them. The grade's sign-off judges the floor.
+     - hold at FF in every mode of the grade's sign-off
+   * - 74
+     - The setup margin of 96 ps covers the paths that ``clk`` captures. An
+       AXI4-Lite port path loses 100.1 ps at the grade and a path within
+       ``axi_clk`` 182 ps, so a hold cell can leave such a path short at the
+       grade.
+     - low
+     - Section 18.4 states the limit, and the grade's ECO repairs such a path
+       by swaps. In run hold-3 the ECO met the grade with 143 swaps.
+     - setup at SS in ``func_1100`` in the grade's sign-off
+   * - 75
+     - Strips of 1,466 flops are 8.9 um wide, about three padded flops a
+       half, while a leaf group spans up to 50 um, so cutting the flops into
+       strips by place would split most groups and leave over 1,343 links
+       between leaf nets.
+     - medium
+     - The groups are kept whole and ordered by their centroids, and only the
+       15 edges between chains and each chain's turn can cut one (section
+       18.5). In run hold-3, 22,065 of 23,439 links joined two flops of one
+       leaf net, and 331 hold cells ended only at scan inputs.
+     - run hold-3; the scan-only hold cells in the release record
+   * - 76
+     - The passes name no mode. In ``shift`` the divided clock reaches its
+       registers through the mux, so a scan link from a ``clk`` flop to an
+       ``axi_clk`` flop can have less hold there than in ``func``.
+     - medium
+     - Every pass times ``func`` (section 18.4), and the routed check and the
+       sign-off time ``shift``. In run hold-3 the tightest hold in ``func``
+       was such a link (+5.4 ps), and ``shift`` read +5.5 ps.
+     - the routed check at FF in ``shift``; the sign-off
+   * - 77
+     - Section 18.2 cited section 11.5 for the input margins, which holds
+       reset lengths only, and a positive minimum input delay adds hold slack
+       rather than margin.
+     - low
+     - The margins of the scan, core, cache, bus and ``clk_phase`` inputs are
+       dropped, since the data class holds their error, and the AXI4-Lite
+       inputs' minimum input delay of -30 ps is stated with its sign and
+       reason (section 18.2).
+     - the routed check at FF; hold at the inputs in the sign-off
+

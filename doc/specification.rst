@@ -1592,5 +1592,221 @@ constraints without a driving cell. The hand-off checks each SS model's
 minimum period against the ``clk`` period of its mode, 1,000 ps in
 ``func`` and 909 ps in ``func_1100``, and compares the SS model with flat
 timing on the same SPEF within 2 ps. The project's clock check reads the
-same SPEF. The slack lines that it prints are information, and it fails
-only on its clock targets.
+same SPEF. The slack lines that it prints are information, and it fails on
+its clock targets and, from release 1.4, on the hold floor of section 18.7.
+
+18. Hold recovery of release 1.4
+================================
+
+Release 1.3 holds 12,253 hold buffers, 13% of its cells and 996.1 um2 (8,725
+BUFx2 and 3,528 BUFx4). 6,149 of them end only at scan inputs and 6,083 at
+data and SRAM inputs (record hold-2). Release 1.4 lays the base out again
+with the RTL, constraints, floorplan, pins, power grid and clock distribution
+of release 1.3 and repairs hold with fewer cells. Synthesis, placement and
+the clock tree step up to its tree are those of release 1.3, since none of
+their inputs changes. The grade of section 17 is then closed again by the
+ECO of section 17.2 on the new base.
+
+18.1 Parasitic estimates
+------------------------
+
+Record hold-2 fits each net's resistance and capacitance in the sign-off's
+extraction of release 1.3's base against its routed length per layer and its
+vias. The flow's layer figures, which the global-route estimate uses, differ
+from the fit as below (R in ohm/um, C in fF/um).
+
+=====  ==================  ==================
+Layer  Flow until 1.3      Sign-off fit
+=====  ==================  ==================
+M2     46.2, 0.185         29.7, 0.180
+M3     36.3, 0.154         31.3, 0.169
+M4     20.3, 0.189         18.0, 0.162
+M5     19.3, 0.172         19.0, 0.179
+M6     11.9, 0.176         11.9, 0.142
+M7     12.5, 0.147         12.5, 0.181
+V1-V3  17.2 ohm            17.6 to 17.8 ohm
+V4-V5  11.8 ohm            12.2 ohm
+V6     8.2 ohm             8.6 ohm
+=====  ==================  ==================
+
+From release 1.4 the global-route estimate takes the fitted figures. The
+placement estimate (32.3 ohm/um and 0.173 fF/um on every signal net) and the
+clock tree's estimate (M5 until 1.3) stay as they were, so that placement
+and the tree are release 1.3's. The tree's insertion keeps only 3.0 ps to
+its target of 320 ps at SS in the sign-off's extraction (run
+release-1.3.1), and the hold margins at the clock tree step are derived
+from the placement estimate's measured error (section 18.2). The routed
+stages time the extraction of section 17.5.
+
+18.2 Hold margins by class
+--------------------------
+
+Hold is repaired at the clock tree step, on the placement estimate, and at
+global routing, on the global-route estimate. The error of an estimate is
+its hold slack at FF less the sign-off's on the same layout, over the
+endpoints under 20 ps at sign-off. Record hold-2 gives it by class in ps,
+positive where the estimate shows more slack.
+
+===============  ==============  ==============  =================  =================
+Class            Placement, p95  Placement, p99  Global route, p95  Global route, p99
+===============  ==============  ==============  =================  =================
+scan inputs      1.9             3.3             2.2                3.7
+SRAM inputs      11.7            15.9            9.8                14.2
+other data       12.0            18.9            7.0                9.8
+===============  ==============  ==============  =================  =================
+
+The margin of a class at a step is the hold target of +5.0 ps at sign-off
+plus the estimate's optimistic error for that class, rounded up to 0.5 ps.
+At the clock tree step the 95th percentile is taken, since the pass at
+global routing repairs what is left. At global routing the 99th percentile
+is taken, of the global-route estimate with the fitted figures of section
+18.1 (``make hold-correlation``, view ``global_routing_fitted``, on the base
+of release 1.3). The fitted figures changed the error little: 1.9, 8.0 and
+9.5 ps at the 95th percentile and 3.2, 13.5 and 11.5 ps at the 99th, for
+scan, SRAM and other data. The margins are given below.
+
+===============  =============  ==============  ======================================
+Class            Clock tree     Global routing  Endpoints
+===============  =============  ==============  ======================================
+scan inputs      7.0 ps         8.5 ps          SI pins of the scan flops
+SRAM inputs      17.0 ps        18.5 ps         every input pin of the SRAM macros
+other data       17.0 ps        17.0 ps         flop D pins, clock gate enables,
+                                                output ports
+===============  =============  ==============  ======================================
+
+Until release 1.3 the repair also saw minimum input delays of -10 ps on the
+scan, core, cache, bus and ``clk_phase`` inputs, which made up for the
+estimate's error at those ports. They are dropped, since the error of the
+data class holds that of the port registers. The AXI4-Lite inputs keep a
+minimum input delay of -30 ps in the repair, which lowers their hold slack
+by 30 ps: the flow times mode ``func`` alone, and in mode ``shift`` the AXI
+registers' clock arrives about 40 ps after the mean arrival of ``clk`` that
+their budget counts from.
+
+18.3 Hold cell
+--------------
+
+The hold passes insert one cell, HB4xp67 in LVT. Record hold-2, section 6,
+gives the candidates at FF (10 ps input slew) and SS (20 ps), each driving
+one BUFx2 input and 2 um of wire.
+
+=========  ======  ======  ========  ===========
+Cell       FF ps   SS ps   um2       FF ps/um2
+=========  ======  ======  ========  ===========
+BUFx2      11.75   22.97   0.0729    161
+BUFx4      15.58   29.39   0.1021    153
+HB1xp67    13.56   26.75   0.0583    232
+HB4xp67    35.46   68.89   0.1021    347
+=========  ======  ======  ========  ===========
+
+HB4xp67 gives the most hold delay per area, and every candidate costs 1.9
+to 2.0 ps at SS for each ps at FF. A data or SRAM endpoint of release 1.3
+needed 34 to 40 ps at FF, two to three BUFx2, and takes one HB4xp67. Left
+to choose, the repair takes HB1xp67 to HB4xp67 by the delay each fix needs
+(record hold-2, section 6), so the cell is named and the others stay
+barred. The HB cells stay barred from synthesis and from every other repair.
+The area target of 498.0 um2 allows 4,877 HB4xp67.
+
+18.4 Repair passes
+------------------
+
+Setup and design repairs run with the delay cells barred. Hold is repaired
+in passes of its own with HB4xp67 as the only buffer and a setup margin of
+96 ps in mode ``func``, the 91 ps that the grade takes from a path and 5 ps,
+so that no hold cell takes setup slack that the grade needs. Every pass
+times mode ``func``, the flow's mode, with the SS and FF corners loaded.
+Mode ``shift`` and the grade's mode are judged by the routed check and the
+sign-off. The setup margin covers the paths that ``clk`` captures. An
+AXI4-Lite port path loses 100.1 ps at the grade and a path within
+``axi_clk`` 182 ps (section 17.1), so a hold cell on such a path can leave
+it short at the grade, which the grade's ECO then repairs. The hold buffers
+of the placement repair, made with ideal clocks, are taken out before the
+first hold pass, and so are those that setup repair adds where it meets a
+hold miss.
+
+The repair takes one margin per call, so the classes are repaired in turn,
+the largest margin first. The SI checks of the scan flops are switched off
+for the passes of the SRAM and data classes, and the flops' D checks and the
+clock gates' enable checks for the pass of the SRAM class where its margin
+exceeds that of the data class. The last pass times every check at the scan
+margin, which is the smallest.
+
+The clock tree step runs, after the tree is built: the placement repair's
+hold buffers taken out, the scan chains stitched again (section 18.5),
+design repair, setup repair and the hold passes. Global routing runs:
+design and setup repair on the global routes with incremental routing, the
+port buffers put back and held with dont-touch on them and their nets, the
+full routing, the hold passes and their incremental routing, and a check
+that stops the step on overflow or on a switching port that does not drive
+or load a buffer of its own.
+
+18.5 Scan order
+---------------
+
+The chains are stitched again after the tree is built, so that a scan link
+joins two flops on one leaf clock net where it can. The 23,455 scan flops
+are grouped by the net that clocks them, 1,359 groups in release 1.3 (17
+flops on the median, 50 at most). The groups are ordered by place as the
+flops were before (section 14.4): by x into 16 strips of equal flop count,
+each strip's chain climbing its west half and descending its east half, and
+the flops of a group by y in the direction of the chain. Groups are kept
+whole, and only the 15 edges between chains and each chain's turn from its
+west half to its east half can cut one. The chains keep the 16 scan ports and differ in length by one
+flop at most. Every chain starts and ends on a scan flop, and the
+synchronizers' flops are not scan flops, so no chain ends on a
+synchronizer's first stage.
+
+18.6 SRAM input hold
+--------------------
+
+The tightest hold of release 1.3, +1.7 ps at FF at a write buffer SRAM's
+data pin, comes from the SRAM's hold of 50 ps and the derate below a parting
+point high in the tree (13.9 ps of its margin), which the placement estimate
+showed as 15.3 ps, over the repair's margin of 10 ps. The SRAM class margin
+of 17.0 ps at the clock tree step takes it in.
+
+18.7 Routed check and the grade
+-------------------------------
+
+The clock check at FF fails the layout where an endpoint in mode ``func``
+or ``shift`` is under +5.0 ps of hold on the extraction of section 17.5,
+and on the grade's layout in mode ``func_1100`` too. It times hold with the
+constraints' derates and reconvergence credit, as the sign-off does, and
+turns the derates off only to measure insertion and skew. In run
+release-1.3.1 its hold figures equalled the sign-off's within 0.1 ps in
+every mode and corner.
+The grade's ECO runs unchanged on the new base but for its hold floor,
+raised from 5.0 to 5.5 ps, since its timer read 0.03 ps more hold than the
+sign-off on the same SPEF (record eco-1).
+
+18.8 Targets
+------------
+
+The targets of release 1.4 are given below. Release 1.3's figures are those
+of runs release-1.3 and release-1.3.1.
+
+========================================  =====================================
+Target                                    Value
+========================================  =====================================
+sign-off                                  SIGNOFF PASS at ``ipf`` and
+                                          ``ipf_1100``, every project check
+                                          passing, DRC 0
+hold cells (buffers and delay cells)      at most 6,000, of which at most
+                                          1,000 end only at scan inputs, and
+                                          at most 498.0 um2
+hold WNS at FF                            at least +5.0 ps in every mode at
+                                          both levels
+standard-cell area, leakage at TT         below release 1.3's (15,955.0 um2,
+                                          1.7248 mW at 1.0 GHz)
+logic power at TT                         at most 25.42 mW at 1.0 GHz
+                                          (sign-off) and 28.6 mW at the grade
+clock power at TT                         at most 10.14 mW (``make
+                                          clock-power``, 1.0 GHz)
+clock insertion and skew, ``clk``, SS     320 ps and 50 ps
+SLVT share                                at most 32% of cells
+RTL, outline, pins, pin order             unchanged (the release-equivalence
+                                          proof)
+========================================  =====================================
+
+The power guards are release 1.3's figures plus three times the 0.3 mW
+seen between two layouts of one netlist (the design review, case 67).
