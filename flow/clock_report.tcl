@@ -62,11 +62,18 @@ proc line {text} {
 # -----------------------------------------------------------------------------
 
 # Slack lines are information for the reader. The sign-off judges timing,
-# and this check fails only on the clock targets below.
+# and this check fails only on the hold floor at FF and the clock targets
+# below.
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $::env(CLOCK_REPORT).hold
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $::env(CLOCK_REPORT).setup
 line [format "info  %-4s %-6s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps  tns %10.1f ps" \
     $label $mode [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+# Hold floor at FF (specification, section 18.7)
+if {$label eq "FF"} {
+    set hold_ok [expr {[worst_slack -min] >= 5.0}]
+    incr misses [expr {!$hold_ok}]
+    line [format "%s  hold wns %.1f ps at FF (floor 5.0 ps)" [expr {$hold_ok ? "pass" : "MISS"}] [worst_slack -min]]
+}
 foreach {check delay} {setup max hold min} {
     set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
     line [format "info  %-4s %-6s %-5s worst   %8.1f ps  from %s to %s" $label $mode $check [get_property $path slack] \

@@ -284,21 +284,23 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_input_delay {*}[at_mean_arrival axi_clk] -min -$::env(AXI_SHIFT_HOLD_MARGIN) \
     [get_ports -filter "direction == input" axi_*]
 
-# A scan input reaches the first register of its chain, which can lie far
-# off in the chain's strip, and one missed hold by 1.2 ps at FF once the
-# wires were extracted, so the scan inputs get a margin as well.
-set_input_delay {*}[at_mean_arrival clk] -min -$::env(SCAN_IN_HOLD_MARGIN) [get_ports scan_in*]
-
-# The data inputs of clk count their hold from the mean arrival, and a port
-# register clocked later than the mean has less of it: a core input that
-# met hold with the repair's margin missed it by 3.1 ps at FF once routed
-# (run clock-3). The repair keeps a margin on them as on the scan inputs.
-set_input_delay {*}[at_mean_arrival clk] -min -$::env(PORT_IN_HOLD_MARGIN) \
-    [get_ports -filter "direction == input" {core* cache_* bus_in* clk_phase}]
+# The scan inputs and the data inputs of clk need no margin of their own,
+# since the hold margins of their classes hold the estimate's error that
+# once left a scan input 1.2 ps and a core input 3.1 ps short at FF.
 
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
+
+# The placement repair's hold buffers were made with ideal clocks, and the
+# hold passes below repair those ends again with the hold cell.
+set placement_hold [get_cells -quiet hold*]
+if {[llength $placement_hold] > 0} {
+    remove_buffers $placement_hold
+}
+utl::info FLW 976 "clock tree: [llength $placement_hold] hold buffers of the placement repair taken out"
+
+source $::env(SCAN_RESTITCH_TCL)
 
 # The gate copies load the enable and scan enable nets after placement's
 # own repair, and twelve scan enable pins ended at 336 ps against the
@@ -306,7 +308,10 @@ set_input_delay {*}[at_mean_arrival clk] -min -$::env(PORT_IN_HOLD_MARGIN) \
 # capacitance are repaired again before timing.
 estimate_parasitics -placement
 repair_design
-repair_timing_helper
+repair_timing_helper -setup
+
+source $::env(HOLD_PASSES_TCL)
+repair_hold_passes $::env(HOLD_MARGINS_CTS)
 
 source $::env(PADDING_TCL)
 detailed_placement

@@ -9,8 +9,10 @@
 export ECO_SETUP_MARGIN = 5
 
 # Hold floor in ps at FF: no endpoint falls below the lower of its slack
-# before the ECO and this floor.
-export ECO_HOLD_FLOOR = 5
+# before the ECO and this floor. It lies 0.5 ps above the base's hold target
+# of +5.0 ps, since the ECO's timer read 0.03 ps more hold than the sign-off
+# on the same SPEF (record eco-1).
+export ECO_HOLD_FLOOR = 5.5
 
 # Combinational swaps first, then flops for what they leave (attempt 2).
 export ECO_SWAP_FLOPS = 1

@@ -62,17 +62,38 @@ export CLOCK_TRIM         = 3
 # SDC_FILE before this step.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 10
 export AXI_SHIFT_HOLD_MARGIN  = 30
-export SCAN_IN_HOLD_MARGIN    = 10
-export PORT_IN_HOLD_MARGIN    = 10
+
+# The chains are stitched again by leaf clock net once the tree stands
+# (specification, section 18.5).
+export SCAN_RESTITCH_TCL = $(FLOW_DIR)/scan_restitch.tcl
+
+# =============================================================================
+# Hold repair
+# =============================================================================
+
+# Hold is repaired in passes of its own, one margin a pass, with one cell
+# and a setup margin of 96 ps, the 91 ps that the grade takes and 5 ps
+# (specification, sections 18.2 to 18.4). The margins by class are the hold
+# target of 5.0 ps plus the estimate's optimistic error at FF: its 95th
+# percentile on the placement estimate at the clock tree step, and its 99th
+# percentile on the global-route estimate at global routing.
+export HOLD_PASSES_TCL   = $(FLOW_DIR)/hold_passes.tcl
+export HOLD_CELL         = HB4xp67_ASAP7_75t_L
+export HOLD_SETUP_MARGIN = 96
+export HOLD_MARGINS_CTS  = scan 7.0 sram 17.0 data 17.0
+export HOLD_MARGINS_GRT  = scan 8.5 sram 18.5 data 17.0
 
 # =============================================================================
 # Routing
 # =============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
+# The flow's own repair after global routing is replaced by the passes of
+# the post-route hook.
+export SKIP_INCREMENTAL_REPAIR = 1
+export ROUTING_PARASITICS_TCL  = $(FLOW_DIR)/parasitics_routing.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_post.tcl
 
 # Detailed routing stops with an error on a clock trunk that lost its
 # non-default rule or has wire off M6 and M7.
@@ -82,4 +103,5 @@ export TRUNK_OFFENDERS       = $(FLOW_DIR)/trunk_offenders.py
 # Ports whose buffer the repairs took out get one of these after the last
 # repair.
 export REBUFFER_PORTS_TCL = $(FLOW_DIR)/rebuffer_ports.tcl
+export ROUTE_CHECK_TCL    = $(FLOW_DIR)/route_check.tcl
 export PORT_BUFFER_CELL   = BUFx3_ASAP7_75t_L

@@ -26,6 +26,13 @@ read_db [setting HOLD_DATABASE]
 
 source [file join [file dirname [info script]] parasitics.tcl]
 
+# The fitted view is the global-route estimate with the layer figures that
+# the flow takes from global routing on.
+if {$parasitics eq "global_routing_fitted"} {
+    source $::env(ROUTING_PARASITICS_TCL)
+    set parasitics global_routing
+}
+
 # Global routes as the flow's routing step makes them, on this layout. The
 # router takes the detailed wires for routes already made, so they are taken
 # out of this session's copy first. It routes with timing, as in the flow.

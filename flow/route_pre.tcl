@@ -6,6 +6,7 @@
 # and the banned cells are set before them.
 source $::env(PADDING_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(ROUTING_PARASITICS_TCL)
 
 # The platform holds back a quarter of every layer's capacity. On M6 and M7
 # the chip's mesh has already taken every fourth track out of the grid, so
