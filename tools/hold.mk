@@ -11,7 +11,7 @@
 # prerequisites by a second expansion.
 
 HOLD_DIR    := build/hold
-HOLD_VIEWS  := placement global_routing flow signoff
+HOLD_VIEWS  := placement global_routing global_routing_fitted flow signoff
 HOLD_CHECKS := ff_func ff_shift ss_func
 HOLD_SETS   := a b c
 
@@ -39,7 +39,7 @@ $(HOLD_SESSIONS): $(HOLD_DIR)/slack/%.tsv: $$(LAYOUT_RESULT)/6_final.odb $$(LAYO
 	    HOLD_DATABASE=$(abspath $(LAYOUT_RESULT)/6_final.odb) HOLD_PARASITICS=$(call hold_parasitics,$(call hold_view,$*)) \
 	    HOLD_CORNER=$(call hold_corner,$(call hold_analysis,$*)) HOLD_SDC=$(call hold_sdc,$(call hold_analysis,$*)) \
 	    HOLD_CHECK=$(call hold_check,$(call hold_analysis,$*)) HOLD_ENDPOINTS=$(abspath $@) \
-	    HOLD_ESTIMATE_SPEF=$(if $(filter placement_ff_func global_routing_ff_func,$*),$(abspath $(HOLD_DIR)/slack/estimate_$(call hold_view,$*).spef),none) \
+	    HOLD_ESTIMATE_SPEF=$(if $(filter placement_ff_func global_routing_ff_func global_routing_fitted_ff_func,$*),$(abspath $(HOLD_DIR)/slack/estimate_$(call hold_view,$*).spef),none) \
 	    HOLD_BUFFER_DELAYS=$(if $(filter signoff_ff_func,$*),$(abspath $(HOLD_DIR)/slack/hold_buffer_delays.tsv),none) \
 	    > /dev/null
 

@@ -18,7 +18,7 @@ CTS_ARGS = -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW) -buf_list {$$(C
 
 ORFS_ROUTE := $(ORFS) CTS_ARGS='$(CTS_ARGS)' PRE_DETAIL_ROUTE_TCL=$(abspath tools/trunk_layers.tcl)
 
-.PHONY: cts grt route final gds extract extract-compare route-picture clock-picture
+.PHONY: cts grt route-check-copy route final gds extract extract-compare route-picture clock-picture
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -27,7 +27,8 @@ ORFS_ROUTE := $(ORFS) CTS_ARGS='$(CTS_ARGS)' PRE_DETAIL_ROUTE_TCL=$(abspath tool
 # The stock tree step reads 3_place.odb, the placement before its timing
 # repair, so the repaired placement is copied over it first.
 $(LAYOUT_RESULT)/4_cts.odb: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb \
-        $(call stamp,route_4,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_distribution.tcl flow/clock_balance.tcl $(SDC_FUNC) $(ROUTE_SETTINGS))
+        $(call stamp,route_4,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_distribution.tcl flow/clock_balance.tcl \
+            flow/scan_restitch.tcl flow/hold_passes.tcl $(SDC_FUNC) $(ROUTE_SETTINGS))
 	cp $(LAYOUT_RESULT)/3_6_place_repair_timing.odb $(LAYOUT_RESULT)/3_place.odb
 	$(ORFS_ROUTE) do-4_1_cts do-4_cts
 	$(call save_def,4_cts)
@@ -39,11 +40,21 @@ cts: $(LAYOUT_RESULT)/4_cts.odb
 # -----------------------------------------------------------------------------
 
 # Global routing stops with an error where overflow is left.
-$(LAYOUT_RESULT)/5_1_grt.odb: $(LAYOUT_RESULT)/4_cts.odb $(call stamp,route_5_1,flow/route_pre.tcl flow/route_post.tcl flow/rebuffer_ports.tcl $(ROUTE_SETTINGS))
+$(LAYOUT_RESULT)/5_1_grt.odb: $(LAYOUT_RESULT)/4_cts.odb $(call stamp,route_5_1,flow/route_pre.tcl flow/route_post.tcl flow/rebuffer_ports.tcl flow/port_buffer_query.tcl \
+        flow/route_check.tcl flow/hold_passes.tcl flow/parasitics_routing.tcl $(ROUTE_SETTINGS))
 	$(ORFS_ROUTE) do-5_1_grt
 	$(call save_def,5_1_grt)
 
 grt: $(LAYOUT_RESULT)/5_1_grt.odb
+
+# The step's port check on a copy of its database with the buffer of one
+# port taken out. The target passes only where the check fails.
+ROUTE_CHECK_PORT ?= core3_miss_addr[25]
+
+route-check-copy: $(LAYOUT_RESULT)/5_1_grt.odb flow/route_check_copy.tcl flow/route_check.tcl
+	! $(ORFS) run RUN_SCRIPT=$(abspath flow/route_check_copy.tcl) RUN_LOG_NAME_STEM=route_check_copy \
+	    ROUTE_CHECK_DATABASE=$(abspath $<) ROUTE_CHECK_PORT='$(ROUTE_CHECK_PORT)' > /dev/null
+	grep 'FLW-0978' $(LAYOUT_LOG)/route_check_copy.log
 
 $(LAYOUT_RESULT)/5_2_route.odb: $(LAYOUT_RESULT)/5_1_grt.odb \
         $(call stamp,route_5_2,tools/trunk_layers.tcl flow/trunk_check.tcl flow/trunk_offenders.py flow/rule_report.py $(ROUTE_SETTINGS))
@@ -124,7 +135,7 @@ CLOCK_CORNERS := WC TC BC
 CLOCK_MODES   := func shift
 CLOCK_CHECKS  := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),check-clock-$(mode)-$(corner)))
 
-.PHONY: checks check-rules check-cells check-gate-copies check-clocks $(CLOCK_CHECKS) signoff
+.PHONY: checks check-rules check-cells check-gate-copies check-clocks check-floorplan-final $(CLOCK_CHECKS) signoff
 
 check-rules: $(LAYOUT_RESULT)/6_final.odb
 	mkdir -p $(CHECKS)
@@ -151,7 +162,12 @@ $(CLOCK_CHECKS): check-clock-%: $(LAYOUT_RESULT)/6_final.odb $(LAYOUT)/final.spe
 check-clocks: $(CLOCK_CHECKS)
 	cat $(foreach check,$(CLOCK_CHECKS),$(CHECKS)/clock_$(check:check-clock-%=%).rpt)
 
-checks: check-rules check-cells check-gate-copies check-clocks
+# The chains are stitched again after the tree, so the floorplan and scan
+# check also reads the final layout.
+check-floorplan-final: $(LAYOUT_RESULT)/6_final.odb
+	python3 flow/check_floorplan.py $(LAYOUT_RESULT)/2_floorplan.def $(LAYOUT_RESULT)/3_3_place_gp.def $(LAYOUT)/final.def
+
+checks: check-rules check-cells check-gate-copies check-clocks check-floorplan-final
 
 # The clock tree by stage, path and region, one session for each corner of
 # the functional mode. Each session also lists the clock cells with their
@@ -190,9 +206,9 @@ clock-power: clock-stages-TC
 # runs the sign-off command, the own layout checks, the scan shift simulation,
 # the four-state reset simulation, the proof against the previous release's
 # RTL, the clock gate reports, the power report, and the clock stages and
-# clock power by level. Once the base is signed off, the grade's ECO runs on
-# it and the grade is signed off with its own checks (speed_grade.mk), beside
-# the base's scripts. Each runs whatever the others give, and any failing
+# clock power by level. The grade's ECO runs on the base's extraction and
+# the grade is signed off with its own checks (speed_grade.mk), beside the
+# base's sign-off and scripts. Each runs whatever the others give, and any failing
 # fails the target. The runs' figures are written to runs/signoff.csv,
 # against which later runs are compared.
 SIGNOFF_JOBS ?= 4
@@ -200,9 +216,10 @@ SIGNOFF_ARGS ?= --record
 
 signoff: $(LAYOUT)/final.gds
 	status=0; \
-	signoff run signoff/ipf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory extract || status=1; \
 	{ $(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory signoff-grade; } > build/signoff-grade.log 2>&1 & \
 	grade=$$!; \
+	signoff run signoff/ipf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
