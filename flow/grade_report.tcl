@@ -242,6 +242,24 @@ line "sdc       $::env(GRADE_SDC)"
 line "corner    $corner, [llength $libraries] libraries"
 line "times     ps"
 
+# The port budgets count from the clock arrival at a reference register
+# that the constraints choose near the mean arrival, and this timer captures
+# an output's budget at that register's early arrival, where the sign-off
+# takes the late one. The port classes therefore read lower than the
+# sign-off's by about the reference register's early-late spread and by the
+# gap between the references that the two sessions choose (record grade-1,
+# section 6).
+foreach clock {clk axi_clk} {
+    set reference [dict get [at_mean_arrival $clock] -reference_pin]
+    with_output_to_variable text {report_arrival $reference}
+    if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        line [format "ports     %-8s budgets from %s, early %s ps, late %s ps" $clock [get_full_name $reference] $early $late]
+    } else {
+        line [format "ports     %-8s budgets from %s" $clock [get_full_name $reference]]
+    }
+}
+line "note      port classes: output budgets captured at the reference's early arrival, not its late one"
+
 foreach side {max min} {
     set check [dict get {max setup min hold} $side]
     set paths [find_timing_paths -path_delay $side -group_path_count 100000000 \
