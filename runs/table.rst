@@ -14,38 +14,39 @@ and both modes. Overflow is the global router's last report of tracks over
 the adjusted capacity of gcell edges, and DRC is the router's violation count. The figures rest on the kit's typical-only SRAM
 views and are estimates.
 
-=================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
-Run                Netlist   Stage        WNS     TNS  Hold    Overflow  DRC  Utilization  Die (um2)   Cells (um2)
-=================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
-synthesis-depth    7d46acd   synthesis    -177.6  -    -       -         -    -                     -      13,413
-place-1            early     placement    +74.5   0    +0.5    -         -    54.0%                 -           -
-place-2            depth 6   placement    +72.8   0    +0.3    -         -    53.8%          51,160.0    16,473.8
-place-3            depth 6   placement    +47.0   0    +1.0    -         -    54.3%          50,266.0           -
-place-4            depth 6   placement    +45.8   0    +1.0    -         -    54.1%                 -           -
-route-1            77528b1   GDS          +71.8   0    -4.4    0         0    57.8%                 -           -
-route-2            77528b1   GDS          +62.2   0    +6.5    0         0    57.8%                 -           -
-route-3            77528b1   GDS          +55.5   0    +4.7    0         0    57.0%                 -           -
-signoff-1          ee5384b   GDS          +34.6   0    +4.5    0         0    56.9%          49,087.2           -
-signoff-2          ee5384b   GDS          +41.6   0    +5.2    0         0    56.9%          49,087.2           -
-signoff-3          5845373   GDS          +36.2   0    +1.4    0         0    56.9%          49,087.2           -
-signoff-4          5845373   GDS          +52.2   0    +4.1    4         0    56.9%          49,087.2    17,830.2
-signoff-5          d044fe4   GDS          +64.5   0    +1.9    6         0    55.9%          49,087.2    17,349.7
-release-1.0        d2d3e21   GDS          +64.5   0    +2.0    6         0    55.9%          49,087.2    17,349.7
-route-4            d2d3e21   routing      -       -    -       -         0    -                     -           -
-gate-trial-1       e21bcc3   clock tree   +67.3   0    +10.0   -         -    52.2%          49,087.2           -
-signoff-6          9dc1995   GDS          +40.1   0    +6.9    1         0    57.7%          45,916.5    16,405.3
-release-1.1        ac23de4   GDS          +64.5   0    +6.5    1         0    57.7%          45,916.5    16,418.0
-clock-2            06633a8   clock trial  -       -    -       -         -    -              45,916.5           -
-clock-3            ac23de4   GDS          +62.8   0    +6.9    -         0    -              45,916.5           -
-signoff-7          1bddfb7   GDS          +99.7   0    +6.7    0         0    57.3%          45,916.5    16,265.0
-signoff-8          f260de9   GDS          +53.0   0    +5.2    1         0    57.3%          45,916.5    16,249.0
-clock-4            f260de9   GDS          +64.7   0    +3.4    2         0    56.6%          45,916.5           -
-release-1.2        d6b21c7   GDS          +71.6   0    +1.7    2         0    56.6%          45,916.5    15,955.0
-grade-1            d6b21c7   GDS          -19.5   -214 +1.8    -         -    -              45,916.5           -
-eco-1              d6b21c7   ECO          +5.1    0    +1.7    -         0    56.6%          45,916.5    15,955.0
-release-1.3        68c52e4   ECO, GDS     +96.1   0    +1.7    2         0    56.6%          45,916.5    15,955.0
-release-1.3.1      5b8902e   hand-off     +96.1   0    +1.7    2         0    56.6%          45,916.5    15,955.0
-=================  ========  ===========  ======  ===  ======  ========  ===  ===========  ==========  ===========
+=================  ========  ===========  ======  ====  ======  ========  ===  ===========  ==========  ===========
+Run                Netlist   Stage        WNS     TNS   Hold    Overflow  DRC  Utilization  Die (um2)   Cells (um2)
+=================  ========  ===========  ======  ====  ======  ========  ===  ===========  ==========  ===========
+synthesis-depth    7d46acd   synthesis    -177.6  -     -       -         -    -                     -      13,413
+place-1            early     placement    +74.5   0     +0.5    -         -    54.0%                 -           -
+place-2            depth 6   placement    +72.8   0     +0.3    -         -    53.8%          51,160.0    16,473.8
+place-3            depth 6   placement    +47.0   0     +1.0    -         -    54.3%          50,266.0           -
+place-4            depth 6   placement    +45.8   0     +1.0    -         -    54.1%                 -           -
+route-1            77528b1   GDS          +71.8   0     -4.4    0         0    57.8%                 -           -
+route-2            77528b1   GDS          +62.2   0     +6.5    0         0    57.8%                 -           -
+route-3            77528b1   GDS          +55.5   0     +4.7    0         0    57.0%                 -           -
+signoff-1          ee5384b   GDS          +34.6   0     +4.5    0         0    56.9%          49,087.2           -
+signoff-2          ee5384b   GDS          +41.6   0     +5.2    0         0    56.9%          49,087.2           -
+signoff-3          5845373   GDS          +36.2   0     +1.4    0         0    56.9%          49,087.2           -
+signoff-4          5845373   GDS          +52.2   0     +4.1    4         0    56.9%          49,087.2    17,830.2
+signoff-5          d044fe4   GDS          +64.5   0     +1.9    6         0    55.9%          49,087.2    17,349.7
+release-1.0        d2d3e21   GDS          +64.5   0     +2.0    6         0    55.9%          49,087.2    17,349.7
+route-4            d2d3e21   routing      -       -     -       -         0    -                     -           -
+gate-trial-1       e21bcc3   clock tree   +67.3   0     +10.0   -         -    52.2%          49,087.2           -
+signoff-6          9dc1995   GDS          +40.1   0     +6.9    1         0    57.7%          45,916.5    16,405.3
+release-1.1        ac23de4   GDS          +64.5   0     +6.5    1         0    57.7%          45,916.5    16,418.0
+clock-2            06633a8   clock trial  -       -     -       -         -    -              45,916.5           -
+clock-3            ac23de4   GDS          +62.8   0     +6.9    -         0    -              45,916.5           -
+signoff-7          1bddfb7   GDS          +99.7   0     +6.7    0         0    57.3%          45,916.5    16,265.0
+signoff-8          f260de9   GDS          +53.0   0     +5.2    1         0    57.3%          45,916.5    16,249.0
+clock-4            f260de9   GDS          +64.7   0     +3.4    2         0    56.6%          45,916.5           -
+release-1.2        d6b21c7   GDS          +71.6   0     +1.7    2         0    56.6%          45,916.5    15,955.0
+grade-1            d6b21c7   GDS          -19.5   -214  +1.8    -         -    -              45,916.5           -
+eco-1              d6b21c7   ECO          +5.1    0     +1.7    -         0    56.6%          45,916.5    15,955.0
+release-1.3        68c52e4   ECO, GDS     +96.1   0     +1.7    2         0    56.6%          45,916.5    15,955.0
+release-1.3.1      5b8902e   hand-off     +96.1   0     +1.7    2         0    56.6%          45,916.5    15,955.0
+hold-3             47d863c   GDS          +55.4   0     +5.4    0         -    55.5%          45,916.5           -
+=================  ========  ===========  ======  ====  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
 core, and its figures are those of the clock tree step with placement
@@ -80,7 +81,10 @@ with the sign-off's setup at SS in ``func_1100`` and hold at FF in every
 mode. Release-1.3 lists the final layout, that of the ECO, at 1.0 GHz;
 at 909 ps its setup slack at SS is +5.1 ps. Release-1.3.1 rebuilt both
 layouts of release-1.3 byte for byte and wrote the hand-off views from the
-sign-off's extraction; it ran no sign-off, so its figures are release-1.3's. Clock-1 breaks the clock of
+sign-off's extraction; it ran no sign-off, so its figures are release-1.3's.
+Hold-3 lists the clock check's figures of the first layouts of release
+1.4's hold flow (register setup at SS, hold at FF), on the extraction of
+its final layout; the router's DRC count was not read. Clock-1 breaks the clock of
 release 1.1 down and has no row, since it reads the layout of run
 release-1.1.
 
