@@ -471,6 +471,11 @@ def command_buffers(options):
         classes = {sink_class(inst, pin, masters) for inst, pin in ends(buffer, {buffer})}
         kinds[buffer] = classes.pop() if len(classes) == 1 else ("mixed" if classes else "none")
 
+    if options.classes:
+        with open(options.classes, "w") as stream:
+            for name in sorted(buffers):
+                stream.write(f"{name}\t{masters[name]}\t{kinds[name]}\n")
+
     delays = {}
     if options.delays:
         with open(options.delays) as stream:
@@ -622,6 +627,7 @@ def main():
     buffers = commands.add_parser("buffers")
     buffers.add_argument("results")
     buffers.add_argument("--delays")
+    buffers.add_argument("--classes", help="file for each hold buffer's master and class")
     buffers.add_argument("--stage-list")
     buffers.add_argument("--stage", default="4_cts")
     buffers.set_defaults(run=command_buffers)
