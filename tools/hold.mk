@@ -82,3 +82,18 @@ hold-correlation: $(HOLD_SESSIONS) $(HOLD_DIR)/cells/cells_FF.tsv $(HOLD_DIR)/ce
 	        > $(HOLD_DIR)/tables/repair_$$removed.txt; \
 	done
 	head -n 30 $(HOLD_DIR)/tables/errors.txt
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+# The hold cells of the final layout by the class of the pins they end at.
+# LAYOUT_RUN names the run that made the layout.
+.PHONY: hold-picture
+
+hold-picture: $$(LAYOUT_RESULT)/6_final.odb scripts/hold_correlation.py flow/hold_picture.py
+	@test -n "$(LAYOUT_RUN)" || { echo "hold-picture: name the layout run, make hold-picture LAYOUT_RUN=NAME"; exit 1; }
+	mkdir -p $(HOLD_DIR)/tables
+	python3 scripts/hold_correlation.py buffers $(LAYOUT_RESULT) --classes $(HOLD_DIR)/classes.tsv \
+	    > $(HOLD_DIR)/tables/buffers_final.txt
+	python3 flow/hold_picture.py $(LAYOUT)/final.def $(HOLD_DIR)/classes.tsv $(LAYOUT_RUN) doc/hold_cells.png $(PICTURE_LEFS)
