@@ -15,8 +15,11 @@ proc route_again {} {
     global_route -end_incremental
 }
 
+# The fitted layer figures read the scan enable nets' slew lower than the
+# sign-off's extraction does: six SE pins ended 4 ps over the library's
+# 320 ps at SS in the first release run. Design repair keeps 10% in hand.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 route_again
 
 estimate_parasitics -global_routing

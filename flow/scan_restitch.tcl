@@ -68,7 +68,10 @@ if {$count == 0} {
 
 # The net that a chain starts from is the scan_in port's net, or the output
 # of the port's buffer. The last flop's output reaches scan_out through the
-# port's buffer, whose input is moved to the new last flop.
+# port's own buffer, whose input is moved to the new last flop. Where the
+# first stitching hooked the port onto the last flop's functional net, with
+# no buffer of its own, the port itself is moved, since moving the net's
+# driver would change the logic; global routing buffers it again.
 proc chain_head {index} {
     set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
     set loads [$net getITerms]
@@ -79,13 +82,17 @@ proc chain_head {index} {
 }
 
 proc chain_tail_pin {index} {
-    set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] findITerm A]
-        }
+    set port [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+    set net  [$port getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 974 "scan restitch: scan_out\[$index\] has no net"
     }
-    utl::error FLW 974 "scan restitch: scan_out\[$index\] has no buffer"
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]
+        && [string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        return [[[lindex $iterms 0] getInst] findITerm A]
+    }
+    return $port
 }
 
 # -----------------------------------------------------------------------------
