@@ -1734,7 +1734,9 @@ margin, which is the smallest.
 The clock tree step runs, after the tree is built: the placement repair's
 hold buffers taken out, the scan chains stitched again (section 18.5),
 design repair, setup repair and the hold passes. Global routing runs:
-design and setup repair on the global routes with incremental routing, the
+design repair with 10% of slew and capacitance in hand, since the fitted
+figures read the scan enable nets' slew lower than the sign-off's
+extraction, and setup repair, on the global routes with incremental routing, the
 port buffers put back and held with dont-touch on them and their nets, the
 full routing, the hold passes and their incremental routing, and a check
 that stops the step on overflow or on a switching port that does not drive
@@ -1752,7 +1754,10 @@ each strip's chain climbing its west half and descending its east half, and
 the flops of a group by y in the direction of the chain. Groups are kept
 whole, and only the 15 edges between chains and each chain's turn from its
 west half to its east half can cut one. The chains keep the 16 scan ports and differ in length by one
-flop at most. Every chain starts and ends on a scan flop, and the
+flop at most. A ``scan_out`` port that repair left on its last flop's
+functional net, without a buffer of its own, moves to the new last flop
+itself, since moving that net's driver would change the logic, and global
+routing gives it a buffer again. Every chain starts and ends on a scan flop, and the
 synchronizers' flops are not scan flops, so no chain ends on a
 synchronizer's first stage.
 
