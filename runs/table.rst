@@ -45,7 +45,8 @@ grade-1            d6b21c7   GDS          -19.5   -214  +1.8    -         -    -
 eco-1              d6b21c7   ECO          +5.1    0     +1.7    -         0    56.6%          45,916.5    15,955.0
 release-1.3        68c52e4   ECO, GDS     +96.1   0     +1.7    2         0    56.6%          45,916.5    15,955.0
 release-1.3.1      5b8902e   hand-off     +96.1   0     +1.7    2         0    56.6%          45,916.5    15,955.0
-hold-3             47d863c   GDS          +55.4   0     +5.4    0         -    55.5%          45,916.5           -
+hold-3             47d863c   GDS          +55.4   0     +5.4    1         -    55.5%          45,916.5           -
+release-1.4        5600a0d   ECO, GDS     +94.7   0     +5.6    1         0    55.5%          45,916.5    15,431.1
 =================  ========  ===========  ======  ====  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
@@ -84,7 +85,9 @@ layouts of release-1.3 byte for byte and wrote the hand-off views from the
 sign-off's extraction; it ran no sign-off, so its figures are release-1.3's.
 Hold-3 lists the clock check's figures of the first layouts of release
 1.4's hold flow (register setup at SS, hold at FF), on the extraction of
-its final layout; the router's DRC count was not read. Clock-1 breaks the clock of
+its final layout; the router's DRC count was not read. Release-1.4 lists
+the grade's layout at 1.0 GHz, as release-1.3 does; its base reads +57.0 ps
+and the grade +5.6 ps at 909 ps. Clock-1 breaks the clock of
 release 1.1 down and has no row, since it reads the layout of run
 release-1.1.
 
