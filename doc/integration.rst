@@ -20,13 +20,11 @@ pin order, which is generated from the final layout.
 
 The block is signed off at 1.0 GHz and at the chip's upper speed grade of
 1,100 MHz, with one layout for both. The figures below that come from a
-layout are those of the whole sign-off run release-1.3, or of run
-release-1.3.1, which rebuilt the same layout byte for byte and wrote the
-hand-off views from the sign-off's extraction, and each names its run. They
-rest on the kit's typical-only SRAM views (section 15). Section 10 gives
-what the grade means for the neighbours, section 11 what release 1.3.1
-changed, and sections 12 to 14 what releases 1.3, 1.2 and 1.1 changed
-before it.
+layout are those of the whole sign-off run release-1.4, and each names its
+run. They rest on the kit's typical-only SRAM views (section 16). Section 10
+gives what the grade means for the neighbours, section 11 what release 1.4
+changed, and sections 12 to 15 what releases 1.3.1, 1.3, 1.2 and 1.1
+changed before it.
 
 2. Clocks
 =========
@@ -97,24 +95,24 @@ The budgets of the 1,100 MHz grade are given in section 10.
 
 The chip places its own registers against the clock arrival inside the
 block. The table below gives, for mode ``func``, the mean arrival that the
-port budgets count from, as the sign-off command measured it in run
-release-1.3, and the latest and earliest arrival at any register or macro
-clock pin from the project's clock check on the sign-off's extraction in run
-release-1.3.1 (``make checks``, derates off). Every time is in ps from the
+port budgets count from, as the sign-off command measured it, and the
+latest and earliest arrival at any register or macro clock pin from the
+project's clock check on the sign-off's extraction (``make checks``,
+derates off), both in run release-1.4. Every time is in ps from the
 clock edge at the ``clk`` pin.
 
 ======  ========  ==========  ============  ============  ==============  ================
 Corner  clk mean  clk latest  clk earliest  axi_clk mean  axi_clk latest  axi_clk earliest
 ======  ========  ==========  ============  ============  ==============  ================
-SS      286.7     317.0       271.8         296.1         309.2           298.0
-TT      218.2     241.8       205.5         220.0         228.9           222.1
-FF      180.3     200.3       168.1         177.0         183.7           178.5
+SS      288.2     318.7       271.6         297.2         310.3           299.3
+TT      219.4     243.1       205.7         220.9         229.8           223.2
+FF      181.3     201.4       168.0         177.9         184.6           179.5
 ======  ========  ==========  ============  ============  ==============  ================
 
-At SS, for example, a core input may arrive at its pin up to 286.7 + 400 =
-686.7 ps after the edge at the ``clk`` pin. A core output is valid at its pin
-400 ps before the mean arrival of the next edge, at 1,286.7 - 400 =
-886.7 ps. The latest ``clk`` arrival stays
+At SS, for example, a core input may arrive at its pin up to 288.2 + 400 =
+688.2 ps after the edge at the ``clk`` pin. A core output is valid at its pin
+400 ps before the mean arrival of the next edge, at 1,288.2 - 400 =
+888.2 ps. The latest ``clk`` arrival stays
 below the insertion target of 350 ps (Capoeira-IPF specification, section
 13.3).
 
@@ -232,7 +230,7 @@ edges have passed in mode ``func``.
 ``bus_in`` is on the north edge and ``bus_out`` on the south edge. Each bit of
 ``bus_out`` lies directly below the same bit of ``bus_in``, on the same layer
 and with the same width, so the neighbours to the north and south can place
-their pins at the same offsets. In run release-1.3 the bits lie between x =
+their pins at the same offsets. In run release-1.4 the bits lie between x =
 146.457 um (bit 287) and x = 159.420 um (bit 0), 167 of them on M3 and 121 on
 M5. Each pin is listed in the Capoeira-IPF pin order, sections 4 and 5.
 
@@ -240,9 +238,10 @@ M5. Each pin is listed in the Capoeira-IPF pin order, sections 4 and 5.
 =====================
 
 The block has 16 scan chains, from ``scan_in[c]`` to ``scan_out[c]``. They are
-stitched by location after placement, so their order changes with every
-layout, and the scan chain list of the hand-off views (section 9) gives it.
-The test controls and the chains of run release-1.3 are as follows.
+stitched again after the clock tree, by leaf clock net and then by place, so
+their order changes with every layout, and the scan chain list of the
+hand-off views (section 9) gives it. The test controls and the chains of run
+release-1.4 are as follows.
 
 =========================  ====================================================
 Item                       Value
@@ -276,7 +275,7 @@ of the longest chain (Capoeira-IPF verification, section 4.2).
 The block's supply pins are its M9 straps, which run north to south over
 almost the whole height. Below them, M8 straps run east to west over the core
 and connect to the M5 straps over the rows and macros. The straps of run
-release-1.3 are as follows. The position of every M9 strap is listed in the
+release-1.4 are as follows. The position of every M9 strap is listed in the
 Capoeira-IPF pin order, section 6.
 
 =======  ===========  ==========  =======================  ====================
@@ -300,7 +299,7 @@ section 15). On the 0.064 um pitch of both layers the reserved tracks are
 0.256 um apart, the first at 0.016 um from the origin. They are the
 horizontal M6 tracks at y = 0.016 + 0.256 k um (1,026 tracks) and the
 vertical M7 tracks at x = 0.016 + 0.256 k um (684 tracks). The stacked vias
-from M5 to M8 are placed off them. The rule report of run release-1.3 found no
+from M5 to M8 are placed off them. The rule report of run release-1.4 found no
 signal or supply shape on a reserved track.
 
 8.3 IR drop and power
@@ -309,20 +308,19 @@ signal or supply shape on a reserved track.
 Static IR drop is limited to 2% per rail, and the block is flat, so the whole
 budget belongs to it. The analysis feeds each net from its M9 pins as ideal
 supplies, so the drop of the chip's grid comes on top. It runs at 0.70 V
-with the typical power of the testbench's workload run, 82.4 mW at 1.0 GHz
-and 88.1 mW at 1,100 MHz in run release-1.3, of which the macros take 57.9
+with the typical power of the testbench's workload run, 82.2 mW at 1.0 GHz
+and 87.8 mW at 1,100 MHz in run release-1.4, of which the macros take 57.9
 and 61.1 mW. The macro power is what the kit's SRAM views give (about 2.8 mW
 per macro at 1.0 GHz) plus an estimate of 3 mW for each 64x256 macro and
 1.5 mW for each 256x34 macro (24 mW for the 12 macros). The drop of run
-release-1.3 is given below, at each clock.
+release-1.4 is given below, at each clock.
 
-======  ==============  ===============  ==================
-Rail    1.0 GHz         1,100 MHz        Worst point at
-                                         1.0 GHz (um)
-======  ==============  ===============  ==================
-VDD     0.79%, 5.56 mV  0.85%, 5.93 mV   (71.643, 98.928)
-VSS     0.88%, 6.13 mV  0.93%, 6.51 mV   (71.643, 163.344)
-======  ==============  ===============  ==================
+======  ==============  ===============
+Rail    1.0 GHz         1,100 MHz
+======  ==============  ===============
+VDD     0.79%, 5.56 mV  0.84%, 5.90 mV
+VSS     0.88%, 6.13 mV  0.93%, 6.50 mV
+======  ==============  ===============
 
 9. Hand-off views
 =================
@@ -357,8 +355,8 @@ View                        Content
 The timing models carry the block's clock tree, so the chip must propagate
 ``clk`` into them. With an ideal clock the arcs are off by the clock
 arrival that each model's header gives, in the SS model of run
-release-1.3.1 a mean arrival of 277.0 ps at the registers of ``clk`` and an
-insertion of 306.6 ps. Their setup and
+release-1.4 a mean arrival of 278.5 ps at the registers of ``clk`` and an
+insertion of 308.3 ps. Their setup and
 hold arcs carry the block's derates, and their clock-to-output arcs carry
 none, so the chip applies the same cell delay derates (0.95 early and 1.05
 late) to them and no derate on checks. The models were written from the
@@ -376,8 +374,8 @@ same SPEF.
 
 In the stand-alone constraints each input and output delay names the clock
 and a reference register's clock pin whose arrival is near the mean arrival
-of section 3.2, for ``clk`` in run release-1.3.1 within 0.1 ps at SS and
-TT and 0.4 ps at FF, by the headers of the timing models. No file is
+of section 3.2, for ``clk`` in run release-1.4 within 0.1 ps at SS, 1.3 ps
+at TT and 2.2 ps at FF, by the headers of the timing models. No file is
 sourced.
 
 Three checks run with the views, and ``make handoff`` fails where one
@@ -387,9 +385,9 @@ setup, hold and clock-to-output figures) in the SS model and in flat timing
 of the routed block at SS, and passes when every figure agrees within 2.0 ps.
 The tolerance covers the model's interpolation between its load indices,
 which differ from arc to arc, and its rounding to 0.01 ps. In run
-release-1.3.1 the largest difference was 0.69 ps. The third holds the
+release-1.4 the largest difference was 0.74 ps. The third holds the
 minimum period of the SS model, written with the constraints of each mode,
-to that mode's ``clk`` period. In run release-1.3.1 it is 904.1 ps in both
+to that mode's ``clk`` period. In run release-1.4 it is 904.0 ps in both
 modes, against 1,000 ps and 909 ps.
 
 10. Speed grade of 1,100 MHz
@@ -412,10 +410,10 @@ Ports                              Clock        Share       Budget at 909 ps
                                                             to synchronizer
 =================================  ===========  ==========  ==================
 
-At SS in run release-1.3, for example, a core input may arrive at its pin up
-to 286.7 + 363.6 = 650.3 ps after the edge at the ``clk`` pin, and a core
+At SS in run release-1.4, for example, a core input may arrive at its pin up
+to 288.2 + 363.6 = 651.8 ps after the edge at the ``clk`` pin, and a core
 output is valid 363.6 ps before the mean arrival of the next edge, at
-909 + 286.7 - 363.6 = 832.1 ps. The constraints of mode ``func_1100``
+909 + 288.2 - 363.6 = 833.6 ps. The constraints of mode ``func_1100``
 (``ipf_func_1100.sdc``) hold these budgets resolved to numbers.
 
 The same layout serves both clocks, and the same timing models too. A
@@ -424,12 +422,40 @@ the period, so the chip times the block at either clock with the model of
 its corner and the constraints of its grade. The clock arrival of section
 3.2 holds at both clocks, since the tree is the same.
 
-The SS model's minimum period is 904.1 ps (run release-1.3.1), so the
-chip can keep the model's minimum period check at the grade. The views of
-release 1.3 gave 917.7 ps, because they came from the layout tool's own
-extraction, whose capacitance is 8.0% above the sign-off's.
+The SS model's minimum period is 904.0 ps (run release-1.4), so the
+chip can keep the model's minimum period check at the grade.
 
-11. Changes of release 1.3.1
+11. Changes of release 1.4
+==========================
+
+Release 1.4 lays the base out again with release 1.3's RTL, constraints,
+floorplan, pins, power grid and clock distribution, and repairs hold with
+fewer cells (Capoeira-IPF specification, section 18). The grade is closed
+again by the ECO of section 10, now with 207 flavour swaps. The function,
+ports, pins and pin order are unchanged, and the RTL is proved equal at the
+ports to that of the earlier releases.
+
+The layout holds 4,594 hold cells (HB4xp67) against 12,253, and 85,280
+cells against 92,907. The scan chains were stitched again by leaf clock
+net, so their order differs from release 1.3's, while their ports, lengths
+and polarities are the same, and the chip must take the new chain list. The
+weakest hold at FF is now +5.6 ps, against +1.7 ps. The figures that the
+chip uses changed as follows.
+
+===================================  ===============  ===============
+Figure                               release 1.4      release 1.3.1
+===================================  ===============  ===============
+SS model, minimum period             904.0 ps         904.1 ps
+mean ``clk`` arrival, SS header      278.5 ps         277.0 ps
+``clk`` insertion, SS header         308.3 ps         306.6 ps
+``clk`` mean arrival, sign-off, SS   288.2 ps         286.7 ps
+hold at FF, worst                    +5.6 ps          +1.7 ps
+power at TT, 1.0 GHz / 1,100 MHz     82.2 / 87.8 mW   82.4 / 88.1 mW
+===================================  ===============  ===============
+
+The chip should re-time against the new models, SPEF and constraints.
+
+12. Changes of release 1.3.1
 ============================
 
 Release 1.3.1 keeps the layout of release 1.3, rebuilt byte for byte, and
@@ -453,7 +479,7 @@ The clock arrives about 4.5 ps later at every corner in the new extraction,
 so the arrivals of section 3.2 and the models' headers moved by as much,
 and the reference registers of the stand-alone constraints changed.
 
-12. Changes of release 1.3
+13. Changes of release 1.3
 ==========================
 
 Release 1.3 changes the flavour of 125 cells from LVT to SLVT on the routed
@@ -462,7 +488,7 @@ the 1,100 MHz grade (Capoeira-IPF specification, section 17.2). No cell
 moved, no wire changed, and the function, ports, RTL, outline and clock tree
 are those of release 1.2.
 
-12.1 Pins and clock arrival
+13.1 Pins and clock arrival
 ---------------------------
 
 The pins did not move, and the pin order generated from the final layout of
@@ -470,7 +496,7 @@ run release-1.3 equals that of release 1.2. The clock tree is unchanged, so
 the clock arrivals of section 3.2 and the insertion of each model's header
 are those of release 1.2.
 
-12.2 Timing models
+13.2 Timing models
 ------------------
 
 Nearly all the swapped cells lie on internal paths. Against models written
@@ -480,7 +506,7 @@ sooner at SS, the more the larger its load. The SS model's minimum period
 fell from 934.2 to 917.7 ps.
 The chip should re-time against the new views.
 
-12.3 Power and IR drop
+13.3 Power and IR drop
 ----------------------
 
 The sign-off measures power at the grade with the workload at 909 ps. The
@@ -497,7 +523,7 @@ leakage power        1.72 mW                 1.73 mW
 worst drop           0.88% (6.13 mV)         0.93% (6.51 mV)
 ===================  ======================  ==============================
 
-13. Changes of release 1.2
+14. Changes of release 1.2
 ==========================
 
 Release 1.2 changes the block's clock distribution alone: an H-tree built by
@@ -506,14 +532,14 @@ gates copied in layout so that each copy drives its flops directly
 (Capoeira-IPF specification, section 14.5). Its function, ports, protocols,
 RTL and outline are those of release 1.1.
 
-13.1 Pins
+14.1 Pins
 ---------
 
 The pins did not move. The pin order was generated again from the final
 layout of run release-1.2 and equals that of release 1.1 in every pin's
 layer, offset and width, and in every strap.
 
-13.2 Clock arrival and timing models
+14.2 Clock arrival and timing models
 ------------------------------------
 
 The clock now reaches the registers earlier and over a narrower range, so
@@ -536,7 +562,7 @@ Figure at SS                           Run release-1.1  Run release-1.2
 The reference registers of the stand-alone constraints changed with the
 layout.
 
-13.3 Power and IR drop
+14.3 Power and IR drop
 ----------------------
 
 The gate copies and the local trees' buffers toggle with the clock, so the
@@ -553,7 +579,7 @@ VDD drop             0.79% (5.55 mV)  0.79% (5.56 mV)
 VSS drop             0.88% (6.13 mV)  0.88% (6.13 mV)
 ===================  ===============  ===============
 
-14. Changes of release 1.1
+15. Changes of release 1.1
 ==========================
 
 Release 1.1 adds clock gates on the held registers and has a smaller outline.
@@ -562,7 +588,7 @@ proven equal to that of release 1.0 at the ports in every cycle
 (Capoeira-IPF verification, section 6). A chip that holds release 1.0 must
 take the new outline, pins, timing models and power below.
 
-14.1 Outline and pins
+15.1 Outline and pins
 ---------------------
 
 The pin order was regenerated for the new outline, so every pin of every
@@ -593,7 +619,7 @@ M8 straps, VDD / VSS          52 / 53                     51 / 51
 The M9 straps keep their x offsets, and only their length follows the new
 height.
 
-14.2 Timing models
+15.2 Timing models
 ------------------
 
 The Liberty views, parasitics and stand-alone constraints of the hand-off are
@@ -614,7 +640,7 @@ Figure at SS                           Run release-1.0  Run release-1.1
 The reference registers of the stand-alone constraints changed with the
 layout. The budgets of section 3.1 are unchanged.
 
-14.3 Power and IR drop
+15.3 Power and IR drop
 ----------------------
 
 The clock gates stop the clocks of the held registers, which lowers the
@@ -635,7 +661,7 @@ The drop rose although the power fell, and its worst points of run
 release-1.1 are on the supply pins of the index SRAMs. Both rails stay
 below the 2% limit of section 8.3.
 
-15. Figures that rest on typical SRAM views
+16. Figures that rest on typical SRAM views
 ===========================================
 
 The kit gives the SRAM macros a typical view only, so every figure that
