@@ -1674,6 +1674,30 @@ other data       17.0 ps        17.0 ps         flop D pins, clock gate enables,
                                                 output ports
 ===============  =============  ==============  ======================================
 
+Record hold-4 measured the error again on the base of release 1.4 (run
+release-1.4), by the same rule as release 1.3's figures above: the placement
+estimate at the clock tree step and the global-route estimate with the
+fitted figures at global routing, each percentile taken at the nearest
+rank. The hold passes of release 1.4 left far fewer
+endpoints under 20 ps at sign-off: 12,431 scan inputs, 200 other data inputs
+and no SRAM input, whose tightest pin keeps +20.65 ps at FF. The error fell
+in every class that has a sample, and the margins in force cover it. The
+SRAM margins cannot be checked on this base and rest on release 1.3's error.
+The table gives p95 / p99 in ps, with the margin less the hold target of
++5.0 ps, against the 95th percentile at the clock tree step and the 99th at
+global routing.
+
+===============  ==============  ============  ============  ==============  ==============
+Class            Step            Release 1.3   Release 1.4   Margin - 5.0    Covered
+===============  ==============  ============  ============  ==============  ==============
+scan inputs      clock tree      1.9 / 3.3     1.2 / 2.2     2.0 ps          yes
+scan inputs      global routing  1.9 / 3.2     1.4 / 2.4     3.5 ps          yes
+SRAM inputs      clock tree      11.7 / 15.9   no endpoint   12.0 ps         not measurable
+SRAM inputs      global routing  8.0 / 13.5    no endpoint   13.5 ps         not measurable
+other data       clock tree      12.0 / 18.9   6.3 / 10.1    12.0 ps         yes
+other data       global routing  9.5 / 11.5    3.5 / 5.7     12.0 ps         yes
+===============  ==============  ============  ============  ==============  ==============
+
 Until release 1.3 the repair also saw minimum input delays of -10 ps on the
 scan, core, cache, bus and ``clk_phase`` inputs, which made up for the
 estimate's error at those ports. They are dropped, since the error of the
