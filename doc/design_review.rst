@@ -981,3 +981,162 @@ findings are cases 69 to 77, and the first layout of the release 1.4 flow
        reason (section 18.2).
      - the routed check at FF; hold at the inputs in the sign-off
 
+
+8. Review of release 1.5
+========================
+
+Release 1.5 adds the derivative ``ipf_compact``, the netlist of ``ipf`` on
+an outline sized for 60% utilization (specification, section 19). The plan
+was reviewed by one reader with the requirements, the plan and the released
+specification, who worked the derivative's budgets by reading. Its findings
+are cases 78 to 82. Section 19 of the specification was then reviewed by
+another reader with the requirements and the specification alone, before
+the derivative's scripts were committed. Its findings are cases 83 on, and
+the first layouts of the derivative (record compact-1) gave the figures
+that some of the fixes cite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 78
+     - The requirements' starting utilization of 52% and the outline fixed
+       at release 1.1's freeze are targets of the block, and the floorplan
+       and scan check holds the netlist's share to at most 52.5%, the first
+       placement to at most 54.5% and the core to 960 rows. The derivative
+       at 60% (23,215 um2 over 38,583 um2, 891 rows) fails all three, and a
+       table of 60% against 52% reads as a relaxed target.
+     - high
+     - 52% and the frozen outline stay the targets of ``ipf``, unchanged and
+       checked. The derivative's 60% and outline are its own targets,
+       stated as such (section 19.1), and the floorplan and scan check
+       takes the utilization, the allowance and the row count from the
+       level's settings.
+     - the floorplan and scan check of both levels in CI, and ``make
+       check-floorplan-targets`` (the derivative against the targets of
+       ``ipf``, which must fail, also in CI)
+   * - 79
+     - The generator estimates 8 taps a row and keeps the row count nearest
+       the target, so 23,215.4 um2 gives 891 rows of 2,970 sites and a die
+       of 162.54 x 243.81 um, not 894 rows of 2,980. The first placement
+       adds about 1,060 um2 (record place-3), 2.75 points of this core,
+       over an allowance of 2.5 points.
+     - medium
+     - The outline is the generator's (section 19.1), and the allowance is
+       stated as 1,100 um2, 2.85 points of this core.
+     - the derivative's floorplan and scan check at its first placement
+       (62.2% in record compact-1, at most 62.85%)
+   * - 80
+     - Overflow 0 at global routing is stricter than any layout of the base
+       since run signoff-7 (1 edge at release 1.4), with 14% less die area
+       for the same cells. The returns cross over the line cache pair on
+       the horizontal layers, and M7 is vertical. There the horizontal
+       supply falls from about 1,877 to 1,682 tracks for the same nets.
+     - medium
+     - Global routing runs without any allowance for congestion, as on
+       ``ipf``, with its edges over capacity reported against release
+       1.4's. ``make congestion`` counts the horizontal supply at a cut
+       through the pair, less the via pads, against the nets that cross it,
+       and draws the map before detailed routing (section 19.6).
+     - the derivative's congestion report and map in the release record;
+       DRC 0 after detailed routing
+   * - 81
+     - A power guard is the last release's figure plus three times the
+       0.3 mW spread. 25.42 mW is release 1.3's figure plus 0.9 mW, so it
+       lets a rise of 1.13 mW over release 1.4's 24.29 mW pass.
+     - low
+     - Logic power at most 25.19 mW (section 19.7, and a goal of the
+       derivative's sign-off configuration). Clock power stays at 10.14 mW,
+       below release 1.4's 9.265 mW plus 0.9 mW.
+     - the release record's power table against release 1.4
+   * - 82
+     - 12.85 um leaves 11.85 um of pin span, 575 to 577 slots on M3 and M5
+       by the column's offset, where 288 pins on every other track need
+       576. Widths in proportion to the area that placement left in each
+       column's x-range repeat the old ratio, since placement is not
+       fenced.
+     - low
+     - The bus column keeps the generator's floor of 13.04 um. The other
+       columns share the rest by the area of their own units' cells, with
+       padding and the hold and repair cells of release 1.4 (section 19.2,
+       ``scripts/column_areas.py``).
+     - the generator's report of the derivative's columns; the placed
+       density by column in the release record
+   * - 83
+     - Section 18.4 takes the scan margin as the smallest, but the
+       derivative's margins at global routing are 11.0 ps for scan inputs
+       and 10.0 ps for other data. A last pass at the scan margin repairs
+       the data class to 11.0 ps, and a last pass at the smallest leaves the
+       failing scan link of the first layout at 10.0 - 5.9 = 4.1 ps.
+     - medium
+     - The passes run from the largest margin down with the classes below
+       switched off, so the scan pass at 11.0 ps runs with the D and enable
+       checks off and the last pass at 10.0 ps times every check; the order
+       is stated for the derivative (section 19.5).
+     - the passes' log at global routing; hold at FF at the derivative's
+       sign-off
+   * - 84
+     - The failing scan link lost 2.8 ps to the global-route estimate and
+       3.1 ps after the last pass. A margin of 11.0 ps covers the 5.9 ps by
+       0.1 ps, so a link with the same drift and the sample's worst error
+       of 5.6 ps would end at 2.3 ps.
+     - medium
+     - The margin is the target plus the largest error of the sample
+       (section 19.5), and the derivative's second layout is judged by the
+       clock check at FF, which fails under +5.0 ps. No further margin is
+       added without a measured case.
+     - the clock check and the sign-off's hold at FF in every mode
+       (record compact-1)
+   * - 85
+     - "Die at most 39,900 um2" does not fix the outline: 894 rows of 2,980
+       sites give 163.08 x 244.62 um, 39,892.6 um2, which passes at 59.8%.
+       Section 19.7 also left out the 60% and the 1,100 um2 that section
+       19.1 calls targets.
+     - medium
+     - The derivative's sign-off configuration bounds the die's width and
+       height to the generator's outline, and the floorplan and scan check
+       holds the 891 rows, the utilization and the allowance (section
+       19.7).
+     - the sign-off's goals; the floorplan and scan check in CI
+   * - 86
+     - The global routing target has no limit, and section 18.4 stops the
+       step on overflow, so an edge count cannot be both a target and a
+       stop.
+     - medium
+     - The target is no overflow, on which the router stops. The edges over
+       the adjusted capacity that keep free tracks are reported against
+       release 1.4's one (section 19.7).
+     - the router's log and ``make congestion`` in the release record
+   * - 87
+     - Leakage, a target of section 18.8, is dropped, the open clock power
+       target of 7.0 mW appears only as the 10.14 mW guard, and several
+       targets name no measure.
+     - low
+     - Each target names its check, the 7.0 mW target is stated as open at
+       both levels, and leakage is reported against release 1.4's without a
+       target (section 19.7).
+     - the release record's table of the two levels
+   * - 88
+     - The passes keep the grade's setup margin of 96 ps, though the
+       derivative is timed at 1.0 GHz only, so an endpoint with 120 ps of
+       setup and a hold miss is refused a hold cell.
+     - low
+     - None. The margin is kept, so that the derivative keeps the room
+       that a grade by the ECO would take (section 19.5). The clock check
+       and the sign-off show any hold miss that it leaves.
+     - hold at FF at the derivative's sign-off
+   * - 89
+     - Slips: a die area of 39,629.9 um2 for 39,628.9 um2, a bus column
+       share by area of 0.5 um for 2.1 um, a reference to section 8 for the
+       power grid, nine bus flops a row in 13.04 um where eight fit, and
+       widths that sum 0.03 um short of the core.
+     - low
+     - Corrected. The strap widths and pitches are stated in section 15,
+       and section 19.2 says that the index and SRAM columns start on a site
+       and the cache strip ends at the core's edge.
+     - the generator's report of the derivative's columns

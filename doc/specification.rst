@@ -1357,7 +1357,18 @@ reserved tracks    every fourth M6 and M7 track, counted from the block origin
 Signals and clocks use M1 to M7, outside the reserved tracks. Power uses the
 M1 and M2 rails, M5 straps over the rows and the macros, and M8 and M9 straps.
 The stacked vias from M5 to M8 are placed off the reserved tracks. The block's
-supply pins are its M9 straps.
+supply pins are its M9 straps. The straps are placed from the core by the
+rules below, in steps of the mesh (four M6 tracks, 0.256 um). A VDD and VSS
+strap form a pair, and each M5 and M8 strap is centred between two mesh
+tracks.
+
+=====  ========  ============================  ================================
+Layer  Width     Pair spacing (centres)        Pitch of the pairs
+=====  ========  ============================  ================================
+M5     0.216 um  2 steps (0.512 um)            21 steps (5.376 um)
+M8     1.500 um  10 steps (2.560 um)           20 steps (5.120 um)
+M9     1.600 um  11 steps (2.816 um)           80 steps (20.480 um)
+=====  ========  ============================  ================================
 
 The nets of the top distribution, from the root buffer to the taps
 (section 14.5), carry a double-spacing rule, which they keep through
@@ -1839,3 +1850,262 @@ RTL, outline, pins, pin order             unchanged (the release-equivalence
 
 The power guards are release 1.3's figures plus three times the 0.3 mW
 seen between two layouts of one netlist (the design review, case 67).
+
+19. Derivative ipf_compact of release 1.5
+=========================================
+
+Release 1.4 (run release-1.4) is signed off at ``ipf`` and ``ipf_1100`` on
+the outline of release 1.1's freeze, sized for 52% utilization. Its placed
+design holds 85,280 cells of 15,431.1 um2 beside 9,224.9 um2 of macros, and
+the chip carries 32 copies. Release 1.5 adds a derivative level,
+``ipf_compact``, with the RTL, netlist, constraints, modes, pins and port
+budgets of ``ipf`` on an outline sized for 60% utilization, laid out by the
+same scripts. A settings file of its own (``flow/config_ipf_compact.mk``)
+gives its outline, column weights and hold margins, and ``LEVEL`` selects
+the level of a layout rule. Levels ``ipf`` and ``ipf_1100`` stay as
+released, and make rebuilds their final layouts byte-equal to run
+release-1.4's. The derivative is timed at 1.0 GHz only, since the grade's
+ECO on it would be a job of its own.
+
+19.1 Outline
+------------
+
+The requirements' starting utilization of 52% and the outline fixed at
+release 1.1's freeze (section 14.1) remain the targets of ``ipf``, and its
+floorplan and scan check holds them. The derivative's 60% and its outline
+are its own targets, which its floorplan and scan check holds in the same
+way. The generator derives the outline by the rules of section 14.1 from the
+netlist of the freeze, at 60% instead of 52%, and the row count is then
+fixed.
+
+=====================================  ================================  ================================
+Quantity                               ``ipf_compact``                   ``ipf``
+=====================================  ================================  ================================
+standard cells with scan flops         13,782.7 um2                      13,782.7 um2
+taps (the generator's estimate)        7,128 cells, 8 a row              7,680 cells, 8 a row
+cells, taps and macros                 23,215.4 um2                      23,231.5 um2
+core                                   160.380 x 240.570 um (891 rows    172.800 x 259.200 um (960
+                                       of 2,970 sites)                   rows of 3,200 sites)
+utilization                            60.2%                             51.9%
+die                                    162.540 x 243.810 um              174.960 x 262.440 um
+die area                               39,628.9 um2 (13.7% less)         45,916.5 um2
+first placement allowance              1,100 um2, 2.85 points            2.5 points (1,120 um2)
+=====================================  ================================  ================================
+
+The first global placement adds port buffers and the buffer trees of
+high-fanout nets, about 1,060 um2 on the base (record place-3). Stated as
+points of the core, the base's allowance of 2.5 points would admit only
+965 um2 in the smaller core, so the derivative's allowance is stated as
+1,100 um2. The floorplan and scan check takes the utilization, the share of
+the netlist at the derivation, the allowance and the row count from the
+level's settings. Given the settings of ``ipf`` it must fail on the
+derivative's layout (``make check-floorplan-targets``).
+
+19.2 Columns
+------------
+
+The seven columns keep their order and contents (section 14.2). The macro
+columns keep their widths. The five standard-cell columns share the rest by
+the area of the cells of the units assigned to each, so that every column is
+at one density. The area is taken from release 1.4's final layout by
+``scripts/column_areas.py``. A cell named by its unit takes its unit's
+column, and every other cell (synthesized logic, repair buffers, hold cells)
+takes the most common column of the cells and ports on its nets. Each cell
+counts its padding of section 15, clock gates count in their units, and
+the clock tree's 467 cells are left out. The area that placement left in
+each column's x-range is not the measure, since placement is not fenced
+(the bus column held 3,226 clock pins beside its own 576 flops, run
+clock-1).
+
+==============  ===========  ============  ==========  ===========  =========
+Column          Cells um2    Padding um2   Hold cells  Total um2    Width um
+==============  ===========  ============  ==========  ===========  =========
+core bands      8,796.7      822.6         1,894       9,619.3      52.40
+index banks     macros                                              21.86
+line channel    1,079.7      100.7         509         1,180.4      8.43
+SRAM column     macros                                              33.25
+write channel   3,726.6      372.0         222         4,098.6      24.33
+bus column      332.8        16.8          409         349.6        13.04
+cache strip     1,226.8      71.6          1,560       1,298.5      7.04
+==============  ===========  ============  ==========  ===========  =========
+
+The SRAM column's 2 um halos lie in the line and write channels, so those
+two columns share the span beside the halos and then take their halo back.
+Two floors apply. The bus column keeps the generator's floor of 13.04 um,
+288 pins on every other M3 and M5 track with 0.5 um at each side and four M5
+pitches, which its area alone (2.1 um) would not give. Its 576 padded scan
+flops of 1.35 um and 0.108 um of padding fit eight to a row of 13.04 um, 36
+rows (9.7 um) a stage. The line channel
+keeps at least 8.10 um, the SRAM halo and one M5 strap pitch and a strap
+pair's width (5.376 and 0.728 um, section 15), so that it always holds a whole VDD and
+VSS pair whose vias reach M8. A channel of 6.72 um, the area's share
+without the halo correction, held one strap of a pair only, and the grid
+generator then added a strap of its own in the middle of the channel, whose
+M6 and M7 via pads lay on 90 mesh track positions (the second layout of
+record compact-1). The
+widths by area leave the cache strip 7.04 um, against 13.95 um on ``ipf``,
+since most of its cells are the 1,098 port registers and their buffers.
+The index and SRAM columns start on a site, and the cache strip ends at the
+core's east edge, which takes up the rounding.
+
+19.3 Macros, pins and power grid
+--------------------------------
+
+The macros, their orientations, halos and pin sides, and the pins' edges,
+layers and order are those of sections 14.3 and 14.4, placed by the same
+rules from the derivative's core. The index pairs are centred in bands of
+60.14 um, which leaves 9.1 um above and below each pair. In the SRAM
+column the three channels between the four macros are 18.0, 18.0 and 15.8
+um once the macros are snapped to rows whose M4 tracks meet their pins. The
+east edge holds its 1,098 pins at 0.217 um on average, 0.192 um at least,
+one pin a track. The pin order of the derivative is written for both
+neighbours beside that of ``ipf``. The power grid keeps its straps, widths
+and pitches (section 15), placed from the derivative's core, and the chip's
+mesh tracks are reserved by the same rule from the block origin.
+
+19.4 Clock distribution
+-----------------------
+
+The top distribution of section 14.5 is derived from the derivative's core
+by query. The halving gives the following lengths.
+
+==================================  ===============  ===============
+Length                              ``ipf_compact``  ``ipf``
+==================================  ===============  ===============
+pin to the centre                   80.2 um          86.4 um
+centre to a level-3 junction        130.3 um         140.4 um
+last branch to a tap                20.0 um          21.6 um
+pin to the farthest register        280.7 um         302.4 um
+region of a tap                     40.1 x 60.1 um   43.2 x 64.8 um
+==================================  ===============  ===============
+
+The trunk is 7% shorter and each region 14% smaller, with the same registers
+in them, so a local tree meets more clock pins per area. The stage budget of
+section 14.5 is kept: 190 ps from the pin to a tap, 130 ps from a tap to the
+latest register, an insertion of at most 320 ps and a skew of at most 50 ps
+at SS. The fourth layout of record compact-1 gave an insertion of 308.2 ps
+and a skew of 48.6 ps at SS, which keeps 1.4 ps to the skew target.
+
+19.5 Hold margins
+-----------------
+
+The derivative is repaired by the passes of section 18.4, with margins
+derived from the estimates' error measured on its own first layout, since
+density moves the estimates. The third layout of record compact-1, the
+first on the final floorplan, was repaired with the base's margins and
+measured with ``make hold-correlation`` and ``LEVEL=ipf_compact``. The error at FF in ps, over the endpoints under 20 ps at
+sign-off, is given below.
+
+===============  ======  ==================  =======================
+Class            Sample  Clock tree p95/p99  Global routing p99/worst
+===============  ======  ==================  =======================
+scan inputs      12,596  1.2 / 2.2           2.3 / 5.6
+SRAM inputs      2       3.5 / 3.5           8.6 / 8.6
+other data       154     4.5 / 18.4          3.8 / 4.9
+===============  ======  ==================  =======================
+
+Every margin of the base covered its class's percentile, yet one scan
+input ended at +2.7 ps at sign-off. It is the scan input of a prefetch
+queue register of core 1, whose link comes from a core port register of
+core 3. The passes at global routing left it at +8.6 ps on their own
+estimate, and the global-route estimate of the finished layout read +5.5
+ps. At the clock tree step the margin stays the target plus the 95th
+percentile, since the passes at global routing repair what is left. At
+global routing the derivative takes the target plus the largest error of
+the sample, not its 99th percentile, so that such a link is covered. The
+SRAM class keeps the base's margins, since two pins are no sample. The
+passes run from the largest margin down, each with the checks of the classes
+below it switched off, as in section 18.4. At global routing the scan class
+now comes before the data class: a pass at 18.5 ps for the SRAM inputs, one
+at 11.0 ps with the flops' D and the gates' enable checks off, and a last
+one at 10.0 ps on every check, which leaves the scan inputs at 11.0 ps on
+the passes' estimate. The setup margin of the passes stays at 96 ps, so that
+the derivative keeps the room that a grade by the ECO of section 17.2 would
+take, though this release times it at 1.0 GHz only.
+
+===============  =============  ==============
+Class            Clock tree     Global routing
+===============  =============  ==============
+scan inputs      6.5 ps         11.0 ps
+SRAM inputs      17.0 ps        18.5 ps
+other data       9.5 ps         10.0 ps
+===============  =============  ==============
+
+19.6 Crossing over the line cache pair
+--------------------------------------
+
+The cache returns run west on the horizontal layers (M2, M4 and M6; M7 is
+vertical). Over the line cache pair the macros block M1 to M4, so the
+horizontal supply at a cut through the pair is M6 over both macros, less
+the reserved tracks, and M4 and M6 in the channel between them. The via
+pads of the M5 to M8 stacks take M6 tracks along the macros' width.
+
+==================================  ===============  ===============
+Supply at the cut, tracks           ``ipf_compact``  ``ipf``
+==================================  ===============  ===============
+M6 over the two macros, free        1,097            1,096
+M6 in the channel                   211              262
+M4 in the channel                   375              465
+total                               1,683            1,823
+less the via pads along the macros  1,520            1,642
+==================================  ===============  ===============
+
+The base's channel is 22.3 um wide at the cut, not 24.0 um. The demand is
+set by the nets, not the outline: 836 nets cross the cut on the global
+routes of the fourth layout of record compact-1, 507 of them cache return
+nets, against 879 and 482 on ``ipf`` (run release-1.4). They use at most
+59% of the free M6 tracks over the lower macro, 65% with the via pads
+taken out. Global routing runs without any allowance for
+congestion, as on ``ipf``, and its edges over capacity are reported against
+release 1.4's one. ``make congestion`` writes the supply table and the
+congestion map of the global routes before detailed routing.
+
+19.7 Targets
+------------
+
+The targets of ``ipf_compact`` are given below with the check that measures
+each. Those of ``ipf`` and ``ipf_1100`` are those of section 18.8 and stay
+met by the released layouts. The outline is held exactly: the derivative's
+sign-off configuration bounds the die's width and height to the
+generator's outline as well as the locked area and aspect, and its
+floorplan and scan check holds the core to 891 rows.
+
+========================================  =============================  ================================
+Target                                    Value                          Measured by
+========================================  =============================  ================================
+sign-off                                  SIGNOFF PASS, every project    the sign-off command, the own
+                                          check passing, DRC 0           checks of ``make signoff``
+outline                                   die 162.540 x 243.810 um,      the sign-off's goals; the
+                                          at most 39,900 um2, 1.5 times  floorplan and scan check
+                                          taller than wide; core of 891
+                                          rows
+utilization                               netlist at most 60.5%, first   the floorplan and scan check
+                                          placement at most 60% plus
+                                          1,100 um2 (62.85%)
+global routing                            no overflow: the router stops  the router's log; ``make
+                                          on an edge over its capacity.  congestion``
+                                          Edges over the adjusted
+                                          capacity, with free tracks
+                                          left, reported against
+                                          release 1.4's one
+setup WNS at SS                           at least 0 in ``func``         the sign-off
+hold WNS at FF                            at least +5.0 ps in every      the sign-off; the clock check
+                                          mode
+clock insertion and skew, ``clk``, SS     320 ps and 50 ps               the clock check
+hold cells                                at most 6,000, of which at     ``scripts/hold_correlation.py
+                                          most 1,000 end only at scan    buffers`` (``make
+                                          inputs, and at most 498.0 um2  hold-picture``)
+standard-cell area                        at most 15,894 um2, 3% over    the sign-off's cell area
+                                          release 1.4's
+logic power at TT                         at most 25.19 mW at 1.0 GHz    the sign-off's goal
+clock power at TT                         at most 10.14 mW               ``make clock-power``
+SLVT share                                at most 32% of cells           the sign-off; the cell report
+IR drop                                   within 2% per rail             the sign-off
+rule report                               clean                          ``make checks``
+========================================  =============================  ================================
+
+The logic power guard is release 1.4's 24.29 mW plus three times the 0.3 mW
+seen between two layouts of one netlist. The clock power guard stays at
+10.14 mW, below release 1.4's 9.265 mW plus 0.9 mW. The block's clock power
+target of 7.0 mW stays open at both levels (section 13.5), and leakage at
+TT is reported against release 1.4's without a target.
