@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile : build rules of level ipf
+# Makefile : build rules of level ipf and its derivative
 # =============================================================================
 
 SHELL       := bash
@@ -14,6 +14,27 @@ SHELL       := bash
 # Every rule names it by the relative path build/.
 BUILD_CACHE ?= /var/cache/ipf-build
 $(shell mkdir -p $(BUILD_CACHE) && { test -e build || ln -s $(BUILD_CACHE) build; })
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+
+# Level ipf and its derivative ipf_compact are laid out by the same scripts
+# from the same netlist. The derivative differs only in the settings of
+# flow/config_ipf_compact.mk, its build folder and its stamps. LEVEL selects
+# the level of a layout rule, and make signoff builds both.
+LEVELS := ipf ipf_compact
+LEVEL  ?= ipf
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+export IPF_LEVEL := $(LEVEL)
+
+LEVEL_SETTINGS := $(if $(filter ipf,$(LEVEL)),,flow/config_$(LEVEL).mk)
+STAMP_LEVEL    := $(if $(filter ipf,$(LEVEL)),,$(LEVEL)/)
+LAYOUT         ?= $(if $(filter ipf,$(LEVEL)),build/layout,build/compact)
+SCAN_DIR       ?= $(if $(filter ipf,$(LEVEL)),build/scan,$(LAYOUT)/scan)
+PICTURE_SUFFIX := $(if $(filter ipf,$(LEVEL)),,_compact)
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -47,14 +68,17 @@ stamp = $(shell scripts/stamp.sh build/stamps/$(1).stamp '$(3)' $(2))
 # -----------------------------------------------------------------------------
 
 # CI runs the sign-off checks of the RTL and bench and the lock check of the
-# 1,100 MHz grade, then the flow to the first placement with its gate, the
-# comparison of that netlist with the RTL, the early sign-off check and the
-# floorplan check, in this order. Each step is
-# timed into build/ci/steps.txt, and the first failure ends the run.
+# 1,100 MHz grade, then for each level the flow to the first placement with
+# its gate and the comparison of that netlist with the RTL, the early
+# sign-off checks of both levels side by side, each level's floorplan check,
+# and last the derivative's first placement against the floorplan targets
+# of level ipf, which must fail. Each step is timed into build/ci/steps.txt,
+# and the first failure ends the run.
 CI_CHECKS  ?= lock,design,bench,coverage,mutants
 CI_CPUS    ?= 4-7
 CI_THREADS ?= 4
-CI_STEPS   := signoff grade synthesis placement gate equivalence early floorplan
+CI_STEPS   := signoff grade synthesis placement gate equivalence compact-placement compact-gate \
+              compact-equivalence early floorplan compact-floorplan compact-targets
 CI_PINNING := SYNTH_CPUS=$(CI_CPUS) SYNTH_THREADS=$(CI_THREADS) PLACE_CPUS=$(CI_CPUS) PLACE_THREADS=$(CI_THREADS) \
               EQUIV_CPUS=$(CI_CPUS) EQUIV_THREADS=$(CI_THREADS)
 SIGNOFF    := taskset -c $(CI_CPUS) signoff run signoff/ipf.toml -j $(CI_THREADS)
@@ -93,12 +117,40 @@ ci-gate: gate
 ci-equivalence: equivalence
 
 # The early check must pass every item that it runs.
-ci-early: global-place
-	$(SIGNOFF) --early $(LAYOUT_RESULT)/3_3_place_gp.def --out build/signoff-early | tee build/ci/early.log
-	tail -n 1 build/ci/early.log | grep -q '^SIGNOFF PARTIAL'
-	! grep -q -i '^ *fail' build/ci/early.log
+.PHONY: early-check
+ci-early:
+	status=0; \
+	$(MAKE) --no-print-directory early-check & base=$$!; \
+	$(MAKE) --no-print-directory LEVEL=ipf_compact early-check & compact=$$!; \
+	wait $$base || status=1; \
+	wait $$compact || status=1; \
+	exit $$status
+
+early-check: global-place
+	taskset -c $(CI_CPUS) signoff run signoff/$(LEVEL).toml -j $(CI_THREADS) --early $(LAYOUT_RESULT)/3_3_place_gp.def \
+	    --out build/signoff-early-$(LEVEL) | tee build/ci/early-$(LEVEL).log
+	tail -n 1 build/ci/early-$(LEVEL).log | grep -q '^SIGNOFF PARTIAL'
+	! grep -q -i '^ *fail' build/ci/early-$(LEVEL).log
 
 ci-floorplan: check-floorplan-global
+
+# The derivative's steps run the same rules with LEVEL=ipf_compact.
+CI_COMPACT := $(MAKE) --no-print-directory LEVEL=ipf_compact
+
+ci-compact-placement:
+	$(CI_COMPACT) global-place
+
+ci-compact-gate:
+	$(CI_COMPACT) gate
+
+ci-compact-equivalence:
+	$(CI_COMPACT) equivalence
+
+ci-compact-floorplan:
+	$(CI_COMPACT) check-floorplan-global
+
+ci-compact-targets:
+	$(CI_COMPACT) check-floorplan-targets
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -116,12 +168,12 @@ lint: $(BENCH_CELLS)
 
 # The pin order tables are written from a final layout and cite the run that
 # made it, so LAYOUT_RUN must name that run.
-PIN_ORDER_DEF ?= build/layout/final.def
+PIN_ORDER_DEF ?= $(LAYOUT)/final.def
 
 .PHONY: pin-order
 pin-order: $(PIN_ORDER_DEF)
 	@test -n "$(LAYOUT_RUN)" || { echo "pin-order: name the layout run, make pin-order LAYOUT_RUN=NAME"; exit 1; }
-	python3 flow/pin_order.py $(PIN_ORDER_DEF) $(LAYOUT_RUN) doc/pin_order.rst
+	python3 flow/pin_order.py $(PIN_ORDER_DEF) $(LAYOUT_RUN) doc/pin_order$(PICTURE_SUFFIX).rst
 
 # -----------------------------------------------------------------------------
 # Housekeeping
@@ -143,7 +195,8 @@ help:
 	@echo "make xcheck    four-state reset run: no unknown control output after reset"
 	@echo "make signoff   every stage to GDS, then sign-off and the own checks"
 	@echo "make ci        run the CI steps (CI_CHECKS names the sign-off checks)"
-	@echo "make pin-order pin tables of build/layout/final.def (LAYOUT_RUN names its run)"
+	@echo "make pin-order pin tables of the level's final layout (LAYOUT_RUN names its run)"
+	@echo "LEVEL=ipf_compact  the derivative's layout in build/compact (make signoff builds it too)"
 	@echo "make clean     empty the build folder"
 
 clean:

@@ -60,11 +60,12 @@ def main():
     # Utilization: cells, taps and macros over the core
     # The core is the one sized at RTL freeze, so the starting utilization
     # of a later netlist is bounded from above and given with the freeze's.
+    settings = check_floorplan.floorplan.level_settings()
     netlist_share = utilization(start, start.masters)
-    limit = check_floorplan.UTILIZATION + check_floorplan.TOLERANCE
+    limit = 100 * float(settings["IPF_UTILIZATION"]) + check_floorplan.TOLERANCE
     check(netlist_share <= limit, "starting utilization, netlist with scan flops",
           f"{netlist_share:.1f} % in the frozen core (at most {limit:.1f}, "
-          f"{check_floorplan.FROZEN_SHARE} at RTL freeze)")
+          f"{settings['IPF_FROZEN_SHARE']} at the outline's derivation)")
     lines.append(f"      {'final utilization':46s} {utilization(final, final.masters):.1f} %")
 
     # Outline

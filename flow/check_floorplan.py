@@ -28,10 +28,11 @@ import floorplan  # noqa: E402
 # Targets (Capoeira-IPF specification, sections 7 and 8)
 # =============================================================================
 
-UTILIZATION   = 52.0    # percent of the core, cells, taps and macros
+# The utilization, the share of the frozen netlist, the first placement's
+# allowance and the row count are the level's own (IPF_UTILIZATION,
+# IPF_FROZEN_SHARE, IPF_PLACEMENT_ADD in points or IPF_PLACEMENT_ADD_UM2,
+# IPF_CORE_ROWS).
 TOLERANCE     = 0.5     # percentage points, netlist with scan flops
-FROZEN_SHARE  = 51.7    # percent, the frozen netlist in the frozen core
-PLACEMENT_ADD = 2.5     # percentage points that placement buffers may add
 ASPECT        = 1.5     # core and outline, height over width
 HALO          = 2000    # nm, no cell this close to a macro
 CHANNEL       = 8000    # nm, between macros not paired back to back
@@ -203,7 +204,8 @@ def main():
     paths = arguments[1:] + arguments[2:] if global_only else arguments
     if len(paths) != 3 or "--global" in paths:
         sys.exit(__doc__)
-    settings = floorplan.read_settings(floorplan.FLOW_DIR / "config.mk")
+    settings = floorplan.level_settings()
+    print(f"level {settings['IPF_LEVEL']}")
     lefs = [floorplan.PLATFORM_DIR / "lef/asap7_tech_1x_201209.lef"]
     lefs += sorted((floorplan.PLATFORM_DIR / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += [floorplan.PLATFORM_DIR / "lef/fakeram7_64x256.lef", floorplan.PLATFORM_DIR / "lef/fakeram7_256x34.lef"]
@@ -233,6 +235,14 @@ def main():
     # The core was sized at RTL freeze and is held since, so a later netlist
     # is checked against that core: it must not fill it beyond the target,
     # and a netlist that fills less of it is reported with the freeze figure.
+    target = 100 * float(settings["IPF_UTILIZATION"])
+    frozen_share = float(settings["IPF_FROZEN_SHARE"])
+    if settings.get("IPF_PLACEMENT_ADD_UM2"):
+        allowance = 100 * float(settings["IPF_PLACEMENT_ADD_UM2"]) * 1e6 / (core_width * core_height)
+        allowance_text = f"{settings['IPF_PLACEMENT_ADD_UM2']} um2 = {allowance:.2f} points"
+    else:
+        allowance = float(settings["IPF_PLACEMENT_ADD"])
+        allowance_text = f"{allowance} points"
     netlist_share = utilization(floorplan_def, floorplan_def.masters)
     site = sites[settings.get("PLACE_SITE", "asap7sc7p5t")]
     frozen_rows = int(settings["IPF_CORE_ROWS"])
@@ -241,13 +251,13 @@ def main():
     report.check(tuple(floorplan_def.core) == frozen, "core of the RTL freeze",
                  f"{core_width / 1000:.3f} x {core_height / 1000:.3f} um, frozen "
                  f"{(frozen[2] - frozen[0]) / 1000:.3f} x {(frozen[3] - frozen[1]) / 1000:.3f} um")
-    report.check(netlist_share <= UTILIZATION + TOLERANCE, "utilization of the netlist with scan flops",
-                 f"{netlist_share:.1f} % in the frozen core (at most {UTILIZATION + TOLERANCE:.1f}, "
-                 f"{FROZEN_SHARE} at RTL freeze)")
+    report.check(netlist_share <= target + TOLERANCE, "utilization of the netlist with scan flops",
+                 f"{netlist_share:.1f} % in the frozen core (at most {target + TOLERANCE:.1f}, "
+                 f"{frozen_share} at the outline's derivation)")
     first_share = utilization(first, [component["master"] for component in first.components])
-    report.check(UTILIZATION - TOLERANCE <= first_share <= UTILIZATION + PLACEMENT_ADD,
+    report.check(target - TOLERANCE <= first_share <= target + allowance,
                  "utilization at the first placement",
-                 f"{first_share:.1f} % (target {UTILIZATION:.0f}, placement buffers up to +{PLACEMENT_ADD})")
+                 f"{first_share:.1f} % (target {target:.0f}, placement buffers up to +{allowance_text})")
     report.check(placed.unplaced == 0, "every instance placed", f"{placed.unplaced} unplaced")
 
     # Macros: orientation, position, keep-outs and channels

@@ -55,8 +55,11 @@ export IPF_UTILIZATION = 0.52
 
 # The outline was derived again at the RTL freeze of release 1.1, for 52%
 # starting utilization of its netlist: 960 rows of 3,200 sites, a core of
-# 172.800 x 259.200 um. Later netlists are placed in that core.
-export IPF_CORE_ROWS = 960
+# 172.800 x 259.200 um. Later netlists are placed in that core. The first
+# placement may add 2.5 points of port buffers and buffer trees.
+export IPF_CORE_ROWS     = 960
+export IPF_FROZEN_SHARE  = 51.7
+export IPF_PLACEMENT_ADD = 2.5
 
 # Signals route on M2 to M7, the pins sit on M3 to M5, and M8 and M9 carry
 # power only. The clock trunks, every clock net that reaches no register or
@@ -107,3 +110,14 @@ export TNS_END_PERCENT                  = 100
 # Their settings stand apart, so that a change to them leaves the placement
 # as it is.
 include $(FLOW_DIR)/config_route.mk
+
+# =============================================================================
+# Derivative levels
+# =============================================================================
+
+# A derivative is laid out by these scripts with its own outline, columns
+# and hold margins, which its settings file overrides.
+IPF_LEVEL ?= ipf
+ifneq ($(IPF_LEVEL),ipf)
+include $(FLOW_DIR)/config_$(IPF_LEVEL).mk
+endif

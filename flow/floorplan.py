@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 # =============================================================================
-# floorplan.py : outline, macro columns and pin order of level ipf
+# floorplan.py : outline, macro columns and pin order of a level
 # =============================================================================
 
 """Derive the outline from the netlist and write the floorplan commands.
 
 Usage: floorplan.py NETLIST OUT_DIR
 
-The settings are read from flow/config.mk, the cell and macro sizes from the
-kit's LEF files and the pin tracks from the platform's track script. OUT_DIR
+The settings are read from flow/config.mk and, for a derivative level that
+IPF_LEVEL names, from its own file, the cell and macro sizes from the kit's
+LEF files and the pin tracks from the platform's track script. OUT_DIR
 receives floorplan.tcl (macro and pin placement) and floorplan.mk (die and
 core areas for the flow).
 """
@@ -30,6 +31,13 @@ ASPECT      = 1.5       # core height over width
 HALO        = 2000      # nm, keep-out on every macro side
 MIN_CHANNEL = 8000      # nm, between macros that are not paired back to back
 
+# The line channel lies between two macro columns. With the SRAM halo and
+# one M5 strap pitch and a pair's width (5.376 and 0.728 um, pdn.tcl) it
+# always holds a whole VDD and VSS pair that can reach M8. Narrower, the grid
+# generator adds a strap of its own in the channel, off the positions that
+# keep the chip's mesh tracks free.
+LINE_CHANNEL_FLOOR = HALO + 5376 + 728   # nm
+
 # Centre of the lowest M4 pin above the origin of both SRAM macros (kit LEFs,
 # rd_out[0] from 0.048 to 0.072 um). The detailed router finds no access
 # to a pin off its track.
@@ -37,6 +45,7 @@ MACRO_PIN_CENTER = 60   # nm
 
 # Planned widths of the standard-cell columns, west to east, in um. The
 # macro columns take their LEF widths and these share the rest of the core.
+# A level that sets IPF_COLUMN_AREAS shares it by those areas instead.
 CELL_COLUMNS = {
     "core_bands":    55.0,
     "line_channel":  10.0,
@@ -70,6 +79,23 @@ def read_settings(path):
         match = re.match(r"^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def level_settings():
+    """Return the settings of the level that IPF_LEVEL names.
+
+    Level ipf takes flow/config.mk alone. A derivative level's own file,
+    flow/config_LEVEL.mk, overrides it, as the flow's make reads them.
+    """
+    settings = read_settings(FLOW_DIR / "config.mk")
+    level = os.environ.get("IPF_LEVEL", "ipf") or "ipf"
+    settings["IPF_LEVEL"] = level
+    if level != "ipf":
+        path = FLOW_DIR / f"config_{level}.mk"
+        if not path.exists():
+            sys.exit(f"floorplan: level {level} has no settings file {path.name}")
+        settings.update(read_settings(path))
     return settings
 
 
@@ -217,6 +243,33 @@ def on_pin_track(y, core_y, row_height, track, direction=0):
                 continue
             return origin
     sys.exit("floorplan: no row puts the macro pins on track")
+
+
+def area_widths(text, span, bus_floor):
+    """Share the span of the standard-cell columns by their cells' area.
+
+    The SRAM column's halos lie in the line and write channels, so the shares
+    are of the span beside them and each of those channels gets its halo
+    back. The bus column keeps its pin floor and the line channel its strap
+    floor, and the other columns share the rest.
+    """
+    words = text.split()
+    areas = {name: float(area) for name, area in zip(words[0::2], words[1::2])}
+    if sorted(areas) != sorted(CELL_COLUMNS):
+        sys.exit(f"floorplan: IPF_COLUMN_AREAS must name {' '.join(CELL_COLUMNS)}")
+    halos = {"line_channel": HALO, "write_channel": HALO}
+    floors = {"bus_column": bus_floor, "line_channel": LINE_CHANNEL_FLOOR - HALO}
+    fixed = {}
+    while True:
+        free = span - sum(halos.values()) - sum(fixed.values())
+        rest = {name: area for name, area in areas.items() if name not in fixed}
+        widths = {name: area * free / sum(rest.values()) for name, area in rest.items()}
+        short = {name: floors[name] for name, width in widths.items() if width < floors.get(name, 0)}
+        if not short:
+            break
+        fixed.update(short)
+    widths.update(fixed)
+    return {name: width + halos.get(name, 0) for name, width in widths.items()}
 
 
 # =============================================================================
@@ -419,7 +472,7 @@ def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     netlist, out_dir = Path(sys.argv[1]), Path(sys.argv[2])
-    settings = read_settings(FLOW_DIR / "config.mk")
+    settings = level_settings()
     utilization = float(settings["IPF_UTILIZATION"])
     tap_distance = um_to_nm(settings["IPF_TAP_DISTANCE"])
     keep_plain = settings["SCAN_KEEP_PLAIN"].split()
@@ -448,19 +501,21 @@ def main():
     sram_master = masters["fakeram7_64x256"]
     index_width = 2 * index_master["width"] + 2 * HALO
     sram_width = sram_master["width"]
-    share = (core_width - index_width - sram_width) / sum(CELL_COLUMNS.values())
-    widths = {name: planned * share for name, planned in CELL_COLUMNS.items()}
-
     # The bus column must also carry its bus bits at the north and south
     # edges, every other M3 and M5 track, so its width follows the bus.
     bus_bits = max((len(bits) for name, _, bits in ports if name == "bus_in"), default=0)
     per_nm = sum(1 / (2 * tracks[layer]["x"][1]) for layer in ("M3", "M5"))
     bus_width = bus_bits / per_nm + 2 * 500 + 4 * tracks["M5"]["x"][1]
-    if bus_width > widths["bus_column"]:
-        rest = core_width - index_width - sram_width - bus_width
-        others = sum(planned for name, planned in CELL_COLUMNS.items() if name != "bus_column")
-        widths = {name: planned * rest / others for name, planned in CELL_COLUMNS.items()}
-        widths["bus_column"] = bus_width
+    if settings.get("IPF_COLUMN_AREAS"):
+        widths = area_widths(settings["IPF_COLUMN_AREAS"], core_width - index_width - sram_width, bus_width)
+    else:
+        share = (core_width - index_width - sram_width) / sum(CELL_COLUMNS.values())
+        widths = {name: planned * share for name, planned in CELL_COLUMNS.items()}
+        if bus_width > widths["bus_column"]:
+            rest = core_width - index_width - sram_width - bus_width
+            others = sum(planned for name, planned in CELL_COLUMNS.items() if name != "bus_column")
+            widths = {name: planned * rest / others for name, planned in CELL_COLUMNS.items()}
+            widths["bus_column"] = bus_width
     columns = {}
     x = core_x
     for name, width in (("bands", widths["core_bands"]), ("index", index_width),
@@ -500,6 +555,7 @@ def main():
     (out_dir / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 
     # Report
+    print(f"level            {settings['IPF_LEVEL']}")
     print(f"netlist          {netlist}")
     print(f"cells            {len(instances)} instances, {scan_flops} flops to scan flops")
     print(f"cell area        {area / 1e6:10.1f} um2 with scan flops")

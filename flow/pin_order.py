@@ -13,6 +13,7 @@ no supply pin.
 """
 
 import fnmatch
+import os
 import re
 import sys
 import textwrap
@@ -263,14 +264,16 @@ def main(def_path, run, output):
                          "of ``bus_in`` in layer, offset or width.")
     else:
         introduction += " Every ``bus_out[i]`` has the layer, offset and width of ``bus_in[i]``."
+    level = os.environ.get("IPF_LEVEL", "ipf") or "ipf"
+    title = "Capoeira-IPF pin order" + ("" if level == "ipf" else f" of level {level}")
     lines = [
         ".. " + "=" * 77,
         f".. {Path(output).name} : pin order of each edge, generated",
         ".. " + "=" * 77,
         "",
-        "=" * 22,
-        "Capoeira-IPF pin order",
-        "=" * 22,
+        "=" * len(title),
+        title,
+        "=" * len(title),
         "",
         "1. Layout",
         "=========",
