@@ -5,8 +5,8 @@
 EQUIV_THREADS ?= 4
 EQUIV_CPUS    ?=
 EQUIV_WALL_S  ?= 600
-EQUIV_DIR     := build/equivalence
-EQUIV_NETLIST ?= build/layout/results/asap7/ipf/base/3_3_place_gp_no_scan_out.v
+EQUIV_DIR     := $(if $(filter ipf,$(LEVEL)),build/equivalence,$(LAYOUT)/equivalence)
+EQUIV_NETLIST ?= $(LAYOUT)/results/asap7/ipf/base/3_3_place_gp_no_scan_out.v
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # The libraries of synthesis, SS LVT flops first and the macros last. The RTL

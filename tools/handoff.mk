@@ -13,14 +13,17 @@
 # database is built first. Every laypnr session runs on HANDOFF_CPUS with
 # HANDOFF_THREADS threads.
 
+# The derivative's views come from its own layout, with the constraints of
+# its two modes, into its level's build folder. make handoff builds the
+# views of both outlines.
 HANDOFF_CPUS    ?= 0-3
 HANDOFF_THREADS ?= 4
-HANDOFF         := build/handoff
-HANDOFF_WORK    := build/handoff-work
+HANDOFF         := $(if $(filter ipf,$(LEVEL)),build/handoff,$(LAYOUT)/handoff)
+HANDOFF_WORK    := $(if $(filter ipf,$(LEVEL)),build/handoff-work,$(LAYOUT)/handoff-work)
 HANDOFF_SAMPLE  := flow/liberty_sample.txt
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES   := func shift func_1100
-HANDOFF_LAYOUT  ?= build/eco
+HANDOFF_MODES   := func shift $(if $(filter ipf,$(LEVEL)),func_1100)
+HANDOFF_LAYOUT  ?= $(if $(filter ipf,$(LEVEL)),build/eco,$(LAYOUT))
 
 # The platform names the corners' libraries WC, TC and BC.
 handoff_corner = $(word 2,$(subst :, ,$(filter $(1):%,SS:WC TT:TC FF:BC)))
@@ -46,7 +49,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,ipf.odb ipf.def ipf.gds ipf.lef ipf.v i
                    $(foreach corner,$(HANDOFF_CORNERS),ipf_$(corner).lib ipf_$(corner).spef) \
                    $(foreach mode,$(HANDOFF_MODES),ipf_$(mode).sdc))
 
-.PHONY: handoff handoff-views handoff-check-abstract handoff-check-model handoff-check-period
+.PHONY: handoff handoff-level handoff-views handoff-check-abstract handoff-check-model handoff-check-period
 
 .SECONDEXPANSION:
 
@@ -177,15 +180,22 @@ handoff-check-model: $(HANDOFF)/ipf_SS.lib $(HANDOFF_WORK)/flat_SS.txt $(HANDOFF
 # The SS models' minimum period must fit the clock of each mode that runs
 # the layout. MODEL_PERIOD_LIBS names the models, so that the check can be
 # run on other views.
-MODEL_PERIOD_LIBS ?= $(HANDOFF)/ipf_SS.lib $(HANDOFF_WORK)/ipf_func_1100_SS.lib
+MODEL_PERIOD_LIBS ?= $(HANDOFF)/ipf_SS.lib $(if $(filter ipf,$(LEVEL)),$(HANDOFF_WORK)/ipf_func_1100_SS.lib)
+PERIOD_SDCS       := $(HANDOFF)/ipf_func.sdc $(if $(filter ipf,$(LEVEL)),$(HANDOFF)/ipf_func_1100.sdc)
 
-handoff-check-period: $(MODEL_PERIOD_LIBS) $(HANDOFF)/ipf_func.sdc $(HANDOFF)/ipf_func_1100.sdc flow/check_period.py
-	python3 flow/check_period.py $(word 1,$(MODEL_PERIOD_LIBS)):$(HANDOFF)/ipf_func.sdc \
-	    $(word 2,$(MODEL_PERIOD_LIBS)):$(HANDOFF)/ipf_func_1100.sdc --report $(HANDOFF_WORK)/period_check.rpt
+handoff-check-period: $(MODEL_PERIOD_LIBS) $(PERIOD_SDCS) flow/check_period.py
+	python3 flow/check_period.py $(join $(addsuffix :,$(MODEL_PERIOD_LIBS)),$(PERIOD_SDCS)) \
+	    --report $(HANDOFF_WORK)/period_check.rpt
 
 handoff-views: $(HANDOFF_VIEWS)
 
-handoff: handoff-views
+handoff:
+	status=0; \
+	$(MAKE) --no-print-directory handoff-level || status=1; \
+	$(MAKE) --no-print-directory LEVEL=ipf_compact handoff-level || status=1; \
+	exit $$status
+
+handoff-level: handoff-views
 	status=0; \
 	$(MAKE) --no-print-directory handoff-check-abstract || status=1; \
 	$(MAKE) --no-print-directory handoff-check-model || status=1; \

@@ -10,7 +10,7 @@
 # rules are read after this file, so their paths are named in the
 # prerequisites by a second expansion.
 
-HOLD_DIR    := build/hold
+HOLD_DIR    := $(if $(filter ipf,$(LEVEL)),build/hold,$(LAYOUT)/hold)
 HOLD_VIEWS  := placement global_routing global_routing_fitted flow signoff
 HOLD_CHECKS := ff_func ff_shift ss_func
 HOLD_SETS   := a b c
@@ -81,7 +81,9 @@ hold-correlation: $(HOLD_SESSIONS) $(HOLD_DIR)/cells/cells_FF.tsv $(HOLD_DIR)/ce
 	    python3 scripts/hold_correlation.py repair $(foreach set,$(HOLD_SETS),$(set)=$(HOLD_DIR)/repair/inserted_$${removed}_$(set).tsv) \
 	        > $(HOLD_DIR)/tables/repair_$$removed.txt; \
 	done
+	python3 scripts/hold_margins.py $(HOLD_DIR)/slack > $(HOLD_DIR)/tables/margins.txt
 	head -n 30 $(HOLD_DIR)/tables/errors.txt
+	cat $(HOLD_DIR)/tables/margins.txt
 
 # -----------------------------------------------------------------------------
 # Picture
@@ -96,4 +98,4 @@ hold-picture: $$(LAYOUT_RESULT)/6_final.odb scripts/hold_correlation.py flow/hol
 	mkdir -p $(HOLD_DIR)/tables
 	python3 scripts/hold_correlation.py buffers $(LAYOUT_RESULT) --classes $(HOLD_DIR)/classes.tsv \
 	    > $(HOLD_DIR)/tables/buffers_final.txt
-	python3 flow/hold_picture.py $(LAYOUT)/final.def $(HOLD_DIR)/classes.tsv $(LAYOUT_RUN) doc/hold_cells.png $(PICTURE_LEFS)
+	python3 flow/hold_picture.py $(LAYOUT)/final.def $(HOLD_DIR)/classes.tsv $(LAYOUT_RUN) doc/hold_cells$(PICTURE_SUFFIX).png $(PICTURE_LEFS)

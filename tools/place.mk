@@ -23,15 +23,16 @@ ORFS := taskset -c $(PLACE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Ma
 # $(call save_def,STAGE) writes the DEF copy of a stage's database.
 save_def = $(ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=def_$(1) STAGE=$(1) > /dev/null
 
-FLOW_SETTINGS := flow/config.mk flow/parasitics.tcl
+FLOW_SETTINGS := flow/config.mk flow/parasitics.tcl $(LEVEL_SETTINGS)
 
-.PHONY: floorplan global-place place place-report place-picture check-floorplan check-floorplan-global gate
+.PHONY: floorplan global-place place place-report place-picture check-floorplan check-floorplan-global \
+        check-floorplan-targets gate
 
 # -----------------------------------------------------------------------------
 # Netlist into the database
 # -----------------------------------------------------------------------------
 
-$(LAYOUT_RESULT)/1_synth.odb: $(NETLIST) $(call stamp,place_synth,$(SDC_FUNC) flow/gate_lead.sdc $(FLOW_SETTINGS))
+$(LAYOUT_RESULT)/1_synth.odb: $(NETLIST) $(call stamp,$(STAMP_LEVEL)place_synth,$(SDC_FUNC) flow/gate_lead.sdc $(FLOW_SETTINGS))
 	mkdir -p $(LAYOUT_RESULT)
 	cp $(NETLIST) $(LAYOUT_RESULT)/1_2_yosys.v
 	cat $(SDC_FUNC) flow/gate_lead.sdc > $(LAYOUT_RESULT)/1_2_yosys.sdc
@@ -41,23 +42,23 @@ $(LAYOUT_RESULT)/1_synth.odb: $(NETLIST) $(call stamp,place_synth,$(SDC_FUNC) fl
 # Floorplan
 # -----------------------------------------------------------------------------
 
-$(LAYOUT)/floorplan.tcl $(LAYOUT)/floorplan.mk &: $(NETLIST) $(call stamp,place_plan,flow/floorplan.py flow/config.mk)
+$(LAYOUT)/floorplan.tcl $(LAYOUT)/floorplan.mk &: $(NETLIST) $(call stamp,$(STAMP_LEVEL)place_plan,flow/floorplan.py flow/config.mk $(LEVEL_SETTINGS))
 	mkdir -p $(LAYOUT)
 	python3 flow/floorplan.py $(NETLIST) $(LAYOUT) | tee $(LAYOUT)/floorplan.txt
 
 $(LAYOUT_RESULT)/2_1_floorplan.odb: $(LAYOUT_RESULT)/1_synth.odb $(LAYOUT)/floorplan.tcl \
-        $(call stamp,place_2_1,flow/tracks.tcl flow/scan_swap.tcl $(FLOW_SETTINGS))
+        $(call stamp,$(STAMP_LEVEL)place_2_1,flow/tracks.tcl flow/scan_swap.tcl $(FLOW_SETTINGS))
 	$(ORFS) do-2_1_floorplan
 
 $(LAYOUT_RESULT)/2_2_floorplan_macro.odb: $(LAYOUT_RESULT)/2_1_floorplan.odb
 	$(ORFS) do-2_2_floorplan_macro
 
 $(LAYOUT_RESULT)/2_3_floorplan_tapcell.odb: $(LAYOUT_RESULT)/2_2_floorplan_macro.odb \
-        $(call stamp,place_2_3,flow/tapcell.tcl $(FLOW_SETTINGS))
+        $(call stamp,$(STAMP_LEVEL)place_2_3,flow/tapcell.tcl $(FLOW_SETTINGS))
 	$(ORFS) do-2_3_floorplan_tapcell
 
 $(LAYOUT_RESULT)/2_floorplan.odb: $(LAYOUT_RESULT)/2_3_floorplan_tapcell.odb \
-        $(call stamp,place_2_4,flow/pdn.tcl $(FLOW_SETTINGS))
+        $(call stamp,$(STAMP_LEVEL)place_2_4,flow/pdn.tcl $(FLOW_SETTINGS))
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	$(call save_def,2_floorplan)
 
@@ -67,7 +68,7 @@ floorplan: $(LAYOUT_RESULT)/2_floorplan.odb
 # Placement
 # -----------------------------------------------------------------------------
 
-$(LAYOUT_RESULT)/3_3_place_gp.odb: $(LAYOUT_RESULT)/2_floorplan.odb $(call stamp,place_3_3,flow/scan_stitch.tcl tools/port_buffers.tcl $(FLOW_SETTINGS))
+$(LAYOUT_RESULT)/3_3_place_gp.odb: $(LAYOUT_RESULT)/2_floorplan.odb $(call stamp,$(STAMP_LEVEL)place_3_3,flow/scan_stitch.tcl tools/port_buffers.tcl $(FLOW_SETTINGS))
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call save_def,3_3_place_gp)
 
@@ -83,18 +84,18 @@ $(LAYOUT_RESULT)/3_4_place_resized.odb: $(LAYOUT_RESULT)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized
 	$(call save_def,3_4_place_resized)
 
-$(LAYOUT_RESULT)/3_5_place_dp.odb: $(LAYOUT_RESULT)/3_4_place_resized.odb $(call stamp,place_3_5,flow/padding.tcl)
+$(LAYOUT_RESULT)/3_5_place_dp.odb: $(LAYOUT_RESULT)/3_4_place_resized.odb $(call stamp,$(STAMP_LEVEL)place_3_5,flow/padding.tcl)
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call save_def,3_5_place_dp)
 
-$(LAYOUT_RESULT)/3_6_place_repair_timing.odb: $(LAYOUT_RESULT)/3_5_place_dp.odb $(call stamp,place_3_6,flow/repair_setup.tcl)
+$(LAYOUT_RESULT)/3_6_place_repair_timing.odb: $(LAYOUT_RESULT)/3_5_place_dp.odb $(call stamp,$(STAMP_LEVEL)place_3_6,flow/repair_setup.tcl)
 	$(ORFS) do-3_6_place_repair_timing
 	$(call save_def,3_6_place_repair_timing)
 	cp $(LAYOUT_RESULT)/3_6_place_repair_timing.def $(LAYOUT)/placed.def
 
 place: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb
 
-$(LAYOUT_REPORT)/place_timing.rpt: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb $(call stamp,place_report,flow/report_place.tcl)
+$(LAYOUT_REPORT)/place_timing.rpt: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb $(call stamp,$(STAMP_LEVEL)place_report,flow/report_place.tcl)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=report_place
 
 place-report: $(LAYOUT_REPORT)/place_timing.rpt
@@ -121,6 +122,14 @@ gate: $(GATE_DATABASE)
 
 check-floorplan-global: $(LAYOUT_RESULT)/3_3_place_gp.odb
 	python3 flow/check_floorplan.py --global $(LAYOUT_RESULT)/2_floorplan.def $(LAYOUT_RESULT)/3_3_place_gp.def
+
+# The derivative's first placement against the floorplan targets of level
+# ipf. The target passes only where the check fails.
+check-floorplan-targets: $(LAYOUT_RESULT)/3_3_place_gp.odb
+	@test $(LEVEL) = ipf_compact || { echo "check-floorplan-targets: run it with LEVEL=ipf_compact"; exit 1; }
+	! IPF_LEVEL=ipf python3 flow/check_floorplan.py --global $(LAYOUT_RESULT)/2_floorplan.def $(LAYOUT_RESULT)/3_3_place_gp.def \
+	    > $(LAYOUT)/floorplan_targets.txt
+	grep '^MISS' $(LAYOUT)/floorplan_targets.txt
 
 check-floorplan: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb
 	python3 flow/check_floorplan.py $(LAYOUT_RESULT)/2_floorplan.def $(LAYOUT_RESULT)/3_3_place_gp.def $(LAYOUT)/placed.def

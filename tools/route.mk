@@ -7,7 +7,7 @@
 # copy beside it. A step is redone when the content of its own scripts or
 # settings changes, or when the step before it was redone.
 
-ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/parasitics.tcl flow/padding.tcl
+ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/parasitics.tcl flow/padding.tcl $(LEVEL_SETTINGS)
 
 # laypnr's tree builder spends skew on timing unless a limit bounds it. The
 # limit and the leaves' slew are set with the layout settings; the pre-tree
@@ -18,7 +18,7 @@ CTS_ARGS = -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW) -buf_list {$$(C
 
 ORFS_ROUTE := $(ORFS) CTS_ARGS='$(CTS_ARGS)' PRE_DETAIL_ROUTE_TCL=$(abspath tools/trunk_layers.tcl)
 
-.PHONY: cts grt route-check-copy route final gds extract extract-compare route-picture clock-picture
+.PHONY: cts grt route-check-copy congestion route final gds extract extract-compare route-picture clock-picture
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -27,7 +27,7 @@ ORFS_ROUTE := $(ORFS) CTS_ARGS='$(CTS_ARGS)' PRE_DETAIL_ROUTE_TCL=$(abspath tool
 # The stock tree step reads 3_place.odb, the placement before its timing
 # repair, so the repaired placement is copied over it first.
 $(LAYOUT_RESULT)/4_cts.odb: $(LAYOUT_RESULT)/3_6_place_repair_timing.odb \
-        $(call stamp,route_4,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_distribution.tcl flow/clock_balance.tcl \
+        $(call stamp,$(STAMP_LEVEL)route_4,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_distribution.tcl flow/clock_balance.tcl \
             flow/scan_restitch.tcl flow/hold_passes.tcl $(SDC_FUNC) $(ROUTE_SETTINGS))
 	cp $(LAYOUT_RESULT)/3_6_place_repair_timing.odb $(LAYOUT_RESULT)/3_place.odb
 	$(ORFS_ROUTE) do-4_1_cts do-4_cts
@@ -40,7 +40,7 @@ cts: $(LAYOUT_RESULT)/4_cts.odb
 # -----------------------------------------------------------------------------
 
 # Global routing stops with an error where overflow is left.
-$(LAYOUT_RESULT)/5_1_grt.odb: $(LAYOUT_RESULT)/4_cts.odb $(call stamp,route_5_1,flow/route_pre.tcl flow/route_post.tcl flow/rebuffer_ports.tcl flow/port_buffer_query.tcl \
+$(LAYOUT_RESULT)/5_1_grt.odb: $(LAYOUT_RESULT)/4_cts.odb $(call stamp,$(STAMP_LEVEL)route_5_1,flow/route_pre.tcl flow/route_post.tcl flow/rebuffer_ports.tcl flow/port_buffer_query.tcl \
         flow/route_check.tcl flow/hold_passes.tcl flow/parasitics_routing.tcl $(ROUTE_SETTINGS))
 	$(ORFS_ROUTE) do-5_1_grt
 	$(call save_def,5_1_grt)
@@ -56,8 +56,23 @@ route-check-copy: $(LAYOUT_RESULT)/5_1_grt.odb flow/route_check_copy.tcl flow/ro
 	    ROUTE_CHECK_DATABASE=$(abspath $<) ROUTE_CHECK_PORT='$(ROUTE_CHECK_PORT)' > /dev/null
 	grep 'FLW-0978' $(LAYOUT_LOG)/route_check_copy.log
 
+# The horizontal tracks and the nets at a cut through the line cache pair,
+# and the map of the global routes' use, before detailed routing. The
+# picture names the run that made the layout, LAYOUT_RUN, where one is given.
+CONGESTION_RUN ?= $(if $(LAYOUT_RUN),$(LAYOUT_RUN),unnamed run)
+
+congestion: $(LAYOUT_RESULT)/5_1_grt.odb flow/crossing_supply.py flow/congestion_map.tcl flow/congestion_picture.py
+	mkdir -p $(CHECKS)
+	python3 flow/crossing_supply.py $(LAYOUT_RESULT)/5_1_grt.def $(LAYOUT_RESULT)/route.guide > $(CHECKS)/crossing.rpt
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/congestion_map.tcl) RUN_LOG_NAME_STEM=congestion_map \
+	    CONGESTION_DATABASE=$(abspath $(LAYOUT_RESULT)/5_1_grt.odb) CONGESTION_MAP=$(abspath $(CHECKS)/congestion_map.tsv) > /dev/null
+	python3 flow/congestion_picture.py $(CHECKS)/congestion_map.tsv $(LEVEL) '$(CONGESTION_RUN)' \
+	    $(CHECKS)/congestion.png | tee $(CHECKS)/congestion.rpt
+	cat $(CHECKS)/crossing.rpt
+	$(if $(LAYOUT_RUN),cp $(CHECKS)/congestion.png doc/congestion$(PICTURE_SUFFIX).png)
+
 $(LAYOUT_RESULT)/5_2_route.odb: $(LAYOUT_RESULT)/5_1_grt.odb \
-        $(call stamp,route_5_2,tools/trunk_layers.tcl flow/trunk_check.tcl flow/trunk_offenders.py flow/rule_report.py $(ROUTE_SETTINGS))
+        $(call stamp,$(STAMP_LEVEL)route_5_2,tools/trunk_layers.tcl flow/trunk_check.tcl flow/trunk_offenders.py flow/rule_report.py $(ROUTE_SETTINGS))
 	$(ORFS_ROUTE) do-5_2_route
 	$(call save_def,5_2_route)
 
@@ -102,7 +117,7 @@ extract_final = $(EXTRACT_ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_L
                 EXTRACT_DEF=$(abspath $(1)) EXTRACT_SPEF=$(abspath $(2)).part > /dev/null \
                 && mv $(2).part $(2)
 
-$(LAYOUT)/final.spef: $(LAYOUT_RESULT)/6_final.odb $(call stamp,extract_base,flow/extract.tcl)
+$(LAYOUT)/final.spef: $(LAYOUT_RESULT)/6_final.odb $(call stamp,$(STAMP_LEVEL)extract_base,flow/extract.tcl)
 	$(call extract_final,$(LAYOUT)/final.def,$@,extract)
 
 extract: $(LAYOUT)/final.spef
@@ -193,8 +208,11 @@ clock-stages: $(CLOCK_STAGES)
 # layout and the clock cells of the TT session.
 .PHONY: clock-power
 
+SIGNOFF_DIR := build/signoff/$(LEVEL)
+
 clock-power: clock-stages-TC
-	python3 scripts/clock_power.py --cells $(CHECKS)/clock_cells_TC.tsv > $(CHECKS)/clock_power.rpt.part
+	python3 scripts/clock_power.py --cells $(CHECKS)/clock_cells_TC.tsv --power $(SIGNOFF_DIR)/power/instances.tsv \
+	    > $(CHECKS)/clock_power.rpt.part
 	mv $(CHECKS)/clock_power.rpt.part $(CHECKS)/clock_power.rpt
 	cat $(CHECKS)/clock_power.rpt
 
@@ -208,14 +226,19 @@ clock-power: clock-stages-TC
 # RTL, the clock gate reports, the power report, and the clock stages and
 # clock power by level. The grade's ECO runs on the base's extraction and
 # the grade is signed off with its own checks (speed_grade.mk), beside the
-# base's sign-off and scripts. Each runs whatever the others give, and any failing
-# fails the target. The runs' figures are written to runs/signoff.csv,
-# against which later runs are compared.
+# base's sign-off and scripts, and so is the derivative, from its layout to
+# its own checks, on COMPACT_CPUS (signoff-level). Each runs whatever the
+# others give, and any failing fails the target. The runs' figures are
+# written to runs/signoff.csv, against which later runs are compared.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
+COMPACT_CPUS ?= 8-14
 
 signoff: $(LAYOUT)/final.gds
+	@test $(LEVEL) = ipf || { echo "signoff: run it for level ipf, which starts the derivative"; exit 1; }
 	status=0; \
+	$(MAKE) --no-print-directory LEVEL=ipf_compact PLACE_CPUS=$(COMPACT_CPUS) signoff-level > build/signoff-compact.log 2>&1 & \
+	compact=$$!; \
 	$(MAKE) --no-print-directory extract || status=1; \
 	{ $(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory signoff-grade; } > build/signoff-grade.log 2>&1 & \
 	grade=$$!; \
@@ -230,6 +253,31 @@ signoff: $(LAYOUT)/final.gds
 	wait $$grade || status=1; \
 	cat build/signoff-grade.log; \
 	$(MAKE) --no-print-directory eco-power || status=1; \
+	wait $$compact || status=1; \
+	cat build/signoff-compact.log; \
+	exit $$status
+
+# A derivative's layout, extraction and sign-off, and the own scripts that
+# read a layout, in its level's build folder.
+.PHONY: signoff-level
+
+signoff-level: $(LAYOUT)/final.gds
+	@test $(LEVEL) != ipf || { echo "signoff-level: run it with the LEVEL of a derivative"; exit 1; }
+	status=0; \
+	$(MAKE) --no-print-directory extract || status=1; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory congestion || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	mkdir -p $(SCAN_DIR)/xcheck; \
+	$(MAKE) --no-print-directory xcheck-routed || status=1; \
+	grep -h -o 'XCHECK [A-Z]*:.*' $(SCAN_DIR)/xcheck/routed.log | tail -1; \
+	grep -q 'XCHECK PASS' $(SCAN_DIR)/xcheck/routed.log || status=1; \
+	$(MAKE) --no-print-directory -k gate-report-place gate-report-cts || status=1; \
+	mkdir -p $(CHECKS) && python3 scripts/power_report.py --power $(SIGNOFF_DIR)/power/instances.tsv \
+	    --activity $(SIGNOFF_DIR)/activity/activity.tcl --netlist $(SIGNOFF_DIR)/layout/final.v \
+	    > $(CHECKS)/power.rpt || status=1; \
+	$(MAKE) --no-print-directory clock-stages clock-power || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -239,7 +287,7 @@ signoff: $(LAYOUT)/final.gds
 route-picture: $(LAYOUT_RESULT)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $(LAYOUT)/layout_full.png) DEF=$(abspath $(LAYOUT)/final.def) \
 	    openroad -no_splash -exit flow/picture.tcl > $(LAYOUT)/route_picture.log 2>&1
-	python3 flow/shrink_png.py $(LAYOUT)/layout_full.png doc/layout.png
+	python3 flow/shrink_png.py $(LAYOUT)/layout_full.png doc/layout$(PICTURE_SUFFIX).png
 
 # The clock picture names the run that made the layout, so LAYOUT_RUN must
 # name that run.
