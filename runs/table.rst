@@ -1,13 +1,14 @@
 .. =============================================================================
-.. table.rst : table of the layout runs of level ipf
+.. table.rst : table of the layout runs of levels ipf and ipf_compact
 .. =============================================================================
 
-==============
-Runs of ipf
-==============
+==============================
+Runs of ipf and ipf_compact
+==============================
 
 The table below lists every run that decided something, with its record in
-this folder. Slack is in ps at the slow corner (SS) in mode ``func`` unless a
+this folder. Rows named compact-1 are layouts of the derivative
+``ipf_compact``, the others of ``ipf``. Slack is in ps at the slow corner (SS) in mode ``func`` unless a
 column says otherwise. Placement runs time with ideal clocks, and routed runs
 with the clock tree and extracted parasitics. Hold is the worst over SS and FF
 and both modes. Overflow is the global router's last report of tracks over
@@ -47,6 +48,8 @@ release-1.3        68c52e4   ECO, GDS     +96.1   0     +1.7    2         0    5
 release-1.3.1      5b8902e   hand-off     +96.1   0     +1.7    2         0    56.6%          45,916.5    15,955.0
 hold-3             47d863c   GDS          +55.4   0     +5.4    1         -    55.5%          45,916.5           -
 release-1.4        5600a0d   ECO, GDS     +94.7   0     +5.6    1         0    55.5%          45,916.5    15,431.1
+compact-1, 3rd     6874111   GDS          +23.4   0     +2.7    1         0    64.4%          39,628.9           -
+compact-1, 4th     6874111   GDS          +50.1   0     +8.9    1         0    64.2%          39,628.9           -
 =================  ========  ===========  ======  ====  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
