@@ -240,7 +240,8 @@ def main():
     if not cells:
         fail("no hold cell is listed")
 
-    counts = draw(layout, sizes, blocks, cells, png, f"ipf hold cells by the pins they end at, run {run}")
+    level = os.environ.get("IPF_LEVEL", "ipf") or "ipf"
+    counts = draw(layout, sizes, blocks, cells, png, f"{level} hold cells by the pins they end at, run {run}")
     print("hold picture: " + ", ".join(f"{counts[kind]} {label}" for kind, label, colour in CLASSES))
     print(f"hold picture: wrote {png}, {os.path.getsize(png) // 1024} KB")
 
