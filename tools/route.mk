@@ -226,10 +226,13 @@ clock-power: clock-stages-TC
 # RTL, the clock gate reports, the power report, and the clock stages and
 # clock power by level. The grade's ECO runs on the base's extraction and
 # the grade is signed off with its own checks (speed_grade.mk), beside the
-# base's sign-off and scripts, and so is the derivative, from its layout to
-# its own checks, on COMPACT_CPUS (signoff-level). Each runs whatever the
-# others give, and any failing fails the target. The runs' figures are
-# written to runs/signoff.csv, against which later runs are compared.
+# base's sign-off and scripts. The derivative is laid out on COMPACT_CPUS
+# beside the base's sign-off, and its sign-off and own checks
+# (signoff-level) start when the base's sign-off ends: three sign-offs side
+# by side ran out of the machine's 48 GB in the first release run of release
+# 1.5. Each runs whatever the others give, and any failing fails the target.
+# The runs' figures are written to runs/signoff.csv, against which later
+# runs are compared.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
 COMPACT_CPUS ?= 8-14
@@ -237,12 +240,15 @@ COMPACT_CPUS ?= 8-14
 signoff: $(LAYOUT)/final.gds
 	@test $(LEVEL) = ipf || { echo "signoff: run it for level ipf, which starts the derivative"; exit 1; }
 	status=0; \
-	$(MAKE) --no-print-directory LEVEL=ipf_compact PLACE_CPUS=$(COMPACT_CPUS) signoff-level > build/signoff-compact.log 2>&1 & \
+	$(MAKE) --no-print-directory LEVEL=ipf_compact PLACE_CPUS=$(COMPACT_CPUS) gds > build/signoff-compact.log 2>&1 & \
 	compact=$$!; \
 	$(MAKE) --no-print-directory extract || status=1; \
 	{ $(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory signoff-grade; } > build/signoff-grade.log 2>&1 & \
 	grade=$$!; \
 	signoff run signoff/ipf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$compact || status=1; \
+	$(MAKE) --no-print-directory LEVEL=ipf_compact PLACE_CPUS=$(COMPACT_CPUS) signoff-level >> build/signoff-compact.log 2>&1 & \
+	compact=$$!; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
