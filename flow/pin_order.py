@@ -265,15 +265,15 @@ def main(def_path, run, output):
     else:
         introduction += " Every ``bus_out[i]`` has the layer, offset and width of ``bus_in[i]``."
     level = os.environ.get("IPF_LEVEL", "ipf") or "ipf"
-    title = "Capoeira-IPF pin order" + ("" if level == "ipf" else f" of level {level}")
+    name = "Capoeira-IPF pin order" + ("" if level == "ipf" else f" of level {level}")
     lines = [
         ".. " + "=" * 77,
         f".. {Path(output).name} : pin order of each edge, generated",
         ".. " + "=" * 77,
         "",
-        "=" * len(title),
-        title,
-        "=" * len(title),
+        "=" * len(name),
+        name,
+        "=" * len(name),
         "",
         "1. Layout",
         "=========",
