@@ -7,8 +7,8 @@ Runs of ipf and ipf_compact
 ==============================
 
 The table below lists every run that decided something, with its record in
-this folder. Rows named compact-1 are layouts of the derivative
-``ipf_compact``, the others of ``ipf``. Slack is in ps at the slow corner (SS) in mode ``func`` unless a
+this folder. Rows named compact-1, and the row release-1.5, cmp, are
+layouts of the derivative ``ipf_compact``, the others of ``ipf``. Slack is in ps at the slow corner (SS) in mode ``func`` unless a
 column says otherwise. Placement runs time with ideal clocks, and routed runs
 with the clock tree and extracted parasitics. Hold is the worst over SS and FF
 and both modes. Overflow is the global router's last report of tracks over
@@ -50,6 +50,8 @@ hold-3             47d863c   GDS          +55.4   0     +5.4    1         -    5
 release-1.4        5600a0d   ECO, GDS     +94.7   0     +5.6    1         0    55.5%          45,916.5    15,431.1
 compact-1, 3rd     6874111   GDS          +23.4   0     +2.7    1         0    64.4%          39,628.9           -
 compact-1, 4th     6874111   GDS          +50.1   0     +8.9    1         0    64.2%          39,628.9           -
+release-1.5        c6142c9   ECO, GDS     +94.7   0     +5.6    1         0    55.5%          45,916.5    15,431.1
+release-1.5, cmp   c6142c9   GDS          +50.1   0     +8.9    1         0    64.2%          39,628.9    15,350.3
 =================  ========  ===========  ======  ====  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
