@@ -1,5 +1,5 @@
 .. =============================================================================
-.. integration.rst : integration notes of level ipf for the chip
+.. integration.rst : integration notes of both outlines for the chip
 .. =============================================================================
 
 ==============================
@@ -20,11 +20,13 @@ pin order, which is generated from the final layout.
 
 The block is signed off at 1.0 GHz and at the chip's upper speed grade of
 1,100 MHz, with one layout for both. The figures below that come from a
-layout are those of the whole sign-off run release-1.4, and each names its
-run. They rest on the kit's typical-only SRAM views (section 16). Section 10
-gives what the grade means for the neighbours, section 11 what release 1.4
-changed, and sections 12 to 15 what releases 1.3.1, 1.3, 1.2 and 1.1
-changed before it.
+layout are those of the whole sign-off run release-1.4, which run
+release-1.5 rebuilt byte for byte, or of run release-1.5 for the derivative,
+and each names its run. They rest on the kit's typical-only SRAM views (section 17). Section 10
+gives what the grade means for the neighbours, section 11 what differs for
+the chip in the derivative ``ipf_compact`` of release 1.5, section 12 what
+release 1.4 changed, and sections 13 to 16 what releases 1.3.1, 1.3, 1.2
+and 1.1 changed before it.
 
 2. Clocks
 =========
@@ -425,7 +427,57 @@ its corner and the constraints of its grade. The clock arrival of section
 The SS model's minimum period is 904.0 ps (run release-1.4), so the
 chip can keep the model's minimum period check at the grade.
 
-11. Changes of release 1.4
+11. The compact outline of release 1.5
+======================================
+
+Release 1.5 adds a second outline of the same block, the level
+``ipf_compact`` (Capoeira-IPF specification, section 19), beside ``ipf`` and
+its grade, which are unchanged. Its netlist, function, ports, port budgets,
+constraints, modes and clocks are those of ``ipf``, so a chip may take
+either outline for a cluster. The derivative is signed off at 1.0 GHz only
+(run release-1.5). It has no grade, and a chip that runs at 1,100 MHz takes
+``ipf``. The two outlines differ for the chip as follows.
+
+===================================  ======================  ======================
+Item                                 ``ipf``                 ``ipf_compact``
+===================================  ======================  ======================
+die                                  174.960 x 262.440 um    162.540 x 243.810 um
+die area                             45,916.5 um2            39,628.9 um2
+``bus_in`` and ``bus_out`` pins, x   146.457 to 159.420 um   141.885 to 153.909 um
+``cache_*`` pins, y (east edge)      2.652 to 259.788 um     2.652 to 241.164 um
+core 0 pins, y (west edge)           197.052 to 259.788 um   183.084 to 241.164 um
+core 3 pins, y (west edge)           2.652 to 65.388 um      2.652 to 60.732 um
+``clk``, ``clk_phase``, ``rst_n``,   131.244 to 131.580 um   121.932 to 122.268 um
+y (west edge)
+AXI4-Lite pins, x (south edge)       2.796 to 74.460 um      2.700 to 63.180 um
+test pins, x (south edge)            75.180 to 97.692 um     63.756 to 82.764 um
+M9 supply straps (pins)              18                      16
+modes signed off                     func, shift, func_1100  func, shift
+SS model, minimum period             904.0 ps                928.3 ps
+mean ``clk`` arrival, SS header      278.5 ps                268.5 ps
+mean ``axi_clk`` arrival, SS header  288.2 ps                324.2 ps
+``clk`` insertion, SS header         308.3 ps                297.7 ps
+power at TT, 1.0 GHz                 82.2 mW                 81.8 mW
+===================================  ======================  ======================
+
+The figures of the models' headers and the power are those of run
+release-1.5. The pins keep their edges, layers and order, and only their
+offsets change. The AXI4-Lite port budgets count from the mean ``axi_clk``
+arrival, which on the derivative is 55.7 ps after the mean ``clk`` arrival
+against 9.7 ps on ``ipf``, so the chip must take each outline's own
+constraints and models.
+The neighbouring cache slice's response bus must cross at the derivative's
+own ``bus_in`` and ``bus_out`` offsets, 4.6 um further west at the first
+bit, and the cores' and the cache's pins are spread over the shorter edges.
+Each outline has its own pin order, generated from its final layout: the
+Capoeira-IPF pin order and the Capoeira-IPF pin order of level
+``ipf_compact``. The M9 supply straps and the chip's mesh tracks follow
+the same rules from the derivative's core, so the straps stand at other
+offsets. The chains keep their 16 ports and their lengths, in another
+order. ``make handoff`` writes the derivative's views into
+``build/compact/handoff`` with the constraints of ``func`` and ``shift``.
+
+12. Changes of release 1.4
 ==========================
 
 Release 1.4 lays the base out again with release 1.3's RTL, constraints,
@@ -455,7 +507,7 @@ power at TT, 1.0 GHz / 1,100 MHz     82.2 / 87.8 mW   82.4 / 88.1 mW
 
 The chip should re-time against the new models, SPEF and constraints.
 
-12. Changes of release 1.3.1
+13. Changes of release 1.3.1
 ============================
 
 Release 1.3.1 keeps the layout of release 1.3, rebuilt byte for byte, and
@@ -479,7 +531,7 @@ The clock arrives about 4.5 ps later at every corner in the new extraction,
 so the arrivals of section 3.2 and the models' headers moved by as much,
 and the reference registers of the stand-alone constraints changed.
 
-13. Changes of release 1.3
+14. Changes of release 1.3
 ==========================
 
 Release 1.3 changes the flavour of 125 cells from LVT to SLVT on the routed
@@ -523,7 +575,7 @@ leakage power        1.72 mW                 1.73 mW
 worst drop           0.88% (6.13 mV)         0.93% (6.51 mV)
 ===================  ======================  ==============================
 
-14. Changes of release 1.2
+15. Changes of release 1.2
 ==========================
 
 Release 1.2 changes the block's clock distribution alone: an H-tree built by
@@ -579,7 +631,7 @@ VDD drop             0.79% (5.55 mV)  0.79% (5.56 mV)
 VSS drop             0.88% (6.13 mV)  0.88% (6.13 mV)
 ===================  ===============  ===============
 
-15. Changes of release 1.1
+16. Changes of release 1.1
 ==========================
 
 Release 1.1 adds clock gates on the held registers and has a smaller outline.
@@ -661,7 +713,7 @@ The drop rose although the power fell, and its worst points of run
 release-1.1 are on the supply pins of the index SRAMs. Both rails stay
 below the 2% limit of section 8.3.
 
-16. Figures that rest on typical SRAM views
+17. Figures that rest on typical SRAM views
 ===========================================
 
 The kit gives the SRAM macros a typical view only, so every figure that
