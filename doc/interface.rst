@@ -52,7 +52,8 @@ Port                         Dir  Width  Clock    Budget  Meaning
 ----------------------------
 
 Outside reset, ``coreC_miss_ready`` is high, and ``coreC_retire_ready`` is high
-unless the core's compactor stalls (specification, section 5.1). After a reset
+unless the core is enabled and its compactor stalls (specification, section
+5.1). After a reset
 of the ``clk`` domain both rise at edge b+1, so a transfer offered in the first
 cycle after the reset is accepted at edge b+2. Retires and misses of a
 core are independent channels. Each accepted retire and miss counts in

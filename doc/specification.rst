@@ -234,8 +234,11 @@ the read of a queued line, and writes come first. A line read out of the buffer
 is held in the 512-bit write staging register until it is sent, and it counts
 as queued until then. A closed line that finds its queue full stays in its line
 register. When both line registers of a core hold lines and the open line has
-no room left, the compactor stalls and ``coreC_retire_ready`` falls. No
-accepted retire is lost by a stall.
+no room left, the compactor stalls, and ``coreC_retire_ready`` falls while the
+core is enabled. No accepted retire is lost by a stall. The retire that waits
+in the port register through a stall keeps the enables of the cycle in which
+it was accepted, and a flush written during the stall closes the line after
+that retire's record.
 
 Four cores at one single-block record per cycle close 4/7 line per cycle. A
 buffer that both wrote and read every line would need 8/7 accesses per cycle,
@@ -490,8 +493,8 @@ A miss that no engine of its core matches looks up the index:
 
 If no record of the line matches the miss (an alias of the partial tag), the
 line is not loaded and both engines keep their state. A new stream that
-matches record m loads records m onward into the window at once; when m is
-``DEPTH`` or more, the head arrives one cycle later.
+matches record m loads records m onward into the window at once, as many as
+the window holds, whatever m is.
 
 Every miss that no engine matches is looked up, one per core per cycle, since
 the mirrored banks serve a lookup in every cycle. Each core has one new-stream

@@ -71,12 +71,14 @@ module ipf_cache_port
     end else begin
       link_up_q      <= 1'b1;
       peer_up_q      <= cache_peer_up;
-      credit_pulse_q <= cache_req_credit;
+      credit_pulse_q <= cache_req_credit & link_active;
     end
   end
 
-  // Both registers leave reset together, so the link is active exactly when
-  // the registered peer_up is high.
+  // Both link registers leave reset together, so the link is active exactly
+  // when the registered peer_up is high. A credit pulse is kept only if its
+  // own cycle was active, which the registers show before the edge that
+  // samples the pulse.
   assign link_active   = peer_up_q;
   assign cache_link_up = link_up_q;
 

@@ -18,6 +18,7 @@ module ipf_core_port
   input  addr_t miss_addr,
 
   // Towards the compactor
+  input  logic  enable,
   input  logic  retire_hold,
   input  logic  retire_full_next,
   output logic  retire_valid_q,
@@ -38,8 +39,9 @@ module ipf_core_port
   // ---------------------------------------------------------------------------
 
   // Misses are always accepted, so the miss ready is the inverted domain reset
-  // and needs no register of its own.
-  assign retire_ready  = retire_ready_q & ~reset;
+  // and needs no register of its own. A disabled core's retires are taken
+  // and dropped, so a stall never holds them back.
+  assign retire_ready  = (retire_ready_q | ~enable) & ~reset;
   assign miss_ready    = ~reset;
   assign retire_accept = retire_valid & retire_ready;
 
@@ -48,8 +50,10 @@ module ipf_core_port
   // ---------------------------------------------------------------------------
 
   // The port register keeps its retire while the compactor is stalled. The
-  // ready register falls the cycle before a stall can start, so no retire is
-  // accepted into a held register.
+  // ready register falls the cycle before a stall can start, so no enabled
+  // retire is accepted into a held register. The enable is taken when the
+  // retire is accepted, so a held retire is kept whatever the enable does
+  // during the stall.
   always_ff @(posedge clk) begin
     if (reset) begin
       retire_ready_q  <= 1'b1;
@@ -61,7 +65,7 @@ module ipf_core_port
       retire_accept_q <= retire_accept;
       miss_valid_q    <= miss_valid;
       if (!retire_hold) begin
-        retire_valid_q <= retire_accept;
+        retire_valid_q <= retire_accept & enable;
       end
     end
   end
@@ -94,6 +98,6 @@ module ipf_core_port
   // ---------------------------------------------------------------------------
 
   no_accept_while_held : assert property (
-    @(posedge clk) disable iff (reset) !retire_hold || !retire_accept);
+    @(posedge clk) disable iff (reset) !retire_hold || !(retire_accept & enable));
 
 endmodule

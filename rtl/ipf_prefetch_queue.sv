@@ -45,6 +45,7 @@ module ipf_prefetch_queue
 
   logic link_ok;
 
+  // A credit pulse is kept only if its own cycle was active.
   always_ff @(posedge clk) begin
     if (reset) begin
       link_up_q <= 1'b0;
@@ -53,7 +54,7 @@ module ipf_prefetch_queue
     end else begin
       link_up_q <= 1'b1;
       peer_up_q <= peer_up;
-      credit_q  <= prefetch_credit;
+      credit_q  <= prefetch_credit & link_ok;
     end
   end
 

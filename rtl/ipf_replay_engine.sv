@@ -348,6 +348,7 @@ module ipf_replay_engine
   logic [DEPTH-1:0] load_valid;
   logic [DEPTH-1:0] load_head;
   logic [2:0]       load_next_record;
+  logic             load_late;
 
   always_comb begin
     dropped     = head_dropped ? drop_on_match : (head_done ? head_q : '0);
@@ -355,15 +356,22 @@ module ipf_replay_engine
     insert_slot = window_full ? (head_q & {DEPTH{head_dropped | head_done}}) : first_empty;
     insert      = line_holds & (insert_slot != '0);
 
+    // A match at record DEPTH or later loads records DEPTH onward, record
+    // DEPTH + j into slot j, and the rest of the line fits in the window.
+    load_late = int'(result_head) >= DEPTH;
     for (int j = 0; j < DEPTH; j++) begin
-      load_valid[j] = (3'(j) >= result_head) && (j < int'(staged_count))
-                   && (int'(result_head) < DEPTH);
-      load_head[j]  = (int'(result_head) < DEPTH) ? (3'(j) == result_head) : (j == 0);
+      if (load_late) begin
+        load_valid[j] = (j + DEPTH >= int'(result_head)) && (j + DEPTH < int'(staged_count));
+        load_head[j]  = j + DEPTH == int'(result_head);
+      end else begin
+        load_valid[j] = (j >= int'(result_head)) && (j < int'(staged_count));
+        load_head[j]  = j == int'(result_head);
+      end
     end
-    if (int'(result_head) < DEPTH) begin
-      load_next_record = (int'(staged_count) > LOAD_LIMIT) ? 3'(LOAD_LIMIT) : staged_count;
+    if (load_late) begin
+      load_next_record = staged_count;
     end else begin
-      load_next_record = result_head;
+      load_next_record = (int'(staged_count) > LOAD_LIMIT) ? 3'(LOAD_LIMIT) : staged_count;
     end
 
     valid_d      = (valid_q & ~dropped) | (insert_slot & {DEPTH{line_holds}});
@@ -414,11 +422,19 @@ module ipf_replay_engine
     );
 
     if (j < LINE_RECORDS) begin : line_entry
+      record_t load_record;
+
+      if (j + DEPTH < LINE_RECORDS) begin : late_record
+        assign load_record = load_late ? staged_record[j + DEPTH] : staged_record[j];
+      end else begin : early_record
+        assign load_record = staged_record[j];
+      end
+
       assign entry_write = take_line | (insert_slot[j] & line_holds);
 
       always_ff @(posedge entry_clk) begin
         if (take_line) begin
-          window_q[j] <= staged_record[j];
+          window_q[j] <= load_record;
         end else begin
           window_q[j] <= line_record;
         end

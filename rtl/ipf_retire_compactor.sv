@@ -15,7 +15,6 @@ module ipf_retire_compactor
   output logic        retire_hold,
 
   // Configuration
-  input  logic        enable,
   input  logic [15:0] timeout,
   input  logic        flush,
 
@@ -32,6 +31,8 @@ module ipf_retire_compactor
   logic [53:0] trigger_next_high_q;
   logic [15:0] timer_q;
   logic        flush_pending_q;
+  logic        flush_after_q;
+  logic        stall_q;
   logic        record_valid_q;
   record_t     record_q;
   logic        record_close_q;
@@ -66,14 +67,21 @@ module ipf_retire_compactor
 
   logic stall;
   logic retire;
+  logic held;
   logic flush_now;
+  logic flush_after;
   logic timeout_now;
   logic emit;
   logic open_new;
 
+  // A retire that waited through a stall was accepted before every flush of
+  // the stall and of the cycle in which it ends, so those flushes act one
+  // cycle after it. A flush pending from before the stall still acts first.
   assign stall       = record_valid_q & ~record_accept;
-  assign retire      = retire_valid & enable;
-  assign flush_now   = flush | flush_pending_q;
+  assign retire      = retire_valid;
+  assign held        = stall_q & retire_valid;
+  assign flush_now   = flush_pending_q | (flush & ~held);
+  assign flush_after = flush_after_q | (flush & held);
   assign timeout_now = open_q & ~retire & (timeout != 16'd0) & (timer_q >= timeout);
 
   // A flush acts before a retire of the same cycle, which then opens a new
@@ -91,10 +99,19 @@ module ipf_retire_compactor
     if (reset) begin
       open_q          <= 1'b0;
       flush_pending_q <= 1'b0;
+      flush_after_q   <= 1'b0;
+      stall_q         <= 1'b0;
     end else if (stall) begin
-      flush_pending_q <= flush_pending_q | flush;
+      stall_q <= 1'b1;
+      if (retire_valid) begin
+        flush_after_q <= flush_after_q | flush;
+      end else begin
+        flush_pending_q <= flush_pending_q | flush;
+      end
     end else begin
-      flush_pending_q <= 1'b0;
+      stall_q         <= 1'b0;
+      flush_pending_q <= flush_after;
+      flush_after_q   <= 1'b0;
       if (open_new) begin
         open_q <= 1'b1;
       end else if (flush_now || timeout_now) begin
