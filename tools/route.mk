@@ -222,11 +222,12 @@ clock-power: clock-stages-TC
 
 # From a clean checkout this builds every stage from synthesis to GDS, then
 # runs the sign-off command, the own layout checks, the scan shift simulation,
-# the four-state reset simulation, the proof against the previous release's
-# RTL, the clock gate reports, the power report, and the clock stages and
-# clock power by level. The grade's ECO runs on the base's extraction and
-# the grade is signed off with its own checks (speed_grade.mk), beside the
-# base's sign-off and scripts. The derivative is laid out on COMPACT_CPUS
+# the four-state reset simulation, the clock gate reports, the power report,
+# and the clock stages and clock power by level. The proof against release
+# 1.0's RTL is not run, since release 1.6 changes the port behaviour on
+# purpose (make release-equivalence, at commit 3259c8f). The grade's ECO runs
+# on the base's extraction and the grade is signed off with its own checks
+# (speed_grade.mk), beside the base's sign-off and scripts. The derivative is laid out on COMPACT_CPUS
 # beside the base's sign-off, and its sign-off and own checks
 # (signoff-level) start when the base's sign-off ends: three sign-offs side
 # by side ran out of the machine's 48 GB in the first release run of release
@@ -252,7 +253,6 @@ signoff: $(LAYOUT)/final.gds
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory release-equivalence || status=1; \
 	$(MAKE) --no-print-directory -k gate-report-place gate-report-cts || status=1; \
 	mkdir -p $(CHECKS) && python3 scripts/power_report.py > $(CHECKS)/power.rpt || status=1; \
 	$(MAKE) --no-print-directory clock-stages clock-power || status=1; \
