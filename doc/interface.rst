@@ -309,7 +309,7 @@ CTRL            [7:4]    core_enable  enable of core c in bit 4+c
 CTRL            [8]      flush        write 1 to flush (specification, section 4), reads 0
 STATUS          [0]      cache_link   the cache link is active
 STATUS          [7:4]    core_link    the prefetch link of core c is active, in bit 4+c
-STATUS          [15:8]   queued       lines queued in the write buffer, all cores, 0 to 64
+STATUS          [15:8]   queued       lines queued in the write buffer, all cores, 0 to 65
 STATUS          [16]     running      the ``clk`` domain is out of reset
 TIMEOUT         [15:0]   cycles       line timeout in ``clk`` cycles, 0 disables it
 LOOKAHEAD       [3:0]    records      records expanded ahead, 1 to 15. A write of 0 is
@@ -322,8 +322,11 @@ HIST_BASE_HI    [25:0]   base         bits [57:32] of the region's base line add
 
 A core is enabled when CTRL.enable and its CTRL.core_enable bit are both 1. The
 effect of disabling a core, and when HIST_BASE and HIST_SIZE may be changed,
-are given in the specification, section 10. A new TIMEOUT or LOOKAHEAD applies
-from the cycle in which it is written. A read of STATUS that is answered always
+are given in the specification, section 10. A new value of CTRL.enable,
+CTRL.core_enable, TIMEOUT or LOOKAHEAD applies from the cycle in which it is
+written, the first cycle in which the register holds it. A retire takes the
+enables of the cycle in which it is accepted, and a miss those of the cycle
+after, in which it is matched and looked up. A read of STATUS that is answered always
 has ``running`` at 1, since a read during a reset of the ``clk`` domain is
 answered with SLVERR and 0.
 

@@ -172,9 +172,10 @@ Each is stated here so that the RTL and the testbench can be held to it.
 * The engine that a new stream goes to is the model's one engine, whichever
   line it holds or follows. A new stream that misses the line cache while the
   engine waits for its own read of the same line sends no read, since that
-  read becomes the new stream's read and its return loads the line. The slot
-  is then freed, as it is when a new stream's read is sent, because the model
-  gives every read to the engine at once.
+  read becomes the new stream's read and its return loads the line. In the
+  model the slot is then freed, as it is when a new stream's read is sent,
+  because its one engine takes every read at once. In the RTL the slot stays
+  busy until the line loads or is given up (section 8.5).
 * A load at the edge of a close is ordered before the close. A line cache hit
   decided in the cycle before the close therefore loads the earlier line at
   the close edge, like a read answered before the close.

@@ -200,7 +200,9 @@ reset         a reset of the ``clk`` domain discards the open line and the open
 
 A line with no record never closes. The timeout counts ``clk`` cycles from the
 edge that accepted the core's last retire and is compared every cycle with the
-current value of TIMEOUT. A TIMEOUT of 0 disables it. Retires discarded by a
+current value of TIMEOUT. Cycles in which the core's compactor stalls are not
+counted. A retire accepted TIMEOUT edges after the last one still joins the
+open line. A TIMEOUT of 0 disables it. Retires discarded by a
 disabled core do not restart the count, so the open line of a core that is
 disabled closes by timeout or flush.
 
@@ -231,8 +233,8 @@ free. A line that waits for its slot hold stays in its line register and is
 never queued, so that no line passes through the buffer twice. The
 write buffer makes one access per cycle, either the write of a closed line or
 the read of a queued line, and writes come first. A line read out of the buffer
-is held in the 512-bit write staging register until it is sent, and it counts
-as queued until then. A closed line that finds its queue full stays in its line
+frees its row and is held in the 512-bit write staging register until it is
+sent, and it counts as queued until then. A closed line that finds its queue full stays in its line
 register. When both line registers of a core hold lines and the open line has
 no room left, the compactor stalls, and ``coreC_retire_ready`` falls while the
 core is enabled. No accepted retire is lost by a stall. The retire that waits
@@ -396,8 +398,9 @@ engine holds:
 
 An engine holds line P when P is its current line and its window or line
 register is not empty. It follows line P when its stream goes on and P is its
-current line or its next line. Sections 8.4 and 8.5 use these terms so that
-the two engines of a core never replay the same part of one history.
+current line or its next line. Sections 8.4 and 8.5 use these terms to keep an
+engine from fetching a line that the other engine of its core holds or has
+open.
 
 8.2 Match and advance
 ---------------------
@@ -462,10 +465,12 @@ the other engine's state as registered at the edge before, and:
 * requests N otherwise.
 
 Where both engines of core c would request the same line at one edge,
-engine 2c+1 waits. Together with the choice of engine in section 8.5, this
-keeps each line of a stream in one engine, so each line costs one next-line
-access to the line cache whatever the depth, because the whole line is held
-in the line register.
+engine 2c+1 waits. Together with the choice of engine in section 8.5, these
+rules keep an engine from fetching a line that the other engine holds or has
+open. A line that the other engine has passed can be fetched and replayed
+again, and its blocks then pass the duplicate filter unless they are still
+among its 16 entries. Each line costs one next-line access to the line cache
+whatever the depth, because the whole line is held in the line register.
 
 An engine has at most one read outstanding to the cache. It sends no read,
 its own or a new stream's, while a read for it is outstanding, also one whose
@@ -537,7 +542,8 @@ ignores that return, which still fills the line cache.
 
 Each core has an engine arbiter that takes one candidate per cycle from its
 two engines, round robin. The candidate then passes the duplicate filter, a
-four-entry prefetch queue and the prefetch port register.
+four-entry prefetch queue and the prefetch port register. While the link is
+active and the queue is full, the arbiter takes no candidate.
 
 The duplicate filter holds 16 entries of {core, block} with FIFO replacement.
 It takes up to four candidates per cycle, one per core, looked up and inserted
