@@ -1360,7 +1360,10 @@ padding            one site (0.054 um) on each side of every scan flop and of
                    count.
 reserved tracks    every fourth M6 and M7 track, counted from the block origin
                    (track 0, 4, 8 and so on), holds no shape of the block: no
-                   wire, via, pin or strap
+                   wire, via, pin or strap within 0.048 um of its centre
+                   line. That is half the layer's width plus its minimum
+                   spacing (0.032 um each), the room of a mesh wire of the
+                   layer's width
 =================  ===========================================================
 
 Signals and clocks use M1 to M7, outside the reserved tracks. Power uses the

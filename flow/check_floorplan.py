@@ -419,7 +419,10 @@ def main():
     # Supply shapes off the mesh tracks
     via_shapes = dict(lef_vias(lefs[0]))
     via_shapes.update(placed.vias)
-    half_width = {"M6": 16, "M7": 16}
+    # The clearance comes from the rule report's own rule. That script imports
+    # this one, so it is imported here rather than at the top.
+    from rule_report import mesh_clearance
+    clearance = mesh_clearance(lefs[0])
     hits = []
     for match in re.finditer(r"(?:NEW|\+ ROUTED) (M\d) (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \)"
                              r"(?: \( (\*|-?\d+) (\*|-?\d+) \))?(?: (\S+))?", placed.special):
@@ -438,8 +441,8 @@ def main():
                 continue
             first_track, step, axis = mesh[name]
             low, high = (b, d) if axis == "Y" else (a, c)
-            track = first_track + ((low - half_width[name] - first_track) // step + 1) * step
-            if track - half_width[name] < high:
+            track = first_track + ((low - clearance[name] - first_track) // step + 1) * step
+            if track - clearance[name] < high:
                 hits.append(f"{name} at {a / 1000:.3f} {b / 1000:.3f}")
     report.check(not hits, "no supply shape on an M6 or M7 mesh track", "; ".join(hits[:3]))
 

@@ -63,14 +63,28 @@ def read_cells(paths):
     return cells
 
 
-def layer_widths(path):
+def layer_widths(path, keyword="WIDTH"):
     widths = {}
     text = Path(path).read_text()
     for match in re.finditer(r"^LAYER (\S+)(.*?)^END \1", text, re.S | re.M):
-        width = re.search(r"^\s*WIDTH\s+(\S+)\s*;", match.group(2), re.M)
+        width = re.search(rf"^\s*{keyword}\s+(\S+)\s*;", match.group(2), re.M)
         if width and "TYPE ROUTING" in match.group(2):
             widths[match.group(1)] = floorplan.um_to_nm(width.group(1))
     return widths
+
+
+def mesh_clearance(path):
+    """Return the room that a reserved track keeps each side of its centre line.
+
+    The chip's mesh wire takes the layer's width and needs the layer's
+    minimum spacing to any shape of the block.
+    """
+    widths = layer_widths(path)
+    spacings = layer_widths(path, "SPACING")
+    missing = [layer for layer in MESH_LAYERS if layer not in widths or layer not in spacings]
+    if missing:
+        raise ValueError(f"no width or spacing of {', '.join(missing)} in {path}")
+    return {layer: widths[layer] // 2 + spacings[layer] for layer in MESH_LAYERS}
 
 
 # =============================================================================
@@ -229,23 +243,25 @@ def near(rectangle, boxes):
                <= ACCESS_REACH for box in boxes)
 
 
-def mesh_tracks(layout):
+def mesh_tracks(tracks):
     """Return {layer: (first mesh track, step)} from the DEF's track grids."""
     mesh = {}
     for layer, axis in MESH_LAYERS.items():
-        lines = sorted(start + index * step for grid_axis, start, count, step, name in layout.tracks
+        lines = sorted(start + index * step for grid_axis, start, count, step, name in tracks
                        if name == layer and grid_axis == axis for index in range(count))
-        pitch = min(step for grid_axis, _, _, step, name in layout.tracks if name == layer and grid_axis == axis)
+        if not lines:
+            raise ValueError(f"no {axis} tracks of {layer}")
+        pitch = min(step for grid_axis, _, _, step, name in tracks if name == layer and grid_axis == axis)
         pitch //= MESH_EVERY
         mesh[layer] = (lines[0] - pitch, MESH_EVERY * pitch)
     return mesh
 
 
-def on_mesh(layer, rectangle, mesh, half_width):
+def on_mesh(layer, rectangle, mesh, clearance):
     first, step = mesh[layer]
     low, high = (rectangle[1], rectangle[3]) if MESH_LAYERS[layer] == "Y" else (rectangle[0], rectangle[2])
-    track = first + ((low - half_width - first) // step + 1) * step
-    return track - half_width < high
+    track = first + ((low - clearance - first) // step + 1) * step
+    return track - clearance < high
 
 
 def main():
@@ -259,6 +275,7 @@ def main():
     cells = read_cells(lefs)
     _, sites = floorplan.read_lef([*lefs, tech])
     widths = layer_widths(tech)
+    clearance = mesh_clearance(tech)
 
     text = Path(final_def).read_text()
     row_height = sites["asap7sc7p5t"][1]
@@ -275,7 +292,7 @@ def main():
     clock, leaves = clock_network(nets, components, cells, settings["CLOCK_DIVIDER"])
     trunks = clock - leaves
     trunk_wire, access_wire, leaf_wire = defaultdict(int), defaultdict(int), defaultdict(int)
-    mesh = mesh_tracks(layout)
+    mesh = mesh_tracks(layout.tracks)
     on_track = []
     for name, (connections, routing, rule) in nets.items():
         net_widths = dict(widths, **rules.get(rule, {}))
@@ -287,7 +304,7 @@ def main():
                 access_wire[layer] += length
             elif name in clock:
                 trunk_wire[layer] += length
-            if layer in MESH_LAYERS and on_mesh(layer, rectangle, mesh, widths[layer] // 2):
+            if layer in MESH_LAYERS and on_mesh(layer, rectangle, mesh, clearance[layer]):
                 on_track.append(f"{name} {layer} {rectangle[0] / 1000:.3f} {rectangle[1] / 1000:.3f}")
 
     lines.append(f"clock nets        {len(clock)}: {len(trunks)} trunks, {len(leaves)} leaf nets")
@@ -330,7 +347,7 @@ def main():
             shapes = [(layer, min(x0, x1) - (half if x0 == x1 else 0), min(y0, y1) - (half if y0 == y1 else 0),
                        max(x0, x1) + (half if x0 == x1 else 0), max(y0, y1) + (half if y0 == y1 else 0))]
         for name, a, b, c, d in shapes:
-            if name in MESH_LAYERS and on_mesh(name, (a, b, c, d), mesh, widths[name] // 2):
+            if name in MESH_LAYERS and on_mesh(name, (a, b, c, d), mesh, clearance[name]):
                 special.append(f"{name} {a / 1000:.3f} {b / 1000:.3f}")
     misses += bool(on_track) + bool(special)
     lines.append(f"{'pass' if not on_track else 'MISS'}  signal shapes on mesh tracks {len(on_track)}")
@@ -338,7 +355,8 @@ def main():
     lines.append(f"{'pass' if not special else 'MISS'}  supply shapes on mesh tracks {len(special)}")
     lines.extend(f"      {entry}" for entry in special[:20])
     for layer, (first, step) in mesh.items():
-        lines.append(f"      {layer} mesh from {first / 1000:.3f} um every {step / 1000:.3f} um")
+        lines.append(f"      {layer} mesh from {first / 1000:.3f} um every {step / 1000:.3f} um, "
+                     f"{clearance[layer] / 1000:.3f} um clear each side")
 
     lines.append("")
     lines.append(f"{misses} missed")
