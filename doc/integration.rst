@@ -295,14 +295,40 @@ clocks of the block use M1 to M7, and M8 and M9 carry the block's grid only.
 8.2 Reserved tracks
 -------------------
 
-Every fourth M6 and M7 track, counted from the block origin, holds no shape
-of the block and is left to the chip's mesh (Capoeira-IPF specification,
-section 15). On the 0.064 um pitch of both layers the reserved tracks are
-0.256 um apart, the first at 0.016 um from the origin. They are the
-horizontal M6 tracks at y = 0.016 + 0.256 k um (1,026 tracks) and the
-vertical M7 tracks at x = 0.016 + 0.256 k um (684 tracks). The stacked vias
-from M5 to M8 are placed off them. The rule report of run release-1.4 found no
-signal or supply shape on a reserved track.
+Every fourth M6 and M7 track, counted from the block origin, is left to the
+chip's mesh. No shape of the block comes closer to its centre line than the
+clearance of the Capoeira-IPF specification, section 15, which leaves room
+for a mesh wire of the layer's width at the layer's minimum spacing. On the
+0.064 um pitch of both layers the reserved tracks are 0.256 um apart, the
+first at 0.016 um from the origin. They are the horizontal M6 tracks at
+y = 0.016 + 0.256 k um (1,026 tracks) and the vertical M7 tracks at
+x = 0.016 + 0.256 k um (684 tracks). The stacked vias from M5 to M8 are
+placed off them. The rule report checks the clearance on the final layout.
+Run release-1.4, whose report checked the mesh wire's own width only, found
+no signal or supply shape on a reserved track.
+
+The abstract obstructs M6 and M7 over the whole block but for a gap of
+0.096 um centred on each reserved track, so a router or grid generator that
+honours it can lay the mesh over the block.
+
+The die is no whole number of mesh steps in either direction, so a mirrored
+block puts its free tracks off the step. The abstract therefore declares no
+symmetry, and the block is placed in orientation N. The table gives, for a
+chip mesh at 0.016 + 0.256 k um from the chip origin on both layers, the
+free tracks of each orientation from the placed outline's lower left corner
+and the origin (that corner) at which they land on the mesh, modulo the
+0.256 um step.
+
+===========  ======================  ======================  ================
+Orientation  Free M6 tracks, y       Free M7 tracks, x       Origin x, y
+===========  ======================  ======================  ================
+N            0.016 + 0.256 k um      0.016 + 0.256 k um      0, 0
+FS           0.024 + 0.256 k um      0.016 + 0.256 k um      0, 0.248 um
+FN           0.016 + 0.256 k um      0.096 + 0.256 k um      0.176, 0 um
+S            0.024 + 0.256 k um      0.096 + 0.256 k um      0.176, 0.248 um
+===========  ======================  ======================  ================
+
+The rotated orientations turn the gaps across the chip's mesh and never fit.
 
 8.3 IR drop and power
 ---------------------
@@ -338,7 +364,8 @@ View                        Content
 ``ipf.gds``                 the merged layout
 ``ipf.lef``                 abstract: outline, signal pins on their layers,
                             VDD and VSS pins on M8 and M9, and obstructions
-                            over the whole block on M1 to M7
+                            over the whole block on M1 to M7 but for the
+                            reserved tracks of M6 and M7 (section 8.2)
 ``ipf_SS.lib``,             timing models in mode ``func`` at SS, TT and FF,
 ``ipf_TT.lib``,             each written in a session of its own
 ``ipf_FF.lib``
@@ -382,9 +409,12 @@ sourced.
 
 Three checks run with the views, and ``make handoff`` fails where one
 fails. The first compares every pin of the abstract with the final DEF in
-name, layer and place. The second times 27 ports of every interface (54
-setup, hold and clock-to-output figures) in the SS model and in flat timing
-of the routed block at SS, and passes when every figure agrees within 2.0 ps.
+name, layer and place. It also finds every reserved track of the DEF's
+track grids open by its clearance, the rest of M1 to M7 obstructed, and no
+declared symmetry that moves the free tracks off the mesh step. The second
+times 27 ports of every interface (54 setup, hold and clock-to-output
+figures) in the SS model and in flat timing of the routed block at SS, and
+passes when every figure agrees within 2.0 ps.
 The tolerance covers the model's interpolation between its load indices,
 which differ from arc to arc, and its rounding to 0.01 ps. In run
 release-1.4 the largest difference was 0.74 ps. The third holds the
@@ -452,6 +482,10 @@ y (west edge)
 AXI4-Lite pins, x (south edge)       2.796 to 74.460 um      2.700 to 63.180 um
 test pins, x (south edge)            75.180 to 97.692 um     63.756 to 82.764 um
 M9 supply straps (pins)              18                      16
+reserved tracks, M6 / M7             1,026 / 684             953 / 635
+free M6 tracks, y, mirrored (FS)     0.024 + 0.256 k um      0.082 + 0.256 k um
+free M7 tracks, x, mirrored (FN)     0.096 + 0.256 k um      0.220 + 0.256 k um
+origin x (FN, S), y (FS, S)          0.176 um, 0.248 um      0.052 um, 0.190 um
 modes signed off                     func, shift, func_1100  func, shift
 SS model, minimum period             904.0 ps                928.3 ps
 mean ``clk`` arrival, SS header      278.5 ps                268.5 ps
@@ -473,9 +507,14 @@ Each outline has its own pin order, generated from its final layout: the
 Capoeira-IPF pin order and the Capoeira-IPF pin order of level
 ``ipf_compact``. The M9 supply straps and the chip's mesh tracks follow
 the same rules from the derivative's core, so the straps stand at other
-offsets. The chains keep their 16 ports and their lengths, in another
-order. ``make handoff`` writes the derivative's views into
-``build/compact/handoff`` with the constraints of ``func`` and ``shift``.
+offsets. The derivative's die is no whole number of mesh steps either, so
+its abstract declares no symmetry too, and it is placed in orientation N
+with its origin on the 0.256 um step. The table above gives where its free
+tracks fall when mirrored, and the origins, modulo the step, at which they
+would land on the mesh, as section 8.2 does for ``ipf``. The chains keep
+their 16 ports and their lengths, in another order. ``make handoff`` writes
+the derivative's views into ``build/compact/handoff`` with the constraints
+of ``func`` and ``shift``.
 
 12. Changes of release 1.4
 ==========================

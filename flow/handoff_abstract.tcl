@@ -15,9 +15,13 @@ proc um {value} {
 
 # Rectangle relative to the die origin, in microns
 proc rect {box} {
+    return [rect_of [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc rect_of {x1 y1 x2 y2} {
     set x [$::die xMin]
     set y [$::die yMin]
-    return "RECT [um [expr {[$box xMin] - $x}]] [um [expr {[$box yMin] - $y}]] [um [expr {[$box xMax] - $x}]] [um [expr {[$box yMax] - $y}]] ;"
+    return "RECT [um [expr {$x1 - $x}]] [um [expr {$y1 - $y}]] [um [expr {$x2 - $x}]] [um [expr {$y2 - $y}]] ;"
 }
 
 # -----------------------------------------------------------------------------
@@ -56,6 +60,95 @@ proc pin_shapes {bterm} {
 }
 
 # -----------------------------------------------------------------------------
+# Reserved tracks
+# -----------------------------------------------------------------------------
+
+# tracks.tcl rebuilds the M6 and M7 grids across the tracks as three patterns
+# of four pitches, which start one, two and three pitches above the first
+# reserved track.
+proc first_reserved_track {layer} {
+    set grid  [$::block findTrackGrid $layer]
+    set pitch [$layer getPitch]
+    if {$grid eq "NULL"} {
+        utl::error FLW 982 "abstract: no [$layer getName] tracks"
+    }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set count [$grid getNumGridPatternsY]
+        set query getGridPatternY
+    } else {
+        set count [$grid getNumGridPatternsX]
+        set query getGridPatternX
+    }
+    set origins {}
+    set steps   {}
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [$grid $query $index] origin lines step
+        lappend origins $origin
+        lappend steps $step
+    }
+    set first [expr {[tcl::mathfunc::min {*}$origins] - $pitch}]
+    if {[lsort -integer $origins] ne [list [expr {$first + $pitch}] [expr {$first + 2 * $pitch}] [expr {$first + 3 * $pitch}]]
+        || [lsort -unique $steps] ne [expr {4 * $pitch}]} {
+        utl::error FLW 983 "abstract: [$layer getName] tracks do not skip every fourth one as tracks.tcl leaves them"
+    }
+    return $first
+}
+
+# The chip's mesh wire on a reserved track has the layer's width and needs
+# the layer's minimum spacing to any shape, the clearance that the rule
+# report holds the layout to. The obstruction is cut into strips between
+# the gaps.
+set mesh_obstructions {}
+set symmetry {}
+foreach layer_name {M6 M7} {
+    set layer     [$tech findLayer $layer_name]
+    set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+    set step      [expr {4 * [$layer getPitch]}]
+    set first     [first_reserved_track $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        lassign [list [$die yMin] [$die yMax] X] low high axis
+    } else {
+        lassign [list [$die xMin] [$die xMax] Y] low high axis
+    }
+
+    set start  $low
+    set strips {}
+    set tracks 0
+    for {set track $first} {$track <= $high} {incr track $step} {
+        set gap_low  [expr {max($low, $track - $clearance)}]
+        set gap_high [expr {min($high, $track + $clearance)}]
+        if {$gap_low > $start} {
+            lappend strips [list $start $gap_low]
+        }
+        set start $gap_high
+        incr tracks
+    }
+    if {$start < $high} {
+        lappend strips [list $start $high]
+    }
+    foreach strip $strips {
+        lassign $strip strip_low strip_high
+        if {$axis eq "X"} {
+            dict lappend mesh_obstructions $layer_name [rect_of [$die xMin] $strip_low [$die xMax] $strip_high]
+        } else {
+            dict lappend mesh_obstructions $layer_name [rect_of $strip_low [$die yMin] $strip_high [$die yMax]]
+        }
+    }
+
+    # The die is no whole number of mesh steps, so mirrored about the axis
+    # along the tracks the first free track lies at the far edge's offset.
+    # The axis is declared only where that equals the near one, which keeps
+    # the free tracks on the chip's mesh for an origin on the mesh step.
+    set near [expr {$first - $low}]
+    set far  [expr {($high - $low - $near) % $step}]
+    if {$far == $near} {
+        lappend symmetry $axis
+    }
+    puts "abstract: $layer_name leaves $tracks reserved tracks open, [um $clearance] um each side of\
+          [um $near] + [um $step] k um; mirrored at [um $far] + [um $step] k um"
+}
+
+# -----------------------------------------------------------------------------
 # Abstract
 # -----------------------------------------------------------------------------
 
@@ -73,7 +166,9 @@ puts $output "  CLASS BLOCK ;"
 puts $output "  ORIGIN 0 0 ;"
 puts $output "  FOREIGN ipf 0 0 ;"
 puts $output "  SIZE [um [$die dx]] BY [um [$die dy]] ;"
-puts $output "  SYMMETRY X Y ;"
+if {[llength $symmetry] > 0} {
+    puts $output "  SYMMETRY [lsort $symmetry] ;"
+}
 
 set names {}
 foreach bterm [$block getBTerms] {
@@ -95,13 +190,20 @@ foreach name [lsort -dictionary $names] {
     puts $output "  END $name"
 }
 
-# Every routing layer below the supply layers is taken over the whole die.
+# Every routing layer below the supply layers is taken over the whole die,
+# but for the reserved tracks of M6 and M7.
 puts $output "  OBS"
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1
         && [$layer getRoutingLevel] < [[$tech findLayer [lindex $supply_layers 0]] getRoutingLevel]} {
         puts $output "    LAYER [$layer getName] ;"
-        puts $output "      RECT 0 0 [um [$die dx]] [um [$die dy]] ;"
+        if {[dict exists $mesh_obstructions [$layer getName]]} {
+            foreach rect [dict get $mesh_obstructions [$layer getName]] {
+                puts $output "      $rect"
+            }
+        } else {
+            puts $output "      RECT 0 0 [um [$die dx]] [um [$die dy]] ;"
+        }
     }
 }
 puts $output "  END"
