@@ -11,9 +11,21 @@
 proc repair_hold_passes {margins} {
     # Setup repair mends a hold miss that it meets with a buffer of its own
     # choice, and those buffers are taken out for the passes to repair.
+    # One that became a port's own buffer stays, since the port check needs
+    # a buffer there.
     set others {}
     foreach cell [get_cells -quiet hold*] {
-        if {[get_property $cell ref_name] ne $::env(HOLD_CELL)} {
+        if {[get_property $cell ref_name] eq $::env(HOLD_CELL)} {
+            continue
+        }
+        set on_port 0
+        foreach pin [get_pins -of_objects $cell] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne "" && [llength [get_ports -quiet -of_objects $net]] > 0} {
+                set on_port 1
+            }
+        }
+        if {!$on_port} {
             lappend others $cell
         }
     }
