@@ -39,6 +39,15 @@ inc       = ["tb"]
 plusargs  = ["+test=queue_full"]
 timescale = "1ns/1ps"
 
+# Retires held through a stall, credits outside active cycles, alias latency
+[[extra_bench]]
+top       = "corner_tb"
+files     = ["tb/corner_tb.sv"]
+inc       = ["tb"]
+plusargs  = ["+test=held_flush", "+test=held_disable", "+test=disabled_ready", "+test=credit_core",
+             "+test=credit_cache", "+test=credit_reset", "+test=alias_depth"]
+timescale = "1ns/1ps"
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------

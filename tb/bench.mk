@@ -82,9 +82,14 @@ bench: $(BENCH_BINARY) bench-extra
 # Benches of the same top beyond the main one
 # -----------------------------------------------------------------------------
 
-# Each extra bench has its own binary and one run, named after the bench, and
-# make bench runs them before the main bench's runs.
-BENCH_EXTRA := queue_full
+# Each extra bench has its own binary, and make bench runs them before the
+# main bench's runs. A bench's runs are listed in BENCH_EXTRA_RUNS_<bench>,
+# and a bench without that list has one run, named after the bench.
+BENCH_EXTRA := queue_full corner
+BENCH_EXTRA_RUNS_corner := held_flush held_disable disabled_ready credit_core \
+                           credit_cache credit_reset alias_depth
+
+bench_extra_runs = $(or $(BENCH_EXTRA_RUNS_$(1)),$(1))
 
 define bench_extra_rules
 $(BENCH_DIR)/$(1)/V$(1)_tb: $(BENCH_RTL) $(BENCH_MACROS) tb/$(1)_tb.sv tb/ipf_ports.svh $(BENCH_CELLS)
@@ -100,13 +105,16 @@ $(foreach bench,$(BENCH_EXTRA),$(eval $(call bench_extra_rules,$(bench))))
 .PHONY: bench-extra
 bench-extra: $(foreach bench,$(BENCH_EXTRA),$(BENCH_DIR)/$(bench)/V$(bench)_tb)
 	@failed=0; \
-	for run in $(BENCH_EXTRA); do \
-	  log=$(BENCH_DIR)/$$run/$$run.log; \
+	for pair in $(foreach bench,$(BENCH_EXTRA),$(addprefix $(bench):,$(call bench_extra_runs,$(bench)))); do \
+	  bench=$${pair%%:*}; \
+	  run=$${pair#*:}; \
+	  log=$(BENCH_DIR)/$$bench/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  taskset -c $(BENCH_CPUS) $(BENCH_DIR)/$$run/V$${run}_tb +test=$$run $(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  taskset -c $(BENCH_CPUS) $(BENCH_DIR)/$$bench/V$${bench}_tb +test=$$run $(BENCH_PERIOD) > $$log 2>&1 || true; \
 	  seconds=$$(awk "BEGIN{print $$(date +%s.%N) - $$start}"); \
 	  verdict=$$(grep '^BENCH ' $$log | tail -1 || true); \
 	  printf '%-14s %-11s %6.2f s\n' $$run "$${verdict:-NO VERDICT}" $$seconds; \
+	  grep '^FIGURE' $$log | sed 's/^/    /' || true; \
 	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error' $$log; then \
 	    grep -m 5 '^ERROR\|%Error' $$log | sed 's/^/    /' || true; \
 	    failed=1; \
