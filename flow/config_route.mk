@@ -49,10 +49,13 @@ export CTS_CLUSTER_SIZE     = 50
 export CTS_CLUSTER_DIAMETER = 50
 
 # Taps whose registers arrive early are delayed by buffers ahead of them,
-# then by weaker tap cells.
+# then by weaker tap cells. The first round takes a buffer's delay from
+# CLOCK_DELAY_STEP, the placement estimate of a BUFx4 ahead of a tap (27.5
+# and 27.9 ps in release 1.6's first layouts). With 20 ps, taps early by 19
+# to 26 ps took a whole buffer and ended up to 8 ps past the target.
 export CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
 export CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_L
-export CLOCK_DELAY_STEP   = 20
+export CLOCK_DELAY_STEP   = 28
 export CLOCK_DELAY_EXCESS = 0.25
 export CLOCK_TAP_SIZES    = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export CLOCK_TRIM         = 3

@@ -64,6 +64,23 @@ proc repair_hold_passes {margins} {
         }
     }
 
+    # The setup margin held one scan input of release 1.6's first layout at
+    # 3.3 ps, though the input itself had 871 ps of setup slack, and the
+    # repair mended it at once without the margin. A last pass over the scan
+    # checks alone runs without it, since a scan input's buffer moves no
+    # functional load.
+    if {[dict exists $margins scan]} {
+        foreach {cells from to} [dict get $checks data] {
+            set_disable_timing -from $from -to $to $cells
+        }
+        utl::info FLW 984 [format "hold pass at %.1f ps, scan checks alone, no setup margin, hold wns %.1f ps" \
+            [dict get $margins scan] [worst_slack -min]]
+        repair_timing -hold -hold_margin [dict get $margins scan] -setup_margin 0 -verbose
+        foreach {cells from to} [dict get $checks data] {
+            unset_disable_timing -from $from -to $to $cells
+        }
+    }
+
     # cell choice of the other repairs again
     unset_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
     set_dont_use $::env(DONT_USE_CELLS)
