@@ -1218,12 +1218,20 @@ and M7.
 The local trees end at different depths, so after the tree each tap whose
 registers arrive early is delayed, with the placement estimate at SS. First
 a BUFx4 goes ahead of every tap whose latest register is early by more than
-three quarters of such a buffer's delay, and then the tap cell is weakened
+three quarters of such a buffer's delay, taken as its placement estimate of
+28 ps in the first round and as the last round's mean after that, and then
+the tap cell is weakened
 one size at a time (BUFx12f, BUFx10, BUFx8, BUFx6f) while the tap stays
 early by more than 3 ps. Routing lengthened the added delay by about a
 quarter in the trials, so each tap's arrival is read as its estimate plus a
 quarter of the delay added to it. The delays are set before the repairs
-that follow the tree, so hold is repaired on the aligned tree. The gate
+that follow the tree, so hold is repaired on the aligned tree. The
+placement estimate differs from the routed arrival by up to 12 ps a tap, so
+after routing and fill the layout is extracted as the final one is and
+timed at SS as the clock check times it, and while the skew exceeds 48 ps
+the LVT cells ahead of the tap with the latest register, its delay buffers
+and then the tap itself, take their SLVT twins, whose footprint and pins
+are the same, so no wire moves. The gate
 copies load the enable and scan enable nets after placement's repair, so
 slew and capacitance are repaired again before timing. A
 buffer ahead of single early gates was tried as well, and it moved the
@@ -1775,8 +1783,12 @@ The repair takes one margin per call, so the classes are repaired in turn,
 the largest margin first. The SI checks of the scan flops are switched off
 for the passes of the SRAM and data classes, and the flops' D checks and the
 clock gates' enable checks for the pass of the SRAM class where its margin
-exceeds that of the data class. The last pass times every check at the scan
-margin, which is the smallest.
+exceeds that of the data class. The last margin pass times every check at
+the scan margin, which is the smallest. A final pass repairs the scan checks
+alone at the scan margin without the setup margin, with the D and enable
+checks off, since a buffer ahead of a scan input moves no functional load,
+and the setup margin was seen to hold back a scan input with ample setup
+slack of its own.
 
 The clock tree step runs, after the tree is built: the placement repair's
 hold buffers taken out, the scan chains stitched again (section 18.5),

@@ -60,6 +60,10 @@ export CLOCK_DELAY_EXCESS = 0.25
 export CLOCK_TAP_SIZES    = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export CLOCK_TRIM         = 3
 
+# After routing, the cells ahead of the latest tap take SLVT twins while the
+# skew at SS exceeds this, 2 ps inside the target of 50 ps.
+export CLOCK_SWAP_SKEW = 48
+
 # Port budgets follow the tree, so timing is repaired only after the
 # constraints are read again with the tree in place. The flow unsets
 # SDC_FILE before this step.
