@@ -86,8 +86,19 @@ route: $(LAYOUT_RESULT)/5_route.odb
 # Final database and GDS
 # -----------------------------------------------------------------------------
 
-$(LAYOUT_RESULT)/6_final.odb: $(LAYOUT_RESULT)/5_route.odb
-	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# Between fill and the final database the routed layout is extracted as the
+# final one is, and flow/clock_swap.tcl speeds up the latest taps where the
+# skew exceeds CLOCK_SWAP_SKEW. No wire moves, so the extraction holds.
+$(LAYOUT_RESULT)/6_final.odb: $(LAYOUT_RESULT)/5_route.odb \
+        $(call stamp,$(STAMP_LEVEL)final_6,flow/clock_swap.tcl flow/extract.tcl flow/write_def.tcl $(ROUTE_SETTINGS))
+	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc
+	$(call save_def,6_1_fill)
+	$(call extract_final,$(LAYOUT_RESULT)/6_1_fill.def,$(LAYOUT_RESULT)/6_1_fill.spef,extract_swap)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_swap.tcl) RUN_LOG_NAME_STEM=clock_swap \
+	    SWAP_DATABASE=$(abspath $(LAYOUT_RESULT)/6_1_fill.odb) SWAP_SPEF=$(abspath $(LAYOUT_RESULT)/6_1_fill.spef) \
+	    SWAP_SDC=$(abspath $(SDC_FUNC)) > /dev/null
+	grep -h 'FLW-098[6-9]' $(LAYOUT_LOG)/clock_swap.log
+	$(ORFS_ROUTE) do-6_final.sdc do-6_report
 	cp $(LAYOUT_RESULT)/6_final.def $(LAYOUT)/final.def
 
 final: $(LAYOUT_RESULT)/6_final.odb
