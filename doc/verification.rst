@@ -548,7 +548,49 @@ in run release-1.1 it set both aside by its rule for unused reads, without
 proof, and drew two others. It then caught 30 of 30 mutants and 20 of 20 in
 control logic.
 
-7. What was not run
+7. Corner bench of release 1.6
+==============================
+
+Release 1.6 changes the behaviour at the ports in the cases below, which
+release 1.5 handled against the Capoeira-IPF interface and specification. A
+bench of its own, ``tb/corner_tb.sv``, holds one run for each case. Every
+run compares the history lines written (header, address and records), the
+event counters and the ports' handshakes with values computed from the
+specification, and every run fails on the RTL of release 1.5 (commit
+3259c8f) and passes on release 1.6. The runs take 0.04 to 0.14 s each, and
+``make bench`` runs them with the other extra benches. The sign-off
+command's coverage and mutation checks count them as an extra bench.
+
+The table below gives each run, its case and the figure of release 1.5 that
+failed.
+
+==================  ============================================  ==================================
+Run                 Case                                          Release 1.5
+==================  ============================================  ==================================
+``held_flush``      core 1 stalls with 136 retires accepted,      the last line holds records 134
+                    a flush is written during the stall, then     and 135, and record 136 is never
+                    credits return                                written
+``held_disable``    core 2 stalls, is disabled during the stall   135 of 136 records written
+                    and enabled again after credits return
+``disabled_ready``  core 0 stalls and is disabled, then offers    ready low in all 99 cycles
+                    a retire in every cycle for 100 cycles        checked
+``credit_core``     a core raises ``peer_up`` with a credit       one prefetch sent without a grant
+                    pulse in the same cycle, 8 tries on each      in each try
+                    core
+``credit_cache``    the cache does the same, 8 tries              one write sent without a grant
+                                                                  in each try
+``credit_reset``    every peer pulses in cycle b+2 after a        one prefetch per core and one
+                    reset of 4 edges, 4 tries                     write in each try
+``alias_depth``     a new stream matched at record 6 at depth     9 cycles from miss to first
+                    4 through an alias of record 0's index tag    prefetch
+==================  ============================================  ==================================
+
+The credit runs end each try with one credit in an active cycle and check
+that exactly one transfer follows. ``alias_depth`` prints the latency of the
+aliased stream and of an ordinary new stream as figures (8 and 8 cycles on
+release 1.6).
+
+8. What was not run
 ===================
 
 The following were not covered by these runs.
