@@ -1140,3 +1140,61 @@ that some of the fixes cite.
        and section 19.2 says that the index and SRAM columns start on a site
        and the cache strip ends at the core's edge.
      - the generator's report of the derivative's columns
+
+9. Faults of release 1.5
+========================
+
+Four faults were found in release 1.5 after its sign-off, each by a case
+worked through the RTL against the interface and the specification. They
+are cases 90 to 93. The RTL was changed after the freeze for them, the
+design laid out again (records layout-1.6 and release-1.6), and each case
+is a run of the corner bench (verification document, section 7) that fails
+on release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 90
+     - A core stalls with 136 retires accepted and a flush is written during
+       the stall. The retire held in the port register enters the
+       compactor with the pending flush, which acts first, so the held
+       retire opens a record after the flushed line and is never written.
+     - high
+     - A flush that arrives while a retire is held, or in the cycle in
+       which the stall ends, acts one cycle after that retire (specification,
+       section 5.1).
+     - ``held_flush``
+   * - 91
+     - The same stall with the core disabled during it. The held retire
+       takes the enable of the cycle in which the stall ends and is
+       dropped, and a disabled core keeps ``retire_ready`` low for as long as
+       the cache withholds credits.
+     - high
+     - The port takes the enable when a retire is accepted and drops a
+       disabled retire there, and ready is high while the core is disabled
+       (interface, section 2.1).
+     - ``held_disable``, ``disabled_ready``
+   * - 92
+     - A peer raises ``peer_up`` with a credit pulse in the same cycle, or
+       pulses while ``link_up`` is still low after a reset. The pulse is
+       counted in the first active cycle, so one prefetch or one request
+       leaves without a grant.
+     - high
+     - The cache port and every prefetch queue keep a pulse only if its own
+       cycle was active (interface, section 2.2).
+     - ``credit_core``, ``credit_cache``, ``credit_reset``
+   * - 93
+     - A new stream matched at record ``DEPTH`` or later through an alias of
+       the partial tag loads an empty window, and its head arrives a cycle
+       later: 9 cycles from miss to first prefetch at depth 4, where the
+       requirement gives 8.
+     - medium
+     - Record ``DEPTH`` + j loads into slot j, so the head and the rest of
+       the line arrive at once (specification, section 8.5).
+     - ``alias_depth``

@@ -1348,6 +1348,14 @@ gates of their own as a memory with a write port on every gate's clock, which
 its reader cannot map, so those arrays were declared packed (commit d06c046).
 The netlist is the same 71,532 cells, and the outline stays as frozen.
 
+Release 1.6 changes the RTL for four faults of release 1.5, cases 90 to 93
+of the Capoeira-IPF design review (commit 6d7ab48): the enable of a retire
+is taken at the port when it is accepted, a flush during a stall acts after
+the held retire, credit pulses count only from active cycles, and a new
+stream matched at record ``DEPTH`` or later loads the window at once
+(sections 5.1 and 8.5, interface sections 2.1 and 2.2). The netlist gains
+eight flops, and the outline stays as frozen.
+
 15. Physical rules
 ==================
 
