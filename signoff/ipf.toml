@@ -38,12 +38,14 @@ plusargs  = ["+test=queue_full"]
 timescale = "1ns/1ps"
 
 # Retires held through a stall, credits outside active cycles, alias latency
+# and blocks shared by four cores
 [[extra_bench]]
 top       = "corner_tb"
 files     = ["tb/corner_tb.sv"]
 inc       = ["tb"]
 plusargs  = ["+test=held_flush", "+test=held_disable", "+test=disabled_ready", "+test=credit_core",
-             "+test=credit_cache", "+test=credit_reset", "+test=alias_depth"]
+             "+test=credit_cache", "+test=credit_reset", "+test=alias_depth",
+             "+test=shared_blocks"]
 timescale = "1ns/1ps"
 
 # ------------------------------------------------------------------------------

@@ -87,7 +87,7 @@ bench: $(BENCH_BINARY) bench-extra
 # and a bench without that list has one run, named after the bench.
 BENCH_EXTRA := queue_full corner
 BENCH_EXTRA_RUNS_corner := held_flush held_disable disabled_ready credit_core \
-                           credit_cache credit_reset alias_depth
+                           credit_cache credit_reset alias_depth shared_blocks
 
 bench_extra_runs = $(or $(BENCH_EXTRA_RUNS_$(1)),$(1))
 

@@ -1,5 +1,5 @@
 // =============================================================================
-// corner_tb.sv : stalls, disabled cores, early credits and alias latency
+// corner_tb.sv : stalls, disabled cores, early credits, aliases, shared blocks
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -32,6 +32,7 @@ module corner_tb;
   localparam logic [11:0] REG_LINES_WRITTEN   = 12'h130;
   localparam logic [11:0] REG_LINES_DROPPED   = 12'h134;
   localparam logic [11:0] REG_LINE_CACHE_HITS = 12'h13C;
+  localparam logic [11:0] REG_DUPLICATES      = 12'h140;
 
   // A stalled core holds 136 retires. 133 fill 16 queued lines, the staging
   // register and both line registers, and the last three wait in the
@@ -52,6 +53,12 @@ module corner_tb;
   // unchanged, so a trigger and its flip share one index entry.
   localparam logic [57:0] ALIAS_FLIP = 58'h40_0000_1000_5000;
   localparam int          ALIAS_CORE = 1;
+
+  // Each shared stream spans four lines, so that the next stream's first
+  // record stays out of the window of the engine whose lookahead ran out.
+  localparam int SHARED_STREAMS   = 6;
+  localparam int SHARED_LINES     = 4;
+  localparam int SHARED_LOOKAHEAD = 15;
 
   `include "ipf_ports.svh"
 
@@ -1218,6 +1225,147 @@ module corner_tb;
   endtask
 
   // ===========================================================================
+  // Same blocks on four cores
+  // ===========================================================================
+
+  function automatic logic [57:0] shared_start(int stream);
+    return (58'h5 << 44) + (58'(stream) << 28) + 58'h0123_4000;
+  endfunction
+
+  // 8 to 5 footprint bits
+  function automatic logic [7:0] wide_footprint(int record);
+    return 8'hFF >> (record % 4);
+  endfunction
+
+  // Blocks of one stream from a miss on record 0, from the core's own history
+  typedef logic [57:0] block_list_t [$];
+
+  function automatic block_list_t stream_blocks(int core, int stream);
+    block_list_t blocks;
+    int          first;
+    first = stream * 7 * SHARED_LINES;
+    for (int record = first; record < first + SHARED_LOOKAHEAD; record++) begin
+      if (record != first) blocks.push_back(history_trigger[core][record]);
+      for (int j = 0; j < 8; j++) begin
+        if (history_footprint[core][record][j]) blocks.push_back(history_trigger[core][record] + 58'(j + 1));
+      end
+    end
+    return blocks;
+  endfunction
+
+  // Misses on one block, one core every stagger cycles, in the given order
+  task automatic staggered_misses(int order [CORES], int stagger, logic [57:0] block);
+    for (int step = 0; step < CORES; step++) begin
+      miss_forced_addr[order[step]] = block;
+      miss_forced[order[step]] = 1'b1;
+      if (step < CORES - 1) wait_cycles(stagger);
+    end
+    for (int i = 0; i < 100 && misses_pending(); i++) wait_cycles(1);
+    for (int step = 0; step < CORES; step++) begin
+      if (miss_forced[order[step]]) fail($sformatf("core %0d miss not accepted", order[step]));
+      miss_forced[order[step]] = 1'b0;
+      if (miss_edge[order[step]] - miss_edge[order[0]] != step * stagger) begin
+        fail($sformatf("core %0d miss accepted at edge %0d, %0d after core %0d, expected %0d", order[step],
+                       miss_edge[order[step]], miss_edge[order[step]] - miss_edge[order[0]], order[0],
+                       step * stagger));
+      end
+    end
+  endtask
+
+  // The four cores record the same blocks and miss on the same trigger a few
+  // cycles apart, in rising and in falling core order, so that every core
+  // looks up blocks that the filter holds for other cores. No core repeats a
+  // block of its own, so nothing is a duplicate.
+  task automatic run_shared_blocks();
+    int          order [CORES];
+    int          stagger;
+    int          expected_total;
+    block_list_t blocks [CORES];
+    logic [57:0] trigger;
+    logic [57:0] other;
+    bit          seen [logic [57:0]];
+    cache_grants_on = 1'b1;
+    core_grants_on = '{default: 1'b1};
+    core_peer = 4'hF;
+    power_on();
+    configure(SHARED_LOOKAHEAD);
+
+    // identical histories
+    for (int stream = 0; stream < SHARED_STREAMS; stream++) begin
+      for (int record = 0; record < 7 * SHARED_LINES; record++) begin
+        for (int core = 0; core < CORES; core++) begin
+          add_record(core, shared_start(stream) + 58'(64 * record), wide_footprint(record));
+        end
+      end
+    end
+    for (int stream = 0; stream < SHARED_STREAMS; stream++) begin
+      trigger = shared_start(stream);
+      for (int line = 0; line < SHARED_STREAMS * SHARED_LINES; line++) begin
+        other = history_trigger[0][7 * line];
+        if (other != trigger && index_hash(other) == index_hash(trigger)) begin
+          fail($sformatf("stream %0d shares its index entry with line %0d", stream, line));
+        end
+      end
+    end
+    wait_retires(3000);
+    flush();
+    wait_writes(3000);
+    check_lines();
+
+    // one stream per stagger and order
+    expected_total = 0;
+    seen.delete();
+    for (int stream = 0; stream < SHARED_STREAMS; stream++) begin
+      stagger = 1 + stream / 2;
+      for (int step = 0; step < CORES; step++) order[step] = stream % 2 == 0 ? step : CORES - 1 - step;
+      for (int core = 0; core < CORES; core++) begin
+        blocks[core] = stream_blocks(core, stream);
+        prefetch_log[core].delete();
+      end
+      foreach (blocks[0][i]) begin
+        if (seen.exists(blocks[0][i])) fail($sformatf("stream %0d repeats block %h", stream, blocks[0][i]));
+        seen[blocks[0][i]] = 1'b1;
+      end
+      expected_total += blocks[0].size();
+
+      staggered_misses(order, stagger, shared_start(stream));
+      wait_quiet(100, 3000);
+
+      for (int core = 0; core < CORES; core++) begin
+        int mismatch;
+        mismatch = -1;
+        foreach (blocks[core][i]) begin
+          if (i >= prefetch_log[core].size() || prefetch_log[core][i].block !== blocks[core][i]) begin
+            mismatch = i;
+            break;
+          end
+        end
+        if (mismatch >= 0) begin
+          fail($sformatf("stream %0d: core %0d prefetch %0d is %s, expected %h", stream, core, mismatch,
+                         mismatch < prefetch_log[core].size() ? $sformatf("%h", prefetch_log[core][mismatch].block)
+                                                              : "missing",
+                         blocks[core][mismatch]));
+        end else if (prefetch_log[core].size() != blocks[core].size()) begin
+          fail($sformatf("stream %0d: core %0d received %0d prefetches, expected %0d", stream, core,
+                         prefetch_log[core].size(), blocks[core].size()));
+        end
+      end
+      $display("stream %0d: cores %0d %0d %0d %0d miss %0d cycles apart, %0d %0d %0d %0d of %0d blocks",
+               stream, order[0], order[1], order[2], order[3], stagger, prefetch_log[0].size(),
+               prefetch_log[1].size(), prefetch_log[2].size(), prefetch_log[3].size(), blocks[0].size());
+    end
+
+    for (int core = 0; core < CORES; core++) begin
+      if (prefetches_seen[core] != expected_total) begin
+        fail($sformatf("core %0d received %0d prefetches in all, expected %0d", core, prefetches_seen[core],
+                       expected_total));
+      end
+    end
+    expect_register(REG_DUPLICATES, 32'hFFFF_FFFF, 32'h0, "DUPLICATES");
+    check_counters(0);
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -1290,6 +1438,7 @@ module corner_tb;
       "credit_cache":   run_credit_cache();
       "credit_reset":   run_credit_reset();
       "alias_depth":    run_alias_depth();
+      "shared_blocks":  run_shared_blocks();
       default:          fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
