@@ -590,6 +590,19 @@ that exactly one transfer follows. ``alias_depth`` prints the latency of the
 aliased stream and of an ordinary new stream as figures (8 and 8 cycles on
 release 1.6).
 
+One more run, ``shared_blocks``, answers a mutant that the sign-off
+command's draw on the RTL of release 1.6 left alive: the duplicate filter's
+compare of an entry's core with the candidate's core stuck at 1 for one pair
+of core and entry, which drops a core's block when another core's same
+block is in the filter. No other run offers one block for two cores. In
+``shared_blocks`` the four cores record the same history in their own
+regions and miss on the same triggers one after another, with staggers of
+1, 2 and 3 cycles in rising and falling core order, so that every entry
+holds another core's block at some lookup by every core. Each core must
+receive all 678 blocks of its six streams once and in order, and DUPLICATES
+must stay at 0. The run takes 0.16 s. It passes on release 1.6 and fails
+with the compare stuck at 1 for each of the 64 pairs of core and entry.
+
 8. What was not run
 ===================
 
