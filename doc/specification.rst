@@ -1509,13 +1509,24 @@ below the margin. A flop swap acts on both sides of the flop: its output
 reaches the next scan input sooner, which every mode that times the link
 sees, and its own hold requirement grows. The launching flop is the only
 large lever on the enables of the duplicate filter's gates, whose paths are
-otherwise SLVT already. The cells below are never swapped.
+otherwise SLVT already.
+
+A third phase swaps a clock gate whose own enable the first two leave below
+the margin, for its SLVT twin, whose enable setup is shorter. Its flops
+then clock a few ps earlier, so the swap stands only if no hold path from
+or to them falls below its floor and no setup path into them falls below
+zero. The frozen check names each swapped gate as an exception with this
+reason, and the grade's clock check and sign-off time the tree with it. In
+release 1.6 two gates of the duplicate filter's entry 2 took this phase,
+whose enable path from the engine arbiter's choice register was left at
+-3.3 ps with every other cell of it SLVT. The cells below are never swapped.
 
 =====================================  ==========================================
 Cells                                  Reason
 =====================================  ==========================================
-clock buffers, inverters, clock gates  the tree is frozen, and its insertion and
-and the clock mux                      skew are signed off
+clock buffers, inverters, the clock    the tree is frozen, and its insertion and
+mux, and clock gates outside the       skew are signed off
+third phase
 hold buffers                           they exist for their delay
 SLVT, RVT and macro cells              no faster twin, or not LVT
 =====================================  ==========================================
@@ -1558,7 +1569,8 @@ ports, pins        the port list and every pin shape
 pin order          the edge and order of every pin
 outline            die and core
 placement          no cell of the base moved or removed
-clock tree         its cells, places and sinks
+clock tree         its cells, places and sinks, but for the flavour of the gates
+                   that the ECO's third phase swaps
 logic              only flavour swaps, no other change of function or structure
 metal and via      every wire, via and fill shape on M1 to M9 and V0 to V9
 layers

@@ -14,8 +14,10 @@ export ECO_SETUP_MARGIN = 5
 # on the same SPEF (record eco-1).
 export ECO_HOLD_FLOOR = 5.5
 
-# Combinational swaps first, then flops for what they leave (attempt 2).
+# Combinational swaps first, then flops for what they leave (attempt 2),
+# then clock gates for their own enables.
 export ECO_SWAP_FLOPS = 1
+export ECO_SWAP_GATES = 1
 
 # Rounds of each phase
 export ECO_ROUNDS = 40

@@ -258,6 +258,66 @@ if {$swap_flops} {
     run_rounds flops
 }
 
+# Clock gates last, each only for its own enable: a gate whose enable the
+# phases above leave below the margin takes its SLVT twin, whose enable setup is
+# shorter, unless a hold path from or to its flops falls below its floor or
+# a setup path into them falls below zero. Its flops then clock a few ps
+# earlier, which both checks time.
+proc gate_breach {inst} {
+    set flops {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [$inst getName]} {
+            lappend flops [sta::db_inst_to_sta [$iterm getInst]]
+        }
+    }
+    foreach scene $::hold_scenes {
+        set ends [concat [find_timing_paths -path_delay min -scenes $scene -from $flops \
+                              -group_path_count 100000 -endpoint_path_count 1] \
+                         [find_timing_paths -path_delay min -scenes $scene -to $flops \
+                              -group_path_count 100000 -endpoint_path_count 1]]
+        foreach path_end $ends {
+            set endpoint [get_full_name [$path_end pin]]
+            set slack    [$path_end slack]
+            if {[dict exists $::floor_of $scene $endpoint] && $slack < [dict get $::floor_of $scene $endpoint] - 1e-15} {
+                return [list $scene $endpoint $slack]
+            }
+        }
+    }
+    set late [lindex [find_timing_paths -path_delay max -scenes setup_grade -to $flops -sort_by_slack] 0]
+    if {$late ne "" && [$late slack] < 0} {
+        return [list setup_grade [get_full_name [$late pin]] [$late slack]]
+    }
+    return ""
+}
+
+if {$::env(ECO_SWAP_GATES)} {
+    foreach path_end [find_timing_paths -path_delay max -scenes setup_grade -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $::margin_ps] {
+        set endpoint [get_full_name [$path_end pin]]
+        if {![string match */ENA $endpoint]} {
+            continue
+        }
+        set inst   [sta::sta_to_db_inst [[$path_end pin] instance]]
+        set master [[$inst getMaster] getName]
+        set twin   [twin_of $inst]
+        if {![string match ICG* $master] || $twin eq ""} {
+            note refused gates [$inst getName] $master no_twin
+            continue
+        }
+        replace_cell [sta::db_inst_to_sta $inst] [$twin getName]
+        set current [lindex [find_timing_paths -path_delay max -scenes setup_grade -to [pin_named $endpoint]] 0]
+        set breach  [gate_breach $inst]
+        if {$breach ne "" || [$current slack] <= [$path_end slack]} {
+            replace_cell [sta::db_inst_to_sta $inst] $master
+            note refused gates [$inst getName] $master [expr {$breach ne "" ? "hold_or_setup" : "no_gain"}] \
+                {*}[lrange $breach 0 1] [expr {$breach ne "" ? [ps [lindex $breach 2]] : ""}]
+            continue
+        }
+        dict set ::swapped [$inst getName] $master
+        note swap gates 1 [$inst getName] $master [$twin getName] - $endpoint [ps [$current slack]]
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Result
 # -----------------------------------------------------------------------------
