@@ -492,6 +492,11 @@ to the RTL of release 1.1 by the placed-netlist proof of CI and by the
 sign-off command's ``rtl`` and ``equiv`` checks, so the two RTLs are equal
 through it. Only an exit of 0 with the verdict EQUIVALENT passes.
 
+The proof holds up to release 1.5 (commit 3259c8f). Release 1.6 changes the
+behaviour at the ports on purpose in the cases of section 7, so the proof
+cannot pass on its RTL. ``make release-equivalence`` stays in the tree for
+the earlier commits, and ``make signoff`` and CI no longer run it.
+
 The proof was seen to fail on a bad input: with the enable of the AXI read
 data's gate narrowed to reads only (``done & ~write_q``), it ended
 NOT-EQUIVALENT and named the 32 read data registers. Pulses on gated clocks
