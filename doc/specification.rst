@@ -1228,10 +1228,12 @@ quarter of the delay added to it. The delays are set before the repairs
 that follow the tree, so hold is repaired on the aligned tree. The
 placement estimate differs from the routed arrival by up to 12 ps a tap, so
 after routing and fill the layout is extracted as the final one is and
-timed at SS as the clock check times it, and while the skew exceeds 48 ps
-the LVT cells ahead of the tap with the latest register, its delay buffers
-and then the tap itself, take their SLVT twins, whose footprint and pins
-are the same, so no wire moves. The gate
+timed again, one corner a session. At TT every clock cell that drives a
+register clock pin slower than 57 ps, 3 ps inside the sign-off's limit of
+60 ps, takes its SLVT twin, whose footprint and pins are the same, so no
+wire moves. At SS, timed as the clock check times it, the LVT cells ahead
+of the tap with the latest register, its delay buffers and then the tap
+itself, take their twins while the skew exceeds 48 ps. The gate
 copies load the enable and scan enable nets after placement's repair, so
 slew and capacitance are repaired again before timing. A
 buffer ahead of single early gates was tried as well, and it moved the

@@ -2,14 +2,18 @@
 # clock_swap.tcl : late taps sped up by SLVT twins after routing
 # =============================================================================
 
-# The balance after the tree works on the placement estimate, which differs
-# from the routed arrival by up to 12 ps a tap. Here the routed layout is
-# timed at SS with its own extraction, as the clock check times it, and
-# while the skew is above CLOCK_SWAP_SKEW the LVT cells ahead of the latest
-# tap (its delay buffers, then the tap) take their SLVT twins. A twin has
-# the same footprint and pins, so no wire moves.
+# The routed layout is timed with its own extraction, as the sign-off and
+# the clock check time it, one corner a session. At TT (SWAP_CORNER TC) a
+# clock cell that drives a register clock pin slower than CLOCK_SWAP_SLEW
+# takes its SLVT twin. At SS (WC), since the balance after the tree works on
+# the placement estimate, which differs from the routed arrival by up to
+# 12 ps a tap, the LVT cells ahead of the latest tap (its delay buffers,
+# then the tap) take their twins while the skew is above CLOCK_SWAP_SKEW. A
+# twin has the same footprint and pins, so no wire moves.
 
-foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+set corner $::env(SWAP_CORNER)
+set label  [dict get {WC SS TC TT BC FF} $corner]
+foreach library [concat $::env(${corner}_NLDM_LIB_FILES) [string map [list _SS_ _${label}_] $::env(ADDITIONAL_LIBS)]] {
     read_liberty $library
 }
 read_db $::env(SWAP_DATABASE)
@@ -25,6 +29,58 @@ set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */fakeram7_*]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+proc twin {inst} {
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} {
+        return ""
+    }
+    set found [$::db findMaster ${base}_ASAP7_75t_SL]
+    if {$found eq "NULL" || [$found getWidth] != [$master getWidth]} {
+        return ""
+    }
+    return $found
+}
+
+# -----------------------------------------------------------------------------
+# Clock pin slew at TT
+# -----------------------------------------------------------------------------
+
+if {$corner eq "TC"} {
+    set limit   $::env(CLOCK_SWAP_SLEW)
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        if {$slew > $limit} {
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set name   [get_full_name $driver]
+            if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 1] < $slew} {
+                dict set drivers $name [list $driver $slew]
+            }
+        }
+    }
+    set swapped 0
+    dict for {name entry} $drivers {
+        lassign $entry driver slew
+        set inst  [sta::sta_to_db_inst [$driver instance]]
+        set found [twin $inst]
+        if {$found eq ""} {
+            utl::warn FLW 990 [format "clock swap: %s drives %.1f ps at TT and has no SLVT twin" $name $slew]
+            continue
+        }
+        utl::info FLW 991 [format "clock swap: %s %s to %s, clock pin slew %.1f ps at TT" \
+            [$inst getName] [[$inst getMaster] getName] [$found getName] $slew]
+        $inst swapMaster $found
+        incr swapped
+    }
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+        set worst [tcl::mathfunc::max $worst [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    }
+    utl::info FLW 992 [format "clock swap: %d cells swapped for slew, worst clock pin slew %.1f ps at TT" $swapped $worst]
+    write_db $::env(SWAP_DATABASE)
+    exit
+}
 
 # -----------------------------------------------------------------------------
 # Registers of each tap
@@ -106,12 +162,9 @@ proc candidates {tap} {
     }
     set result {}
     foreach cell [concat [lrange $cells 1 end] [list $tap]] {
-        set master [$cell getMaster]
-        if {[regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} {
-            set twin [$::db findMaster ${base}_ASAP7_75t_SL]
-            if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth]} {
-                lappend result [list $cell $twin]
-            }
+        set found [twin $cell]
+        if {$found ne ""} {
+            lappend result [list $cell $found]
         }
     }
     return $result
@@ -148,9 +201,9 @@ for {set round 0} {$round < 16} {incr round} {
         utl::warn FLW 987 "clock swap: nothing left to swap ahead of [$latest getName]"
         break
     }
-    lassign [lindex $choices 0] cell twin
-    utl::info FLW 988 "clock swap: [$cell getName] [[$cell getMaster] getName] to [$twin getName]"
-    $cell swapMaster $twin
+    lassign [lindex $choices 0] cell found
+    utl::info FLW 988 "clock swap: [$cell getName] [[$cell getMaster] getName] to [$found getName]"
+    $cell swapMaster $found
     dict set current $latest [tap_window $latest]
     incr swapped
 }

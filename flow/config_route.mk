@@ -60,8 +60,11 @@ export CLOCK_DELAY_EXCESS = 0.25
 export CLOCK_TAP_SIZES    = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export CLOCK_TRIM         = 3
 
-# After routing, the cells ahead of the latest tap take SLVT twins while the
-# skew at SS exceeds this, 2 ps inside the target of 50 ps.
+# After routing, a clock cell that drives a register clock pin slower than
+# CLOCK_SWAP_SLEW at TT takes its SLVT twin, 3 ps inside the sign-off's
+# limit of 60 ps, and then the cells ahead of the latest tap take theirs
+# while the skew at SS exceeds CLOCK_SWAP_SKEW, 2 ps inside the target.
+export CLOCK_SWAP_SLEW = 57
 export CLOCK_SWAP_SKEW = 48
 
 # Port budgets follow the tree, so timing is repaired only after the
