@@ -87,17 +87,21 @@ route: $(LAYOUT_RESULT)/5_route.odb
 # -----------------------------------------------------------------------------
 
 # Between fill and the final database the routed layout is extracted as the
-# final one is, and flow/clock_swap.tcl speeds up the latest taps where the
-# skew exceeds CLOCK_SWAP_SKEW. No wire moves, so the extraction holds.
+# final one is, and flow/clock_swap.tcl gives clock cells their SLVT twins
+# where a clock pin's slew at TT exceeds CLOCK_SWAP_SLEW, then speeds up the
+# latest taps where the skew at SS exceeds CLOCK_SWAP_SKEW. No wire moves,
+# so the extraction holds for both sessions.
 $(LAYOUT_RESULT)/6_final.odb: $(LAYOUT_RESULT)/5_route.odb \
         $(call stamp,$(STAMP_LEVEL)final_6,flow/clock_swap.tcl flow/extract.tcl flow/write_def.tcl $(ROUTE_SETTINGS))
 	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc
 	$(call save_def,6_1_fill)
 	$(call extract_final,$(LAYOUT_RESULT)/6_1_fill.def,$(LAYOUT_RESULT)/6_1_fill.spef,extract_swap)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_swap.tcl) RUN_LOG_NAME_STEM=clock_swap \
-	    SWAP_DATABASE=$(abspath $(LAYOUT_RESULT)/6_1_fill.odb) SWAP_SPEF=$(abspath $(LAYOUT_RESULT)/6_1_fill.spef) \
-	    SWAP_SDC=$(abspath $(SDC_FUNC)) > /dev/null
-	grep -h 'FLW-098[6-9]' $(LAYOUT_LOG)/clock_swap.log
+	for corner in TC WC; do \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/clock_swap.tcl) RUN_LOG_NAME_STEM=clock_swap_$$corner SWAP_CORNER=$$corner \
+	        SWAP_DATABASE=$(abspath $(LAYOUT_RESULT)/6_1_fill.odb) SWAP_SPEF=$(abspath $(LAYOUT_RESULT)/6_1_fill.spef) \
+	        SWAP_SDC=$(abspath $(SDC_FUNC)) > /dev/null || exit 1; \
+	    grep -h 'FLW-09[89][0-9]' $(LAYOUT_LOG)/clock_swap_$$corner.log; \
+	done
 	$(ORFS_ROUTE) do-6_final.sdc do-6_report
 	cp $(LAYOUT_RESULT)/6_final.def $(LAYOUT)/final.def
 
