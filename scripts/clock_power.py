@@ -10,11 +10,14 @@ power by level with its total.
 Usage: clock_power.py [--cells TSV] [--power TSV] [--run NAME]
 
 Exits 1 on a missing input, a line that cannot be read, a clock cell that the
-power table lacks or gives another cell type, or an empty list.
+power table lacks or gives another cell type, or an empty list. A cell that
+the power table gives in another threshold flavour of the same type counts
+as the same, since the grade's ECO may give a clock gate its SLVT twin.
 """
 
 import argparse
 import collections
+import re
 import sys
 from pathlib import Path
 
@@ -23,6 +26,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CELL_HEADER  = ["instance", "cell", "clock", "level", "role", "fanout", "wire_um"]
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 ROLE_ORDER   = ["trunk", "divider", "mux", "gate", "below gate", "leaf", "gated leaf"]
+FLAVOUR      = re.compile(r"_(L|SL|R)$")
 
 
 def fail(message):
@@ -100,7 +104,7 @@ def main():
     if missing:
         fail(f"{len(missing)} clock cells missing from {args.power}, first {missing[0]}")
     for name, (cell, *_) in cells.items():
-        if power[name][0] != cell:
+        if FLAVOUR.sub("", power[name][0]) != FLAVOUR.sub("", cell):
             fail(f"{name} is {cell} in {args.cells} and {power[name][0]} in {args.power}")
 
     # Sums by clock, level and role, in mW
