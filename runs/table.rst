@@ -7,8 +7,8 @@ Runs of ipf and ipf_compact
 ==============================
 
 The table below lists every run that decided something, with its record in
-this folder. Rows named compact-1, and the row release-1.5, cmp, are
-layouts of the derivative ``ipf_compact``, the others of ``ipf``. Slack is in ps at the slow corner (SS) in mode ``func`` unless a
+this folder. Rows named compact-1, and the rows whose names end in cmp,
+are layouts of the derivative ``ipf_compact``, the others of ``ipf``. Slack is in ps at the slow corner (SS) in mode ``func`` unless a
 column says otherwise. Placement runs time with ideal clocks, and routed runs
 with the clock tree and extracted parasitics. Hold is the worst over SS and FF
 and both modes. Overflow is the global router's last report of tracks over
@@ -52,6 +52,13 @@ compact-1, 3rd     6874111   GDS          +23.4   0     +2.7    1         0    6
 compact-1, 4th     6874111   GDS          +50.1   0     +8.9    1         0    64.2%          39,628.9           -
 release-1.5        c6142c9   ECO, GDS     +94.7   0     +5.6    1         0    55.5%          45,916.5    15,431.1
 release-1.5, cmp   c6142c9   GDS          +50.1   0     +8.9    1         0    64.2%          39,628.9    15,350.3
+layout-1.6, 2nd    6d7ab48   GDS          +84.0   0     +1.6    1         -    55.4%          45,916.5           -
+layout-1.6, 2 cmp  6d7ab48   GDS          +55.3   0     +10.0   3         -    64.5%          39,628.9           -
+layout-1.6, 3rd    6d7ab48   GDS          +71.2   0     +5.6    2         -    55.4%          45,916.5           -
+layout-1.6, 3 cmp  6d7ab48   GDS          +42.0   0     +8.7    1         -    64.5%          39,628.9           -
+layout-1.6, 5th    6d7ab48   GDS          +70.3   0     +5.6    2         -    55.4%          45,916.5           -
+release-1.6        6d7ab48   ECO, GDS     +80.3   0     +5.6    2         0    55.4%          45,916.5    15,396.2
+release-1.6, cmp   6d7ab48   GDS          +42.0   0     +8.7    1         0    64.5%          39,628.9    15,476.0
 =================  ========  ===========  ======  ====  ======  ========  ===  ===========  ==========  ===========
 
 Gate-trial-1 is the first netlist of release 1.1, placed in release 1.0's
