@@ -20,13 +20,12 @@ pin order, which is generated from the final layout.
 
 The block is signed off at 1.0 GHz and at the chip's upper speed grade of
 1,100 MHz, with one layout for both. The figures below that come from a
-layout are those of the whole sign-off run release-1.4, which run
-release-1.5 rebuilt byte for byte, or of run release-1.5 for the derivative,
-and each names its run. They rest on the kit's typical-only SRAM views (section 17). Section 10
-gives what the grade means for the neighbours, section 11 what differs for
-the chip in the derivative ``ipf_compact`` of release 1.5, section 12 what
-release 1.4 changed, and sections 13 to 16 what releases 1.3.1, 1.3, 1.2
-and 1.1 changed before it.
+layout are those of run release-1.6, and each names its run. They rest on
+the kit's typical-only SRAM views (section 18). Section 10 gives what the
+grade means for the neighbours, section 11 what differs for the chip in the
+derivative ``ipf_compact``, section 12 what release 1.6 changed, and
+sections 13 to 17 what releases 1.4, 1.3.1, 1.3, 1.2 and 1.1 changed before
+it.
 
 2. Clocks
 =========
@@ -100,21 +99,21 @@ block. The table below gives, for mode ``func``, the mean arrival that the
 port budgets count from, as the sign-off command measured it, and the
 latest and earliest arrival at any register or macro clock pin from the
 project's clock check on the sign-off's extraction (``make checks``,
-derates off), both in run release-1.4. Every time is in ps from the
+derates off), both in run release-1.6. Every time is in ps from the
 clock edge at the ``clk`` pin.
 
 ======  ========  ==========  ============  ============  ==============  ================
 Corner  clk mean  clk latest  clk earliest  axi_clk mean  axi_clk latest  axi_clk earliest
 ======  ========  ==========  ============  ============  ==============  ================
-SS      288.2     318.7       271.6         297.2         310.3           299.3
-TT      219.4     243.1       205.7         220.9         229.8           223.2
-FF      181.3     201.4       168.0         177.9         184.6           179.5
+SS      281.1     309.7       262.7         304.5         320.1           302.2
+TT      214.3     238.2       200.7         223.5         234.3           221.5
+FF      177.3     198.2       165.5         178.5         186.7           176.5
 ======  ========  ==========  ============  ============  ==============  ================
 
-At SS, for example, a core input may arrive at its pin up to 288.2 + 400 =
-688.2 ps after the edge at the ``clk`` pin. A core output is valid at its pin
-400 ps before the mean arrival of the next edge, at 1,288.2 - 400 =
-888.2 ps. The latest ``clk`` arrival stays
+At SS, for example, a core input may arrive at its pin up to 281.1 + 400 =
+681.1 ps after the edge at the ``clk`` pin. A core output is valid at its pin
+400 ps before the mean arrival of the next edge, at 1,281.1 - 400 =
+881.1 ps. The latest ``clk`` arrival stays
 below the insertion target of 350 ps (Capoeira-IPF specification, section
 13.3).
 
@@ -192,7 +191,8 @@ The cache port and each core's prefetch channel are credit links with a
   is high and the edge before sampled ``peer_up`` high.
 * The peer grants credits only in cycles in which it sees ``link_up`` high
   and its own ``peer_up`` has been high since the cycle before. Each time the
-  link becomes active, it grants its credits afresh.
+  link becomes active, it grants its credits afresh. A pulse in a cycle that
+  is not active, such as the cycle in which ``peer_up`` rises, is ignored.
 * The peer keeps its ``peer_up`` low for at least 3 cycles whenever it
   lowers it.
 * The peer registers ``link_up``, the requests and the returns once, with no
@@ -232,7 +232,7 @@ edges have passed in mode ``func``.
 ``bus_in`` is on the north edge and ``bus_out`` on the south edge. Each bit of
 ``bus_out`` lies directly below the same bit of ``bus_in``, on the same layer
 and with the same width, so the neighbours to the north and south can place
-their pins at the same offsets. In run release-1.4 the bits lie between x =
+their pins at the same offsets. In run release-1.6 the bits lie between x =
 146.457 um (bit 287) and x = 159.420 um (bit 0), 167 of them on M3 and 121 on
 M5. Each pin is listed in the Capoeira-IPF pin order, sections 4 and 5.
 
@@ -243,7 +243,7 @@ The block has 16 scan chains, from ``scan_in[c]`` to ``scan_out[c]``. They are
 stitched again after the clock tree, by leaf clock net and then by place, so
 their order changes with every layout, and the scan chain list of the
 hand-off views (section 9) gives it. The test controls and the chains of run
-release-1.4 are as follows.
+release-1.6 are as follows.
 
 =========================  ====================================================
 Item                       Value
@@ -252,10 +252,10 @@ Item                       Value
 ``scan_en``                shift enable, also the test enable of the clock
                            gates
 shift clock                ``clk`` at 100 MHz
-chain lengths              chain 0 1,465 flops, chains 1 to 15 1,466 flops,
-                           23,455 in all
-polarity                   chain 0 inverted at ``scan_out``, chains 1 to 15 as
-                           shifted in
+chain lengths              chains 2, 4, 6, 9, 11, 13 and 15 1,467 flops, the
+                           others 1,466 flops, 23,463 in all
+polarity                   the chains of 1,467 flops inverted at ``scan_out``,
+                           the others as shifted in
 flops in no chain          6, those of the two reset synchronizers and of the
                            clock divider
 =========================  ====================================================
@@ -277,7 +277,7 @@ of the longest chain (Capoeira-IPF verification, section 4.2).
 The block's supply pins are its M9 straps, which run north to south over
 almost the whole height. Below them, M8 straps run east to west over the core
 and connect to the M5 straps over the rows and macros. The straps of run
-release-1.4 are as follows. The position of every M9 strap is listed in the
+release-1.6 are as follows. The position of every M9 strap is listed in the
 Capoeira-IPF pin order, section 6.
 
 =======  ===========  ==========  =======================  ====================
@@ -303,9 +303,9 @@ for a mesh wire of the layer's width at the layer's minimum spacing. On the
 first at 0.016 um from the origin. They are the horizontal M6 tracks at
 y = 0.016 + 0.256 k um (1,026 tracks) and the vertical M7 tracks at
 x = 0.016 + 0.256 k um (684 tracks). The stacked vias from M5 to M8 are
-placed off them. The rule report checks the clearance on the final layout.
-Run release-1.4, whose report checked the mesh wire's own width only, found
-no signal or supply shape on a reserved track.
+placed off them. The rule report checks the clearance on the final layout,
+and in run release-1.6 it found no signal or supply shape within it at
+either level.
 
 The abstract obstructs M6 and M7 over the whole block but for a gap of
 0.096 um centred on each reserved track, so a router or grid generator that
@@ -336,18 +336,18 @@ The rotated orientations turn the gaps across the chip's mesh and never fit.
 Static IR drop is limited to 2% per rail, and the block is flat, so the whole
 budget belongs to it. The analysis feeds each net from its M9 pins as ideal
 supplies, so the drop of the chip's grid comes on top. It runs at 0.70 V
-with the typical power of the testbench's workload run, 82.2 mW at 1.0 GHz
-and 87.8 mW at 1,100 MHz in run release-1.4, of which the macros take 57.9
+with the typical power of the testbench's workload run, 81.5 mW at 1.0 GHz
+and 87.0 mW at 1,100 MHz in run release-1.6, of which the macros take 57.9
 and 61.1 mW. The macro power is what the kit's SRAM views give (about 2.8 mW
 per macro at 1.0 GHz) plus an estimate of 3 mW for each 64x256 macro and
 1.5 mW for each 256x34 macro (24 mW for the 12 macros). The drop of run
-release-1.4 is given below, at each clock.
+release-1.6 is given below, at each clock.
 
 ======  ==============  ===============
 Rail    1.0 GHz         1,100 MHz
 ======  ==============  ===============
-VDD     0.79%, 5.56 mV  0.84%, 5.90 mV
-VSS     0.88%, 6.13 mV  0.93%, 6.50 mV
+VDD     0.79%, 5.55 mV  0.84%, 5.89 mV
+VSS     0.87%, 6.11 mV  0.93%, 6.49 mV
 ======  ==============  ===============
 
 9. Hand-off views
@@ -384,8 +384,8 @@ View                        Content
 The timing models carry the block's clock tree, so the chip must propagate
 ``clk`` into them. With an ideal clock the arcs are off by the clock
 arrival that each model's header gives, in the SS model of run
-release-1.4 a mean arrival of 278.5 ps at the registers of ``clk`` and an
-insertion of 308.3 ps. Their setup and
+release-1.6 a mean arrival of 271.3 ps at the registers of ``clk`` and an
+insertion of 299.2 ps. Their setup and
 hold arcs carry the block's derates, and their clock-to-output arcs carry
 none, so the chip applies the same cell delay derates (0.95 early and 1.05
 late) to them and no derate on checks. The models were written from the
@@ -403,8 +403,8 @@ same SPEF.
 
 In the stand-alone constraints each input and output delay names the clock
 and a reference register's clock pin whose arrival is near the mean arrival
-of section 3.2, for ``clk`` in run release-1.4 within 0.1 ps at SS, 1.3 ps
-at TT and 2.2 ps at FF, by the headers of the timing models. No file is
+of section 3.2, for ``clk`` in run release-1.6 within 0.1 ps at SS, 0.6 ps
+at TT and 1.0 ps at FF, by the headers of the timing models. No file is
 sourced.
 
 Three checks run with the views, and ``make handoff`` fails where one
@@ -417,10 +417,10 @@ figures) in the SS model and in flat timing of the routed block at SS, and
 passes when every figure agrees within 2.0 ps.
 The tolerance covers the model's interpolation between its load indices,
 which differ from arc to arc, and its rounding to 0.01 ps. In run
-release-1.4 the largest difference was 0.74 ps. The third holds the
-minimum period of the SS model, written with the constraints of each mode,
-to that mode's ``clk`` period. In run release-1.4 it is 904.0 ps in both
-modes, against 1,000 ps and 909 ps.
+release-1.6 the largest difference was 0.79 ps (0.67 ps on the derivative).
+The third holds the minimum period of the SS model, written with the
+constraints of each mode, to that mode's ``clk`` period. In run release-1.6
+it is 905.6 ps in both modes, against 1,000 ps and 909 ps.
 
 10. Speed grade of 1,100 MHz
 ============================
@@ -442,10 +442,10 @@ Ports                              Clock        Share       Budget at 909 ps
                                                             to synchronizer
 =================================  ===========  ==========  ==================
 
-At SS in run release-1.4, for example, a core input may arrive at its pin up
-to 288.2 + 363.6 = 651.8 ps after the edge at the ``clk`` pin, and a core
+At SS in run release-1.6, for example, a core input may arrive at its pin up
+to 281.1 + 363.6 = 644.7 ps after the edge at the ``clk`` pin, and a core
 output is valid 363.6 ps before the mean arrival of the next edge, at
-909 + 288.2 - 363.6 = 833.6 ps. The constraints of mode ``func_1100``
+909 + 281.1 - 363.6 = 826.5 ps. The constraints of mode ``func_1100``
 (``ipf_func_1100.sdc``) hold these budgets resolved to numbers.
 
 The same layout serves both clocks, and the same timing models too. A
@@ -454,18 +454,18 @@ the period, so the chip times the block at either clock with the model of
 its corner and the constraints of its grade. The clock arrival of section
 3.2 holds at both clocks, since the tree is the same.
 
-The SS model's minimum period is 904.0 ps (run release-1.4), so the
+The SS model's minimum period is 905.6 ps (run release-1.6), so the
 chip can keep the model's minimum period check at the grade.
 
-11. The compact outline of release 1.5
-======================================
+11. The compact outline
+=======================
 
 Release 1.5 adds a second outline of the same block, the level
 ``ipf_compact`` (Capoeira-IPF specification, section 19), beside ``ipf`` and
 its grade, which are unchanged. Its netlist, function, ports, port budgets,
 constraints, modes and clocks are those of ``ipf``, so a chip may take
 either outline for a cluster. The derivative is signed off at 1.0 GHz only
-(run release-1.5). It has no grade, and a chip that runs at 1,100 MHz takes
+(run release-1.6). It has no grade, and a chip that runs at 1,100 MHz takes
 ``ipf``. The two outlines differ for the chip as follows.
 
 ===================================  ======================  ======================
@@ -487,18 +487,18 @@ free M6 tracks, y, mirrored (FS)     0.024 + 0.256 k um      0.082 + 0.256 k um
 free M7 tracks, x, mirrored (FN)     0.096 + 0.256 k um      0.220 + 0.256 k um
 origin x (FN, S), y (FS, S)          0.176 um, 0.248 um      0.052 um, 0.190 um
 modes signed off                     func, shift, func_1100  func, shift
-SS model, minimum period             904.0 ps                928.3 ps
-mean ``clk`` arrival, SS header      278.5 ps                268.5 ps
-mean ``axi_clk`` arrival, SS header  288.2 ps                324.2 ps
-``clk`` insertion, SS header         308.3 ps                297.7 ps
-power at TT, 1.0 GHz                 82.2 mW                 81.8 mW
+SS model, minimum period             905.6 ps                901.4 ps
+mean ``clk`` arrival, SS header      271.3 ps                265.6 ps
+mean ``axi_clk`` arrival, SS header  294.9 ps                328.7 ps
+``clk`` insertion, SS header         299.2 ps                293.8 ps
+power at TT, 1.0 GHz                 81.5 mW                 82.1 mW
 ===================================  ======================  ======================
 
 The figures of the models' headers and the power are those of run
-release-1.5. The pins keep their edges, layers and order, and only their
+release-1.6. The pins keep their edges, layers and order, and only their
 offsets change. The AXI4-Lite port budgets count from the mean ``axi_clk``
-arrival, which on the derivative is 55.7 ps after the mean ``clk`` arrival
-against 9.7 ps on ``ipf``, so the chip must take each outline's own
+arrival, which on the derivative is 63.1 ps after the mean ``clk`` arrival
+against 23.6 ps on ``ipf``, so the chip must take each outline's own
 constraints and models.
 The neighbouring cache slice's response bus must cross at the derivative's
 own ``bus_in`` and ``bus_out`` offsets, 4.6 um further west at the first
@@ -516,7 +516,49 @@ their 16 ports and their lengths, in another order. ``make handoff`` writes
 the derivative's views into ``build/compact/handoff`` with the constraints
 of ``func`` and ``shift``.
 
-12. Changes of release 1.4
+12. Changes of release 1.6
+==========================
+
+Release 1.6 changes the RTL for four faults of release 1.5 at the ports
+(Capoeira-IPF design review, cases 90 to 93) and lays out all three levels
+again with it. The ports, pins, pin order, outlines, clocks, modes and port
+budgets are unchanged. A chip that holds release 1.5 sees the following
+differences at the ports.
+
+* ``coreC_retire_ready`` stays high while core c is disabled, also while its
+  compactor stalls, and the retires accepted then are counted and dropped.
+  A retire held in the port register through a stall is recorded with the
+  enables of the cycle in which it was accepted, and a flush written during
+  the stall closes the line after its record.
+* A credit pulse in a cycle that is not active, on a core link or the cache
+  link, is ignored. Release 1.5 counted a pulse given in the cycle in which
+  ``peer_up`` rose, or while ``link_up`` was still low after a reset.
+* A new stream matched at record ``DEPTH`` or later of its line sends its
+  first prefetch 8 cycles after the miss, as every other new stream on a
+  line cache hit does, where release 1.5 took 9.
+
+The RTL is therefore no longer equal to release 1.0's at the ports, and the
+proof of Capoeira-IPF verification, section 6, holds up to release 1.5. The
+abstract leaves the reserved M6 and M7 tracks open and declares no symmetry
+(section 8.2), and the chip must take the new abstract and place the block
+in orientation N. The scan chains keep their ports and lengths, and their
+order follows the new layout, so the chip must take the new chain list.
+The figures that the chip uses changed as follows.
+
+===================================  ===============  ===============
+Figure                               release 1.6      release 1.5
+===================================  ===============  ===============
+SS model, minimum period             905.6 ps         904.0 ps
+mean ``clk`` arrival, SS header      271.3 ps         278.5 ps
+``clk`` insertion, SS header         299.2 ps         308.3 ps
+``clk`` mean arrival, sign-off, SS   281.1 ps         288.2 ps
+hold at FF, worst                    +5.6 ps          +5.6 ps
+power at TT, 1.0 GHz / 1,100 MHz     81.5 / 87.0 mW   82.2 / 87.8 mW
+===================================  ===============  ===============
+
+The chip should re-time against the new models, SPEF and constraints.
+
+13. Changes of release 1.4
 ==========================
 
 Release 1.4 lays the base out again with release 1.3's RTL, constraints,
@@ -546,7 +588,7 @@ power at TT, 1.0 GHz / 1,100 MHz     82.2 / 87.8 mW   82.4 / 88.1 mW
 
 The chip should re-time against the new models, SPEF and constraints.
 
-13. Changes of release 1.3.1
+14. Changes of release 1.3.1
 ============================
 
 Release 1.3.1 keeps the layout of release 1.3, rebuilt byte for byte, and
@@ -570,7 +612,7 @@ The clock arrives about 4.5 ps later at every corner in the new extraction,
 so the arrivals of section 3.2 and the models' headers moved by as much,
 and the reference registers of the stand-alone constraints changed.
 
-14. Changes of release 1.3
+15. Changes of release 1.3
 ==========================
 
 Release 1.3 changes the flavour of 125 cells from LVT to SLVT on the routed
@@ -614,7 +656,7 @@ leakage power        1.72 mW                 1.73 mW
 worst drop           0.88% (6.13 mV)         0.93% (6.51 mV)
 ===================  ======================  ==============================
 
-15. Changes of release 1.2
+16. Changes of release 1.2
 ==========================
 
 Release 1.2 changes the block's clock distribution alone: an H-tree built by
@@ -670,7 +712,7 @@ VDD drop             0.79% (5.55 mV)  0.79% (5.56 mV)
 VSS drop             0.88% (6.13 mV)  0.88% (6.13 mV)
 ===================  ===============  ===============
 
-16. Changes of release 1.1
+17. Changes of release 1.1
 ==========================
 
 Release 1.1 adds clock gates on the held registers and has a smaller outline.
@@ -752,7 +794,7 @@ The drop rose although the power fell, and its worst points of run
 release-1.1 are on the supply pins of the index SRAMs. Both rails stay
 below the 2% limit of section 8.3.
 
-17. Figures that rest on typical SRAM views
+18. Figures that rest on typical SRAM views
 ===========================================
 
 The kit gives the SRAM macros a typical view only, so every figure that
