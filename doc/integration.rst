@@ -525,8 +525,9 @@ again with it. The ports, pins, pin order, outlines, clocks, modes and port
 budgets are unchanged. A chip that holds release 1.5 sees the following
 differences at the ports.
 
-* ``coreC_retire_ready`` stays high while core c is disabled, also while its
-  compactor stalls, and the retires accepted then are counted and dropped.
+* ``coreC_retire_ready`` stays high while core c is disabled, also while both
+  its line registers hold closed lines, and the retires accepted then are
+  counted and dropped.
   A retire held in the port register through a stall is recorded with the
   enables of the cycle in which it was accepted, and a flush written during
   the stall closes the line after its record.

@@ -9,10 +9,27 @@ This document gives what is seen at the ports and registers of level ``ipf``.
 The behaviour behind them is in the Capoeira-IPF specification, whose section
 numbers are cited below.
 
-Every port is registered inside the block. An input goes straight to a flop,
-and an output comes straight from a flop, except the ready outputs and the AXI
-response valids, which pass one AND gate with their domain's reset after their
-register. Data outputs are not reset and are meaningful only with their valid.
+Every port is registered inside the block. A data input goes straight to a
+flop. A valid, ready or credit input may pass the gates of its own handshake
+first: a valid is ANDed with its ready, a retire also with its core's enable,
+and a credit pulse with its link's active state. ``clk_phase`` goes to one
+flop directly and to another through an inverter, and the test ports drive the
+clock multiplexer, the clock gates and the scan multiplexers (section 5). An
+output comes straight from a flop, except the following, whose sources are
+still flops of the output's clock.
+
+* ``coreC_retire_ready`` is its ready register ORed with the inverted enable
+  of core c, then ANDed with the inverted reset of the ``clk`` domain. The
+  core's enable is the AND of the register flops of CTRL.enable and
+  CTRL.core_enable bit c (section 7.2), so the pin follows a new enable in
+  the first cycle in which the register holds it.
+* ``coreC_miss_ready`` has no register of its own: it is the inverted reset of
+  the ``clk`` domain, whose source is the domain's reset synchronizer.
+* ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+  ``axi_rvalid`` pass one AND gate with the inverted reset of the ``axi_clk``
+  domain after their register.
+
+Data outputs are not reset and are meaningful only with their valid.
 
 The timing budget of a port is the delay outside the block, counted from the
 mean clock arrival at the registers of the port's clock (macros aside), as the
@@ -52,9 +69,10 @@ Port                         Dir  Width  Clock    Budget  Meaning
 ----------------------------
 
 Outside reset, ``coreC_miss_ready`` is high, and ``coreC_retire_ready`` is high
-unless the core is enabled and its compactor stalls (specification, section
-5.1). After a reset
-of the ``clk`` domain both rise at edge b+1, so a transfer offered in the first
+unless the core is enabled and both its line registers hold closed lines
+(the specification, section 5.1, gives the exact cycles, which include the
+first cycle after a register is freed). After a reset of the ``clk`` domain
+both rise at edge b+1, so a transfer offered in the first
 cycle after the reset is accepted at edge b+2. Retires and misses of a
 core are independent channels. Each accepted retire and miss counts in
 RETIRES[c] and MISSES[c], also while the core is disabled.

@@ -200,11 +200,15 @@ reset         a reset of the ``clk`` domain discards the open line and the open
 
 A line with no record never closes. The timeout counts ``clk`` cycles from the
 edge that accepted the core's last retire and is compared every cycle with the
-current value of TIMEOUT. Cycles in which the core's compactor stalls are not
-counted. A retire accepted TIMEOUT edges after the last one still joins the
-open line. A TIMEOUT of 0 disables it. Retires discarded by a
-disabled core do not restart the count, so the open line of a core that is
-disabled closes by timeout or flush.
+current value of TIMEOUT. Cycles in which a record of the core waits in the
+compactor for room in its line registers (a stall, section 5.1) are not
+counted. While no record waits the count goes on, also while
+``coreC_retire_ready`` is low. So while both line registers of a core hold
+closed lines, the timeout still emits its open record, which closes its line
+and waits for room as any record does. A retire accepted TIMEOUT edges after
+the last one still joins the open line. A TIMEOUT of 0 disables it. Retires
+discarded by a disabled core do not restart the count, so the open line of a
+core that is disabled closes by timeout or flush.
 
 At close, the line takes its pointer (section 3.3) and its header, and line
 assembly sends two messages to the replay side in the same cycle:
@@ -234,13 +238,20 @@ never queued, so that no line passes through the buffer twice. The
 write buffer makes one access per cycle, either the write of a closed line or
 the read of a queued line, and writes come first. A line read out of the buffer
 frees its row and is held in the 512-bit write staging register until it is
-sent, and it counts as queued until then. A closed line that finds its queue full stays in its line
-register. When both line registers of a core hold lines and the open line has
-no room left, the compactor stalls, and ``coreC_retire_ready`` falls while the
-core is enabled. No accepted retire is lost by a stall. The retire that waits
-in the port register through a stall keeps the enables of the cycle in which
-it was accepted, and a flush written during the stall closes the line after
-that retire's record.
+sent, and it counts as queued until then. A closed line that finds its queue
+full stays in its line register.
+
+While the core is enabled, ``coreC_retire_ready`` is low in each cycle that
+follows one in which the core's other line register held a closed line and
+its current line was closed or closed in that cycle. It is therefore low
+while both line registers hold closed lines and in the first cycle after one
+of them is freed. A record that the compactor emits while both hold closed
+lines waits in the compactor until one is free: the compactor stalls. A
+retire that reaches the core's port register during a stall waits there
+until the stall ends. No accepted retire is lost by a stall. The retire that
+waits in the port register through a stall keeps the enables of the cycle in
+which it was accepted, and a flush written during the stall closes the line
+after that retire's record.
 
 Four cores at one single-block record per cycle close 4/7 line per cycle. A
 buffer that both wrote and read every line would need 8/7 accesses per cycle,
